@@ -443,9 +443,17 @@ module bin_lists
   assign clear_class = dequeue_key[KEY_BITS-1 -: 2];
   assign clear_bin = dequeue_key[BIN_BITS-1:0];
 
+  // checks wait for the first reset, since a random start may hold any state
+  logic check_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // a set occupancy bit always has a flow behind it
   always_ff @(posedge clk) begin
-    if (dequeue_valid) begin
+    if (check_armed && rst_n && dequeue_valid) begin
       assert (newest_count != 10'd0);
     end
   end

@@ -489,9 +489,17 @@ module flow_pipeline
     end
   end
 
+  // checks wait for the first reset, since a random start may hold any state
+  logic check_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // a flow in flight is in no bin, so no dequeue can return it
   always_ff @(posedge clk) begin
-    if (dequeue_compute) begin
+    if (check_armed && rst_n && dequeue_compute) begin
       for (int e = 0; e < ENTRIES; e++) begin
         assert (!(entry_valid[e] && (entry_flow[e] == dequeue_flow_q)));
       end
@@ -686,7 +694,7 @@ module flow_pipeline
   // whenever a bypass may start, and the entry becomes valid only if it does.
   // the entry is free, since only the decision that owns the slot could hold it
   always_ff @(posedge clk) begin
-    if (bypass_allowed) begin
+    if (check_armed && rst_n && bypass_allowed) begin
       assert (!entry_valid[wheel]);
     end
   end

@@ -125,9 +125,17 @@ module grant_former
   logic [39:0] pon_word;
   logic        pon_pop;
 
+  // checks wait for the first reset, since a random start may hold any state
+  logic check_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // the credits leave a free entry for every grant that passes
   always_ff @(posedge clk_core) begin
-    if (grant_write && grant_path_alive) begin
+    if (check_armed && core_rst_n && grant_write && grant_path_alive) begin
       assert (fifo_ready);
     end
   end

@@ -74,9 +74,17 @@ module report_intake (
 
   assign core_data = {12'd0, core_word};
 
+  // checks wait for the first reset, since a random start may hold any state
+  logic check_armed = 1'b0;
+  always_ff @(posedge clk_pon) begin
+    if (!pon_rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // ready is raised only with a free entry
   always_ff @(posedge clk_pon) begin
-    if (take && fifo_alive) begin
+    if (check_armed && pon_rst_n && take && fifo_alive) begin
       assert (fifo_ready);
     end
   end
