@@ -24,11 +24,12 @@ set core_clock [at_mean_arrival clk_core]
 set pon_clock [at_mean_arrival clk_pon]
 
 # clk_pon: framer links
+# the top's budgets plus 0.2 ns for its wiring from the die edge to these pins
 set framer_inputs [get_ports {report_valid report_data[*] grant_ready}]
 set framer_outputs [get_ports {report_ready grant_valid grant_data[*]}]
-set_input_delay {*}$pon_clock -max 2.6 $framer_inputs
+set_input_delay {*}$pon_clock -max 2.8 $framer_inputs
 set_input_delay {*}$pon_clock -min 0.0 $framer_inputs
-set_output_delay {*}$pon_clock -max 2.9 $framer_outputs
+set_output_delay {*}$pon_clock -max 3.1 $framer_outputs
 set_output_delay {*}$pon_clock -min 0.0 $framer_outputs
 
 # clk_pon: scan chain 4

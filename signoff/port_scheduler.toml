@@ -52,15 +52,15 @@ driver = "sg13g2_buf_2"
 # framer links
 [[timing.port]]
 name = "report_*"
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.9]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "grant_*"
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.9]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
