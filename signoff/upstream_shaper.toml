@@ -90,6 +90,13 @@ from = ["rst_core_n", "rst_pon_n"]
 reason = "test_mode routes each reset port straight to the flops, and the tester changes it only with the clocks stopped"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_pon_n"]
+to = ["u_port*.rst_core_n", "u_port*.rst_pon_n"]
+reason = "each partition takes both reset ports as they are and synchronizes them in each of its clock domains, which the partition's own crossings check sees"
+
+[[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_core_n", "rst_pon_n"]
