@@ -121,6 +121,7 @@ set_io_pin_constraint -pin_names [ports_matching $centre_south_pins] \
 # crosses the south gap in one straight Metal4 run. Others stay inside their own partition's span.
 set pin_layer [$tech findLayer $vertical_pin_layer]
 set pin_width [ord::dbu_to_microns [$pin_layer getWidth]]
+set direct_ports {}
 foreach name [ports_matching {pon[0-9]_*}] {
   set index [string index $name 3]
   set x {}
@@ -132,17 +133,42 @@ foreach name [ports_matching {pon[0-9]_*}] {
   if {$x ne {}} {
     place_pin -pin_name $name -layer $vertical_pin_layer -location [list $x 0] \
       -pin_size [list $pin_width 1.0] -placed_status
+    lappend direct_ports $name
   } else {
     set span_west [lindex $partition_x $index]
     set_io_pin_constraint -pin_names $name \
       -region bottom:$span_west-[expr {$span_west + $partition_width}]
   }
 }
+# place_pins moves PLACED pins of the inner partitions' spans, so the direct ports are made FIRM
+# first and checked after
+foreach name $direct_ports {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 0.96
+
+# direct ports under their pins
+set misplaced {}
+foreach name $direct_ports {
+  set bterm [$block findBTerm $name]
+  set port_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pin_x [lindex [$iterm getAvgXY] 1]
+    if {abs(([$port_box xMin] + [$port_box xMax]) / 2 - $pin_x) > [$block micronsToDbu $site_pitch]} {
+      lappend misplaced $name
+    }
+  }
+}
+if {$misplaced ne {}} {
+  error "floorplan: [llength $misplaced] direct framer ports are not under their partition pins: [lrange $misplaced 0 4]"
+}
 
 # report
 set file [open $reports/floorplan.txt w]
 puts $file [format "die_um %.2f %.2f" $die_width $die_height]
+puts $file "direct_framer_ports [llength $direct_ports]"
 puts $file [format "partition_um %.2f %.2f" $partition_width $partition_height]
 puts $file [format "centre_region_um %.2f %.2f" $centre_west $centre_width]
 puts $file [join $placements "\n"]
