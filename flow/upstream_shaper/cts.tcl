@@ -44,6 +44,26 @@ proc move_loads {iterms net} {
   }
 }
 
+# a lockup latch's output reaches a partition's scan input directly or
+# through the scan input's gate
+proc feeds_partition {latch partition} {
+  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $partition} {
+      return 1
+    }
+    set output [$load findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach next [[$output getNet] getITerms] {
+        if {[$next getInst] eq $partition} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # clock trunks
 # each clock port feeds a chain of buffers along the north channel, so the
 # long run from the west pin is laid out once and routed as clock. its last
@@ -91,6 +111,20 @@ foreach {port offset} $trunk_offsets {
     lappend points [list $pin_x [expr {[$pin yMax] + [$block micronsToDbu 3.0]}]]
     set branch [buffer_chain ${port}_[$partition getName] $root $points]
     move_loads [list $iterm] $branch
+
+    # a lockup latch stands beside the scan input that it feeds, a few um
+    # from this branch's last buffer, so it takes that clock and not the
+    # register tree, whose nearest leaf is a millimetre away
+    set others {}
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] eq $lockup_latch && [feeds_partition $inst $partition]} {
+        move_loads [list $load] $branch
+      } else {
+        lappend others $load
+      }
+    }
+    set loads $others
   }
 
   # register root

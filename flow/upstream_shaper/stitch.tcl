@@ -26,8 +26,10 @@ if {$direct ne {}} {
 
 # partition chains
 # each top chain runs through the top's own flops of its clock, then through
-# the matching chain of every partition from west to east. the partitions'
-# own chain reports give the flops inside them, in shift order
+# the matching chain of every partition from east to west, so that it ends at
+# u_port0, a millimetre from the scan ports. ended at u_port3, the 6 mm run
+# back missed the scan output's functional budget by 0.18 ns at clk_pon. the
+# partitions' own chain reports give the flops inside them, in shift order
 set partition_chains {}
 set partition_report [file join $partition_build reports scan_chains.tsv]
 if {![file exists $partition_report]} {
@@ -47,7 +49,7 @@ foreach inst [$block getInsts] {
     lappend partitions [list $inst [[$inst getBBox] xMin]]
   }
 }
-set partitions [lmap entry [lsort -integer -index 1 $partitions] {lindex $entry 0}]
+set partitions [lmap entry [lsort -integer -decreasing -index 1 $partitions] {lindex $entry 0}]
 if {[llength $partitions] != 4} {
   error "stitch: expected four $partition_master instances, found [llength $partitions]"
 }
@@ -78,6 +80,25 @@ proc lockup_latch {partition index port data place} {
   return $output
 }
 
+# partition scan inputs
+# each partition's scan input takes its chain's bit through an AND with
+# scan_en, so that in functional mode the pin holds the constant 0 that the
+# RTL ties it to and the partition's scan muxes see no toggling
+proc scan_input_gate {partition index data} {
+  set block [ord::get_db_block]
+  set name "scan_gate_${index}_[$partition getName]"
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set output [odb::dbNet_create $block ${name}_x]
+  [$gate findITerm X] connect $output
+
+  set pin [[$partition findITerm "scan_in\[$index\]"] getBBox]
+  $gate setLocation [$pin xMin] [expr {[$pin yMax] + [$block micronsToDbu 12.0]}]
+  $gate setPlacementStatus PLACED
+  return $output
+}
+
 # chain extension
 # called with the net that the top's own part of a chain ends on. returns the
 # net that drives the chain's scan output
@@ -95,7 +116,7 @@ proc extend_chain {index port previous} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect $previous
+    $input connect [scan_input_gate $partition $index $previous]
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create [ord::get_db_block] "[$partition getName]_scan_out_$index"]
     }
@@ -106,9 +127,8 @@ proc extend_chain {index port previous} {
     # the latch stands where its output goes, north of the next partition's
     # scan input, so the run between partitions gets the whole cycle ahead of
     # the latch and not the half that follows its opening edge. the last
-    # partition's chain runs straight back to its scan output at the west end:
-    # behind a latch, that 6 mm run would have half a cycle less the output
-    # budget, and it meets no register on another branch of the tree
+    # partition's chain runs straight to its scan output, since it meets no
+    # register on another branch of the tree
     set next [lindex $partitions [expr {[lsearch $partitions $partition] + 1}]]
     if {$next eq ""} {
       set previous [$output getNet]
