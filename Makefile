@@ -17,7 +17,7 @@ DESIGN_JSON := $(wildcard designs/$(LEVEL).json)
 LEVEL_CONFIG := flow/$(LEVEL)/config.tcl
 level_script = $(wildcard flow/$(LEVEL)/$(1).tcl)
 SYNTH_SCRIPT := $(or $(call level_script,synth),flow/synth.tcl)
-SDC ?= constraints/$(LEVEL).func.sdc
+SDC ?= $(or $(wildcard constraints/$(LEVEL).flow.sdc),constraints/$(LEVEL).func.sdc)
 
 export LEVEL THREADS BUILD RTL_FILES SDC
 export TMPDIR := /tmp
