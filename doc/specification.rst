@@ -737,9 +737,10 @@ The halos count on the sides of each memory that face the core, since the other 
      -
      - 393,446
 
-The plan's first estimate was 1,124.64 x 937.44 um, which holds about 308,800 um\ :sup:`2` of cells at 48%. At 64
-bins the synthesized partition has 19,655 cells and 351,974 um\ :sup:`2` of cell area at scan-flop size, counted
-without the fanout buffers that ABC inserts, since the floorplan removes them and placement repairs the nets again.
+The plan's first estimate was 1,124.64 x 937.44 um, which holds about 308,800 um\ :sup:`2` of cells at 48%. The RTL
+at its freeze (see the README) synthesizes to 19,982 partition cells and 366,688 um\ :sup:`2` of cell area at
+scan-flop size, counted without the fanout buffers that ABC inserts, since the floorplan removes them and placement
+repairs the nets again. These figures are from the synthesis of the partition's third pass.
 
 .. list-table::
    :header-rows: 1
@@ -749,19 +750,18 @@ without the fanout buffers that ABC inserts, since the floorplan removes them an
      - Core (um)
      - Rows free of memories and halos (um\ :sup:`2`)
      - Utilization
-   * - chosen, 65 steps of 15.12 um
+   * - chosen, 66 steps of 15.12 um
+     - 1,197.12 x 997.92
+     - 1,187.52 x 990.36
+     - 780,722
+     - 47.0%
+   * - one step smaller
      - 1,179.36 x 982.80
      - 1,169.76 x 975.24
      - 745,446
-     - 47.2%
-   * - one step smaller
-     - 1,161.12 x 967.68
-     - 1,151.52 x 960.12
-     - about 712,000
-     - 49.4%
+     - 49.2%
 
-The floorplan script derives the outline again from each synthesis, so these figures hold for the netlist at
-64 bins. The placed database of the run record "Partition placement at 64 bins" rests on the SRAMs' abstract and
+The floorplan script derives the outline again from each synthesis, so these figures hold for the frozen RTL. The placed database of the run record "Partition placement at 64 bins" rests on the SRAMs' abstract and
 timing views, so the figures below are from placement and are estimates.
 
 .. list-table::
@@ -791,13 +791,13 @@ timing views, so the figures below are from placement and are estimates.
    * - next table
      - east of the bin table, 20 um apart, at the south edge
      - MX, pins facing north
-   * - north-east notch, 365.28 um wide
+   * - north-east notch, 383.04 um wide
      - east of the flow table and its halo
      - top-side pins and the shaper link registers
-   * - south-east notch, 207.36 um wide
+   * - south-east notch, 225.12 um wide
      - east of the next table and its halo
      - framer pins
-   * - logic band, 523.95 um tall
+   * - logic band, 539.25 um tall
      - between the northern and southern memories and their halos
      - flow pipeline under the flow table, bin lists over the bin and next tables, bitmap and find-first at the centre
    * - crossing FIFOs
@@ -818,9 +818,9 @@ Top
 
 The top's floorplan script derives the top from the partition outline. Its height is the partition's plus the
 15.12 um south gap and the 136.08 um north channel, rounded up to a 15.12 um step, and its width is six times that.
-With the partition at 1,179.36 x 982.80 um the top is 6,804.00 x 1,134.00 um. From west to east it holds a 60 um
+With the partition at 1,197.12 x 997.92 um the top is 6,894.72 x 1,149.12 um. From west to east it holds a 60 um
 margin for the clock, reset and scan pins, ``u_port0`` and ``u_port1`` (R0) with a 39.84 um plain channel, the
-centre region (1,886.88 um), ``u_port2`` and ``u_port3`` (MY, so that their notches face the centre) with a
+centre region (1,906.56 um), ``u_port2`` and ``u_port3`` (MY, so that their notches face the centre) with a
 39.84 um channel, and a 60 um margin. The partitions sit 15.12 um above the south edge.
 
 .. list-table::
@@ -833,26 +833,26 @@ centre region (1,886.88 um), ``u_port2`` and ``u_port3`` (MY, so that their notc
      - 60.00
      - west margin
    * - ``u_port1``
-     - 1,279.20
-     - 60.00 + 1,179.36 + 39.84
+     - 1,296.96
+     - 60.00 + 1,197.12 + 39.84
    * - centre region
-     - 2,458.56
-     - 1,279.20 + 1,179.36
+     - 2,494.08
+     - 1,296.96 + 1,197.12
    * - ``u_port2``
-     - 4,345.44
-     - 6,804.00 - 60.00 - 2 x 1,179.36 - 39.84
+     - 4,400.64
+     - 6,894.72 - 60.00 - 2 x 1,197.12 - 39.84
    * - ``u_port3``
-     - 5,564.64
-     - 4,345.44 + 1,179.36 + 39.84
+     - 5,637.60
+     - 4,400.64 + 1,197.12 + 39.84
    * - east margin
-     - 6,744.00
-     - 5,564.64 + 1,179.36, then 60.00 to 6,804.00
+     - 6,834.72
+     - 5,637.60 + 1,197.12, then 60.00 to 6,894.72
 
 The channels are 39.84 um (83 tracks of 0.48 um) rather than 40 um, so that all origins lie on the site and track
 grid. The partition height and the 15.12 um offset are multiples of 1.68 um, so the partitions' reserved Metal5
 tracks line up with the top's.
 
-The north channel runs the whole length above the partitions and is 1,134.00 - 15.12 - 982.80 = 136.08 um tall
+The north channel runs the whole length above the partitions and is 1,149.12 - 15.12 - 997.92 = 136.08 um tall
 (36 rows). It holds 324 horizontal tracks on each of Metal3 and Metal5 at 0.42 um, of which Metal5 keeps 81 free
 for the chip, and Metal4 and Metal2 cross it vertically. It carries the buses of ``u_port0`` and ``u_port3`` over
 their neighbours (186 signals each), with repeater rows, the clock trunks, resets, test controls and the scan chains
@@ -965,9 +965,12 @@ Scan
 Every flop is a scan flop, and each chain stays in one clock domain. A partition has four ``clk_core`` chains
 (``scan_in[3:0]`` to ``scan_out[3:0]``) and one ``clk_pon`` chain (``scan_in[4]`` to ``scan_out[4]``). The scan
 ports stand in the partition's RTL with outputs tied low, and the flow stitches the chains by location after global
-placement. The top joins the matching chains of its flops and of the four partitions, from west to east, into
-five top-level chains. A lockup latch (``sg13g2_dllrq_1``, reset tied high) sits where a chain leaves a partition. No
-chain ends on the first stage of a synchronizer. Scan ports take 25% of the 40 ns shift period. At 64 bins the
+placement. The top joins the matching chains of its flops and of the four partitions, from ``u_port3`` in the east
+to ``u_port0`` in the west, into five top-level chains, which so end a millimetre from the scan ports. A lockup
+latch (``sg13g2_dllrq_1``, reset tied high) stands at the scan input of each partition but the first, clocked by
+that partition's own clock branch. Each partition scan input takes its bit through an AND with ``scan_en``, so that
+in functional mode the pin holds the constant 0 that the top's RTL ties it to. No chain ends on the first stage of a
+synchronizer. Scan ports take 25% of the 40 ns shift period. At 64 bins the
 partition's chains hold 759, 760, 759 and 760 flops on ``clk_core`` and 239 on ``clk_pon``, as stitched after
 placement in the run "Partition placement at 64 bins".
 
