@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each row below is
+The plan was checked against the requirements before design work, in two reviews. Each row below is
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", and rows M1 to M3 are the counterexamples of "Model checking of flow ownership".
@@ -191,8 +191,8 @@ not yet run.
      - The partition's framer ports carry the top's budgets (2.6 ns in, 2.9 ns out) unchanged. A partition path closed
        at zero slack fails flat timing by the top's port buffer and 15.12 um run, about 0.1 to 0.2 ns.
      - minor
-     - Open. The partition's functional constraints still carry 2.6 ns and 2.9 ns. The flat timing script has run
-       only on stand-ins (the placed top with the routed partition), where ``clk_pon`` setup was +0.725 ns.
+     - Adopted: the partition's constraints in all three modes carry 2.8 ns in and 3.1 ns out, the top's budgets
+       plus 0.2 ns for its wiring from the die edge to the partition pins.
      - flat timing across the hierarchy on sign-off's netlists and parasitics. Not yet run.
    * - C6
      - An early ``pon_frame_sync`` cuts frame ``f`` below 14,340 cycles. An idle flow whose count went stale in ``f``
