@@ -17,6 +17,11 @@ if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
+
+# last hold misses
+define_process_corner -ext_model_index 0 nominal
+set eco_hold_margin $hold_margin
+source flow/eco.tcl
 set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
 
 # fill
@@ -44,7 +49,6 @@ close $file
 tee -file $reports/6_4_route.txt -append "report_wire_length -detailed_route -summary"
 puts [exec cat $reports/6_4_route.txt]
 
-define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef

@@ -1,0 +1,57 @@
+# hold after routing
+# the routed nets give the memory inputs up to 0.14 ns less hold slack than
+# their global routes did. misses are repaired on the extracted database: the
+# cells already placed are locked, so only the new delay cells are legalized,
+# and the nets that they split lose their wires and are routed again
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set eco_hold_before [sta::worst_slack -min]
+puts [format "eco: worst hold %.3f ns after detailed routing" $eco_hold_before]
+
+if {$eco_hold_before < $eco_hold_margin} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  set old_cells [llength [$block getInsts]]
+  set old_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_names [$inst getName] 1
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+  apply_rule2_padding
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_names [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $old_cells}] cells added, [llength $touched] nets routed again"
+
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  puts [format "eco: worst hold %.3f ns after the repair" [sta::worst_slack -min]]
+}
