@@ -1,13 +1,15 @@
 # hold after routing
-# the routed nets give the memory inputs up to 0.14 ns less hold slack than
-# their global routes did. misses are repaired on the extracted database: the
-# cells already placed are locked, so only the new delay cells are legalized,
-# and the nets that they split lose their wires and are routed again
+# the earlier stages keep a hold margin for what routing takes. a miss left on
+# the extracted database is repaired here: the cells already placed are
+# locked, so only the new delay cells are legalized, and the nets that they
+# split lose their wires and are routed again. the incremental global route
+# restores the other nets from guides that detailed routing has outgrown, so
+# its congestion is left to the detailed router
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 set eco_hold_before [sta::worst_slack -min]
 puts [format "eco: worst hold %.3f ns after detailed routing" $eco_hold_before]
 
-if {$eco_hold_before < $eco_hold_margin} {
+if {$eco_hold_before < 0} {
   set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
@@ -45,7 +47,7 @@ if {$eco_hold_before < $eco_hold_margin} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
   foreach inst $placed {
     $inst setPlacementStatus PLACED

@@ -20,7 +20,7 @@ if {[check_antennas] > 0} {
 
 # last hold misses
 define_process_corner -ext_model_index 0 nominal
-set eco_hold_margin $hold_margin
+set eco_hold_margin 0.05
 source flow/eco.tcl
 set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
 
