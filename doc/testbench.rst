@@ -120,7 +120,9 @@ Runs
        least 40 quanta, its final total equals its last report exactly, and its configuration reads back as last
        written
    * - ``+test=stop``
-     - four ports under load, port 1 stopped by its enable, with a bin write right behind the stop
+     - ports 0 and 1 under load, port 1 stopped by its enable, with a bin write right behind the stop; ports 2
+       and 3 meanwhile run the walk and the chain of the occupancy bitmap (see below), which take the run past a
+       whole turn of the bins
      - bin and next writes refused while the port runs; the racing write either refused or accepted only once
        stopped; no report taken and no grant after the stop; the bins of the stopped port hold exactly the flows
        still owed quanta, each list walked through the next table; a list moved to another bin and read back,
@@ -140,6 +142,34 @@ Runs
        frame, which fails unless a refresh cleared the count within the frame; after the idle, a report of five
        hidden while the count is still owed, and granted at once after an idle of two frames or more, which
        fails if a ``tat`` was left to wrap
+
+The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
+whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
+Both ports are then stopped with every flow in a bin, and the bench reads the bins of the slots since the first
+report. Each class's service pointer stays on the first occupied one of them while the port is stopped. The
+flows are then placed by bin writes, each bin getting a list of one flow of its own class, and the group is opened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Checked
+   * - walk, port 3
+     - 64 flows of each class, one written to every bin of every class, so that every occupancy bit is loaded
+       by a bin write; the port then runs until the last bin's slot has come round
+     - no grant before the enable; each flow granted exactly once, in the slot that its bin stands for (the first
+       slot of that index from the service pointer on) within 300 cycles of its start, or within 300 cycles of the
+       enable when that slot had already begun; a bin write that leaves its bit clear strands its flow for a whole
+       turn
+   * - chain, port 2
+     - seven flows of each class; the port stays stopped until ``now`` is in slot 60, then one flow stays on the
+       pointer's bin (written first, so the pointer stays) and the others go to two neighbouring bins in each later
+       group of 16 bins, at bin 20, 36 and 52 plus twice the class; class weights 15, so each class runs its chain
+       in consecutive decisions
+     - no grant before the enable; every flow granted within 1,000 cycles of it, and within each class in bin
+       order, so each step of the pointer into the next group of bins and then within it takes the next occupied
+       bin; the flows must have collected in the first group of bins
 
 The three cases of the flow-ownership models in ``idle_refill`` are:
 
@@ -265,11 +295,18 @@ B. The run gave ``BENCH FAIL`` with nine, fifteen and twelve failed checks of th
 round. ``scripts/long_bench.sh +test=no_such_run`` built the bench, printed ``BENCH FAIL`` for the unknown run
 and exited with status 1.
 
+The checks of the walk and the chain in ``stop`` were seen to fail on designs from the sign-off's mutation check.
+With the bin write's load of the occupancy bit of class 2 bin 8 removed, or with the loaded value of class 3
+bin 34 inverted, the walk reported that flow with no grant. With the compare of the upper index bits inverted in
+the eligibility of class 0 bin 52, the chain reported the flow of bin 53 granted before that of bin 52. A copy of
+the bench that expected one flow more in the collected bins and required the collection before slot 0 gave
+``BENCH FAIL`` with both messages, on each port and each class.
+
 Run time
 --------
 
-Sign-off runs the ten runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. Run three at a time on a
-moderately loaded machine, they took 27 seconds together:
+Sign-off runs the ten runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. Run four at a time on a
+machine shared with other jobs (load average about 5 on 15 cores), they took 32 seconds together:
 
 .. list-table::
    :header-rows: 1
@@ -279,40 +316,40 @@ moderately loaded machine, they took 27 seconds together:
      - Seconds
    * - ``workload``
      - 10,753
-     - 1.7
+     - 1.4
    * - ``latency``
      - 12,518
-     - 2.0
+     - 1.5
    * - ``config``
      - 7,252
-     - 1.2
+     - 0.9
    * - ``reset_core``
      - 8,463
-     - 1.4
+     - 1.3
    * - ``reset_pon``
      - 7,032
-     - 1.2
+     - 1.3
    * - ``defer``
      - 10,521
-     - 1.9
+     - 1.5
    * - ``one_bin``
      - 68,070
-     - 9.8
+     - 8.9
    * - ``meetings``
      - 10,052
-     - 1.7
+     - 0.9
    * - ``stop``
-     - 19,087
-     - 2.2
+     - 70,843
+     - 11.3
    * - ``idle_refill +idle_cycles=1000``
      - 21,820
-     - 2.9
+     - 2.8
 
-The same runs took more than twice as long on a loaded machine. ``one_bin`` is long because a bin's slot comes
-round once in 65,536 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The
-stale frame of ``idle_refill`` needs one
-whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than in a run of their
-own. Ports that wait for their totals settle once, after the last of them, rather than one after another.
+At a load average of about 11 the same runs took 37 seconds. ``one_bin`` and ``stop`` are long because a bin's slot
+comes round once in 65,536 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The
+stale frame of ``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to
+3 rather than in a run of their own. Ports that wait for their totals settle once, after the last of them, rather
+than one after another.
 
 ``scripts/long_bench.sh`` builds the same bench from the files of the top's design description, the kit's SRAM
 models and the kit's clock gate, in ``build/long_bench/``, and runs ``+test=idle_refill +idle_cycles=300000``
@@ -325,8 +362,9 @@ Not checked
 -----------
 
 - Exact order of decisions, FIFO order within a bin included. Bins are only approximately sorted, so the bench
-  checks eligibility, rates, backlog and totals. Of the orders that "Interface" fixes, it checks grant starts
-  within a frame and the order of configuration responses.
+  checks eligibility, rates, backlog and totals. Only the chain in ``stop`` checks an order, that of one class's
+  bins. Of the orders that "Interface" fixes, it checks grant starts within a frame and the order of
+  configuration responses.
 - Which candidates were deferred. Defers are seen only as the counters and as later grants, and the defer delay
   only through the deferred flows of ``one_bin``.
 - Which of the two frame lengths comes first after a core reset, which "Interface" leaves open.

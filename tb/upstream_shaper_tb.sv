@@ -25,6 +25,13 @@ module upstream_shaper_tb;
   localparam int SPREAD_LATE_FLOW = 424;
   localparam int SPREAD_LATE_GROUP = 42;
   localparam int SPREAD_LATE_START = 34000;
+  localparam int CHAIN_PORT = 2;
+  localparam int WALK_PORT = 3;
+  localparam int COLLECT_GROUP = 9;
+  localparam int COLLECT_CLOSED = 200000;
+  localparam int CHAIN_FLOW = 96;
+  localparam int CHAIN_WAIT = 1000;
+  localparam int WALK_SLACK = 300;
 
   // run selection
   string test_name;
@@ -2020,6 +2027,191 @@ module upstream_shaper_tb;
                                        queued));
   endtask
 
+  // chain and walk of the stop run
+  function automatic int chain_length();
+    return 2 * (bins_per_class() / 16) - 1;
+  endfunction
+
+  function automatic int chain_flow(int class_index, int position);
+    return CHAIN_FLOW + 16 * class_index + position;
+  endfunction
+
+  // two neighbouring bins in each group of 16 bins after the first, at an offset that differs by class
+  function automatic int chain_bin(int class_index, int position);
+    return 16 * ((position + 1) / 2) + 4 + 2 * class_index + (position + 1) % 2;
+  endfunction
+
+  function automatic int walk_flow(int class_index, int bin);
+    return FLOWS - CLASSES * bins_per_class() + class_index * bins_per_class() + bin;
+  endfunction
+
+  // the bins from the slot of the first report to the slot of now hold every reported flow, and the first
+  // occupied bin of each class is where its service pointer stays while the port is stopped
+  task automatic find_collected(int p, longint from_slot, int reported, output longint first_slot [CLASSES],
+                                output longint to_slot);
+    logic [63:0] data;
+    int bin_count;
+    int counted;
+    bin_count = bins_per_class();
+    to_slot = (core_cycle - model.origin) >> model.bin_shift;
+    counted = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      first_slot[c] = -1;
+      for (longint s = from_slot; s <= to_slot; s++) begin
+        cfg_read(p, TABLE_BIN, c * bin_count + int'(s % bin_count), data);
+        counted += data[27:18];
+        if (data[27:18] != 0 && first_slot[c] < 0)
+          first_slot[c] = s;
+      end
+      check(first_slot[c] >= 0, $sformatf("port %0d class %0d: no bin holds its reported flows", p, c));
+    end
+    check(counted == reported, $sformatf("port %0d: the bins of slots %0d to %0d hold %0d flows, %0d were reported",
+                                         p, from_slot, to_slot, counted, reported));
+  endtask
+
+  // the flows of ports 2 and 3 report into a group that defers every candidate, with no defer delay, so each
+  // keeps returning to the bin of now; both ports are then stopped with every flow in a bin
+  task automatic collect_flows(output longint chain_first [CLASSES], output longint chain_last,
+                               output longint walk_first [CLASSES]);
+    longint from_slot;
+    longint walk_last;
+    int bin_count;
+    bin_count = bins_per_class();
+    from_slot = (core_cycle - model.origin) >> model.bin_shift;
+    for (int p = CHAIN_PORT; p <= WALK_PORT; p++) begin
+      enable_port(p, 1);
+      grant_forbid_from[p] = core_cycle;
+      grant_forbid_until[p] = NEVER;
+    end
+    for (int c = 0; c < CLASSES; c++)
+      for (int i = 0; i < chain_length(); i++)
+        send_report(CHAIN_PORT, chain_flow(c, i), 1);
+    for (int b = 0; b < bin_count; b++)
+      for (int c = 0; c < CLASSES; c++)
+        send_report(WALK_PORT, walk_flow(c, b), 1);
+    wait_reports_sent();
+    core_wait(64);
+    for (int p = CHAIN_PORT; p <= WALK_PORT; p++)
+      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd0, STATUS_DONE));
+    cfg_drain();
+    for (int p = CHAIN_PORT; p <= WALK_PORT; p++) begin
+      wait_stopped(p);
+      report_closed[p] = 1;
+    end
+    find_collected(CHAIN_PORT, from_slot, CLASSES * chain_length(), chain_first, chain_last);
+    find_collected(WALK_PORT, from_slot, CLASSES * bin_count, walk_first, walk_last);
+  endtask
+
+  // walk start, one flow in every bin
+  task automatic start_walk(output longint enabled);
+    int bin_count;
+    bin_count = bins_per_class();
+    for (int c = 0; c < CLASSES; c++)
+      for (int b = 0; b < bin_count; b++)
+        void'(cfg_post_write(WALK_PORT, TABLE_BIN, c * bin_count + b, bin_word(walk_flow(c, b), walk_flow(c, b), 1),
+                             STATUS_DONE));
+    configure_group(COLLECT_GROUP, 0, 0);
+    cfg_drain();
+    report_closed[WALK_PORT] = 0;
+    grant_forbid_until[WALK_PORT] = core_cycle;
+    enable_port(WALK_PORT, 1);
+    enabled = core_cycle;
+    $display("INFO port %0d: every bin written with one flow, enabled at cycle %0d", WALK_PORT, enabled);
+  endtask
+
+  // a bin stands for the first slot of its index from the service pointer on, so each flow of the walk is
+  // granted in that slot, or at once after the enable when the slot had begun by then
+  task automatic finish_walk(longint first_slot [CLASSES], longint enabled);
+    int flows [$];
+    int expected [$];
+    longint opens [FLOWS];
+    longint latest;
+    longint worst;
+    int bin_count;
+    bin_count = bins_per_class();
+    latest = 0;
+    for (int c = 0; c < CLASSES; c++)
+      for (int b = 0; b < bin_count; b++) begin
+        int f;
+        longint slot;
+        f = walk_flow(c, b);
+        slot = first_slot[c] + (b - first_slot[c] % bin_count + bin_count) % bin_count;
+        opens[f] = model.origin + (slot << model.bin_shift);
+        if (opens[f] < enabled)
+          opens[f] = enabled;
+        if (opens[f] > latest)
+          latest = opens[f];
+        flows.push_back(f);
+        expected.push_back(1);
+      end
+    reach_quanta(WALK_PORT, flows, expected, latest + WALK_SLACK - core_cycle);
+    settle_quanta(100);
+    worst = 0;
+    foreach (flows[i]) begin
+      longint seen;
+      seen = model.flows[WALK_PORT][flows[i]].last_grant_time;
+      check(flow_quanta(WALK_PORT, flows[i]) == 1 && seen >= opens[flows[i]] &&
+            seen <= opens[flows[i]] + WALK_SLACK,
+            $sformatf("port %0d flow %0d (class %0d bin %0d): %0d quanta, the last seen at %0d, expected one from %0d to %0d",
+                      WALK_PORT, flows[i], i / bin_count, i % bin_count, flow_quanta(WALK_PORT, flows[i]), seen,
+                      opens[flows[i]], opens[flows[i]] + WALK_SLACK));
+      if (seen - opens[flows[i]] > worst)
+        worst = seen - opens[flows[i]];
+    end
+    $display("INFO port %0d: %0d flows of the walk granted, at most %0d cycles after their slot began", WALK_PORT,
+             flows.size(), worst);
+  endtask
+
+  // port 2 stays stopped with each class's service pointer on the bin where its flows collected, until now
+  // has passed the chain's last bin; one flow stays on the pointer's bin and the others go to two
+  // neighbouring bins in each later group, so the pointer crosses into each group and then steps once within
+  // it. the weights let each class run its whole chain in consecutive decisions
+  task automatic run_chain(longint first_slot [CLASSES], longint last_slot);
+    int flows [$];
+    int expected [$];
+    int bin_count;
+    bin_count = bins_per_class();
+    while (((core_cycle - model.origin) >> model.bin_shift) <= chain_bin(CLASSES - 1, chain_length() - 1))
+      core_wait(64);
+    for (int c = 0; c < CLASSES; c++)
+      check(first_slot[c] < 16, $sformatf("port %0d class %0d collected in slot %0d, after the first group",
+                                          CHAIN_PORT, c, first_slot[c]));
+
+    // the pointer's bin is written first, so that the pointer stays on it
+    for (int c = 0; c < CLASSES; c++)
+      void'(cfg_post_write(CHAIN_PORT, TABLE_BIN, c * bin_count + int'(first_slot[c] % bin_count),
+                           bin_word(chain_flow(c, 0), chain_flow(c, 0), 1), STATUS_DONE));
+    for (int c = 0; c < CLASSES; c++) begin
+      for (longint s = first_slot[c] + 1; s <= last_slot; s++)
+        void'(cfg_post_write(CHAIN_PORT, TABLE_BIN, c * bin_count + int'(s % bin_count), 64'd0, STATUS_DONE));
+      for (int i = 1; i < chain_length(); i++)
+        void'(cfg_post_write(CHAIN_PORT, TABLE_BIN, c * bin_count + chain_bin(c, i),
+                             bin_word(chain_flow(c, i), chain_flow(c, i), 1), STATUS_DONE));
+    end
+    void'(cfg_post_write(CHAIN_PORT, TABLE_PORT, REG_WEIGHTS, 64'hffff, STATUS_DONE));
+    cfg_drain();
+    report_closed[CHAIN_PORT] = 0;
+    grant_forbid_until[CHAIN_PORT] = core_cycle;
+    $display("INFO port %0d: chains written, enabled at cycle %0d with now in slot %0d", CHAIN_PORT, core_cycle,
+             (core_cycle - model.origin) >> model.bin_shift);
+    enable_port(CHAIN_PORT, 1);
+    for (int c = 0; c < CLASSES; c++)
+      for (int i = 0; i < chain_length(); i++) begin
+        flows.push_back(chain_flow(c, i));
+        expected.push_back(1);
+      end
+    expect_quanta(CHAIN_PORT, flows, expected, CHAIN_WAIT, 100);
+
+    // within a class the flows leave in bin order
+    for (int c = 0; c < CLASSES; c++)
+      for (int i = 1; i < chain_length(); i++)
+        check(model.flows[CHAIN_PORT][chain_flow(c, i)].last_grant_time >
+              model.flows[CHAIN_PORT][chain_flow(c, i - 1)].last_grant_time,
+              $sformatf("port %0d class %0d: the flow of bin %0d granted at %0d, not after the one before it at %0d",
+                        CHAIN_PORT, c, chain_bin(c, i), model.flows[CHAIN_PORT][chain_flow(c, i)].last_grant_time,
+                        model.flows[CHAIN_PORT][chain_flow(c, i - 1)].last_grant_time));
+  endtask
+
   task automatic run_stop();
     logic [63:0] data;
     logic [63:0] moved;
@@ -2033,13 +2225,27 @@ module upstream_shaper_tb;
     int expected [$];
     longint stopped_at;
     longint zeroed_until;
+    longint chain_first [CLASSES];
+    longint chain_last;
+    longint walk_first [CLASSES];
+    longint walk_enabled;
 
-    cycle_limit = 40000;
+    cycle_limit = 90000;
     power_up();
     bin_count = bins_per_class();
     configure_group(0, 0, 0);
-    for (int p = 0; p < PORTS; p++) begin
-      setup_port(p, 32'h1111, 0, 1, 512);
+    configure_group(COLLECT_GROUP, 0, 1, COLLECT_CLOSED);
+    for (int p = 0; p < PORTS; p++)
+      setup_port(p, 32'h1111, 0, 1, (p < 2) ? 512 : 0);
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < chain_length(); i++)
+        configure_flow(CHAIN_PORT, chain_flow(c, i), c, COLLECT_GROUP, 0);
+      for (int b = 0; b < bin_count; b++)
+        configure_flow(WALK_PORT, walk_flow(c, b), c, COLLECT_GROUP, 0);
+    end
+    cfg_drain();
+    collect_flows(chain_first, chain_last, walk_first);
+    for (int p = 0; p < 2; p++) begin
       for (int f = 0; f < 32; f++)
         configure_flow(p, f, f % 2, 0, 200);
       for (int f = 40; f < 44; f++)
@@ -2049,10 +2255,13 @@ module upstream_shaper_tb;
     frame_sync();
     core_wait(32);
     calibrate_frames();
-    for (int p = 0; p < PORTS; p++)
+    start_walk(walk_enabled);
+
+    // port 1 stopped beside port 0 under load
+    for (int p = 0; p < 2; p++)
       enable_port(p, 1);
     for (int f = 0; f < 32; f++)
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < 2; p++)
         send_report(p, f, 20);
     wait_reports_sent();
 
@@ -2188,7 +2397,7 @@ module upstream_shaper_tb;
               $sformatf("port 1 flow %0d owed quanta but not granted within %0d cycles of the enable", f,
                         2 * (1 << model.bin_shift) + 1000));
     end
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < 2; p++) begin
       flows.delete();
       expected.delete();
       for (int f = 0; f < 32; f++) begin
@@ -2212,6 +2421,9 @@ module upstream_shaper_tb;
       check(data[27:18] == 0, $sformatf("port 1 bin %0d holds %0d flows once every flow is idle (word %08h)", b,
                                         data[27:18], data[31:0]));
     end
+
+    run_chain(chain_first, chain_last);
+    finish_walk(walk_first, walk_enabled);
   endtask
 
   // flows of ports 1 to 3 in the cases of the flow-ownership models
