@@ -4,7 +4,8 @@ Design review
 The plan was checked against the requirements before design work, in two reviews. Each row below is
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
-while writing "Specification", and rows M1 to M3 are the counterexamples of "Model checking of flow ownership".
+while writing "Specification", rows M1 to M3 are the counterexamples of "Model checking of flow ownership", and
+rows L1 to L8 come from the layout passes and their sign-off runs.
 "Interface" and "Specification" state every fix.
 
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in the sign-off
@@ -235,6 +236,56 @@ not yet run.
      - A decision owns its shaper slot and its write-back slot whether or not it sends a candidate, and a bypass
        needs a wheel whose slot no decision owns.
      - test=idle_refill, case ``no_candidate_decision_then_bypass`` on ports 1 to 3. Passed.
+   * - L1
+     - The top's first full pass routed three ``u_port2`` framer outputs 3.5 mm round the centre region, 2.79 ns
+       late. All 152 direct framer ports of ``u_port1`` and ``u_port2`` stood up to 90 um off their partition pins,
+       since ``place_pins`` moves pins that ``place_pin`` left in PLACED state.
+     - serious
+     - The floorplan makes the direct ports FIRM before ``place_pins`` and stops when one is more than a site off its
+       pin. The floorplan fails on the old script (152 ports) and passes on the new one.
+     - Top second pass.
+   * - L2
+     - The framer links need hold delay at the fast corner, and 155 delay cells in the 15 um south gap pushed the
+       links sideways there.
+     - moderate
+     - The partition closes hold on its framer ports with 0.4 ns to spare (``-min -0.4`` in all three modes), so
+       the top's links need none.
+     - Top second pass.
+   * - L3
+     - Equivalence and ``rtl`` at the top failed on the 20 stitched partition scan inputs, which the RTL ties low.
+     - moderate
+     - Each partition scan input takes its chain bit through an AND with ``scan_en``, so it is 0 in functional mode.
+     - Top second pass, sign-off equiv and rtl.
+   * - L4
+     - Six lockup latches had 393 ps of clock slew (at most 150), clocked from the top's register tree a millimetre
+       away.
+     - minor
+     - Each latch takes the clock branch of the partition whose scan input it feeds, a few um away.
+     - Top second pass, sign-off clocks.
+   * - L5
+     - In ``shift`` and ``capture`` the reset ports reach 407 flops through the test bypass 2.0 ns over the 6.43 ns
+       bound. The flow's constraints held ``test_mode`` at 0, so repair never saw that path.
+     - moderate
+     - The top's flow constraints leave ``test_mode`` free.
+     - Top second pass, sign-off slack.
+   * - L6
+     - The top's gate simulation failed in every run on an assertion inside ``u_port1``, whose RTL starts from random
+       state there.
+     - minor
+     - The partition's assertions wait for the first reset. No synthesized logic changes.
+     - Sign-off gatesim of the top on the first pass's netlists: 20 of 20 runs pass.
+   * - L7
+     - Detailed routing took about 0.16 ns of hold slack from the partition's memory inputs and framer outputs against
+       their global routes (-0.11 ns after routing at a 0.1 ns margin).
+     - moderate
+     - Functional paths are repaired to 0.25 ns at the clock tree and global route, scan paths to 0.1 ns; a hold miss
+       left after routing is repaired on the extracted database.
+     - Partition third pass.
+   * - L8
+     - The chain's return from ``u_port3`` to ``scan_out[4]``, 6 mm, missed the functional output budget by 0.18 ns.
+     - minor
+     - The top's chains run through the partitions from east to west and end at ``u_port0``.
+     - Top second pass.
 
 Checked and found sound
 -----------------------
