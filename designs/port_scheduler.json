@@ -58,7 +58,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_port0",
-    "seconds": 20,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",

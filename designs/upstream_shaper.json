@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
