@@ -278,8 +278,10 @@ not yet run.
      - Detailed routing took about 0.16 ns of hold slack from the partition's memory inputs and framer outputs against
        their global routes (-0.11 ns after routing at a 0.1 ns margin).
      - moderate
-     - Functional paths are repaired to 0.25 ns at the clock tree and global route, scan paths to 0.1 ns; a hold miss
-       left after routing is repaired on the extracted database.
+     - The flow's constraints give the memory clock pins 0.21 ns of hold uncertainty and the framer ports 0.15 ns
+       more hold budget than sign-off's. A hold miss left after routing is repaired on the extracted database. A
+       margin of 0.25 ns on every path was tried first and gave about 3,400 delay cells, most on paths that routing
+       does not slow.
      - Partition third pass.
    * - L8
      - The chain's return from ``u_port3`` to ``scan_out[4]``, 6 mm, missed the functional output budget by 0.18 ns.

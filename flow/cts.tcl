@@ -76,12 +76,6 @@ report_hold 6_2_cts_unrepaired
 # sign-off's slow extraction has about 12% more capacitance than the estimate
 repair_timing -setup -setup_margin 0.75
 repair_timing -hold -hold_margin $hold_margin
-# functional paths keep a wider margin for what detailed routing takes from
-# them. the scan paths, which shift at 25 MHz, keep the plain one, since the
-# wider margin would give nearly every flop a delay cell
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $functional_hold_margin
-unset_case_analysis [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

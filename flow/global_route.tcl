@@ -33,12 +33,6 @@ report_hold 6_3_global_route_unrepaired
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin $hold_margin
-# functional paths keep a wider margin for what detailed routing takes from
-# them. the scan paths, which shift at 25 MHz, keep the plain one, since the
-# wider margin would give nearly every flop a delay cell
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $functional_hold_margin
-unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion_incremental.rpt
 estimate_parasitics -global_routing

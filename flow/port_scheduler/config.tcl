@@ -32,11 +32,7 @@ set timing_driven 1
 set place_repair_timing 1
 
 # clock tree
-# detailed routing took 0.16 ns of hold slack from the memory inputs and the
-# framer outputs against their global routes, so functional paths keep the
-# wider margin
 set hold_margin 0.1
-set functional_hold_margin 0.25
 
 # routing
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

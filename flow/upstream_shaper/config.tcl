@@ -78,10 +78,7 @@ set lockup_latch sg13g2_dllrq_1
 set trunk_master sg13g2_buf_8
 set trunk_step 400.0
 set trunk_offsets {clk_core 40.0 clk_pon 80.0}
-# hold is repaired at the slow and fast corners only, and detailed routing takes up to 0.16 ns of
-# the slack that global routes give, so functional paths keep the wider margin
 set hold_margin 0.1
-set functional_hold_margin 0.25
 
 # routing
 # the top's cells fill a twentieth of its rows, and its framer links run
