@@ -27,12 +27,13 @@ set pon_clock [at_mean_arrival clk_pon]
 
 # clk_pon: framer links
 # the top's budgets plus 0.2 ns for its wiring from the die edge to these pins.
-# hold is closed here with 0.4 ns to spare, since the top's 15 um south gap
-# has no room for a hold buffer on each of the 304 links
+# hold is closed here with 0.25 ns to spare on inputs and 0.4 ns on outputs,
+# since the top's 15 um south gap has no room for a hold buffer on each of
+# the 304 links. inputs spare less, as their delay cells sit on setup paths
 set framer_inputs [get_ports {report_valid report_data[*] grant_ready}]
 set framer_outputs [get_ports {report_ready grant_valid grant_data[*]}]
 set_input_delay {*}$pon_clock -max 2.8 $framer_inputs
-set_input_delay {*}$pon_clock -min -0.4 $framer_inputs
+set_input_delay {*}$pon_clock -min -0.25 $framer_inputs
 set_output_delay {*}$pon_clock -max 3.1 $framer_outputs
 set_output_delay {*}$pon_clock -min -0.4 $framer_outputs
 

@@ -3,5 +3,5 @@
 # hold margin than sign-off asks for.
 source constraints/port_scheduler.func.sdc
 set_clock_uncertainty -hold 0.21 [get_pins {u_flow_pipeline.u_sram.u_macro/A_CLK u_bin_lists.u_sram.u_macro/A_CLK u_bin_lists.u_sram.u_macro/B_CLK u_bin_lists.u_next.u_macro/A_CLK}]
-set_input_delay {*}$pon_clock -min -0.55 $framer_inputs
+set_input_delay {*}$pon_clock -min -0.4 $framer_inputs
 set_output_delay {*}$pon_clock -min -0.55 $framer_outputs

@@ -248,7 +248,7 @@ not yet run.
      - The framer links need hold delay at the fast corner, and 155 delay cells in the 15 um south gap pushed the
        links sideways there.
      - moderate
-     - The partition closes hold on its framer ports with 0.4 ns to spare (``-min -0.4`` in all three modes), so
+     - The partition closes hold on its framer ports with 0.25 ns to spare on inputs and 0.4 ns on outputs, so
        the top's links need none.
      - Top second pass.
    * - L3
