@@ -14,7 +14,29 @@ save_checkpoint 6_4_route
 # global routing repairs them with margin, and one more round mends the few
 # nets that detailed routing makes longer than their global routes
 if {[check_antennas] > 0} {
+  set routed_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed_cells [$inst getName] 1
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+
+  # a diode put on a tie column or against a padded cell is legalized again,
+  # with the routed cells locked where they are
+  if {[catch {check_placement}]} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $routed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    apply_rule2_padding
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+  }
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
