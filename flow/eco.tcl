@@ -4,8 +4,12 @@
 # locked, so only the new delay cells are legalized, and the nets that they
 # split lose their wires and are routed again. the incremental global route
 # restores the other nets from guides that detailed routing has outgrown, so
-# its congestion is left to the detailed router
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# its congestion is left to the detailed router. extraction drops the
+# router's min-area patches from the wires in memory, so the routed checkpoint
+# is extracted in a session of its own and only its SPEF is read here
+set ::env(EXTRACT_CHECKPOINT) 6_4_route
+exec openroad -no_init -no_splash -exit flow/extract.tcl > $build/logs/6_4_extract.log 2>@1
+read_spef $build/6_4_route.spef
 set eco_hold_before [sta::worst_slack -min]
 puts [format "eco: worst hold %.3f ns after detailed routing" $eco_hold_before]
 
@@ -54,6 +58,4 @@ if {$eco_hold_before < 0} {
   }
   puts "eco: [expr {[llength [$block getInsts]] - $old_cells}] cells added, [llength $touched] nets routed again"
 
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  puts [format "eco: worst hold %.3f ns after the repair" [sta::worst_slack -min]]
 }

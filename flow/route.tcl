@@ -10,9 +10,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 40 -verbose 1
 save_checkpoint 6_4_route
 
+# last hold misses
+define_process_corner -ext_model_index 0 nominal
+set eco_hold_margin 0.05
+source flow/eco.tcl
+
 # antennas left after routing
 # global routing repairs them with margin, and one more round mends the few
-# nets that detailed routing makes longer than their global routes
+# nets that detailed routing or the hold repair makes longer than their
+# global routes
 if {[check_antennas] > 0} {
   set routed_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,10 +46,6 @@ if {[check_antennas] > 0} {
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
-# last hold misses
-define_process_corner -ext_model_index 0 nominal
-set eco_hold_margin 0.05
-source flow/eco.tcl
 set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
 
 # fill
