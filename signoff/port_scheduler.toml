@@ -1,10 +1,14 @@
 include = "signoff/port_scheduler.limits.toml"
 design = "designs/port_scheduler.json"
 
+# the level's build folder, as make's BUILD (signoff run ... -D build=FOLDER)
+[vars]
+build = "build/port_scheduler"
+
 [files]
-synth = "build/port_scheduler/1_synth.v"
-odb = "build/port_scheduler/6_final.odb"
-gds = "build/port_scheduler/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
