@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Flat timing of the top with every partition copy linked in, in each mode, setup at
 # the slow corner and hold at both. Inputs are sign-off's final netlist and parasitics
-# of each level (build/signoff/LEVEL/layout/final.v, parasitics/CORNER.spef). Where one
-# is missing, the flow's latest database and SPEF stand in, the figures are still
-# printed, and the run fails.
+# of each level (build/signoff/LEVEL/layout/final.v, and parasitics/CORNER.spef named
+# after the kit's corner). Where one is missing, the flow's latest database and SPEF
+# stand in, the figures are still printed, and the run fails.
 # usage: flat_timing.sh, with SIGNOFF_DIR and FLOW_DIR to read the inputs from elsewhere
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -38,9 +38,17 @@ netlist() {
   return 1
 }
 
+# sign-off names its parasitics after the kit's corners
+corner_name() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    fast) echo fast_1p32V_m40C ;;
+  esac
+}
+
 # parasitics of a level and corner: sign-off's, else the flow's one extraction
 parasitics() {
-  local level=$1 corner=$2 spef=$signoff_dir/$1/parasitics/$2.spef
+  local level=$1 corner=$2 spef=$signoff_dir/$1/parasitics/$(corner_name $2).spef
   if [ -f "$spef" ]; then
     echo "$spef"
     return
@@ -64,7 +72,8 @@ export TOP_SPEF_SLOW PARTITION_SPEF_SLOW TOP_SPEF_FAST PARTITION_SPEF_FAST
 for corner in slow fast; do
   for level in $top $partition; do
     spef=$(parasitics $level $corner)
-    [ -f "$signoff_dir/$level/parasitics/$corner.spef" ] || missing+=("$signoff_dir/$level/parasitics/$corner.spef")
+    spef_file=$signoff_dir/$level/parasitics/$(corner_name $corner).spef
+    [ -f "$spef_file" ] || missing+=("$spef_file")
     name=$([ $level = $top ] && echo TOP || echo PARTITION)_SPEF_${corner^^}
     printf -v "$name" '%s' "$spef"
   done
