@@ -22,3 +22,5 @@ synthesized cells.
    partition_first_pass
    top_first_pass
    partition_second_pass
+   partition_third_pass
+   top_second_pass

@@ -18,3 +18,8 @@ Top first full pass,6e1dac5,upstream_shaper,global route,+0.606,0,-3.068,+0.101,
 Top first full pass,6e1dac5,upstream_shaper,detailed route (flow),+1.065,0,-2.312,-0.071,0,0,"7,859,778","10,396"
 Partition second pass,6e1dac5,port_scheduler,detailed route (flow),+0.228,0,+1.181,+0.058,0,0,"1,176,072","25,252"
 Partition second pass,6e1dac5,port_scheduler,sign-off,+0.171,0,,+0.054,0,0,"1,176,072","25,252"
+Partition third pass,37e7792,port_scheduler,global route,+0.207,0,+0.370,+0.097,0,,"1,176,072","25,402"
+Partition third pass,37e7792,port_scheduler,detailed route (flow),+0.309,0,+0.541,+0.023,0,0,"1,176,072","25,407"
+Partition third pass,37e7792,port_scheduler,sign-off,+0.148,0,,+0.090,0,0,"1,176,072","25,407"
+Top second pass,37e7792,upstream_shaper,global route,0.000,0,+0.339,+0.100,0,,"7,859,778","10,066"
+Top second pass,37e7792,upstream_shaper,detailed route (flow),0.000,0,+0.156,+0.053,0,0,"7,859,778","10,215"

@@ -1,9 +1,10 @@
 include = "signoff/upstream_shaper.limits.toml"
 design = "designs/upstream_shaper.json"
 
-# the level's build folder, as make's BUILD (signoff run ... -D build=FOLDER)
+# the level's build folder, as make's BUILD, and the partition's (signoff run ... -D build=FOLDER)
 [vars]
 build = "build/upstream_shaper"
+partition = "build/port_scheduler"
 
 [files]
 synth = "$build/1_synth.v"
@@ -38,9 +39,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # hardened partition, placed four times
 [[macro]]
 name = "port_scheduler"
-lef = "build/port_scheduler/views/port_scheduler.lef"
-gds = "build/port_scheduler/6_final.gds"
-lib = { slow = "build/port_scheduler/views/port_scheduler_slow.lib", typical = "build/port_scheduler/views/port_scheduler_typ.lib", fast = "build/port_scheduler/views/port_scheduler_fast.lib" }
+lef = "$partition/views/port_scheduler.lef"
+gds = "$partition/6_final.gds"
+lib = { slow = "$partition/views/port_scheduler_slow.lib", typical = "$partition/views/port_scheduler_typ.lib", fast = "$partition/views/port_scheduler_fast.lib" }
 
 # ports that the specification leaves to the project
 [[timing.port]]
