@@ -11,8 +11,7 @@ rows L1 to L8 come from the layout passes and their sign-off runs.
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in the sign-off
 bench at commit 8ff9a98, where all ten runs passed, with ``idle_refill`` at ``+idle_cycles=1000``. The full-length
 idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. Both flow-ownership models passed ``make model``
-at the same commit. No layout has been routed, so every row that needs a routed database or a flat timing run is
-not yet run.
+at the same commit. Rows that need a layout name the run record in ``runs/`` that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -243,37 +242,38 @@ not yet run.
      - serious
      - The floorplan makes the direct ports FIRM before ``place_pins`` and stops when one is more than a site off its
        pin. The floorplan fails on the old script (152 ports) and passes on the new one.
-     - Top second pass.
+     - Top second pass: all 304 direct ports under their pins, every framer link in its column (worst framer path
+       +0.384 ns at global route), sign-off slack passes.
    * - L2
      - The framer links need hold delay at the fast corner, and 155 delay cells in the 15 um south gap pushed the
        links sideways there.
      - moderate
      - The partition closes hold on its framer ports with 0.25 ns to spare on inputs and 0.4 ns on outputs, so
        the top's links need none.
-     - Top second pass.
+     - Top second pass: no delay cell on a framer link. Partition third pass: sign-off hold +0.090 ns.
    * - L3
      - Equivalence and ``rtl`` at the top failed on the 20 stitched partition scan inputs, which the RTL ties low.
      - moderate
      - Each partition scan input takes its chain bit through an AND with ``scan_en``, so it is 0 in functional mode.
-     - Top second pass, sign-off equiv and rtl.
+     - Top second pass: sign-off equiv and rtl pass.
    * - L4
      - Six lockup latches had 393 ps of clock slew (at most 150), clocked from the top's register tree a millimetre
        away.
      - minor
      - Each latch takes the clock branch of the partition whose scan input it feeds, a few um away.
-     - Top second pass, sign-off clocks.
+     - Top second pass: no latch over the clock slew limit; four port-link registers still are (tb/pending).
    * - L5
      - In ``shift`` and ``capture`` the reset ports reach 407 flops through the test bypass 2.0 ns over the 6.43 ns
        bound. The flow's constraints held ``test_mode`` at 0, so repair never saw that path.
      - moderate
      - The top's flow constraints leave ``test_mode`` free.
-     - Top second pass, sign-off slack.
+     - Top second pass: sign-off slack, recovery included, passes in every mode.
    * - L6
      - The top's gate simulation failed in every run on an assertion inside ``u_port1``, whose RTL starts from random
        state there.
      - minor
      - The partition's assertions wait for the first reset. No synthesized logic changes.
-     - Sign-off gatesim of the top on the first pass's netlists: 20 of 20 runs pass.
+     - Sign-off gatesim of the top: 20 of 20 runs pass on the first pass's netlists and on the second pass's.
    * - L7
      - Detailed routing took about 0.16 ns of hold slack from the partition's memory inputs and framer outputs against
        their global routes (-0.11 ns after routing at a 0.1 ns margin).
@@ -282,12 +282,12 @@ not yet run.
        more hold budget than sign-off's. A hold miss left after routing is repaired on the extracted database. A
        margin of 0.25 ns on every path was tried first and gave about 3,400 delay cells, most on paths that routing
        does not slow.
-     - Partition third pass.
+     - Partition third pass: sign-off hold +0.090 ns, no repair after routing needed.
    * - L8
      - The chain's return from ``u_port3`` to ``scan_out[4]``, 6 mm, missed the functional output budget by 0.18 ns.
      - minor
      - The top's chains run through the partitions from east to west and end at ``u_port0``.
-     - Top second pass.
+     - Top second pass: sign-off slack passes; the scan shift simulation passes through all five chains.
 
 Checked and found sound
 -----------------------
