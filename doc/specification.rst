@@ -631,8 +631,10 @@ Framer and configuration links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The framer ports leave 6.43 - 2.6 - 0.19 = 3.64 ns from pin to the first register and 6.43 - 2.9 - 0.19 = 3.34 ns
-from the last register to the pin. At the top these ports run 15.12 um from the die edge to the partition edge,
-through the top's port buffer. The configuration ports leave 8.51 - 3.8 - 0.26 = 4.45 ns in and
+from the last register to the pin. At the top these ports run straight across the 15.12 um south gap to the
+partition pin, with no port buffer. The partition is closed against 2.8 ns in and 3.1 ns out, which leaves the top
+0.2 ns for that run, and it closes hold on these ports itself, with 0.25 ns to spare on inputs and 0.4 ns on
+outputs, so that the gap holds no delay cell. The configuration ports leave 8.51 - 3.8 - 0.26 = 4.45 ns in and
 8.51 - 3.4 - 0.26 = 4.85 ns out, and are registered under the ``cfg_*`` pins at the north edge of the centre region.
 
 Scheduling rules
