@@ -23,3 +23,4 @@ Partition third pass,37e7792,port_scheduler,detailed route (flow),+0.309,0,+0.54
 Partition third pass,37e7792,port_scheduler,sign-off,+0.148,0,,+0.090,0,0,"1,176,072","25,407"
 Top second pass,37e7792,upstream_shaper,global route,0.000,0,+0.339,+0.100,0,,"7,859,778","10,066"
 Top second pass,37e7792,upstream_shaper,detailed route (flow),0.000,0,+0.156,+0.053,0,0,"7,859,778","10,215"
+Top second pass,37e7792,upstream_shaper,sign-off,+0.097,0,,+0.092,0,,"7,859,778","10,215"
