@@ -7,8 +7,9 @@ views (``make views``, one corner a session) and its merged GDS came from the co
 which is the same netlist, placement and clock tree as the record "Partition third pass" but was routed once more
 by the route stage of commit d9915be. That route stage extracted parasitics before saving, which dropped the
 router's min-area patches (the partition's own sign-off then found 9,938 Min_Area markers), and its hold repair
-added 16 delay cells. Its pins and abstract are those of the final partition, and the sign-off figures below that
-rest on the partition's inside are marked.
+added 16 delay cells. Its abstract is byte-identical to the final partition's. The top's sign-off times the
+partition by its Liberty views, so only lvs and levels rest on which copy was merged, and both were run again with
+the signed-off copy (below).
 
 Changes since the first pass
 ----------------------------
