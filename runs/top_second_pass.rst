@@ -118,7 +118,7 @@ Sign-off
      - 11 of 12 items; ``inside/port_scheduler`` is open, since the merged partition copy has no passing
        sign-off
    * - drc
-     - not judged: the deck run (KLayout, seven decks, four at a time) had not finished after 70 minutes
+     - not judged: the deck run (KLayout, seven decks, four at a time) had not finished after 90 minutes
        when this record was written, and was stopped. No DRC result of the top exists yet.
 
 With the signed-off partition merged instead, ``flow/gds.py`` wrote ``build/top_final/6_final.gds`` from this
