@@ -22,17 +22,27 @@ link_design $top
 puts "FLAT instances [llength [get_cells -hierarchical *]]"
 
 # parasitics, the partition's once for every copy
+# only the corner's first file is read with -corner and the rest are added to
+# it by name, since each read with -corner starts the corner afresh and kept
+# only the last copy's parasitics
 foreach corner {slow fast} {
   set top_spef [lindex [array get ::env TOP_SPEF_[string toupper $corner]] 1]
   set partition_spef [lindex [array get ::env PARTITION_SPEF_[string toupper $corner]] 1]
+  set target [list -corner $corner]
   if {$top_spef ne ""} {
-    read_spef -corner $corner $top_spef
+    read_spef {*}$target $top_spef
+    set target [list -name $corner]
   }
   if {$partition_spef ne ""} {
     foreach instance $instances {
-      read_spef -corner $corner -path $instance $partition_spef
+      read_spef {*}$target -path $instance $partition_spef
+      set target [list -name $corner]
     }
   }
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner
+  set annotation [sta::redirect_string_end]
+  puts "FLAT parasitics $corner: [join [regexp -all -inline {\d+ (?:\S+ )?unannotated} $annotation] {, }] drivers"
 }
 
 # constraints
@@ -40,7 +50,31 @@ foreach corner {slow fast} {
 # its clocks, port delays, loads and case analysis belong to its own ports
 # and are left to the top's SDC
 set ::clock_tree_built 1
+
+# port delays against the top's own registers
+# while the top's SDC is read, at_mean_arrival is shown the top's registers
+# only, as in the top's sign-off, which leaves partitions and memories out as
+# blocks. over the whole session its mean and reference fall in a partition
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_flat {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  lmap pin $found {
+    set instance [$pin instance]
+    if {[lindex [split [get_full_name $instance] /] 0] in $::instances || [[$instance cell] name] in $::env(MEMORIES)} {
+      continue
+    }
+    set pin
+  }
+}
 read_sdc constraints/$top.$mode.sdc
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  puts "FLAT port reference [string map {, " "} $name]"
+}
 set_propagated_clock [all_clocks]
 
 set skipped {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell set_load
