@@ -631,9 +631,9 @@ Framer and configuration links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The framer ports leave 6.43 - 2.6 - 0.19 = 3.64 ns from pin to the first register and 6.43 - 2.9 - 0.19 = 3.34 ns
-from the last register to the pin. At the top these ports run straight across the 15.12 um south gap to the
-partition pin, with no port buffer. The partition is closed against 2.8 ns in and 3.1 ns out, which leaves the top
-0.2 ns for that run, and it closes hold on these ports itself, with 0.25 ns to spare on inputs and 0.4 ns on
+from the last register to the pin. At the top each of these ports meets one buffer in the 30.24 um south gap, placed in
+the column of its partition pin, so the link is one short vertical run. The partition is closed against 2.8 ns in
+and 3.1 ns out, which leaves the top 0.2 ns for the buffer and the run, and it closes hold on these ports itself, with 0.25 ns to spare on inputs and 0.4 ns on
 outputs, so that the gap holds no delay cell. The configuration ports leave 8.51 - 3.8 - 0.26 = 4.45 ns in and
 8.51 - 3.4 - 0.26 = 4.85 ns out, and are registered under the ``cfg_*`` pins at the north edge of the centre region.
 
@@ -819,11 +819,12 @@ Top
 ~~~
 
 The top's floorplan script derives the top from the partition outline. Its height is the partition's plus the
-15.12 um south gap and the 136.08 um north channel, rounded up to a 15.12 um step, and its width is six times that.
+30.24 um south gap and the 120.96 um north channel, rounded up to a 15.12 um step, and its width is six times that.
 With the partition at 1,197.12 x 997.92 um the top is 6,894.72 x 1,149.12 um. From west to east it holds a 60 um
 margin for the clock, reset and scan pins, ``u_port0`` and ``u_port1`` (R0) with a 39.84 um plain channel, the
 centre region (1,906.56 um), ``u_port2`` and ``u_port3`` (MY, so that their notches face the centre) with a
-39.84 um channel, and a 60 um margin. The partitions sit 15.12 um above the south edge.
+39.84 um channel, and a 60 um margin. The partitions sit 30.24 um above the south edge, which leaves four rows
+under each partition for the 76 framer port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -851,14 +852,14 @@ centre region (1,906.56 um), ``u_port2`` and ``u_port3`` (MY, so that their notc
      - 5,637.60 + 1,197.12, then 60.00 to 6,894.72
 
 The channels are 39.84 um (83 tracks of 0.48 um) rather than 40 um, so that all origins lie on the site and track
-grid. The partition height and the 15.12 um offset are multiples of 1.68 um, so the partitions' reserved Metal5
+grid. The partition height and the 30.24 um offset are multiples of 1.68 um, so the partitions' reserved Metal5
 tracks line up with the top's.
 
-The north channel runs the whole length above the partitions and is 1,149.12 - 15.12 - 997.92 = 136.08 um tall
-(36 rows). It holds 324 horizontal tracks on each of Metal3 and Metal5 at 0.42 um, of which Metal5 keeps 81 free
+The north channel runs the whole length above the partitions and is 1,149.12 - 30.24 - 997.92 = 120.96 um tall
+(32 rows). It holds 288 horizontal tracks on each of Metal3 and Metal5 at 0.42 um, of which Metal5 keeps 72 free
 for the chip, and Metal4 and Metal2 cross it vertically. It carries the buses of ``u_port0`` and ``u_port3`` over
 their neighbours (186 signals each), with repeater rows, the clock trunks, resets, test controls and the scan chains
-between partitions. Over ``u_port1`` that is about 206 signals against 567 horizontal signal tracks, or 486 if
+between partitions. Over ``u_port1`` that is about 206 signals against 504 horizontal signal tracks, or 432 if
 the top's Metal5 straps fill a third of the reserved-track windows.
 
 In the centre region the two group memories sit side by side at the south, 40.32 um apart and pins facing north,

@@ -27,10 +27,15 @@ report_hold 6_3_global_route_unrepaired
 
 # timing repair
 # on the global routes' parasitics, then again over the nets that the new
-# and resized cells change. setup keeps 0.6 ns of margin, since sign-off's
+# and resized cells change. a level whose long nets the placement estimate
+# reads short has slew and load repaired here too, with margin for sign-off's
+# extraction. setup keeps 0.6 ns of margin, since sign-off's
 # slow extraction has about 12% more capacitance than this estimate and hold
 # repair takes back about 0.1 ns
 global_route -start_incremental
+if {$route_repair_design} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

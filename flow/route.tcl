@@ -16,10 +16,10 @@ set eco_hold_margin 0.05
 source flow/eco.tcl
 
 # antennas left after routing
-# global routing repairs them with margin, and one more round mends the few
-# nets that detailed routing or the hold repair makes longer than their
-# global routes
-if {[check_antennas] > 0} {
+# global routing repairs them with margin, and up to three more rounds mend
+# the few nets that detailed routing or the hold repair makes longer than
+# their global routes
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   set routed_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set routed_cells [$inst getName] 1

@@ -1,5 +1,7 @@
 include = "signoff/upstream_shaper.limits.toml"
 design = "designs/upstream_shaper.json"
+# the top is 7.9 mm2 of core with fill: its KLayout decks take hours, so every tool time-out is multiplied
+patience = 4
 
 # the level's build folder, as make's BUILD, and the partition's (signoff run ... -D build=FOLDER)
 [vars]

@@ -23,8 +23,9 @@ set macro_masters [list $group_memory_master]
 set aspect_ratio 6
 set west_margin 60.0
 set partition_channel 39.84
-set partition_south_gap 15.12
-set north_channel 136.08
+# the south gap holds four rows of framer port buffers under the partition pins
+set partition_south_gap 30.24
+set north_channel 120.96
 set centre_minimum 1500.0
 set height_step 15.12
 set site_pitch 0.48
@@ -58,7 +59,7 @@ set top_metal1_pitch 75.60
 set top_metal2_width 3.00
 set top_metal2_pitch 60.48
 # first TopMetal2 centre, clear of the ends of the partitions' TopMetal1 pins
-set top_metal2_first 22.68
+set top_metal2_first 37.80
 
 # placement
 set place_density 0.55
@@ -81,8 +82,12 @@ set trunk_offsets {clk_core 40.0 clk_pon 80.0}
 set hold_margin 0.1
 
 # routing
+# the links between the centre and the partitions' notches run a millimetre
+# and more, and some are routed longer than the placement estimate reads
+set route_repair_design 1
+
 # the top's cells fill a twentieth of its rows, and its framer links run
-# sideways only in the 15 um gap under the partitions, which the partition's
+# sideways only in the 30 um gap under the partitions, which the partition's
 # heavier adjustments would halve
 set routing_layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

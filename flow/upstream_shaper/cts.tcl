@@ -202,6 +202,61 @@ proc mean_register_arrival {port} {
   return [expr {$total / $count}]
 }
 
+# far registers
+# the tree builder can hang a register on a mid-level net whose other loads
+# lie half a millimetre or more away, and the long wire then slews past the
+# clock pin limit. such registers get a buffer of their own among them
+proc isolate_far_registers {reach} {
+  set block [ord::get_db_block]
+  set limit [$block micronsToDbu $reach]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(s?df|dl)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        dict lappend far [expr {$x < $driver_x ? "west" : "east"}] [list $x $y [$iterm getName]]
+      }
+    }
+
+    # one buffer for each side of the driver, at the middle of its registers
+    dict for {side entries} $far {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach entry $entries {
+        lassign $entry x y name
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $name]
+      }
+      set count [llength $entries]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clkbuf_far_$inserted \
+        -net_name clknet_far_$inserted \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $inserted buffers for registers over $reach um from their clock driver"
+}
+
 # tree balance
 # first the nearer partitions' branches are delayed to the farthest one's
 # arrival. then the top's registers, which must see the clock when the
@@ -209,6 +264,7 @@ proc mean_register_arrival {port} {
 # delay, are delayed at their root until the tree's mean arrival is within one
 # buffer of that
 proc balance_tree {} {
+  isolate_far_registers 250.0
   foreach {port root} $::register_roots {
     set latest 0.0
     foreach partition $::partitions {

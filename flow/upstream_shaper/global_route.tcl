@@ -3,7 +3,7 @@
 # can't see the gates behind its inputs or the drivers behind its outputs.
 # a diode stands beside every partition input on the north edge and beside
 # every gate that a north output drives. the framer links on the south edge
-# only cross the 15 um gap to their port buffers, which their diodes would
+# only cross the 30 um gap to their port buffers, which their diodes would
 # crowd further, so those stubs are left to the antenna check of the GDS
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]

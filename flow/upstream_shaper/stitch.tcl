@@ -1,9 +1,20 @@
-# direct framer links
-# a framer port that meets a partition pin sits right under it, so the link
-# crosses the south gap as one straight wire. the port buffers just inserted
-# would stand in that 15 um gap, where they crowd its two rows and turn the
-# links sideways, while the partition's own cells drive and receive them
-set direct {}
+# framer port buffers
+# a framer port that meets a partition pin sits right under it. its buffer
+# is placed in the south gap in the same column, the rows taken in turn from
+# west to east, so that every link stays a short vertical run on Metal4 and
+# the gap's rows fill evenly
+set gap_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$block micronsToDbu $partition_south_gap] && [$box xMax] - [$box xMin] > [$block micronsToDbu 1000.0]} {
+    lappend gap_rows [$box yMin]
+  }
+}
+set gap_rows [lsort -integer $gap_rows]
+if {[llength $gap_rows] < 4} {
+  error "stitch: the south gap has [llength $gap_rows] full rows, at least four are needed for the framer port buffers"
+}
+set framer_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -16,13 +27,20 @@ foreach bterm [$block getBTerms] {
     set inner [$buffer findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
     set others [lsearch -all -inline -not -exact [[$inner getNet] getITerms] $inner]
     if {[llength $others] == 1 && [[[[lindex $others 0] getInst] getMaster] getName] eq $partition_master} {
-      lappend direct [$buffer getName]
+      lappend framer_buffers [list [lindex [[lindex $others 0] getAvgXY] 1] $buffer]
     }
   }
 }
-if {$direct ne {}} {
-  remove_buffers {*}$direct
+set index 0
+foreach entry [lsort -integer -index 0 $framer_buffers] {
+  lassign $entry x buffer
+  set width [[$buffer getMaster] getWidth]
+  set site [$block micronsToDbu $site_pitch]
+  $buffer setLocation [expr {($x - $width / 2) / $site * $site}] [lindex $gap_rows [expr {1 + $index % 4}]]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
+puts "stitch: $index framer port buffers under their partition pins"
 
 # partition chains
 # each top chain runs through the top's own flops of its clock, then through
