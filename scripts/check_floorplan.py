@@ -41,16 +41,16 @@ TARGETS = {
     "upstream_shaper": {
         "aspect": 6.0,
         "halo": 20.16,
-        "partitions": {"u_port0": (60.00, "R0"), "u_port1": (1224.48, "R0"),
-                       "u_port2": (4182.72, "MY"), "u_port3": (5347.20, "MY")},
-        "partition_y": 15.12,
+        "partitions": {"u_port0": (60.00, "R0"), "u_port1": (1296.96, "R0"),
+                       "u_port2": (4400.64, "MY"), "u_port3": (5637.60, "MY")},
+        "partition_y": 30.24,
         "pins": {
             "west": ["clk_*", "rst_*", "test_mode", "scan_*"],
             "north": ["cfg_*"],
             "south": ["pon*"],
         },
         "chains": {"clk_core": 4, "clk_pon": 1},
-        "settings": {"aspect_ratio": 6, "partition_channel": 39.84, "partition_south_gap": 15.12},
+        "settings": {"aspect_ratio": 6, "partition_channel": 39.84, "partition_south_gap": 30.24},
     },
 }
 
@@ -79,7 +79,8 @@ def flow_settings(level, names):
     config = pathlib.Path("flow") / level / "config.tcl"
     if not config.is_file():
         return None
-    script = f"source {config}\n" + "".join(
+    # the top's config names its views under the build folder
+    script = f"set ::env(BUILD) build/{level}\nsource {config}\n" + "".join(
         f"if {{[info exists {name}]}} {{ puts \"{name}=[set {name}]\" }}\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     values = {}

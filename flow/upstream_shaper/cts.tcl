@@ -210,10 +210,19 @@ proc isolate_far_registers {reach} {
   set block [ord::get_db_block]
   set limit [$block micronsToDbu $reach]
   set inserted 0
-  foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} {
       continue
     }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm GATE_N]
+    }
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
     set driver "NULL"
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -224,34 +233,28 @@ proc isolate_far_registers {reach} {
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(s?df|dl)} [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        dict lappend far [expr {$x < $driver_x ? "west" : "east"}] [list $x $y [$iterm getName]]
-      }
+    lassign [$clock_pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+      dict lappend far "[$net getName] [expr {$x < $driver_x ? "west" : "east"}]" [list $x $y [$clock_pin getName]]
     }
+  }
 
-    # one buffer for each side of the driver, at the middle of its registers
-    dict for {side entries} $far {
-      set sum_x 0
-      set sum_y 0
-      set pins {}
-      foreach entry $entries {
-        lassign $entry x y name
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins [get_pins $name]
-      }
-      set count [llength $entries]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clkbuf_far_$inserted \
-        -net_name clknet_far_$inserted \
-        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-      incr inserted
+  # one buffer for each side of the driver, at the middle of its registers
+  dict for {key entries} $far {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $entries {
+      lassign $entry x y name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins $name]
     }
+    set count [llength $entries]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clkbuf_far_$inserted \
+      -net_name clknet_far_$inserted \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    incr inserted
   }
   estimate_parasitics -placement
   puts "cts: $inserted buffers for registers over $reach um from their clock driver"

@@ -118,7 +118,8 @@ set_io_pin_constraint -pin_names [ports_matching $centre_south_pins] \
   -region bottom:[expr {$centre_middle - 10}]-[expr {$centre_middle + 10}]
 
 # A framer port that drives or reads a partition pin directly sits right under that pin, so the link
-# crosses the south gap in one straight Metal4 run. Others stay inside their own partition's span.
+# crosses the south gap in one straight Metal4 run. place_pin takes the pin's centre, which is set half
+# the pin's length inside the die. Others stay inside their own partition's span.
 set pin_layer [$tech findLayer $vertical_pin_layer]
 set pin_width [ord::dbu_to_microns [$pin_layer getWidth]]
 set direct_ports {}
@@ -131,7 +132,7 @@ foreach name [ports_matching {pon[0-9]_*}] {
     }
   }
   if {$x ne {}} {
-    place_pin -pin_name $name -layer $vertical_pin_layer -location [list $x 0] \
+    place_pin -pin_name $name -layer $vertical_pin_layer -location [list $x 0.5] \
       -pin_size [list $pin_width 1.0] -placed_status
     lappend direct_ports $name
   } else {
