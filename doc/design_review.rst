@@ -288,6 +288,51 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
      - minor
      - The top's chains run through the partitions from east to west and end at ``u_port0``.
      - Top second pass: sign-off slack passes; the scan shift simulation passes through all five chains.
+   * - L9
+     - The top's sign-off found 304 framer ports that meet a partition pin with no buffer between. The second pass
+       had taken those buffers out, since the 15.12 um south gap held only two rows under each partition.
+     - minor
+     - The south gap is 30.24 um, four rows under each partition, and the north channel 120.96 um, so the outline is
+       unchanged. Each framer port has a buffer in the column of its partition pin.
+     - Top fourth pass: sign-off electrical passes, port buffers included. All 304 buffers stand within 2.4 um of
+       their pins.
+   * - L10
+     - Slew up to 3.02 ns and loads up to 472.8 fF on the frame number links to ``u_port0`` and ``u_port1`` and on
+       configuration links, routed a millimetre and more along the north channel, which the placement estimate had
+       read within the kit's limits.
+     - moderate
+     - The top repairs slew and load again on the global routes with 20% margin, against 240 fF and 2.0 ns in its
+       flow constraints.
+     - Top fourth pass: sign-off electrical passes. The third pass, with the repair on the global routes alone, left
+       2.615 ns and 344.5 fF.
+   * - L11
+     - The tree builder hung port-link registers on clock nets whose driver stood 0.7 to 1.5 mm away, with 221.68 ps
+       (second pass) and 246.76 ps (third pass) of clock slew against 150 ps.
+     - minor
+     - A register more than 250 um from its clock net's driver gets a buffer of its own, among the registers of its
+       side, before the tree is balanced.
+     - Top fourth pass: sign-off clocks passes.
+   * - L12
+     - 18 nets stayed over the antenna ratio after the one repair round after routing.
+     - minor
+     - Up to three rounds, each with detailed routing of the nets that the diodes change.
+     - Top third and fourth passes: no antenna net (fourth pass 68, 11, 2, 0 nets over the rounds).
+   * - L13
+     - The kit's NW.b1 rule (1.8 um of p-well between n-wells of different nets) fails at the four lower corners of
+       the group memories, where the rows ended 0.96 um short of the memory.
+     - minor
+     - Rows end 2.4 um short of every block at the top.
+     - Top fifth pass, sign-off drc.
+   * - L14
+     - In ``shift`` and ``capture``, ``rst_core_n`` reaches the flops of ``u_port3`` 8.12 ns after the port, against
+       the top's 6.43 ns bound: 3.44 ns of top wiring to the east end, then 4.68 ns through the partition's input
+       buffer and a chain of seven ``sg13g2_buf_1`` in its reset tree. Each level bounds its own reset ports at
+       6.43 ns, and neither sees the sum.
+     - moderate
+     - Open. The partition's flow constraints need ``test_mode`` free and a reset bound of the partition's share
+       (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
+       trunk to the partitions' reset pins.
+     - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass.
 
 Checked and found sound
 -----------------------

@@ -32,7 +32,8 @@ set site_pitch 0.48
 set row_height 3.78
 set group_memory_gap 40.32
 set macro_halo 20.16
-set block_halo_x 0.96
+# rows end 2.4 um short of a block, so that a cell's n-well keeps the kit's 1.8 um from a memory's
+set block_halo_x 2.40
 set block_halo_y 1.00
 
 # pins
