@@ -76,13 +76,14 @@ expect_failure rules_missing_database "no file" \
 # scan shift: a chain report one flop short, and a chain that skips a flop
 stitched=build/port_scheduler/6_1_stitch.odb
 chains=build/port_scheduler/reports/scan_chains.tsv
-awk -F'\t' '$1 != 2 || $5 != 793' "$chains" > "$out/short_chain.tsv"
-expect_failure scan_short_report "^CHAIN 2 793 flops: .*FAILED" \
+last=$(awk -F'\t' '$1 == 2 {position = $5} END {print position}' "$chains")
+awk -F'\t' -v last="$last" '$1 != 2 || $5 != last' "$chains" > "$out/short_chain.tsv"
+expect_failure scan_short_report "^CHAIN 2 $last flops: .*FAILED" \
   env CHAINS="$out/short_chain.tsv" DATABASE="$stitched" OUT="$out/scan_short" bash scripts/scan_shift.sh port_scheduler
 SOURCE_DB=$stitched CHAINS=$chains BROKEN_DB=$out/broken_scan.odb \
   openroad -no_init -no_splash -exit tests/cases/break_scan.tcl > "$out/break_scan.log" 2>&1 \
   || { echo "FAIL break_scan: could not write the broken database (build/selftest/break_scan.log)"; failed=$((failed + 1)); }
-expect_failure scan_skipped_flop "^CHAIN 1 794 flops: .*FAILED" \
+expect_failure scan_skipped_flop "^CHAIN 1 [0-9]+ flops: .*FAILED" \
   env DATABASE="$out/broken_scan.odb" OUT="$out/scan_skipped" bash scripts/scan_shift.sh port_scheduler
 expect_failure scan_missing_report "no chain report" \
   env CHAINS="$out/missing.tsv" OUT="$out/scan_missing" bash scripts/scan_shift.sh port_scheduler
