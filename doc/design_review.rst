@@ -332,7 +332,7 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
      - Open. The partition's flow constraints need ``test_mode`` free and a reset bound of the partition's share
        (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
        trunk to the partitions' reset pins.
-     - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass.
+     - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth.
 
 Checked and found sound
 -----------------------

@@ -24,3 +24,4 @@ synthesized cells.
    partition_second_pass
    partition_third_pass
    top_second_pass
+   top_third_to_fifth_pass

@@ -24,3 +24,7 @@ Partition third pass,37e7792,port_scheduler,sign-off,+0.148,0,,+0.090,0,0,"1,176
 Top second pass,37e7792,upstream_shaper,global route,0.000,0,+0.339,+0.100,0,,"7,859,778","10,066"
 Top second pass,37e7792,upstream_shaper,detailed route (flow),0.000,0,+0.156,+0.053,0,0,"7,859,778","10,215"
 Top second pass,37e7792,upstream_shaper,sign-off,+0.097,0,,+0.092,0,,"7,859,778","10,215"
+Top third pass,c382966,upstream_shaper,detailed route (flow),0.000,0,+0.114,+0.048,0,0,"7,859,778","10,616"
+Top fourth pass,1d6d159,upstream_shaper,detailed route (flow),0.000,0,0.000,+0.042,0,0,"7,859,778","10,964"
+Top fifth pass,e95a628,upstream_shaper,global route,0.000,0,+0.189,+0.101,0,,"7,859,778","10,819"
+Top fifth pass,e95a628,upstream_shaper,detailed route (flow),0.000,0,+0.077,+0.059,0,0,"7,859,778","10,974"
