@@ -68,7 +68,7 @@ $(STAMPS)/global_route: $(BUILD)/6_2_cts.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,global_route)
 
 $(STAMPS)/route: $(BUILD)/6_3_global_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl flow/eco.tcl flow/extract.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG)
 
 # hardened blocks whose routed GDS replaces their abstract in a level's GDS
 GDS_BLOCKS_upstream_shaper = $(BUILD)/views/port_scheduler.lef:$(PARTITION_BUILD)/6_final.gds

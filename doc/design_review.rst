@@ -322,7 +322,7 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
        the group memories, where the rows ended 0.96 um short of the memory.
      - minor
      - Rows end 2.4 um short of every block at the top.
-     - Top fifth pass, sign-off drc.
+     - Top fifth pass: sign-off drc passes, the kit's extra decks included.
    * - L14
      - In ``shift`` and ``capture``, ``rst_core_n`` reaches the flops of ``u_port3`` 8.12 ns after the port, against
        the top's 6.43 ns bound: 3.44 ns of top wiring to the east end, then 4.68 ns through the partition's input

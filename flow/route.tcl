@@ -8,6 +8,9 @@ read_tree_constraints
 # passes stops there and keeps its markers
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 40 -verbose 1
+
+# clock trunks on Metal4 and Metal5 (rule 1)
+source flow/clock_trunks.tcl
 save_checkpoint 6_4_route
 
 # last hold misses
@@ -16,10 +19,10 @@ set eco_hold_margin 0.05
 source flow/eco.tcl
 
 # antennas left after routing
-# global routing repairs them with margin, and up to three more rounds mend
+# global routing repairs them with margin, and up to five more rounds mend
 # the few nets that detailed routing or the hold repair makes longer than
 # their global routes
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
   set routed_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set routed_cells [$inst getName] 1
@@ -46,6 +49,8 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
+# the hold repair and the antenna rounds route some trunk nets again
+source flow/clock_trunks.tcl
 set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
 
 # fill

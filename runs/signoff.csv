@@ -14,3 +14,18 @@ port_scheduler,setup_slack_ns,0.148457
 port_scheduler,synth_cells,21931
 port_scheduler,timed_endpoints,30860
 port_scheduler,wire_length_um,1.49577e+06
+upstream_shaper,bench_frame_cycles,4857
+upstream_shaper,bench_grant_latency_cycles,13
+upstream_shaper,cell_area_um2,179881
+upstream_shaper,core_area_um2,7.85978e+06
+upstream_shaper,die_area_um2,7.92286e+06
+upstream_shaper,excepted_endpoints,5250
+upstream_shaper,exceptions,17
+upstream_shaper,hold_slack_ns,0.058317
+upstream_shaper,max_delays_ns,6.43
+upstream_shaper,period_ns,8.51
+upstream_shaper,power_mw,136.411
+upstream_shaper,setup_slack_ns,0
+upstream_shaper,synth_cells,6810
+upstream_shaper,timed_endpoints,13962
+upstream_shaper,wire_length_um,1.84465e+06

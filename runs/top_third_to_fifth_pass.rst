@@ -92,7 +92,9 @@ port buffers stand under their partition pins, and 10 registers got a clock buff
 Sign-off
 --------
 
-``signoff run signoff/upstream_shaper.toml -D build=build/top5 -D partition=build/ps_final -j 8 --record``:
+``signoff run signoff/upstream_shaper.toml -D build=build/top5 -D partition=build/ps_final -j 8 --record``
+(``--out build/signoff_top5``) gave ``SIGNOFF PASS upstream_shaper: 30 passed``, and its figures are in
+``signoff.csv``:
 
 .. code-block:: text
 
@@ -100,6 +102,15 @@ Sign-off
    PASS  slack        57 of 57 items passed
    PASS  clocks       24 of 24 items passed
    PASS  antenna      1 of 1 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed        (28 of 30, and 18 of 20 in control logic)
+   PASS  drc          3 of 3 items passed, 6646 s
+         note: density was not checked
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS upstream_shaper: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The DRC run took 111 minutes at ``-j 8``, most of it in two of the kit's extra decks at one thread each. Both levels
+now have a passing sign-off: the partition's third pass and this top, which merges it.
 
 Every slack item passes: setup with 0 ns at the lockup latch inputs, which borrow, output setup +0.924 ns, hold
 +0.058 ns at the fast corner, recovery +0.974 ns in ``shift``. The third pass had failed electrical (2 pins at
@@ -156,3 +167,14 @@ sum (design review L14, open).
    6.109   data required time
   -2.012   slack (VIOLATED)
 
+
+Rule 1 step, after these passes
+-------------------------------
+
+``flow/clock_trunks.tcl`` (commit 8d45c6d) routes every trunk net under 90% again on Metal4 and Metal5 alone, then
+the nets that this run's markers name on the flow's layers around them. Run on copies of the partition's third pass
+and the top's second pass, it took the partition from 51 of 287 short trunk nets to 0 (share 98.3%) and the top from
+80 of 311 to 0 (99.4%), with no router or ``check_drc`` marker and setup and hold within 1 ps. At the top the hold
+repair and the antenna rounds routed four trunk nets again, so ``flow/route.tcl`` now sources the step after
+detailed routing and once more after the antenna rounds, and the rounds go up to five, since three antenna nets were
+left after three rounds in that trial. No sign-off pass has yet run on the route stage with the step.

@@ -10,15 +10,15 @@ token buckets, deadline bins and a four-cycle decision loop, with three SRAMs. T
 
 ## Status
 
-The design is not signed off. Both levels have been taken from RTL to GDS at full size on their designed floorplans
-at the real clocks, and every `signoff` check has run on both. The partition's third pass is signed off:
-`SIGNOFF PASS port_scheduler` with 28 checks passed, its figures in `runs/signoff.csv`. The top's fifth pass passes
-every check that had finished when this landed, slack, electrical, clocks, antenna, equivalence, crossings, gate
-simulation, IR and LVS among them; its DRC run is described under "Top third to fifth passes" in `runs/`.
-Rule 1 is missed by short clock trunk nets at both levels, and flat timing of both levels together misses the
-test-mode reset bound to the far partition (design review L14). Every miss stands in `tb/pending` with its figure,
-and the run records in `runs/` give the causes. `make signoff`, the whole rebuild with sign-off, has not yet been
-run end to end.
+Both levels pass sign-off. The partition's third pass gives `SIGNOFF PASS port_scheduler` with 28 checks passed, and
+the top's fifth pass, which merges that partition, gives `SIGNOFF PASS upstream_shaper` with 30 checks passed, DRC
+with the kit's extra decks and LVS included. Their figures are in `runs/signoff.csv`, and the records "Partition
+third pass" and "Top third to fifth passes" in `runs/` give the runs. The design is not yet done, since two of the
+project's own checks still fail. Rule 1 is missed by short clock trunk nets at both levels (51 and 87 nets under
+90%). Flat timing of both levels together misses the test-mode reset bound to the far partition by 1.94 ns (design
+review L14). Both misses stand in `tb/pending` with their causes. The flow now carries the rule 1 step
+(`flow/clock_trunks.tcl`) and more antenna rounds, which came after these databases and have not yet run in a
+sign-off pass. `make signoff`, the whole rebuild with sign-off, has not yet been run end to end.
 
 RTL freeze is declared at commit ea9bdb3 for both levels. From that commit on, an RTL change needs a reason from a
 report, a review row or a failing test. `doc/specification.rst` states the die outline that the frozen RTL's
@@ -42,7 +42,7 @@ for the top.
 | port-register skew across the partitions | 142 ps (`clk_core`), 183 ps (`clk_pon`), at most 300 | Top fifth pass (`make targets`) |
 | coverage 90% of lines and branches | partition 99.5% of lines and 98.1% of branches | Partition third pass |
 | mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | Partition third pass; Top fifth pass |
-| DRC and LVS | partition clean (sign-off); top LVS passes with the signed-off partition merged (`--only lvs,levels`), top DRC not yet judged (its deck run did not finish in the time given) | Partition third pass; Top second pass |
+| DRC and LVS | clean at both levels (sign-off, the kit's extra decks included) | Partition third pass; Top fifth pass |
 
 ## Tools
 
