@@ -193,12 +193,6 @@ foreach net $trunk_nets {
 }
 set trunk_route [short_trunk_nets]
 
-# routing layers of the flow
-set signal_layers [[$trunk_tech findRoutingLayer [$trunk_block getMinRoutingLayer]] getName]-[[$trunk_tech \
-  findRoutingLayer [$trunk_block getMaxRoutingLayer]] getName]
-set clock_layers [[$trunk_tech findRoutingLayer [$trunk_block getMinLayerForClock]] getName]-[[$trunk_tech \
-  findRoutingLayer [$trunk_block getMaxLayerForClock]] getName]
-
 # guides held back
 # a net without guides keeps its wires, so each run gets guides only for
 # the nets that it may move
@@ -265,7 +259,7 @@ while {$trunk_round < 3 && ([llength $trunk_route] > 0 || $trunk_markers != 0)} 
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   pin_access
   file delete $reports/6_4_route_drc.rpt
   detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -no_pin_access -verbose 1
