@@ -25,3 +25,4 @@ synthesized cells.
    partition_third_pass
    top_second_pass
    top_third_to_fifth_pass
+   partition_reset_trial

@@ -29,3 +29,4 @@ Top fourth pass,1d6d159,upstream_shaper,detailed route (flow),0.000,0,0.000,+0.0
 Top fifth pass,e95a628,upstream_shaper,global route,0.000,0,+0.189,+0.101,0,,"7,859,778","10,819"
 Top fifth pass,e95a628,upstream_shaper,detailed route (flow),0.000,0,+0.077,+0.059,0,0,"7,859,778","10,974"
 Top fifth pass,e95a628,upstream_shaper,sign-off,0.000,0,,+0.058,0,0,"7,859,778","10,974"
+Partition reset share trial,04ce6fe with the trial's constraints,port_scheduler,sign-off,+0.237,0,,+0.087,0,0,"1,176,072","25,467"
