@@ -32,10 +32,8 @@ that stands.
      - rows end 2.4 um short of every block
      - the fourth pass's DRC found four NW.b1 markers at the group memories' lower corners (L13)
 
-.. image:: top-fourth-pass.png
+.. image:: top-fifth-pass.png
    :width: 100%
-
-The picture is the fourth pass. The fifth differs only in the rows beside the blocks.
 
 Stage figures of the fifth pass
 -------------------------------

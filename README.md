@@ -6,7 +6,7 @@ IHP SG13G2 at 117.5 MHz. The top level `upstream_shaper` holds four copies of th
 time base and the 256-group service shaper. Each partition schedules grants for 512 flows in four classes from
 token buckets, deadline bins and a four-cycle decision loop, with three SRAMs. The top adds two group memories.
 
-![Top fourth pass](runs/top-fourth-pass.png)
+![Top fifth pass](runs/top-fifth-pass.png)
 
 ## Status
 
