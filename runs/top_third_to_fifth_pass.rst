@@ -175,4 +175,8 @@ and the top's second pass, it took the partition from 51 of 287 short trunk nets
 80 of 311 to 0 (99.4%), with no router or ``check_drc`` marker and setup and hold within 1 ps. At the top the hold
 repair and the antenna rounds routed four trunk nets again, so ``flow/route.tcl`` now sources the step after
 detailed routing and once more after the antenna rounds, and the rounds go up to five, since three antenna nets were
-left after three rounds in that trial. No sign-off pass has yet run on the route stage with the step.
+left after three rounds in that trial. The route stage of commit e23001c, run again on the fifth pass's global routes
+(``make route LEVEL=upstream_shaper BUILD=build/top6``), ended with no router violation and no antenna net, hold
++0.053 / +0.155 ns in the flow's estimate, and ``make rules`` found no rule 1 violation (share 99.4% of 315 trunk
+nets) and none of rules 2 and 3. The step took 743 s after detailed routing and 250 s after the antenna rounds. No
+sign-off has yet run on that database.
