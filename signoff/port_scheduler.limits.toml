@@ -36,3 +36,8 @@ name = "clk_pon"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# outline at RTL freeze: 1,197.12 x 997.92 um, the smallest 1.2:1 rectangle at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1194630

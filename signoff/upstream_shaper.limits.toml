@@ -71,3 +71,8 @@ max = 4860
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 6,894.72 x 1,149.12 um, 6:1 around four partitions in a row
+[[goal]]
+figure = "die_area_um2"
+max = 7922861

@@ -18,9 +18,9 @@ set target_utilization 0.48
 set aspect_ratio 1.2
 set height_step 15.12
 set macro_halo 20.0
-# empty, so that the outline follows the latest synthesis. a fixed
-# {width height} here would override the fitted outline
-set die_size {}
+# outline held at the one declared at RTL freeze, so that a new synthesis
+# cannot move it. empty would fit the outline to the latest synthesis
+set die_size {1197.12 997.92}
 
 # scan
 # chains for each clock, numbered from scan_in[0] in this order

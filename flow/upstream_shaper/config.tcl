@@ -20,6 +20,8 @@ set group_memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $group_memory_master]
 
 # floorplan
+# outline held at the one declared at RTL freeze; empty would follow the partition's height
+set die_size {6894.72 1149.12}
 set aspect_ratio 6
 set west_margin 60.0
 set partition_channel 39.84

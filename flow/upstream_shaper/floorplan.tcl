@@ -30,6 +30,9 @@ if {abs($partition_width - [snap $partition_width $site_pitch]) > 1e-6} {
 # width follows from the 6:1 outline, so the centre region takes whatever the partitions leave.
 set die_height [expr {ceil(($partition_south_gap + $partition_height + $north_channel) / $height_step - 1e-9) * $height_step}]
 set die_width [expr {$aspect_ratio * $die_height}]
+if {$die_size ne {}} {
+  lassign $die_size die_width die_height
+}
 set centre_width [expr {$die_width - 2 * $west_margin - 4 * $partition_width - 2 * $partition_channel}]
 if {$centre_width < $centre_minimum} {
   error "floorplan: centre region $centre_width um is below $centre_minimum um"
