@@ -65,8 +65,9 @@ set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 
 # asynchronous resets
 # Each reset is asserted at any time and only released into a domain through a synchronizer,
-# so the port is bounded to one framer period instead of a clock edge.
-set_max_delay 6.43 -ignore_clock_latency -from [get_ports {rst_core_n rst_pon_n}]
+# so the path is bounded to one framer period instead of a clock edge. The partition's share of
+# that period is 3.0 ns from its pins, and the top's wiring to the pins takes the rest.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_pon_n}]
 # no removal check from a port that has no clock
 set_false_path -hold -from [get_ports {rst_core_n rst_pon_n}]
 

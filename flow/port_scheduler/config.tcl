@@ -35,6 +35,6 @@ set place_repair_timing 1
 set hold_margin 0.1
 
 # routing
-set route_repair_design 0
+set route_repair_design 1
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
