@@ -101,6 +101,12 @@ foreach instance $instances {
     if {$name in $skipped || [string match "*at_mean_arrival*" $words]} {
       continue
     }
+    # an exception on the partition's own ports would find the top's ports of
+    # the same name and bound the whole path to the partition's share, so the
+    # top's SDC alone bounds paths from ports
+    if {[string match "*get_ports*" $words] && $name ne "set"} {
+      continue
+    }
     # a variable that only a skipped port delay reads may name ports of the
     # partition, which the top does not have
     if {[catch {uplevel #0 $words} message]} {
