@@ -151,6 +151,29 @@ live output glitches. Assertion and release both happen on an edge of the domain
 run while a reset is held (at least four cycles of each). In ``test_mode`` the synchronizers are bypassed and the
 reset ports drive the flops directly. No port accepts or offers a transfer while the logic behind it is in reset.
 
+A reset port is asserted at any time, so the path from it is bounded by one ``clk_pon`` period (6.43 ns) rather than
+by a clock edge. In ``test_mode`` that path runs from the top's port to every flop of the four partitions, so the
+bound is shared between the levels:
+
+.. list-table:: Reset bound by level
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Path
+   * - ``upstream_shaper``
+     - 3.2 ns
+     - reset port to each partition's reset pin, through a buffered trunk along the north channel
+   * - ``port_scheduler``
+     - 3.0 ns
+     - reset pin to the recovery check of every flop, through a buffered tree
+   * - margin
+     - 0.23 ns
+     - wire and corner differences between the two levels' views
+
+Each level's flow builds its part against its share with ``test_mode`` free, the partition's sign-off holds its
+share, and flat timing of both levels holds the whole bound.
+
 A reset of ``clk_core`` alone clears the occupancy bitmap, the in-flight buffer, the slot wheels, the time base
 (``now`` starts again at zero on release), the configuration decoder and both sides of each crossing FIFO. Each FIFO
 side sees the other domain's reset through a synchronizer of its clock, so reports and grants held in the FIFOs are
