@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 placed=${1:-build/port_scheduler/5_place.odb}
-out=build/selftest
+out=${SELFTEST_OUT:-build/selftest}
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
@@ -21,7 +21,7 @@ expect_failure() {
     grep -E "$pattern" "$out/$name.log" | head -3 | sed 's/^/    /'
     passed=$((passed + 1))
   else
-    echo "FAIL $name: exit $status, no line matches '$pattern' (build/selftest/$name.log)"
+    echo "FAIL $name: exit $status, no line matches '$pattern' ($out/$name.log)"
     failed=$((failed + 1))
   fi
 }
@@ -38,7 +38,7 @@ expect_failure place_unconstrained "unconstrained (cfg_rsp|report|grant)_" \
 # damaged copy of the placed partition
 SOURCE_DB=$placed DAMAGED_DB=$out/damaged.odb \
   openroad -no_init -no_splash -exit tests/cases/damage_placement.tcl > "$out/damage.log" 2>&1 \
-  || { echo "FAIL damage: could not write the damaged database (build/selftest/damage.log)"; failed=$((failed + 1)); }
+  || { echo "FAIL damage: could not write the damaged database ($out/damage.log)"; failed=$((failed + 1)); }
 expect_failure place_macro_off_grid "off the manufacturing grid" \
   python3 scripts/check_place.py "$out/damaged.odb" "${sdcs[0]}"
 expect_failure place_cut_supply "is not on a POWER net" \
@@ -50,18 +50,34 @@ expect_failure floorplan_halo "^FAIL +keepout/halo" \
 # chains from the stock stitcher, in numbers the plan does not have
 SOURCE_DB=$placed STITCHED_DB=$out/stitched.odb \
   openroad -no_init -no_splash -exit tests/cases/stitch_stock.tcl > "$out/stitch.log" 2>&1 \
-  || { echo "FAIL stitch: could not write the stitched database (build/selftest/stitch.log)"; failed=$((failed + 1)); }
+  || { echo "FAIL stitch: could not write the stitched database ($out/stitch.log)"; failed=$((failed + 1)); }
 expect_failure floorplan_chain_count "^FAIL +scan/chain_count" \
   python3 scripts/check_floorplan.py port_scheduler "$out/stitched.odb"
 expect_failure floorplan_missing_database "no file" \
   python3 scripts/check_floorplan.py port_scheduler "$out/missing.odb"
+
+# damaged copy of the stitched top: u_port1 moved, u_port2 unmirrored, a group
+# memory turned, clk_pon on the north edge and one lockup latch left out
+SOURCE_DB=build/upstream_shaper/6_1_stitch.odb DAMAGED_DB=$out/damaged_top.odb \
+  openroad -no_init -no_splash -exit tests/cases/damage_top.tcl > "$out/damage_top.log" 2>&1 \
+  || { echo "FAIL damage_top: could not write the damaged database ($out/damage_top.log)"; failed=$((failed + 1)); }
+expect_failure floorplan_top_channel "^FAIL +channel/u_port0-1 +49\.84 um" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
+expect_failure floorplan_top_orientation "^FAIL +partition/u_port2 .* R0, target .* MY" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
+expect_failure floorplan_top_memory "^FAIL +macro/bucket_high/orientation +R0, target MX" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
+expect_failure floorplan_top_pin_side "^FAIL +pins/west .*clk_pon" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
+expect_failure floorplan_top_lockup "^FAIL +scan/scan_in\[0\]/lockup +2 sg13g2_dllrq_1" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
 
 # manufacturability rules on a copy of the partition after its clock tree, with
 # every trunk net on Metal2, a flop against its neighbour and two shapes on reserved tracks
 clocked=build/port_scheduler/6_2_cts.odb
 SOURCE_DB=$clocked BROKEN_DB=$out/broken_rules.odb \
   openroad -python -no_init -no_splash -exit tests/cases/break_rules.py > "$out/break_rules.log" 2>&1 \
-  || { echo "FAIL break_rules: could not write the broken database (build/selftest/break_rules.log)"; failed=$((failed + 1)); }
+  || { echo "FAIL break_rules: could not write the broken database ($out/break_rules.log)"; failed=$((failed + 1)); }
 expect_failure rules_trunk_layers "^1 +[0-9]+ +trunk share 0\.0%" \
   python3 scripts/rules.py "$out/broken_rules.odb"
 expect_failure rules_free_site "^rule2 .*\((west|east) " \
@@ -82,7 +98,7 @@ expect_failure scan_short_report "^CHAIN 2 $last flops: .*FAILED" \
   env CHAINS="$out/short_chain.tsv" DATABASE="$stitched" OUT="$out/scan_short" bash scripts/scan_shift.sh port_scheduler
 SOURCE_DB=$stitched CHAINS=$chains BROKEN_DB=$out/broken_scan.odb \
   openroad -no_init -no_splash -exit tests/cases/break_scan.tcl > "$out/break_scan.log" 2>&1 \
-  || { echo "FAIL break_scan: could not write the broken database (build/selftest/break_scan.log)"; failed=$((failed + 1)); }
+  || { echo "FAIL break_scan: could not write the broken database ($out/break_scan.log)"; failed=$((failed + 1)); }
 expect_failure scan_skipped_flop "^CHAIN 1 [0-9]+ flops: .*FAILED" \
   env DATABASE="$out/broken_scan.odb" OUT="$out/scan_skipped" bash scripts/scan_shift.sh port_scheduler
 expect_failure scan_missing_report "no chain report" \
@@ -102,7 +118,7 @@ expect_failure flat_missing_netlist "no netlist of upstream_shaper" \
 mkdir -p "$out/targets/upstream_shaper"
 SOURCE_DB=build/upstream_shaper/5_place.odb WIDENED_DB=$out/targets/upstream_shaper/5_place.odb \
   openroad -no_init -no_splash -exit tests/cases/widen_channel.tcl > "$out/widen_channel.log" 2>&1 \
-  || { echo "FAIL widen_channel: could not write the widened database (build/selftest/widen_channel.log)"; failed=$((failed + 1)); }
+  || { echo "FAIL widen_channel: could not write the widened database ($out/widen_channel.log)"; failed=$((failed + 1)); }
 expect_failure targets_wide_channel "^FAIL +channels/u_port0-u_port1 +49\.84 um" \
   env TARGETS_BUILD="$out/targets" python3 scripts/targets.py upstream_shaper
 expect_failure targets_no_tree "^FAIL +port_skew +needs the top's clock tree" \
