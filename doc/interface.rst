@@ -204,7 +204,10 @@ One quantum is 16 bytes. A frame holds 1,215 quanta, numbered 0 to 1,214.
    * - 19:9
      - backlog
      - quanta waiting at the ONU for this flow, 0 to 2,047
-   * - 31:20
+   * - 21:20
+     - stamp
+     - frame number, modulo 4, of the upstream frame in which the framer received the report
+   * - 31:22
      - reserved
      -
 
@@ -275,23 +278,48 @@ The saturation of the product keeps ``tat - now`` below 2\ :sup:`17` even for a 
 Reports and backlog
 ~~~~~~~~~~~~~~~~~~~
 
-The flow word holds the backlog (quanta still to grant), the outstanding count (quanta granted and assumed not
-yet used by the ONU) and the frame tag of the latest grant counted in it. A report can wait in the framer and the
-intake across one frame boundary, so a report taken while frame ``f`` is current is taken to include every grant
-of frames ``f - 1``, ``f`` and ``f + 1``:
+The flow word holds the backlog (quanta still to grant), the outstanding count and its frame tag. The count holds
+the quanta granted for one frame only, the latest frame for which the flow was granted, and the tag holds that
+frame's number modulo 4. A grant for frame ``g`` adds its size to the count when the tag is ``g``. Otherwise it
+replaces the count with its size and sets the tag to ``g``. A flow is granted at most 1,215 quanta in a frame, so
+the count never saturates.
 
-- if the tag equals ``f + 2`` (modulo 4), the count is stale and is first cleared (every access to the flow,
-  refresh included, clears a stale count in the same way);
-- the backlog becomes the reported quanta minus the outstanding count, saturated at zero.
+The framer writes into each report the stamp, the number (modulo 4) of the upstream frame in which it received the
+report. The ONU sends the data of a grant for frame ``g`` in frame ``g``, so a report stamped ``r`` reflects as used
+every grant of a frame before ``r`` and no grant of a frame after ``r``. It may or may not reflect the grants of
+frame ``r``, because the ONU can build its report before or after it sends that frame's data. A report waits in the
+framer and the intake across at most one frame boundary, so it is taken while frame ``r`` or ``r + 1`` is current.
+While frame ``f`` is current, a valid count has a tag of ``f - 1``, ``f`` or ``f + 1``, and the tag less the stamp,
+modulo 4, decides the report:
 
-A grant for frame ``g`` adds its size to the outstanding count (saturated at 2,047) when the tag is ``g - 2``,
-``g - 1`` or ``g``, and otherwise replaces the count with its size. It then sets the tag to ``g``. A report that
-repeats an unchanged queue before its grants are used is therefore never granted twice.
+.. list-table::
+   :header-rows: 1
 
-The rule errs on the safe side. A flow granted in consecutive frames keeps one merged count, so its reports are
-reduced by grants that the ONU has already used. Such a flow is served in bursts every few frames at its mean
-rate, and the ONU's queue can reach about twice the depth it would have with exact counts by frame (64 bits leave
-no room for three counts). A genuine new report that is hidden this way is served once the count goes stale.
+   * - Tag less stamp (mod 4)
+     - Case
+     - Effect of the report
+   * - no count, or 3
+     - every counted grant is reflected
+     - the count is cleared, and the backlog becomes the reported quanta
+   * - 0
+     - the counted grants may be reflected or not
+     - the backlog becomes the reported quanta less the count, saturated at zero
+   * - 1 or 2
+     - the report may include grants of frames before the tag, which the word no longer counts
+     - ignored, and the backlog and count are kept
+
+A report whose stamp is neither ``f`` nor ``f - 1`` (modulo 4) has crossed more than one frame boundary, and it is
+ignored in the same way. Every access (refresh included) first clears a stale count, whose tag equals ``f + 2``
+modulo 4. Every flow is refreshed within 14,340 cycles, less than a frame, so a stale tag is never read as valid.
+
+A report never raises the backlog above the ONU's queue less the grants that the ONU has not yet used, and an
+ignored report keeps a backlog that already met this bound, so no quantum is granted twice. A flow whose reports
+reach the port in every frame is granted every quantum for a frame at most five after the one in which the quantum
+entered the ONU's queue, provided that the port grants each backlog within the frame in which it is formed (no
+defer, rate limit or full frame). A flow granted every frame at a steady rate, with reports taken in the frame of
+their stamp and built before the ONU uses its grant, is granted its demand in every frame. Reports built after the
+use of the grant, or taken in the next frame, are reduced by a grant already used or ignored, and such a flow is
+granted its demand in bursts every second or third frame.
 
 Bins and decisions
 ~~~~~~~~~~~~~~~~~~

@@ -17,13 +17,20 @@ Models
      - Size
    * - ``model/flow_messages.m``
      - messages between the intake, the flow table, the bins, the shaper and the configuration target, each
-       taken atomically, with an ONU that queues data, reports and uses its grants frame by frame
+       taken atomically, with an ONU that queues data, reports and uses its grants frame by frame, and a prompt
+       port chosen at the start
      - 2 flows, 2 bins, 1 class, ONU queue 0 to 2 quanta, maximum grant 2, outstanding count 0 to 3, one report
-       in the intake
+       in the intake, lag bound 5 frames
    * - ``model/flow_pipeline.m``
      - cycle by cycle: the flow-table wheel, the in-flight buffer, the waiting report slot with its forwarding,
        the six-cycle dequeue, the report and requeue inserts, the bin forwarding flops and the occupancy bit
      - 2 flows, 1 bin, 1 class, backlog 0 to 2, maximum grant 2, in-flight buffer of 2 entries
+
+The message model starts either as a free port or as a prompt port. A free port may defer any candidate, move any
+deadline to a later slot and end a frame at any time after the ONU has used the frame's grants. A prompt port
+passes every candidate, has no later deadline and no configuration access, and ends a frame only when every flow
+is idle and every ONU has sent a report in it. Each ONU records, by frame of arrival, the quanta that are not yet
+granted, so the prompt port checks the delay from a quantum's arrival to its grant.
 
 In the message model a message that its receiver does not expect is an error: an insert of a flow that is not
 queued or already in a bin, a dequeue of a flow that is not queued, and a verdict for a flow that is not in
@@ -90,6 +97,10 @@ Properties
    * - the ONU never holds more unused grants than queued data, so no quantum is granted twice
      - invariant
      - messages
+   * - on a prompt port, every quantum is granted for a frame at most five after the one in which it reached the
+       ONU's queue (no quantum is still ungranted when the fourth frame after its arrival ends)
+     - error
+     - messages
    * - the newest copy of every flow word (state, backlog, outstanding count, configuration, ``tat``) is the
        specified one, so no update is lost or undone
      - invariant
@@ -122,7 +133,9 @@ dequeues of one bin, an insert against an open dequeue), and an unreached cover 
 Results
 -------
 
-Runs used Rumur 2025.02.02 with four threads, on the commit that added this manual.
+Runs used Rumur 2025.02.02 with four threads through ``scripts/model.sh``, on the commit that introduced the report
+stamp. The message model with the rule of the previous interface manual (one count merged over three frames, no
+stamp) was run from a copy of the committed model with only the report, verdict and frame rules changed back.
 
 .. list-table::
    :header-rows: 1
@@ -133,18 +146,28 @@ Runs used Rumur 2025.02.02 with four threads, on the commit that added this manu
      - Time
      - Result
    * - ``flow_messages``
-     - 2,591,615
-     - 25,131,334
-     - 124 s
+     - 1,250,933
+     - 11,556,335
+     - 61 s
      - no error
+   * - ``flow_messages``, lag bound 4 frames
+     - 677,699
+     - 5,268,183
+     - 39 s
+     - fails (one thread), quantum granted 5 frames after arrival
+   * - ``flow_messages``, merged count of the previous rule
+     - 817,553
+     - 5,934,661
+     - 11 s
+     - fails, quantum ungranted 5 frames after arrival
    * - ``flow_pipeline``
      - 1,913,696
      - 4,810,296
-     - 36 s
+     - 37 s
      - no error
    * - ``tests/cases/flow_pipeline_lost_backlog.m``
-     - 178
-     - 281
+     - 457
+     - 700
      - 0 s
      - fails as required
 
@@ -174,7 +197,53 @@ The intake FIFO holds at most 8 reports at one per four cycles, far less than a 
 most one frame boundary. The model therefore keeps the outstanding count when the tag is ``f - 1``, ``f`` or
 ``f + 1`` and clears it only for ``f + 2`` (modulo 4), and with that rule it finds no error. The section
 Reports and backlog of the interface manual must state this window. The cost is that a report can be hidden
-for one more frame after a grant.
+for one more frame after a grant. The report stamp below keeps this window for a valid tag.
+
+Report stamp and the count of one frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one count merged over the grants of three frames, a report is reduced by grants that the ONU has already
+used. On a prompt port the message model shows the delay that this causes (run with one thread):
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum, reports 1 and queues a second (queue 2); the report waits in the intake
+   frame 1  the report is taken: backlog 1, bypass, a grant of 1 for frame 2 (count 1, tag 2)
+            flow 1 reports 2, and the report waits in the intake
+   frame 2  onu uses the grant: queue 1
+            the report of 2 is taken: backlog 2 - 1 = 1, the flow is queued
+            flow 1 reports 1, taken at once: backlog 1 - 1 = 0, and the dequeue makes the flow idle
+   frame 3  flow 1 reports 1: the count (tag 2) is kept, backlog 0
+   frame 4  the count is stale and cleared; the report of frame 4 waits in the intake
+            the frame ends with the second quantum of frame 0 not granted
+
+The scheduler cannot tell which of its grants a report reflects. The fix gives it the frame in which the framer
+received the report (the stamp, two reserved bits of the report word) and keeps the grants of one frame in the
+count, so that a report subtracts only the grants of its own frame. The flow word has no room for a second count:
+its 64 bits are taken, and the backlog, count and tag keep their 24 bits. A report stamped before the tag may
+include grants of an earlier frame that the count no longer holds, so it is ignored. An ignored report keeps a
+backlog that was safe when it was set, and the model finds no quantum granted twice.
+
+The lag bound was found by the model. With a bound of 4 frames it fails (run with one thread):
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum, reports 1 (stamp 0) and queues a second; the report waits in the intake
+   frame 1  the report is taken: no count, backlog 1, bypass, a grant of 1 for frame 2 (count 1, tag 2)
+            flow 1 reports 2 (stamp 1), and the report waits in the intake
+   frame 2  onu uses the grant: queue 1
+            the report of 2 is taken: tag 2 is after stamp 1, so the report is ignored
+            flow 1 reports 1 (stamp 2), and the report waits in the intake
+   frame 3  the report of 1 is taken: tag equals stamp, backlog 1 - 1 = 0, though the grant was used
+            flow 1 reports 1 (stamp 3), and the report waits in the intake
+            the frame ends with the second quantum of frame 0 not granted
+
+The trace ends there. In frame 4 the report is taken with tag 2 before stamp 3, the count is cleared and the
+backlog becomes 1, so the quantum is granted for frame 5.
+
+The ignored report and the grant of the stamp's own frame, which a report may or may not reflect, each cost one
+frame. Two counts by frame would remove the ignored case, but they need 11 more bits of the flow word. With a
+bound of 5 frames the model finds no error.
 
 Verdict and waiting report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,4 +289,8 @@ What the models leave out
 - The report intake's depth beyond one request, the clock crossings, resets, the post-reset sweep and the stop
   sequence, and configuration access to the bin and next tables.
 - The group shaper, whose verdict is a free choice of pass or defer, and its forwarding.
-- Saturation of the outstanding count at 2,047 and of the backlog field, which the models bound at 3 and 2.
+- The width of the backlog and of the outstanding count, which the models bound at 2 and 3.
+- The refresh. The message model clears a count at the frame start at which it goes stale, which a refresh
+  within every frame does before any access can read it.
+- Reports that cross more than one frame boundary, which the rule ignores. The model never sends one.
+- The lag of a port that defers, rate-limits or fills its frame. Only the prompt port checks the lag.

@@ -5,6 +5,7 @@ const
   OUT_MAX: 3;
   GRANT_MAX: 2;
   REPORT_DEPTH: 1;
+  LAG: 5;
 
 type
   flow_t: scalarset(FLOWS);
@@ -15,6 +16,8 @@ type
   -- the frame tag is kept relative to the frame being built (age 0), so the
   -- frame number drops out of the state; it wraps modulo 4 like the tag
   age_t: 0..3;
+  stamp_t: 1..2;
+  lag_t: 0..LAG-1;
   cfg_t: 0..1;
   count_t: 0..FLOWS;
   debt_t: 0..8;
@@ -28,10 +31,12 @@ type
     cfg: cfg_t;
   end;
 
+  -- the stamp is the frame in which the report was sent, as an age like the
+  -- tag (1 the current frame, 2 the frame before)
   report_t: record
     flow: flow_t;
     quanta: quanta_t;
-    crossed: boolean;
+    stamp: stamp_t;
   end;
 
   insert_t: record
@@ -54,6 +59,8 @@ type
     queue: quanta_t;
     unused_now: debt_t;
     unused_next: debt_t;
+    reported: boolean;
+    waiting: array [lag_t] of quanta_t;
   end;
 
 var
@@ -84,6 +91,11 @@ var
   config_written: array [flow_t] of cfg_t;
 
   onu: array [flow_t] of onu_t;
+
+  -- a prompt port passes every candidate, has no rate limit or configuration
+  -- access, and finishes every backlog before the frame ends. each onu
+  -- reports in every frame
+  prompt: boolean;
 
 function places(f: flow_t): 0..8;
 var n: 0..8;
@@ -121,13 +133,32 @@ begin
   candidate_count := candidate_count + 1;
 end;
 
+procedure settle(f: flow_t; s: size_t);
+var left: 0..GRANT_MAX;
+begin
+  left := s;
+  for k: lag_t do
+    if left > 0 & onu[f].waiting[LAG - 1 - k] > 0 then
+      if onu[f].waiting[LAG - 1 - k] >= left then
+        onu[f].waiting[LAG - 1 - k] := onu[f].waiting[LAG - 1 - k] - left;
+        left := 0;
+      else
+        left := left - onu[f].waiting[LAG - 1 - k];
+        onu[f].waiting[LAG - 1 - k] := 0;
+      endif;
+    endif;
+  end;
+end;
+
 function smaller(a: quanta_t; b: size_t): size_t;
 begin
   if a < b then return a; else return b; endif;
 end;
 
+ruleset mode: boolean do
 startstate
 begin
+  prompt := mode;
   for f: flow_t do
     word[f].state := Idle;
     word[f].backlog := 0;
@@ -138,6 +169,13 @@ begin
     onu[f].queue := 0;
     onu[f].unused_now := 0;
     onu[f].unused_next := 0;
+    if prompt then
+      onu[f].reported := false;
+      for k: lag_t do onu[f].waiting[k] := 0; end;
+    else
+      undefine onu[f].reported;
+      undefine onu[f].waiting;
+    endif;
   end;
   for b: bin_t do
     bins[b].count := 0;
@@ -157,6 +195,7 @@ begin
   undefine config_response.flow;
   undefine config_response.data;
 end;
+end;
 
 -- onu side
 
@@ -166,6 +205,7 @@ ruleset f: flow_t do
   ==>
   begin
     onu[f].queue := onu[f].queue + 1;
+    if prompt then onu[f].waiting[0] := onu[f].waiting[0] + 1; endif;
   end;
 
   rule "onu sends report"
@@ -174,8 +214,9 @@ ruleset f: flow_t do
   begin
     reports[report_count].flow := f;
     reports[report_count].quanta := onu[f].queue;
-    reports[report_count].crossed := false;
+    reports[report_count].stamp := 1;
     report_count := report_count + 1;
+    if prompt then onu[f].reported := true; endif;
   end;
 
   rule "onu uses grants of the current frame"
@@ -187,19 +228,37 @@ ruleset f: flow_t do
   end;
 end;
 
--- a report crosses at most one frame boundary before it is taken
+-- a report crosses at most one frame boundary before it is taken. a count
+-- whose tag falls two frames behind the current one is stale, and the refresh
+-- clears it within that frame, before the next frame starts
 rule "frame advances"
   (forall f: flow_t do onu[f].unused_now = 0 end) &
-  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | !reports[i].crossed end)
+  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].stamp = 1 end) &
+  (!prompt | forall f: flow_t do word[f].state = Idle & onu[f].reported end)
 ==>
 begin
   for i: 0..REPORT_DEPTH-1 do
-    if i < report_count then reports[i].crossed := true; endif;
+    if i < report_count then reports[i].stamp := 2; endif;
   end;
   for f: flow_t do
-    if word[f].outstanding > 0 then word[f].age := (word[f].age + 1) % 4; endif;
+    if word[f].outstanding > 0 then
+      if word[f].age = 2 then
+        word[f].outstanding := 0;
+        undefine word[f].age;
+      else
+        word[f].age := word[f].age + 1;
+      endif;
+    endif;
     onu[f].unused_now := onu[f].unused_next;
     onu[f].unused_next := 0;
+    if prompt then
+      if onu[f].waiting[LAG - 1] > 0 then error "a prompt port leaves a quantum ungranted for LAG frames"; endif;
+      for k: lag_t do
+        if k < LAG - 1 then onu[f].waiting[LAG - 1 - k] := onu[f].waiting[LAG - 2 - k]; endif;
+      end;
+      onu[f].waiting[0] := 0;
+      onu[f].reported := false;
+    endif;
   end;
 end;
 
@@ -215,16 +274,20 @@ ruleset b: bin_t; bypass: boolean do
     undefine reports[0];
 
     alias w: word[r.flow] do
-      -- a report taken in frame f may have been sent in f - 1, so grants of
-      -- f - 1, f and f + 1 are kept and only a tag of f + 2 (age 3) is stale
-      if w.outstanding > 0 & w.age = 3 then
+      -- the count holds the grants of frame tag alone. a report reflects every
+      -- grant of a frame before its stamp, may or may not reflect one of its
+      -- stamp's frame, and reflects none of a later frame, whose grants the
+      -- word no longer separates, so such a report is ignored
+      if w.outstanding > 0 & w.age > r.stamp then
         w.outstanding := 0;
         undefine w.age;
       endif;
-      if r.quanta > w.outstanding then
-        w.backlog := r.quanta - w.outstanding;
-      else
-        w.backlog := 0;
+      if w.outstanding = 0 | w.age = r.stamp then
+        if r.quanta > w.outstanding then
+          w.backlog := r.quanta - w.outstanding;
+        else
+          w.backlog := 0;
+        endif;
       endif;
 
       if w.state = Idle & w.backlog > 0 then
@@ -285,7 +348,7 @@ end;
 -- flow table on a dequeue
 ruleset b: bin_t; later: boolean do
   rule "dequeued word read"
-    dequeue_count > 0
+    dequeue_count > 0 & !(prompt & later)
   ==>
   var f: flow_t;
   var s: size_t;
@@ -315,7 +378,7 @@ end;
 -- shaper verdict
 ruleset b: bin_t; pass: boolean do
   rule "verdict returns"
-    candidate_count > 0
+    candidate_count > 0 & (pass | !prompt)
   ==>
   var c: candidate_t;
   begin
@@ -330,13 +393,16 @@ ruleset b: bin_t; pass: boolean do
       if w.state != InFlight then error "verdict for a flow that is not in flight"; endif;
       if pass then
         if w.backlog > c.size then w.backlog := w.backlog - c.size; else w.backlog := 0; endif;
-        if w.outstanding + c.size > OUT_MAX then
+        if w.outstanding = 0 | w.age != 0 then
+          w.outstanding := c.size;
+        elsif w.outstanding + c.size > OUT_MAX then
           w.outstanding := OUT_MAX;
         else
           w.outstanding := w.outstanding + c.size;
         endif;
         w.age := 0;
         onu[c.flow].unused_next := onu[c.flow].unused_next + c.size;
+        if prompt then settle(c.flow, c.size); endif;
       endif;
       if w.backlog > 0 then
         w.state := Queued;
@@ -351,7 +417,7 @@ end;
 -- configuration
 ruleset f: flow_t; write: boolean; data: cfg_t do
   rule "configuration request sent"
-    !config_request.valid & !config_response.valid & (write | data = 0)
+    !prompt & !config_request.valid & !config_response.valid & (write | data = 0)
   ==>
   begin
     config_request.valid := true;
