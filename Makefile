@@ -40,6 +40,13 @@ global_route: $(BUILD)/6_3_global_route.odb
 route: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
+# a top's hardened blocks: its floorplan reads their abstracts, and timing
+# from placement on reads their Liberty views
+BLOCK_LEFS_upstream_shaper = $(BUILD)/views/port_scheduler.lef
+BLOCK_LIBS_upstream_shaper = $(BUILD)/views/port_scheduler_slow.lib $(BUILD)/views/port_scheduler_fast.lib
+BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
+BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
+
 # stamps
 # a stage runs again when the content of an input changes, since a fresh
 # checkout gives every file a new date
@@ -47,7 +54,7 @@ $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(LEVEL_CONFIG) $(call level_script,synth)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/floorplan.tcl $(LEVEL_CONFIG) $(call level_script,floorplan)
+	@$(STAMP) $@ $< flow/common.tcl flow/floorplan.tcl $(LEVEL_CONFIG) $(call level_script,floorplan) $(BLOCK_LEFS)
 
 $(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/common.tcl flow/scan.tcl $(LEVEL_CONFIG) $(call level_script,scan)
@@ -56,19 +63,19 @@ $(STAMPS)/pdn: $(BUILD)/3_scan.odb FORCE
 	@$(STAMP) $@ $< flow/common.tcl flow/pdn.tcl $(LEVEL_CONFIG) $(call level_script,pdn)
 
 $(STAMPS)/place: $(BUILD)/4_pdn.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/place.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,place)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/place.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,place) $(BLOCK_LIBS)
 
 $(STAMPS)/stitch: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,stitch)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,stitch) $(BLOCK_LIBS)
 
 $(STAMPS)/cts: $(BUILD)/6_1_stitch.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/cts.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,cts)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/cts.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,cts) $(BLOCK_LIBS)
 
 $(STAMPS)/global_route: $(BUILD)/6_2_cts.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,global_route)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,global_route) $(BLOCK_LIBS)
 
 $(STAMPS)/route: $(BUILD)/6_3_global_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl flow/eco.tcl flow/extract.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl flow/eco.tcl flow/extract.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG) $(BLOCK_LIBS)
 
 # hardened blocks whose routed GDS replaces their abstract in a level's GDS
 GDS_BLOCKS_upstream_shaper = $(BUILD)/views/port_scheduler.lef:$(PARTITION_BUILD)/6_final.gds
@@ -141,7 +148,8 @@ PARTITION_BUILD ?= build/port_scheduler
 PARTITION_DB = $(firstword $(wildcard $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/5_place.odb) \
   $(PARTITION_BUILD)/2_floorplan.odb)
 VIEWS := $(PARTITION_BUILD)/views
-TOP_VIEWS := build/upstream_shaper/views
+TOP_BUILD ?= build/upstream_shaper
+TOP_VIEWS := $(TOP_BUILD)/views
 abstract = PARTITION=port_scheduler PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=constraints/port_scheduler.func.sdc \
   VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CORNER=$(1) \
   $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS)/abstract_$(1).log > /dev/null || { tail -20 $(VIEWS)/abstract_$(1).log; exit 1; }
@@ -184,21 +192,33 @@ selftest:
 
 # whole rebuild and sign-off of both levels
 # every step runs even after a failure, so that one pass shows all misses;
-# the target fails at the end if any step failed
+# the target fails at the end if any step failed. The partition's sign-off
+# runs beside the top's flow, which needs only the partition's views, and
+# flat timing reads both levels' sign-off netlists and parasitics.
 SIGNOFF_THREADS ?= 8
-.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff
+.PHONY: signoff floorplan-check
+floorplan-check:
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_1_stitch.odb | tee $(REPORTS)/check_floorplan.txt
+
 signoff:
 	status=0; \
 	$(MAKE) gds LEVEL=port_scheduler || status=1; \
 	$(MAKE) views || status=1; \
-	$(MAKE) rules LEVEL=port_scheduler || status=1; \
-	$(MAKE) scan-sim LEVEL=port_scheduler || status=1; \
-	signoff run signoff/port_scheduler.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/port_scheduler.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/port_scheduler \
+	  > build/signoff_port_scheduler.log 2>&1 & partition_signoff=$$!; \
 	$(MAKE) gds LEVEL=upstream_shaper || status=1; \
-	$(MAKE) rules LEVEL=upstream_shaper || status=1; \
-	$(MAKE) scan-sim LEVEL=upstream_shaper || status=1; \
+	wait $$partition_signoff || status=1; \
+	tail -3 build/signoff_port_scheduler.log; \
+	for level in port_scheduler upstream_shaper; do \
+	  $(MAKE) rules LEVEL=$$level || status=1; \
+	  $(MAKE) floorplan-check LEVEL=$$level || status=1; \
+	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
+	done; \
 	$(MAKE) targets LEVEL=upstream_shaper || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	signoff run signoff/upstream_shaper.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/upstream_shaper \
+	  || status=1; \
 	$(MAKE) flat-timing || status=1; \
-	signoff run signoff/upstream_shaper.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
