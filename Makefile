@@ -165,7 +165,7 @@ views:
 	ls -l $(VIEWS)
 
 # own checks
-.PHONY: rules scan-sim reset-sim flat-timing targets
+.PHONY: rules scan-sim reset-sim flat-timing targets exceptions
 rules:
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/rules.py $(BUILD)/6_final.odb | tee $(REPORTS)/rules.txt
@@ -181,6 +181,10 @@ flat-timing:
 
 targets:
 	$(PYTHON) scripts/targets.py $(LEVEL)
+
+# endpoints under each timing exception of each mode, from the routed database
+exceptions:
+	bash scripts/exception_report.sh $(or $(DATABASE),$(BUILD)/6_final.odb)
 
 # models and self-tests
 .PHONY: model selftest
