@@ -124,5 +124,9 @@ expect_failure targets_wide_channel "^FAIL +channels/u_port0-u_port1 +49\.84 um"
 expect_failure targets_no_tree "^FAIL +port_skew +needs the top's clock tree" \
   env TARGETS_BUILD="$out/targets" python3 scripts/targets.py upstream_shaper
 
+# exception report: an exception that matches nothing, an unparsed line and a same-clock false path
+expect_failure exceptions_bad_sdc "^FAIL" \
+  env OUT="$out/exceptions" bash scripts/exception_report.sh "$placed" bad=tests/cases/exception_report_bad.sdc
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
