@@ -1,0 +1,546 @@
+Integration
+===========
+
+The chip takes ``upstream_shaper`` as one hard macro of 6,894.72 x 1,149.12 um, placed between the packet engine
+to the north and the four framers to the south. Inside it, the four copies ``u_port0`` to ``u_port3`` of the
+partition ``port_scheduler`` are hard macros of their own, merged into the top's GDS. The chip needs only the top's
+views. The partition's views are delivered for anyone who opens the block, for example for flat timing.
+
+Ports, word formats and behaviour at the ports are given in "Interface". This manual gives what the chip's floorplan,
+power grid, clock tree, timing and test need. Every measured figure names its run, and those that a new layout pass
+changes are collected in section "Figures of record".
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Size (um)
+     - Placed as
+   * - top
+     - ``upstream_shaper``
+     - 6,894.72 x 1,149.12
+     - once in the chip, R0
+   * - partition
+     - ``port_scheduler``
+     - 1,197.12 x 997.92
+     - four times in the top, 30.24 um above its south edge; ``u_port0`` and ``u_port1`` R0, ``u_port2`` and
+       ``u_port3`` MY
+
+The block must be placed R0, so that the configuration pins face the packet engine and the framer pins face the
+framers. The chip's Metal5 tracks are assumed at a pitch of 0.42 um from the chip origin, as the kit's technology
+LEF gives them. The block's origin must then lie on a multiple of 1.68 um in y, so that its reserved tracks (section
+"Routing over the block") are the chip's own tracks. Its origin must lie on the 0.48 um site grid in x. The die edge
+is the LEF outline. The block's rows end 4.80 um inside it at the west and east and 3.78 um inside it at the south
+and north.
+
+Pins
+----
+
+Every signal pin is a 0.20 um wide shape on the die edge. The pin-order view (``upstream_shaper.pins``) lists each
+one with its edge, index along the edge, layer, centre and width. West pins are listed from south to north, north
+and south pins from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Span (um)
+   * - west
+     - ``clk_pon``, ``rst_core_n``, ``rst_pon_n``, ``scan_en``, ``scan_out[0]`` to ``scan_out[4]``,
+       ``test_mode``, ``clk_core``, in this order at a pitch of 1.26 um
+     - 11
+     - Metal3
+     - y 1,033.62 to 1,046.22
+   * - west
+     - ``scan_in[4]`` to ``scan_in[0]``
+     - 5
+     - Metal3
+     - y 1,138.20 to 1,143.24
+   * - north
+     - ``cfg_in_*`` and ``cfg_out_*``, 35 inputs and 35 outputs
+     - 70
+     - Metal4
+     - x 3,414.72 to 3,480.96
+   * - south
+     - ``pon0_*``, each port 34 inputs and 42 outputs
+     - 76
+     - Metal4
+     - x 1,027.68 to 1,099.68
+   * - south
+     - ``pon1_*``
+     - 76
+     - Metal4
+     - x 2,264.64 to 2,336.64
+   * - south
+     - ``pon_frame_sync``
+     - 1
+     - Metal4
+     - x 3,447.36
+   * - south
+     - ``pon2_*``
+     - 76
+     - Metal4
+     - x 4,558.08 to 4,630.08
+   * - south
+     - ``pon3_*``
+     - 76
+     - Metal4
+     - x 5,795.04 to 5,867.04
+
+The east edge has no pins. The supply pins are described in section "Power".
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip owns the part of each period that the block's constraints give as input and output delay. These delays
+count from the clock's mean arrival at the block's registers. In the mode constraints of the repository the sign-off
+helper ``at_mean_arrival`` finds that register. The standalone constraints of the hand-off name it as
+``-reference_pin``, with every delay written as a number. A chip that times the block through its Liberty model
+sees these budgets as setup and hold arcs to the clock pins instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+   * - ``pon<n>_report_*``, ``pon<n>_grant_*``, ``pon_frame_sync``
+     - ``clk_pon`` (6.43 ns)
+     - ``func``, ``capture``
+     - 2.6 / 0.0
+     - 2.9 / 0.0
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``clk_core`` (8.51 ns)
+     - ``func``, ``capture``
+     - 3.8 / 0.0
+     - 3.4 / 0.0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk_core``
+     - every mode
+     - 25% of the period / 0.0
+     - 25% of the period / 0.0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk_pon``
+     - every mode
+     - 25% of the period / 0.0
+     - 25% of the period / 0.0
+   * - ``rst_core_n``, ``rst_pon_n``
+     - none
+     - every mode
+     - at most 6.43 ns from the pin to any flop, clock latency not counted, no hold check
+     -
+
+In ``shift`` both clocks run at 40 ns, so the scan ports take 10 ns. The framer and configuration ports keep their
+functional delays in ``shift`` too, against the 40 ns clocks. ``test_mode`` and ``scan_en`` are static in each mode
+and are held by case analysis (section "Test"). Each port is driven in the constraints by ``sg13g2_buf_2`` and loads
+each output with 20 fF. The Liberty model leaves the driving cell out, since the chip adds its own drivers.
+
+Each framer port's pins lie inside the span of its own partition. At the top each of them meets one buffer in the
+30.24 um gap between the die's south edge and the partition, so the route from the pin to the partition is one short
+vertical run.
+
+Routing over the block
+----------------------
+
+Metal5 runs horizontally along the block's length. Every fourth Metal5 track, at y = k x 1.68 um from the block's
+origin (k = 0 to 684, 685 tracks), carries no block signal, clock or power shape over the whole outline, as the
+specification's third manufacturability rule demands. These tracks are for the chip's routes past the block. The
+abstract leaves each of them open 0.31 um each side of its centre, which is a minimum-width wire (0.20 um) and the
+minimum spacing (0.21 um). Its Metal5 obstructions between the tracks carry ``DESIGNRULEWIDTH 0.2``, so that the
+chip's router keeps minimum spacing to them and not the spacing of a wide shape. No Metal5 shape of the layout comes
+within 0.31 um of a track's centre at either level (hand-off read-back). The partitions' tracks line up with the
+top's, since their origins lie on the 1.68 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the block the chip may
+   * - Metal1 to Metal4
+     - not route
+   * - Metal5
+     - route minimum-width wires on the 685 reserved tracks only
+   * - TopMetal1
+     - not route
+   * - TopMetal2
+     - join the block's supply straps (section "Power"); the layer is otherwise free in the abstract, and any chip
+       shape there keeps the kit's TopMetal2 spacing to the straps
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, and no other supply. The top's pins are horizontal
+TopMetal2 straps, which the grid of the top feeds into each partition through TopVia2 onto the partition's
+TopMetal1 pins. TopMetal1 carries the top's own vertical straps as well, so it stays blocked for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap set
+     - Net
+     - Width (um)
+     - Centres, y (um)
+     - Extent, x (um)
+   * - top, full length
+     - ``VDD``
+     - 3.00
+     - 37.80 + k x 60.48, k = 0 to 18
+     - 4.80 to 6,889.92
+   * - top, full length
+     - ``VSS``
+     - 3.00
+     - 68.04 + k x 60.48, k = 0 to 17
+     - 4.80 to 6,889.92
+   * - top, south gap
+     - ``VDD``
+     - 3.00
+     - 22.00
+     - 22.60 to 2,557.40 and 4,369.60 to 6,828.80
+   * - top, south gap
+     - ``VSS``
+     - 3.00
+     - 14.00
+     - 22.60 to 2,557.40 and 4,369.60 to 6,828.80
+   * - partition pins
+     - ``VDD``, ``VSS``
+     - 2.20
+     - vertical, 45.60 um apart for each net and 22.80 um between the nets, y 3.56 to 994.36
+     - 27 ``VDD`` and 26 ``VSS`` shapes
+
+TopMetal2 is the kit's top metal, so the chip's grid joins the straps on TopMetal2 itself. It must reach every full
+length strap at both ends (x = 4.80 and 6,889.92 um) or over its length, and the two south gap pairs at their ends.
+No chip shape of the other net may cross a strap. Inside the block the grid runs down through TopMetal1 and Metal5
+straps between the reserved tracks to Metal2 tie columns and the Metal1 rails.
+
+The specification allows 3% of 1.2 V (36 mV) static drop per rail for the block, shared as 1.5% (18 mV) in the
+partition and 1.5% in the top, since the drops of the two levels add. The measured drops use about a twentieth of
+that (section "Figures of record"). The top's sign-off configuration names no power sources, so sign-off's drop
+analysis feeds the grid over all its TopMetal2 straps. The top's figure therefore holds only when the chip's grid
+feeds every strap. The chip's own drop up to the straps is not part of the block's share.
+
+Clocks
+------
+
+``clk_core`` (117.5 MHz, 8.51 ns) and ``clk_pon`` (155.52 MHz, 6.43 ns) enter on the west edge, Metal3, at
+y 1,046.22 um and 1,033.62 um. They are asynchronous to each other, and every path between them passes through a
+crossing FIFO or a synchronizer bounded to 6.43 ns. Each clock runs as a buffered trunk along the north channel to a
+root over the centre region, whose branches are balanced on delay to the four partitions' clock pins and to the top's
+own tree. Each clock pin drives one load inside the block, the first trunk buffer (``clk_core_trunk_0``,
+``clk_pon_trunk_0``, ``sg13g2_buf_8``).
+
+The table gives the clock arrival at the registers behind the data ports, counted from the clock pin, midway between
+early and late arrival. It comes from both levels' hand-off netlists and parasitics linked flat in one session for
+each corner, with the functional constraints. The figures are at the extracted nominal parasitics, so they differ
+slightly from sign-off's, which scales the capacitance for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_core``
+     - behind ``cfg_*``
+     - 3.50 to 4.54, mean 4.01
+     - 1.54 to 2.01, mean 1.76
+   * - ``clk_pon``
+     - behind ``pon0_*``
+     - 3.40 to 3.84, mean 3.81
+     - 1.53 to 1.72, mean 1.71
+   * - ``clk_pon``
+     - behind ``pon1_*``
+     - 3.45 to 3.88, mean 3.85
+     - 1.54 to 1.73, mean 1.72
+   * - ``clk_pon``
+     - behind ``pon2_*``
+     - 3.50 to 3.94, mean 3.91
+     - 1.57 to 1.76, mean 1.74
+   * - ``clk_pon``
+     - behind ``pon3_*``
+     - 3.21 to 3.64, mean 3.61
+     - 1.45 to 1.64, mean 1.62
+   * - ``clk_pon``
+     - ``pon_frame_sync`` register
+     - 3.86
+     - 1.71
+
+Inside each framer port the data registers lie within 0.04 ns of each other at the slow corner. The earliest entry of
+each port is the clock gate that takes ``pon<n>_report_valid``, 0.40 ns ahead of the registers. Across the four
+ports the framer registers spread over 0.33 ns (slow), with ``u_port3`` earliest. Behind ``cfg_*`` most registers
+arrive between 3.98 and 4.01 ns. The clock gate that takes ``cfg_out_ready`` is earliest (3.50 ns), and the
+registers of ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_last`` are latest (4.35 to 4.54 ns).
+
+The Liberty model gives the top's own clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
+clock pin. The chip can balance its clock to the block against these figures or the table.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_pon_n`` are active low and asynchronous to both clocks at the pin. Inside the block each
+clock domain that uses a reset samples it with a two-flop synchronizer, so assertion and release both take effect
+on an edge of that domain's clock. The synchronizer's output first drops the SRAM enables, and one cycle later a
+third flop clears the logic, so that a write already presented to an SRAM completes. Both clocks must therefore run
+while a reset is held, for at least four cycles of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Ready again
+   * - ``rst_core_n`` alone
+     - occupancy bitmaps, in-flight buffers, slot wheels, time base (``now`` restarts at zero), configuration decoder,
+       both sides of every crossing FIFO (held reports and grants are lost)
+     - SRAM contents; after release every flow, bin and group is swept to idle with its configuration fields kept,
+       and every port comes out disabled
+     - ``cfg_in_ready`` and every ``pon<n>_report_ready`` stay low until the sweeps end, about 520 ``clk_core``
+       cycles after release
+   * - ``rst_pon_n`` alone
+     - both sides of every crossing FIFO (held reports and grants are lost)
+     - flow, bin and group state; configuration, refresh and the time base keep running
+     - queued flows are granted after release
+   * - both
+     - as ``rst_core_n``
+     - as ``rst_core_n``
+     - as ``rst_core_n``
+
+No port accepts or offers a transfer while the logic behind it is in reset. While either side of a port's grant FIFO
+is in reset, that port starts no decision. "Specification", section "Resets", and "Interface", section "Resets",
+give the full behaviour. In ``test_mode`` the synchronizers are bypassed and the reset pins drive the flops directly.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 8.51 ns and 6.43 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns on both (25 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - 8.51 ns and 6.43 ns
+
+``test_mode`` and ``scan_en`` are static within a mode. The tester changes ``test_mode`` only with both clocks
+stopped. ``test_mode`` bypasses the reset synchronizers, so that the reset pins reach every flop directly. Every flop
+is a scan flop, and every clock gate is an ``sg13g2_slgcp_1`` with a test enable.
+
+The five chains each stay in one clock domain. Each runs from its ``scan_in`` pin through the top's own flops and
+then through the matching chain of each partition, from ``u_port3`` in the east to ``u_port0`` in the west, to its
+``scan_out`` pin. A lockup latch (``sg13g2_dllrq_1``, open while its clock is low) stands at the scan input of
+``u_port1``, ``u_port2`` and ``u_port3`` in each chain, clocked by that partition's own clock branch, which makes
+15 latches (``scan_lockup_<chain>_u_port<n>``). No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Flops (top fifth pass)
+     - Of which in each partition (partition third pass)
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk_core``
+     - 3,566
+     - 812
+   * - 1
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - ``clk_core``
+     - 3,571
+     - 813
+   * - 2
+     - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk_core``
+     - 3,566
+     - 812
+   * - 3
+     - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk_core``
+     - 3,571
+     - 813
+   * - 4
+     - ``scan_in[4]`` to ``scan_out[4]``
+     - ``clk_pon``
+     - 961
+     - 239
+
+The project's shift simulation passed every bit of all five chains on the top fifth pass (``make scan-sim``).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and reads each back once. It takes the
+routed databases from ``PARTITION_BUILD`` (default ``build/port_scheduler``) and ``TOP_BUILD`` (default
+``build/upstream_shaper``), and writes into ``HANDOFF`` (default ``build/handoff``). A view is written again only
+when the content of its database, its constraints or its scripts changes. The top's timing model is made from the
+partition's, so the partition comes first. Run it with ``make -j2`` at most, since each of the top's sessions takes
+several GB. On the partition's third and the top's fifth pass, ``make -j2 handoff`` took 12.5 minutes from an empty
+folder, and 3 seconds when nothing had changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed, signed-off database and its DEF, as the flow wrote them
+   * - ``LEVEL.gds``
+     - the merged layout; the top's holds the partition's layout in place of its abstract
+   * - ``LEVEL.lef``
+     - abstract with pins, one obstruction over the die on each of Metal1 to Metal4 (and TopMetal1 at the top),
+       Metal5 obstructions that leave the reserved tracks open, and the supply pins on their layer left free
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of each corner, written in a session with that corner alone, from the functional constraints
+       without ``set_driving_cell``; the top's model contains the partition's
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - netlist without and with supply pins, fill cells left out
+   * - ``LEVEL.nominal.spef``
+     - parasitics of the one extraction corner that the kit's rules hold
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.capture.sdc``
+     - standalone constraints of each mode, written by OpenSTA from the mode constraints on the routed database with
+       its parasitics at the slow corner
+   * - ``LEVEL.pins``
+     - pin order
+   * - ``LEVEL.rules.txt``
+     - the project's check of the three manufacturability rules on the database, with the trunk share
+   * - ``upstream_shaper.clocks_slow.tsv``, ``upstream_shaper.clocks_fast.tsv``
+     - the register behind each data port and its clock arrival, both levels flat (section "Clocks")
+   * - ``readback.txt``
+     - the read-back checks below
+
+The timing models list ``VDD`` and ``VSS`` as plain input pins without timing, as OpenSTA writes them.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``scripts/handoff_check.py`` reads each view back in a tool and compares it with its source. A mismatch, a missing
+file or a session that fails is a ``FAIL`` line and a non-zero exit, so ``make handoff`` stops.
+``make handoff-selftest`` breaks three of the partition's views (the stock abstract that covers every Metal5 track, a
+fast model copied from the slow one, and functional constraints that still source the helper with their input
+delays 0.3 ns late) and passes only when each of these fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tool
+     - Passes when
+   * - ``lef``
+     - OpenROAD reads the technology LEF and the abstract
+     - the macro is the die's size, every signal pin matches the pin order in layer, centre and width, ``VDD`` and
+       ``VSS`` are present, no Metal5 obstruction comes within 0.31 um of a reserved track, and every Metal5 shape of
+       the database lies under an obstruction
+   * - ``pins``
+     - the netlist
+     - the pin order holds exactly the netlist's ports, in order and without overlap
+   * - ``netlist``
+     - both netlists
+     - they hold the same instances, and every instance is joined to ``VDD`` in the one with supply pins
+   * - ``parasitics``
+     - OpenSTA reads the netlist, the slow models and the SPEF
+     - every driver that has a load is annotated
+   * - ``gds``
+     - KLayout reads the GDS
+     - the top cell is the level, its size is the die's, every master in the DEF is a cell with shapes, and the
+       merged partition matches its LEF size
+   * - ``liberty``
+     - the three models
+     - each holds the netlist's ports, and the largest clock-to-output falls by at least 10% from slow to typical
+       and from typical to fast
+   * - ``sdc``
+     - OpenROAD times the routed database with its SPEF, once with the mode constraints and once with the
+       standalone ones, at the slow corner (setup and hold) and the fast corner (hold)
+     - the standalone file sources and calls no helper, and each clock's worst slack agrees within 1 ps
+   * - ``blocks`` (top)
+     - OpenROAD times the top's routed database through the hand-off's partition models and through the models that
+       the top was routed with
+     - each clock's worst setup and hold slack agrees within 1 ps
+   * - ``clocks`` (top)
+     - OpenSTA links both levels flat
+     - every data port of the top reaches a register at both corners
+   * - ``rules``
+     - the rule report
+     - the report holds a judged count for each rule and the trunk share
+
+Figures of record
+-----------------
+
+These figures come from the partition's third pass and the top's fifth pass and change with the next layout pass.
+"Hand-off read-back" is ``make handoff`` on those two databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static IR drop, partition
+     - 0.077% at 29.9 mW, against 1.5%
+     - partition third pass, sign-off
+   * - static IR drop, top
+     - 0.069% (0.83 mV on ``VSS``, 0.78 mV on ``VDD``) at 136.4 mW, against 1.5%
+     - top fifth pass, sign-off
+   * - worst slack, top, functional
+     - setup 0.000 ns on ``clk_core`` and +0.077 ns on ``clk_pon`` (slow), hold +0.063 ns on ``clk_core`` (fast)
+     - hand-off read-back, nominal parasitics
+   * - worst slack, partition, functional
+     - setup +0.342 ns on ``clk_core`` (slow), hold +0.089 ns on ``clk_core`` (fast)
+     - hand-off read-back, nominal parasitics
+   * - clock arrival at the port registers
+     - section "Clocks"
+     - hand-off read-back
+   * - top's clock tree in its model, ``clk_core``
+     - 2.97 to 5.02 ns (slow), 1.32 to 2.30 ns (fast)
+     - hand-off read-back
+   * - top's clock tree in its model, ``clk_pon``
+     - 3.02 to 3.12 ns (slow), 1.35 to 1.38 ns (fast)
+     - hand-off read-back
+   * - scan chains
+     - 3,566, 3,571, 3,566, 3,571 and 961 flops
+     - top fifth pass
+   * - rule 1, short clock trunk nets
+     - 51 of 287 (partition, share 96.3%) and 87 of 315 (top, share 97.5%)
+     - hand-off read-back
+   * - rules 2 and 3
+     - no violation at either level
+     - hand-off read-back
+
+Open items
+----------
+
+- Rule 1 is missed in the databases of record by 51 short trunk nets in the partition and 87 at the top. The flow's
+  trunk step clears them, but no pass with it has yet been signed off.
+- Flat timing of both levels misses the test-mode reset bound to ``u_port3`` by 1.94 ns in ``shift`` and
+  ``capture`` (top fifth pass), since each level bounds its own reset pins at 6.43 ns.
+- The current partition constraints bound the reset pins to 3.0 ns inside the partition in every mode. The
+  partition of record was routed before that bound and misses it by 2.22 ns in ``shift`` and ``capture``, at the
+  reset pin of ``u_bin_lists.b_address[3]_reg`` (hand-off read-back), so its constraints and its database do not yet
+  agree.
+- The SPEF is the kit's one nominal extraction. Sign-off scales the capacitance for its slow and fast corners, so the
+  hand-off's slacks and timing models differ slightly from sign-off's figures.
+- A timing model is written with its constraints read before the parasitics, as the partition views that the top
+  was closed against are. The mean-arrival helper then picks its reference register without wires, and the
+  partition's clock-to-output arcs come out up to 0.09 ns lower than with the parasitics read first. The models are
+  not compared with flat timing.
