@@ -226,3 +226,4 @@ signoff:
 	  || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
+include flow/handoff.mk

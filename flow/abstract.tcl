@@ -63,9 +63,10 @@ foreach net [$block getNets] {
 if {$routed} {
   set ::clock_tree_built 1
 }
-read_sdc $views/${partition}_$corner.sdc
 
 # parasitics extracted when routed, else from placement when placed
+# They are read ahead of the SDC, since its port delays count from the mean
+# clock arrival at the registers, which needs the clock tree's wires.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set placed 0
 foreach inst [$block getInsts] {
@@ -75,13 +76,16 @@ foreach inst [$block getInsts] {
   }
 }
 if {$routed} {
-  set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $views/${partition}_$corner.spef
   read_spef $views/${partition}_$corner.spef
 } elseif {$placed} {
   estimate_parasitics -placement
+}
+read_sdc $views/${partition}_$corner.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
 }
 
 write_timing_model -library_name ${partition}_$corner -cell_name $partition $views/${partition}_$corner.lib

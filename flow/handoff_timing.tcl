@@ -42,19 +42,12 @@ if {[info exists ::env(WRITE_LIB)]} {
   close $sdc_out
 }
 
-# A timing model reads its constraints before the parasitics, as the partition views that the top
-# was closed against do. Read the other way, the mean arrival helper picks another reference
-# register, and the model's clock-to-output arcs move by up to 0.09 ns.
+# parasitics ahead of the constraints, as for the partition views that the top reads, since the port
+# delays count from the mean clock arrival at the registers, which needs the clock tree's wires
 set ::clock_tree_built 1
-if {[info exists ::env(WRITE_LIB)]} {
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
-} else {
-  read_spef $::env(SPEF)
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-}
+read_spef $::env(SPEF)
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 if {[info exists ::env(WRITE_LIB)]} {
   write_timing_model -library_name ${level}_$corner -cell_name $level $::env(WRITE_LIB)
