@@ -204,10 +204,7 @@ One quantum is 16 bytes. A frame holds 1,215 quanta, numbered 0 to 1,214.
    * - 19:9
      - backlog
      - quanta waiting at the ONU for this flow, 0 to 2,047
-   * - 21:20
-     - stamp
-     - frame number, modulo 4, of the upstream frame in which the framer received the report
-   * - 31:22
+   * - 31:20
      - reserved
      -
 
@@ -279,47 +276,88 @@ Reports and backlog
 ~~~~~~~~~~~~~~~~~~~
 
 The flow word holds the backlog (quanta still to grant), the outstanding count and its frame tag. The count holds
-the quanta granted for one frame only, the latest frame for which the flow was granted, and the tag holds that
-frame's number modulo 4. A grant for frame ``g`` adds its size to the count when the tag is ``g``. Otherwise it
-replaces the count with its size and sets the tag to ``g``. A flow is granted at most 1,215 quanta in a frame, so
-the count never saturates.
+the quanta granted for one frame only, and the tag holds that frame's number modulo 4. A grant for frame ``g``
+adds its size to the count when the tag is ``g``. Otherwise it replaces the count with its size and sets the tag to
+``g``. The frame ``g`` of a grant is the one in its grant word, the frame being built when the verdict passes it,
+even when its decision started in the frame before. A flow is granted at most 1,215 quanta in a frame, so the count
+never saturates.
 
-The framer writes into each report the stamp, the number (modulo 4) of the upstream frame in which it received the
-report. The ONU sends the data of a grant for frame ``g`` in frame ``g``, so a report stamped ``r`` reflects as used
-every grant of a frame before ``r`` and no grant of a frame after ``r``. It may or may not reflect the grants of
-frame ``r``, because the ONU can build its report before or after it sends that frame's data. A report waits in the
-framer and the intake across at most one frame boundary, so it is taken while frame ``r`` or ``r + 1`` is current.
-While frame ``f`` is current, a valid count has a tag of ``f - 1``, ``f`` or ``f + 1``, and the tag less the stamp,
-modulo 4, decides the report:
+The ONU sends the data of a grant for frame ``g`` in frame ``g``. A report that the framer receives in frame ``b``
+therefore reflects as used every grant of frames ``b - 1`` and earlier, and some, all or none of the grants of
+frames ``b`` and ``b + 1``. The scheduler judges a report by the frame ``f`` that is current when the report slot
+forms the flow's new word (cycle R3 in "Pipelines", section "Report slot"), and a report that waits across at most
+one frame boundary was received in ``f`` or ``f - 1``. It reflects every grant of frames ``f - 2`` and earlier, and
+possibly none of frames ``f - 1``, ``f`` and ``f + 1``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Tag less stamp (mod 4)
-     - Case
+   * - Outstanding count in cycle R3
      - Effect of the report
-   * - no count, or 3
-     - every counted grant is reflected
+   * - 0, whatever the tag
+     - the backlog becomes the reported quanta
+   * - above 0, tag ``f - 2`` (modulo 4, stale)
      - the count is cleared, and the backlog becomes the reported quanta
-   * - 0
-     - the counted grants may be reflected or not
-     - the backlog becomes the reported quanta less the count, saturated at zero
-   * - 1 or 2
-     - the report may include grants of frames before the tag, which the word no longer counts
+   * - above 0, tag ``f - 1``, ``f`` or ``f + 1``
      - ignored, and the backlog and count are kept
 
-A report whose stamp is neither ``f`` nor ``f - 1`` (modulo 4) has crossed more than one frame boundary, and it is
-ignored in the same way. Every access (refresh included) first clears a stale count, whose tag equals ``f + 2``
-modulo 4. Every flow is refreshed within 14,340 cycles, less than a frame, so a stale tag is never read as valid.
+No grant is subtracted. A report that sets the backlog is taken only when the word holds no grant that the report
+may leave out, so the backlog never exceeds the ONU's queue less its unused grants, and an ignored report keeps a
+backlog that already met this bound. A flow is therefore never granted the same quantum twice, and a report that
+repeats an unchanged queue is ignored or replaces the backlog with the same figure.
 
-A report never raises the backlog above the ONU's queue less the grants that the ONU has not yet used, and an
-ignored report keeps a backlog that already met this bound, so no quantum is granted twice. A flow whose reports
-reach the port in every frame is granted every quantum for a frame at most five after the one in which the quantum
-entered the ONU's queue, provided that the port grants each backlog within the frame in which it is formed (no
-defer, rate limit or full frame). A flow granted every frame at a steady rate, with reports taken in the frame of
-their stamp and built before the ONU uses its grant, is granted its demand in every frame. Reports built after the
-use of the grant, or taken in the next frame, are reduced by a grant already used or ignored, and such a flow is
-granted its demand in bursts every second or third frame.
+Every access (refresh included) clears a stale count, whose tag is ``f - 2`` modulo 4. Older counts cannot be told
+from a fresh one modulo 4. A flow is refreshed once within 14,340 cycles, so in frames of full length every stale
+count is cleared in the frame in which it goes stale. A frame cut short by ``pon_frame_sync`` can leave a count one
+frame older, whose tag then reads as ``f + 1``. It blocks the flow's reports until it reads as stale again two
+frames later, which costs lag but never grants twice, since every grant that it counts is long used.
+
+Report wait
+~~~~~~~~~~~
+
+The rule holds only if no report crosses more than one frame boundary between its reception by the framer and
+cycle R3. The port takes at most 48 cycles of ``clk_core`` from a transfer on the report link to cycle R3 (the
+crossing, eight FIFO entries at one per wheel, and one wheel given to a configuration access), and its frame starts
+after the framer's ``pon_frame_sync``. The framer must therefore transfer a report that it received in frame ``b``
+at least 128 cycles of ``clk_pon`` before frame ``b + 1`` ends, and drop a report that it cannot transfer by then.
+A report that is already on the link (``report_valid`` high) is held until it is taken, as every valid/ready
+source must hold its word.
+
+``report_ready`` is held low across a reset of either clock, the sweep and a stop, so such a word can wait any
+number of frames. To keep the bound, the intake drops the first report that it takes after ``report_ready`` rises at
+the end of a reset, the sweep or a stop, and a port that is enabled again drops the reports that its intake FIFO
+held while it was stopped. A dropped report costs lag only, because the ONU reports again in a later frame.
+
+Resets and the count
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``clk_core`` alone can leave grants at the framer and in the ONU that have not yet been used, and the
+ONU's next reports can still include their quanta. The sweep after the reset therefore writes every flow with
+backlog 0, an outstanding count of 1 and the tag of the frame being built when the sweep writes the flow
+(``f + 1``). Every grant formed before the reset is for that frame or an earlier one. The flow's reports are ignored
+while the tag reads as ``f - 1``, ``f`` or ``f + 1``, and the first report that can set the backlog is judged in
+the frame two after the tag, when every such grant is reflected. This holds for a reset at any point, and however
+long it lasts, because the port's frame count restarts with the reset and then advances with each
+``pon_frame_sync``. Each flow's first grant after a core reset is formed in the third frame after the sweep.
+
+A reset of ``clk_pon`` alone loses the reports and grants in the crossing FIFOs. A lost grant stays in its flow's
+count. The flow's reports are then ignored until the count goes stale, and the quanta are granted again from the
+first report after that. This costs lag and never grants twice.
+
+Lag and queue depth
+~~~~~~~~~~~~~~~~~~~
+
+A grant for frame ``g`` blocks the flow's reports judged in frames ``g - 1`` to ``g + 1``. A flow whose reports
+reach the port in every frame is granted every quantum for a frame at most six after the one in which the quantum
+entered the ONU's queue, provided that the port grants each backlog within the frame in which the report sets it
+(no defer, rate limit or full frame). A quantum therefore waits at the ONU for at most seven frames, counting the
+frame of its arrival, and the queue of such a flow holds at most its demand of seven frames. A backlogged flow that
+reports every frame is granted its demand at its mean rate, in bursts of up to three frames of demand every third
+frame.
+
+A flow that is granted in every frame (rate-limited, deferred, or split by the room of the frame) ignores all its
+reports until its backlog is granted. New demand waits behind the old backlog, and the lag above does not apply
+to it. The flow is still never granted a quantum twice.
 
 Bins and decisions
 ~~~~~~~~~~~~~~~~~~
@@ -474,11 +512,11 @@ Port tables (target 0 to 3)
      - backlog, quanta
      - report, verdict
    * - 43:33
-     - outstanding, quanta
-     - report, verdict
+     - outstanding, quanta granted for the frame of the tag
+     - report, verdict, refresh, sweep
    * - 45:44
      - frame tag, modulo 4
-     - verdict
+     - verdict, sweep
    * - 63:46
      - ``tat``, cycles modulo 2\ :sup:`18`
      - every access
@@ -647,7 +685,8 @@ internal reset is asserted and released on an edge of its own clock, so the cloc
 A reset of ``clk_core`` alone (``rst_core_n``) clears the occupancy bitmap, the in-flight buffer, the wheels, the
 time base, the configuration decoder and both sides of every crossing FIFO. Reports and grants in the FIFOs are
 lost. SRAM contents are kept. After release each port sweeps its 512 flows and bins, making every flow idle with no
-backlog or outstanding count and ``tat`` equal to ``now``, and every bin empty. The configuration fields are kept.
+backlog, an outstanding count of 1 that blocks its reports for two frames (section "Reports and backlog") and
+``tat`` equal to ``now``, and every bin empty. The configuration fields are kept.
 The top sweeps its 256 groups, setting ``tat`` to ``now`` and keeping ``tau`` and the interval. Port registers
 return to their reset values, so every port comes out of a core reset disabled. ``cfg_in_ready`` and every
 ``report_ready`` stay low until the sweeps end (about 520 cycles).

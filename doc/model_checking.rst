@@ -17,10 +17,10 @@ Models
      - Size
    * - ``model/flow_messages.m``
      - messages between the intake, the flow table, the bins, the shaper and the configuration target, each
-       taken atomically, with an ONU that queues data, reports and uses its grants frame by frame, and a prompt
-       port chosen at the start
-     - 2 flows, 2 bins, 1 class, ONU queue 0 to 2 quanta, maximum grant 2, outstanding count 0 to 3, one report
-       in the intake, lag bound 5 frames
+       taken atomically, with an ONU that queues data, reports and uses its grants frame by frame, a core reset
+       with its sweep, and a prompt port chosen at the start
+     - 2 flows, 2 bins, 1 class, ONU queue 0 to 3 quanta, maximum grant 2, outstanding count 0 or 1, one report
+       in the intake, lag bound 6 frames
    * - ``model/flow_pipeline.m``
      - cycle by cycle: the flow-table wheel, the in-flight buffer, the waiting report slot with its forwarding,
        the six-cycle dequeue, the report and requeue inserts, the bin forwarding flops and the occupancy bit
@@ -31,6 +31,11 @@ deadline to a later slot and end a frame at any time after the ONU has used the 
 passes every candidate, has no later deadline and no configuration access, and ends a frame only when every flow
 is idle and every ONU has sent a report in it. Each ONU records, by frame of arrival, the quanta that are not yet
 granted, so the prompt port checks the delay from a quantum's arrival to its grant.
+
+The report rule reads only whether the outstanding count is zero, so the model bounds the count at 1. A report
+carries no frame of its own, and the model keeps its age only to hold it within one frame boundary. A core reset,
+on a free port only, loses every message in the port and the report in the intake, keeps the grants that the ONU
+has not yet used, and sweeps every flow to idle with backlog 0 and a count of 1 tagged with the frame being built.
 
 In the message model a message that its receiver does not expect is an error: an insert of a flow that is not
 queued or already in a bin, a dequeue of a flow that is not queued, and a verdict for a flow that is not in
@@ -97,8 +102,8 @@ Properties
    * - the ONU never holds more unused grants than queued data, so no quantum is granted twice
      - invariant
      - messages
-   * - on a prompt port, every quantum is granted for a frame at most five after the one in which it reached the
-       ONU's queue (no quantum is still ungranted when the fourth frame after its arrival ends)
+   * - on a prompt port, every quantum is granted for a frame at most six after the one in which it reached the
+       ONU's queue (no quantum is still ungranted when the fifth frame after its arrival ends)
      - error
      - messages
    * - the newest copy of every flow word (state, backlog, outstanding count, configuration, ``tat``) is the
@@ -133,9 +138,10 @@ dequeues of one bin, an insert against an open dequeue), and an unreached cover 
 Results
 -------
 
-Runs used Rumur 2025.02.02 with four threads through ``scripts/model.sh``, on the commit that introduced the report
-stamp. The message model with the rule of the previous interface manual (one count merged over three frames, no
-stamp) was run from a copy of the committed model with only the report, verdict and frame rules changed back.
+Runs used Rumur 2025.02.02 through ``scripts/model.sh`` (four threads) on the commit that dropped the report
+stamp. The earlier rules were run from copies made for the comparison, with the same ONU queue of 0 to 3 quanta,
+the same core reset, and the sweep of their own interface manual (count cleared): the merged count of three frames
+and the report stamp with one frame's count. A failing run was repeated with one thread for its shortest trace.
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +152,30 @@ stamp) was run from a copy of the committed model with only the report, verdict 
      - Time
      - Result
    * - ``flow_messages``
-     - 1,250,933
-     - 11,556,335
-     - 61 s
+     - 5,167,401
+     - 48,133,544
+     - 254 s
      - no error
-   * - ``flow_messages``, lag bound 4 frames
-     - 677,699
-     - 5,268,183
-     - 39 s
-     - fails (one thread), quantum granted 5 frames after arrival
-   * - ``flow_messages``, merged count of the previous rule
-     - 817,553
-     - 5,934,661
-     - 11 s
-     - fails, quantum ungranted 5 frames after arrival
+   * - ``flow_messages``, lag bound 5 frames (one thread)
+     - 3,478,382
+     - 34,471,386
+     - 254 s
+     - fails, quantum ungranted when the fifth frame after its arrival ends
+   * - ``flow_messages``, sweep that clears the count (one thread)
+     - 6,766
+     - 30,789
+     - 1 s
+     - fails, quantum granted twice after a core reset
+   * - ``flow_messages``, report stamp (one thread)
+     - 6,780
+     - 30,801
+     - 1 s
+     - fails, quantum granted twice after a core reset
+   * - ``flow_messages``, merged count (one thread)
+     - 6,794
+     - 30,817
+     - 0 s
+     - fails, quantum granted twice after a core reset
    * - ``flow_pipeline``
      - 1,913,696
      - 4,810,296
@@ -170,6 +186,9 @@ stamp) was run from a copy of the committed model with only the report, verdict 
      - 700
      - 0 s
      - fails as required
+
+The ``flow_pipeline`` rows are from the previous run; that model did not change. The message model takes 254 s of
+the five minutes that ``scripts/model.sh`` allows, on a machine shared with layout runs, so it has little margin.
 
 The broken copy drops the report's write into the in-flight entry, so the verdict writes back the backlog
 read at dequeue. ``scripts/model.sh`` requires it to fail on the newest-copy invariant, and fails itself on any
@@ -197,13 +216,14 @@ The intake FIFO holds at most 8 reports at one per four cycles, far less than a 
 most one frame boundary. The model therefore keeps the outstanding count when the tag is ``f - 1``, ``f`` or
 ``f + 1`` and clears it only for ``f + 2`` (modulo 4), and with that rule it finds no error. The section
 Reports and backlog of the interface manual must state this window. The cost is that a report can be hidden
-for one more frame after a grant. The report stamp below keeps this window for a valid tag.
+for one more frame after a grant. The rule below keeps this window: a count whose tag is ``f - 1``, ``f`` or
+``f + 1`` blocks the report.
 
-Report stamp and the count of one frame
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Count of one frame and the report verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With one count merged over the grants of three frames, a report is reduced by grants that the ONU has already
-used. On a prompt port the message model shows the delay that this causes (run with one thread):
+used. On a prompt port with an ONU queue of 0 to 2, the message model showed the delay that this causes:
 
 .. code-block:: text
 
@@ -217,33 +237,48 @@ used. On a prompt port the message model shows the delay that this causes (run w
    frame 4  the count is stale and cleared; the report of frame 4 waits in the intake
             the frame ends with the second quantum of frame 0 not granted
 
-The scheduler cannot tell which of its grants a report reflects. The fix gives it the frame in which the framer
-received the report (the stamp, two reserved bits of the report word) and keeps the grants of one frame in the
-count, so that a report subtracts only the grants of its own frame. The flow word has no room for a second count:
-its 64 bits are taken, and the backlog, count and tag keep their 24 bits. A report stamped before the tag may
-include grants of an earlier frame that the count no longer holds, so it is ignored. An ignored report keeps a
-backlog that was safe when it was set, and the model finds no quantum granted twice.
+A framer stamp of the frame of reception, with a count of one frame that a report subtracted when the tag equalled
+the stamp, was tried next. It still subtracted grants that the ONU had used before it built the report, so the lag
+grew with the queue, and it numbered the stamp and the tag from two counters that a core reset separates. The
+stamp was dropped. The count still holds one frame's grants, and a report is judged by the frame ``f`` current at
+its verdict alone. It sets the backlog only when the count is zero or stale (tag ``f - 2``), and it is otherwise
+ignored. Nothing is subtracted, so the backlog never counts a grant that the ONU has used.
 
-The lag bound was found by the model. With a bound of 4 frames it fails (run with one thread):
+The lag bound was found by the model. With a bound of 5 frames it fails (one thread):
 
 .. code-block:: text
 
-   frame 0  flow 1 queues a quantum, reports 1 (stamp 0) and queues a second; the report waits in the intake
-   frame 1  the report is taken: no count, backlog 1, bypass, a grant of 1 for frame 2 (count 1, tag 2)
-            flow 1 reports 2 (stamp 1), and the report waits in the intake
+   frame 0  flow 1 queues a quantum, reports 1 and queues a second (queue 2); the report waits in the intake
+   frame 1  the report is taken: count 0, backlog 1, bypass, a grant of 1 for frame 2 (count 1, tag 2)
+            flow 1 reports 2, and the report waits in the intake
    frame 2  onu uses the grant: queue 1
-            the report of 2 is taken: tag 2 is after stamp 1, so the report is ignored
-            flow 1 reports 1 (stamp 2), and the report waits in the intake
-   frame 3  the report of 1 is taken: tag equals stamp, backlog 1 - 1 = 0, though the grant was used
-            flow 1 reports 1 (stamp 3), and the report waits in the intake
+            the report of 2 is taken: tag 2 is the current frame, ignored
+            flow 1 reports 1, and the report waits in the intake
+   frame 3  that report is taken: tag 2 is the frame before, ignored
+            flow 1 reports 1, taken at once: ignored
+   frame 4  the count is stale and cleared; flow 1 reports 1 late, and the report waits in the intake
             the frame ends with the second quantum of frame 0 not granted
 
-The trace ends there. In frame 4 the report is taken with tag 2 before stamp 3, the count is cleared and the
-backlog becomes 1, so the quantum is granted for frame 5.
+In frame 5 the waiting report sets the backlog to 1, and the quantum is granted for frame 6. A grant for frame
+``g`` blocks the reports judged in frames ``g - 1`` to ``g + 1``, and the report of the frame after them can wait
+one more frame, so the bound is six frames. With that bound the model finds no error.
 
-The ignored report and the grant of the stamp's own frame, which a report may or may not reflect, each cost one
-frame. Two counts by frame would remove the ignored case, but they need 11 more bits of the flow word. With a
-bound of 5 frames the model finds no error.
+Core reset with grants at the framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep that clears the outstanding count lets the first report after a core reset count quanta that are already
+granted. All three rules fail in the same way when their sweep clears the count (one thread each):
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum and reports 1; the report bypasses and passes, a grant of 1 for frame 1
+            core reset: the sweep makes flow 1 idle with backlog 0 and count 0; the grant is still at the framer
+            flow 1 reports 1 again, before its grant is used
+            the report is taken: count 0, backlog 1, bypass, and a second grant of 1 passes against a queue of 1
+
+The sweep therefore writes a count of 1 tagged with the frame being built. Every grant formed before the reset is
+for that frame or an earlier one, and the flow's reports are ignored until the tag is stale, when every such grant
+is reflected. With this sweep the model finds no error.
 
 Verdict and waiting report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,11 +321,16 @@ What the models leave out
   used the grants of the ending frame.
 - A third flow, which a dequeue waiting for its new head needs to meet an insert. Longer FIFOs and the
   in-flight buffer's full five entries are not reached.
-- The report intake's depth beyond one request, the clock crossings, resets, the post-reset sweep and the stop
-  sequence, and configuration access to the bin and next tables.
+- The report intake's depth beyond one request, the clock crossings, a reset of ``clk_pon``, the stop sequence,
+  and configuration access to the bin and next tables. The core reset is atomic, and the grants lost in the grant
+  FIFO at a reset are kept in the model, which only makes a double grant easier to reach.
+- The report that the framer holds on the link across a reset or stop, which the intake drops. The model loses it.
 - The group shaper, whose verdict is a free choice of pass or defer, and its forwarding.
-- The width of the backlog and of the outstanding count, which the models bound at 2 and 3.
+- The width of the backlog and of the outstanding count, which the message model bounds at 3 and 1 and the
+  pipeline model at 2 and 3. The message model's count of 1 is exact for the rule, which reads only whether the
+  count is zero.
 - The refresh. The message model clears a count at the frame start at which it goes stale, which a refresh
   within every frame does before any access can read it.
-- Reports that cross more than one frame boundary, which the rule ignores. The model never sends one.
+- Reports that cross more than one frame boundary. The framer must not send one, and the model never does.
+- Aliasing of a count older than stale after a frame cut short by ``pon_frame_sync``, which only blocks reports.
 - The lag of a port that defers, rate-limits or fills its frame. Only the prompt port checks the lag.

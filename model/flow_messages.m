@@ -1,11 +1,13 @@
 const
   FLOWS: 2;
   BINS: 2;
-  QUEUE_MAX: 2;
-  OUT_MAX: 3;
+  QUEUE_MAX: 3;
+  -- the rule reads only whether the count is zero, so a count of 1 stands
+  -- for every count above zero
+  OUT_MAX: 1;
   GRANT_MAX: 2;
   REPORT_DEPTH: 1;
-  LAG: 5;
+  LAG: 6;
 
 type
   flow_t: scalarset(FLOWS);
@@ -16,7 +18,7 @@ type
   -- the frame tag is kept relative to the frame being built (age 0), so the
   -- frame number drops out of the state; it wraps modulo 4 like the tag
   age_t: 0..3;
-  stamp_t: 1..2;
+  sent_t: 1..2;
   lag_t: 0..LAG-1;
   cfg_t: 0..1;
   count_t: 0..FLOWS;
@@ -31,12 +33,13 @@ type
     cfg: cfg_t;
   end;
 
-  -- the stamp is the frame in which the report was sent, as an age like the
-  -- tag (1 the current frame, 2 the frame before)
+  -- the scheduler never sees when a report was sent. the model keeps it as
+  -- an age like the tag (1 the current frame, 2 the frame before) only to
+  -- hold every report within one frame boundary
   report_t: record
     flow: flow_t;
     quanta: quanta_t;
-    stamp: stamp_t;
+    sent: sent_t;
   end;
 
   insert_t: record
@@ -214,7 +217,7 @@ ruleset f: flow_t do
   begin
     reports[report_count].flow := f;
     reports[report_count].quanta := onu[f].queue;
-    reports[report_count].stamp := 1;
+    reports[report_count].sent := 1;
     report_count := report_count + 1;
     if prompt then onu[f].reported := true; endif;
   end;
@@ -233,12 +236,12 @@ end;
 -- clears it within that frame, before the next frame starts
 rule "frame advances"
   (forall f: flow_t do onu[f].unused_now = 0 end) &
-  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].stamp = 1 end) &
+  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].sent = 1 end) &
   (!prompt | forall f: flow_t do word[f].state = Idle & onu[f].reported end)
 ==>
 begin
   for i: 0..REPORT_DEPTH-1 do
-    if i < report_count then reports[i].stamp := 2; endif;
+    if i < report_count then reports[i].sent := 2; endif;
   end;
   for f: flow_t do
     if word[f].outstanding > 0 then
@@ -274,20 +277,12 @@ ruleset b: bin_t; bypass: boolean do
     undefine reports[0];
 
     alias w: word[r.flow] do
-      -- the count holds the grants of frame tag alone. a report reflects every
-      -- grant of a frame before its stamp, may or may not reflect one of its
-      -- stamp's frame, and reflects none of a later frame, whose grants the
-      -- word no longer separates, so such a report is ignored
-      if w.outstanding > 0 & w.age > r.stamp then
-        w.outstanding := 0;
+      -- a stale count is cleared at the frame start, so a count above zero
+      -- holds a grant of the frame before, the current one or the one being
+      -- built, which the report may not reflect. the report is then ignored
+      if w.outstanding = 0 then
         undefine w.age;
-      endif;
-      if w.outstanding = 0 | w.age = r.stamp then
-        if r.quanta > w.outstanding then
-          w.backlog := r.quanta - w.outstanding;
-        else
-          w.backlog := 0;
-        endif;
+        w.backlog := r.quanta;
       endif;
 
       if w.state = Idle & w.backlog > 0 then
@@ -393,9 +388,10 @@ ruleset b: bin_t; pass: boolean do
       if w.state != InFlight then error "verdict for a flow that is not in flight"; endif;
       if pass then
         if w.backlog > c.size then w.backlog := w.backlog - c.size; else w.backlog := 0; endif;
-        if w.outstanding = 0 | w.age != 0 then
-          w.outstanding := c.size;
-        elsif w.outstanding + c.size > OUT_MAX then
+        if w.outstanding > 0 & w.age != 0 then
+          w.outstanding := 0;
+        endif;
+        if w.outstanding + c.size > OUT_MAX then
           w.outstanding := OUT_MAX;
         else
           w.outstanding := w.outstanding + c.size;
@@ -412,6 +408,40 @@ ruleset b: bin_t; pass: boolean do
       endif;
     end;
   end;
+end;
+
+-- core reset
+-- the intake and every message in the port are lost, and the grants already
+-- at the framer are still used. the sweep leaves each flow idle with a count
+-- of 1 tagged with the frame being built, so reports are ignored until every
+-- grant formed before the reset is reflected
+rule "core reset and sweep"
+  !prompt
+==>
+begin
+  for f: flow_t do
+    word[f].state := Idle;
+    word[f].backlog := 0;
+    word[f].outstanding := 1;
+    word[f].age := 0;
+  end;
+  for b: bin_t do
+    bins[b].count := 0;
+    undefine bins[b].slot;
+  end;
+  undefine reports;
+  report_count := 0;
+  undefine inserts;
+  insert_count := 0;
+  undefine dequeues;
+  dequeue_count := 0;
+  undefine candidates;
+  candidate_count := 0;
+  config_request.valid := false;
+  undefine config_request.req;
+  config_response.valid := false;
+  undefine config_response.flow;
+  undefine config_response.data;
 end;
 
 -- configuration
