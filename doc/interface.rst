@@ -309,8 +309,8 @@ repeats an unchanged queue is ignored or replaces the backlog with the same figu
 Every access (refresh included) clears a stale count, whose tag is ``f - 2`` modulo 4. Older counts cannot be told
 from a fresh one modulo 4. A flow is refreshed once within 14,340 cycles, so in frames of full length every stale
 count is cleared in the frame in which it goes stale. A frame cut short by ``pon_frame_sync`` can leave a count one
-frame older, whose tag then reads as ``f + 1``. It blocks the flow's reports until it reads as stale again two
-frames later, which costs lag but never grants twice, since every grant that it counts is long used.
+frame older, whose tag then reads as ``f + 1``. It blocks the flow's reports until it reads as stale three frames
+later, which costs lag but never grants twice, since every grant that it counts is long used.
 
 Report wait
 ~~~~~~~~~~~

@@ -171,6 +171,11 @@ and the report stamp with one frame's count. A failing run was repeated with one
      - 30,801
      - 1 s
      - fails, quantum granted twice after a core reset
+   * - ``flow_messages``, report stamp without the core reset, lag bound 5 frames
+     - 9,072,504
+     - 71,512,631
+     - 131 s
+     - fails, quantum ungranted when the fourth frame after its arrival ends
    * - ``flow_messages``, merged count (one thread)
      - 6,794
      - 30,817
@@ -240,7 +245,22 @@ used. On a prompt port with an ONU queue of 0 to 2, the message model showed the
 A framer stamp of the frame of reception, with a count of one frame that a report subtracted when the tag equalled
 the stamp, was tried next. It still subtracted grants that the ONU had used before it built the report, so the lag
 grew with the queue, and it numbered the stamp and the tag from two counters that a core reset separates. The
-stamp was dropped. The count still holds one frame's grants, and a report is judged by the frame ``f`` current at
+model shows the stamp's lag failure with an ONU queue of 0 to 3 (four threads, so the trace need not be the shortest):
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum, reports 1 (stamp 0) and queues two more (queue 3)
+   frame 1  the report is taken: count 0, backlog 1, a grant of 1 for frame 2 (count 1, tag 2)
+            flow 1 reports 3 (stamp 1), and the report waits in the intake
+   frame 2  onu uses the grant: queue 2; the report of 3 is taken: tag 2 is after stamp 1, ignored
+            flow 1 reports 2 (stamp 2), and the report waits in the intake
+   frame 3  the report of 2 is taken: tag equals stamp, backlog 2 - 1 = 1, a grant of 1 for frame 4
+            flow 1 reports 2 (stamp 3), and the report waits in the intake
+   frame 4  onu uses the grant: queue 1; the report of 2 is taken: tag 4 is after stamp 3, ignored
+            the frame ends with the third quantum of frame 0 not granted
+
+Each report that is taken subtracts a grant that the ONU has already used, and the next one is ignored, so the
+flow is served one quantum every second frame whatever its queue. The stamp was dropped. The count still holds one frame's grants, and a report is judged by the frame ``f`` current at
 its verdict alone. It sets the backlog only when the count is zero or stale (tag ``f - 2``), and it is otherwise
 ignored. Nothing is subtracted, so the backlog never counts a grant that the ONU has used.
 
