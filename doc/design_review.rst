@@ -4,14 +4,20 @@ Design review
 The plan was checked against the requirements before design work, in two reviews. Each row below is
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
-while writing "Specification", rows M1 to M3 are the counterexamples of "Model checking of flow ownership", and
-rows L1 to L8 come from the layout passes and their sign-off runs.
-"Interface" and "Specification" state every fix.
+while writing "Specification", rows M1 to M5 are the counterexamples of "Model checking of flow ownership", and
+rows L1 to L14 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
+"Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
+twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
+V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
+review of the current rule. "Interface" and "Specification" state every fix.
 
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in the sign-off
 bench at commit 8ff9a98, where all ten runs passed, with ``idle_refill`` at ``+idle_cycles=1000``. The full-length
 idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. Both flow-ownership models passed ``make model``
-at the same commit. Rows that need a layout name the run record in ``runs/`` that covers them.
+at the same commit. Rows that need a layout name the run record in ``runs/`` that covers them. The RTL and bench at
+that commit predate the report rule of rows C7, M4, M5 and V1 to V27, so a bench run named there covers only the
+earlier rule, and ``flow_messages`` there means the message model with the late pulse, which passed as recorded in
+"Model checking of flow ownership", section "Results".
 
 .. list-table::
    :header-rows: 1
@@ -208,10 +214,13 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
        10) gives 10, and the merged count grows with every grant. The flow gets 10 every other frame, half its
        demand, and its queue grows by 5 a frame until the count saturates at 2,047 after about 400 frames (50 ms).
      - moderate
-     - Open. After saturation the count goes stale, and the flow settles at 30 quanta every third frame, its mean
-       rate. "Interface", section "Reports and backlog", does not state the half-rate phase. A fix needs the frame
-       in which the ONU sent the report (the report word's reserved bits) or a second count.
-     - Not covered. The bench's model checks that no quantum is granted twice, not the rate of a backlogged flow.
+     - Rule changed, pending the RTL. The merged count was replaced by a count of one frame's grants, and a report
+       now sets the backlog only when that count is zero or stale and is otherwise ignored, with nothing subtracted
+       ("Interface", section "Reports and backlog"). The same flow is granted 30 quanta every third frame from the
+       start, its mean rate, with a queue of at most 40 (V11). A report stamp tried in between also fixed the case
+       (V1) but failed V2 and V3.
+     - ``flow_messages``, lag property on the prompt port. Bench: Not covered yet, test=steady (being written) is
+       to check the long-run rate and lag.
    * - M1
      - The message model grants a quantum twice when the count is cleared unless its tag is ``f`` or ``f + 1``. A
        report of 2 waits in the intake across a frame start, the ONU uses the grant of frame 1, and the report taken
@@ -235,6 +244,21 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
      - A decision owns its shaper slot and its write-back slot whether or not it sends a candidate, and a bypass
        needs a wheel whose slot no decision owns.
      - test=idle_refill, case ``no_candidate_decision_then_bypass`` on ports 1 to 3. Passed.
+   * - M4
+     - Without the report hold the message model grants a quantum twice after a short frame. A report of frame 1,
+       built before the ONU used the grant of frame 1, crosses the local count's frame start 2 and the late pulse's
+       frame start 3, and in frame 3 it finds tag 1 stale.
+     - severe
+     - The report hold of V20, set at the frame start that ends a frame shorter than 14,672 cycles and kept for two
+       frames. Pending in the RTL.
+     - ``flow_messages``, no error with the hold, and the copies without it fail. Bench: Not covered yet.
+   * - M5
+     - With the hold, a report of framer frame 1 that waits until late in framer frame 2 is judged in a frame that
+       the local count starts ahead of a late pulse, before the hold is set, and finds tag 1 stale.
+     - serious
+     - A framer requirement: a report of frame ``b`` is transferred no later than 125 us less 128 cycles of
+       ``clk_pon`` after frame ``b + 1`` starts ("Interface", section "Report wait"). No RTL change.
+     - ``flow_messages``, no error with the limit; the copy without it fails. Bench: Not covered yet.
    * - L1
      - The top's first full pass routed three ``u_port2`` framer outputs 3.5 mm round the centre region, 2.79 ns
        late. All 152 direct framer ports of ``u_port1`` and ``u_port2`` stood up to 90 um off their partition pins,
@@ -333,6 +357,225 @@ at the same commit. Rows that need a layout name the run record in ``runs/`` tha
        (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
        trunk to the partitions' reset pins.
      - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth.
+   * - V1
+     - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
+       use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every
+       second frame (lag 2 or 3) or, after a start of 10, 10, 20, 10, 30, 40, 30 every third frame (queue at most
+       40, lag 5). The count no longer grows, so C7 was fixed by that rule.
+     - none
+     - None needed. The stamp was later dropped (V2, V3), and V11 gives the same case under the current rule.
+     - Not covered yet. test=steady, being written, is to check the mean rate and a queue of at most 40.
+   * - V2
+     - Stamp rule: a report built after the ONU used its grant and taken with tag equal to stamp subtracts a grant
+       already used, and the next report is ignored. With 1 quantum in frame 2 and 2 in frame 3 the flow is granted
+       1 for frames 4, 6 and 9 (lag 6). 13 then 21 quanta give lag 15, and 610 then 987 give 31, so the stated
+       five-frame lag was false. The model missed it with an ONU queue of 0 to 2.
+     - moderate
+     - The stamp was dropped. A report sets the backlog only when the count is zero or stale and is otherwise
+       ignored, so nothing is subtracted. The message model's prompt port has an ONU queue of 0 to 3.
+     - ``flow_messages``, no quantum ungranted after six frames on the prompt port. The stamp copy fails its lag
+       bound ("Model checking of flow ownership", section "Results"). The 13 and 21 quanta case: Not covered yet,
+       test=steady.
+   * - V3
+     - Stamp rule: the stamp and the tag counted frames from different origins, and a core reset restarts only the
+       port's count. With the stamp one ahead, a report of frame 5 built before use and taken in frame 6 clears the
+       count and sets backlog 10, which is granted again for frame 7. Two ahead, nearly every report is ignored
+       (lag 25).
+     - severe
+     - The stamp was dropped. Only the port's frame count numbers the tag, and "Interface", section "Frames", says
+       which frame every statement means.
+     - ``flow_messages`` with its core reset, no error; the stamp copy grants twice after a core reset. Bench: Not
+       covered yet (test=reset_core predates the rule).
+   * - V4
+     - Stamp rule: a report stamped ``f + 1`` at a frame boundary, because the port starts its frame 3 to 5 cycles
+       after the pulse and the synchronizer, is ignored, and that frame has no report.
+     - minor
+     - The stamp was dropped. The current rule's form of this case is V13.
+     - As V13.
+   * - V5
+     - A flow granted in every frame (rate-limited or split by frame room) ignores all its reports until its
+       backlog is granted, so new demand waits behind the old backlog, outside the stated lag. The frame of a grant
+       whose decision starts in frame ``f`` and passes after the frame start was not stated.
+     - minor
+     - Stated in "Interface", sections "Reports and backlog" (the grant's frame is the one being built when the
+       verdict passes) and "Lag and queue depth".
+     - Not covered yet. test=steady is to run a rate-limited backlogged flow reporting every frame, checking no
+       double grant and the rate.
+   * - V6
+     - A count older than stale aliases modulo 4 as fresh. A ``pon_frame_sync`` that cuts a frame below 14,340
+       cycles can leave such a count unrefreshed, which blocks the flow for one or two frames more.
+     - minor
+     - Stated as lag only: an older count blocks the flow's reports until it reads as stale three frames later,
+       and every grant it counts is long used.
+     - Not covered yet. The model leaves aliasing out, and no bench run idles a flow three frames and then shortens
+       a frame.
+   * - V7
+     - The same report of an unchanged queue is repeated across frames.
+     - none
+     - None needed. It is ignored or sets the same backlog, and is never granted twice.
+     - ``flow_messages``, invariant that no quantum is granted twice. test=meetings passed on the earlier rule.
+   * - V8
+     - Core reset alone in mid-stream with grants for ``f + 1`` already at the framer. A sweep that clears the
+       counts lets the next report, which still holds granted but unused quanta, set the backlog, so they are
+       granted twice. A report held on the link through a long reset or stop can cross two or more boundaries.
+     - severe
+     - The sweep writes a count of 1 tagged with the frame being built, and sets the report hold. The intake drops
+       a word held across a reset, the sweep or a stop, and the framer's report deadline is a stated requirement
+       ("Interface", sections "Report wait" and "Resets and the count").
+     - ``flow_messages`` with its core reset, no error. The copies whose sweep clears the count grant twice
+       ("Model checking of flow ownership", section "Results"). Bench: Not covered yet (test=reset_core predates the
+       rule).
+   * - V9
+     - Reset of ``clk_pon`` alone: reports lost in the intake cost lag only, and grants lost in the grant FIFO stay
+       in their flow's count, so the flow is under-granted until the count goes stale.
+     - minor
+     - Stated in "Interface", section "Resets and the count".
+     - Not covered yet for the current rule (test=reset_pon predates it). The model leaves out a ``clk_pon`` reset.
+   * - V10
+     - Wording of the stamp rule: whose frame number the stamp carried, whether "taken" meant the intake read or the
+       write-back and which frame applies across a frame start, that "no count" means count 0 whatever the tag,
+       that the one-boundary report wait is a requirement on the framer, stop and reset, and that "every flow is
+       refreshed within 14,340 cycles, less than a frame" fails for a frame cut short.
+     - minor
+     - Rewritten in "Interface", sections "Frames", "Flow bucket", "Reports and backlog" and "Report wait".
+     - Text only.
+   * - V11
+     - Current rule, C7 case: frame 0 sets backlog 10, granted for frame 1 (tag 1). Reports judged in frames 1 and
+       2 are ignored, frame 3 finds the count stale and sets 30, granted for frame 4. The flow gets 30 every third
+       frame, its mean rate, with lag 3 (judged in the frame of reception) or 4 (in the next), and a queue of at
+       most 40.
+     - none
+     - None needed. Stated in "Interface", section "Lag and queue depth".
+     - ``flow_messages``, lag property on the prompt port. Bench: Not covered yet, test=steady (long-run rate and
+       lag).
+   * - V12
+     - A report delayed across one boundary (received at the end of frame ``b``, judged in ``b + 1``, also in the
+       first cycles of a frame) is treated as received in ``f - 1`` and blocked by tags ``f - 1`` to ``f + 1``. No
+       double grant, and lag at most 6.
+     - none
+     - None needed.
+     - ``flow_messages`` (its reports wait across one frame start), no error.
+   * - V13
+     - A report received just after the framer's pulse reaches cycle R3 before the port's frame ``b`` starts and is
+       judged in ``b - 1``. This is safe, but the lag becomes 7: frame 0's report is late and frame 1 grants the
+       quantum for frame 2, the reports of 1 to 3 are ignored, frame 4's report is judged early in 3 and ignored, and
+       frame 5's report is late, so frame 0's quantum is granted for frame 7.
+     - minor
+     - Stated: a report can be judged in the frame before its reception, and the lag bound is seven frames.
+     - Not covered yet. The message model never judges a report before its frame of reception, and no bench run
+       sends reports in the first cycles after the pulse.
+   * - V14
+     - A report older than one boundary (the framer misses its deadline) or a tag that wraps: a grant for ``b``, a
+       report built in ``b`` before use and judged in ``b + 2`` finds tag ``b`` stale, so the backlog includes the
+       sent quanta and they are granted twice.
+     - moderate
+     - Safety rests on the framer's deadline and the intake's drop of a held word. The deadline is a framer
+       requirement stated in "Interface", section "Report wait". A framer-model assertion in the bench is open.
+     - Not covered yet. The model never lets a report cross two boundaries.
+   * - V15
+     - Grants in consecutive frames, and a grant split over two passes.
+     - none
+     - None needed.
+     - ``flow_messages`` (maximum grant 2), no error. Bench: Not covered yet, test=steady.
+   * - V16
+     - A refresh that gives way to every waiting report: a burst of 512 reports (about 2,048 cycles) pushes a
+       visit past 14,336 + 2,048 cycles, the count then reads as ``f + 1`` and blocks three more frames (lag only).
+     - minor
+     - The refresh gives way once at most and then takes the next wheel's slot even when a report waits. A report
+       waits behind a refresh for one wheel at most, which the report wait of 52 cycles counts.
+     - Not covered yet. test=latency (row R8) measured one refresh that has given way on the earlier RTL. A burst of
+       reports with a check of the refresh interval is not run.
+   * - V17
+     - An unchanged queue reported again and again. The text said "no grant is subtracted", while a verdict of a
+       flow in flight subtracts its size from the report's backlog.
+     - none
+     - Never granted twice. The text now says that nothing is subtracted from a report and why the verdict's
+       subtraction keeps the bound.
+     - ``flow_messages``, invariant that no quantum is granted twice.
+   * - V18
+     - Core reset in mid-stream with a report during the sweep: reports are ignored in the port's frames 0 to 2 and
+       taken in 3, which is safe. The meaning of the grant word's frame field after the count restarts was not
+       stated.
+     - none
+     - Stated in "Interface", sections "Frames" and "Resets and the count".
+     - ``flow_messages`` with its core reset, no error.
+   * - V19
+     - Reset of ``clk_pon`` alone: a lost grant stays in the count, and its quanta are granted again once the count
+       is stale. Safe, at a cost in lag.
+     - none
+     - None needed. Stated in "Interface", section "Resets and the count".
+     - Not covered yet for the current rule (test=reset_pon predates it).
+   * - V20
+     - A ``pon_frame_sync`` phase jump: the local count starts frame ``n`` and a pulse more than 16 cycles later
+       starts a second, short frame, so the port has a frame that the framer lacks. A grant tagged ``n`` formed
+       before the jump is used in port frame ``n + 1``, and a report received in ``n + 1`` before that use and
+       judged in ``n + 2`` finds tag ``n`` stale: granted twice. A framer that places grants by its own count keeps
+       the offset, and double grants recur.
+     - severe
+     - A frame shorter than 14,672 cycles sets a report hold of the port, which ignores every report judged in the
+       two frames after it. A core reset also sets it. The framer takes its frame numbers from the grants' frame
+       field after a short frame ("Interface", section "Short frames"). No port changes. Pending in the RTL.
+     - ``flow_messages`` with its late pulse action: fails without the hold (M4), no error with it. Bench: Not
+       covered yet (a phase jump in mid-traffic is not run).
+   * - V21
+     - A late grant, formed in the last cycles of frame ``f`` after the framer's ``f + 1`` began, or held by
+       ``grant_ready`` across the boundary. If the framer sends it in ``f + 2``, tag ``f + 1`` is stale at ``f + 3``
+       and a report received in ``f + 2`` before the use is taken: granted twice.
+     - moderate
+     - A framer requirement: the framer drops a grant that reaches it after its frame has started ("Interface",
+       section "Grant delivery"). No RTL change.
+     - Not covered yet. The model leaves late grants out, and no bench run holds ``grant_ready`` low across a
+       frame start with a framer-model check.
+   * - V22
+     - A rate-limited flow granted every frame (demand 10 a frame, 2,000 frames) is granted nothing for two frames
+       after each backlog. With no burst allowance and rate equal to demand it gets 9.56 a frame and its queue
+       grows past 870; at rate 11 the lag is 22 frames, at 12 it is 12, and with an allowance of 20 quanta (two
+       frames of rate) it gets 9.99 a frame with lag 3.
+     - moderate
+     - Stated: a rate-limited flow reaches its rate only when ``tau`` covers about two frames (29,375 cycles).
+     - Not covered yet. test=steady is to run a flow at demand equal to its rate and measure the long-run rate.
+   * - V23
+     - A port limited by frame room (64 flows): at load 0.95 it serves 0.95 with a worst lag of 6 frames, and at
+       load 1.0 it grants 1,209 quanta a frame.
+     - none
+     - None needed.
+     - Not covered yet. test=steady, the sustained workload, is to measure it.
+   * - V24
+     - Stop and restart with reports queued: the held reports are dropped, and counts that age during the stop could
+       alias as fresh for up to three frames if the refresh stopped with the port.
+     - minor
+     - Stated: the refresh, the frame count and the short-frame measurement keep running while a port is stopped,
+       and the reports in the intake FIFO are dropped at the restart ("Pipelines", section "Stopping").
+     - test=stop passed on the earlier RTL. A restart with reports queued is Not covered yet.
+   * - V25
+     - The intake drops the first report after ``report_ready`` rises even when ``report_valid`` was low then (for
+       example after a reset that also reset the framer), costing one frame of lag.
+     - minor
+     - The intake drops that report only when ``report_valid`` was high in the last ``clk_pon`` cycle before
+       ``report_ready`` rose. Pending in the RTL.
+     - Not covered yet. A reset with the link idle (first report taken) and with a word held (dropped) is not
+       run.
+   * - V26
+     - The requirements give at most 18 cycles from an idle flow's report to its grant, but an idle flow whose count
+       is tagged ``f - 1`` to ``f + 1`` is granted nothing from its report for up to three frames.
+     - moderate
+     - The figure is stated for an idle flow whose count is 0 or stale, with the report hold clear, which narrows
+       the requirement's figure to that case.
+     - test=latency (idle flows with no count, 13 cycles) on the earlier RTL. A check that a recently granted idle
+       flow's report is ignored is Not covered yet.
+   * - V27
+     - Wording of the current rule: which frame "received in frame ``b``" and "the ONU sends in frame ``g``" meant; a
+       report received in ``f + 1`` and judged in ``f``; no deadline for a grant to reach the framer and no action
+       for a late one; the frame field after a reset; a stale tag written ``f - 2`` in one text and ``f + 2`` in
+       another; "some, all or none of the grants of frames ``b`` and ``b + 1``"; refresh when a report waits in the
+       next wheel too; refresh and frame count during a stop; the 18-cycle figure's idle flow; and the unstated
+       need for the ONU to report again.
+     - minor
+     - Rewritten in "Interface", sections "Frames", "Short frames", "Flow bucket", "Reports and backlog", "Report
+       wait", "Grant delivery", "Resets and the count" and "Idle-flow bypass", and in "Specification". The stale
+       tag is written ``f - 2`` throughout.
+     - Text only.
+
 
 Checked and found sound
 -----------------------

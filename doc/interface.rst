@@ -225,7 +225,7 @@ One quantum is 16 bytes. A frame holds 1,215 quanta, numbered 0 to 1,214.
      - quanta granted, 1 to 1,215
    * - 39:31
      - frame
-     - frame number, modulo 512, of the frame that the grant belongs to
+     - the port's number, modulo 512, of the frame that the grant belongs to (section "Frames")
 
 Grants of one frame never overlap, and start plus size never exceeds 1,215. Within a frame, grants leave a port in
 order of increasing start.
@@ -254,6 +254,32 @@ a frame twice or skips a frame number. Each port builds the frame after the one 
 ``f`` is current (on the line), grants are formed for frame ``f + 1``. At each frame start the frame being built
 advances by one and its allocation pointer returns to zero.
 
+Every frame number in this manual is the port's frame count. Upstream frame ``b``, in which the ONU sends and the
+framer receives, is the one that begins at the pulse that starts the port's frame ``b`` 3 to 5 cycles later. A
+report "received in frame ``b``" reached the framer in upstream frame ``b``, and the ONU "sends in frame ``g``" in
+upstream frame ``g``. While the pulses arrive within 16 cycles of the local count, each frame of the port matches
+one upstream frame. The frame count restarts at zero when the core reset ends and is not changed
+by a reset of ``clk_pon`` alone, so after a core reset the frame field of the grants no longer follows the numbers
+sent before it.
+
+Short frames
+~~~~~~~~~~~~
+
+A pulse that arrives more than 16 cycles after a frame start that the local count made starts a second frame. The
+port then has one frame more than the framer, and the grants formed for the first of the two frames are used by
+the ONU one frame later than their tag. Each port therefore measures every frame from its start to the next frame
+start. A frame shorter than 14,672 cycles (the shorter nominal frame less 15) sets the port's report hold at the
+frame start that ends it. While the hold is set, every report is ignored exactly as a report of a flow with a fresh
+count is (section "Reports and backlog"). The hold clears two frame starts later, at the third frame start counted
+from the one that ends the short frame, so every report judged in the two frames that follow the short frame is
+ignored. Reports judged in the short frame itself are judged by the count alone. The hold is also set when the core
+reset ends, which costs nothing because the sweep's counts block the same frames.
+
+The hold only covers grants that are used one frame late once. The framer must count its frames by the port's
+frame field after a short frame, so that a later grant is used in the frame that its field names (section "Grant
+delivery"). A framer that kept its own count would use every later grant one frame late, and the flow could then be
+granted twice in every frame.
+
 Flow bucket
 ~~~~~~~~~~~
 
@@ -266,8 +292,10 @@ time and its tokens in one field). With the port's burst tolerance ``tau`` and t
 - every access (report, dequeue, verdict, refresh) first raises ``tat`` to at least ``now - tau``.
 
 A refresh takes the report slot of each port once every 28 cycles and visits the flows in turn. When a report is
-waiting, the report takes that slot and the refresh takes the next wheel's, so that no report waits behind a
-refresh and every flow is still visited at least once in 14,340 cycles, less than one frame. This keeps every flow's ``tat``
+waiting, the report takes that slot and the refresh takes the next wheel's slot, even when a report waits then too.
+A refresh therefore gives way once at most, a report waits behind a refresh for at most one wheel, and every flow
+is visited at least once in 512 x 28 + 4 = 14,340 cycles, less than a frame of nominal length. The refresh and the
+frame count keep running while a port is stopped. This keeps every flow's ``tat``
 within the signed compare window and clears a stale frame tag before it can alias, however long the flow is idle.
 The saturation of the product keeps ``tat - now`` below 2\ :sup:`17` even for a flow served early in its slot with
 ``tau`` at 65,535.
@@ -283,11 +311,13 @@ even when its decision started in the frame before. A flow is granted at most 1,
 never saturates.
 
 The ONU sends the data of a grant for frame ``g`` in frame ``g``. A report that the framer receives in frame ``b``
-therefore reflects as used every grant of frames ``b - 1`` and earlier, and some, all or none of the grants of
-frames ``b`` and ``b + 1``. The scheduler judges a report by the frame ``f`` that is current when the report slot
-forms the flow's new word (cycle R3 in "Pipelines", section "Report slot"), and a report that waits across at most
-one frame boundary was received in ``f`` or ``f - 1``. It reflects every grant of frames ``f - 2`` and earlier, and
-possibly none of frames ``f - 1``, ``f`` and ``f + 1``:
+therefore reflects as used every grant of frames ``b - 1`` and earlier, some, all or none of the grants of frame
+``b``, and none of frame ``b + 1``. The scheduler judges a report by the frame ``f`` that is current when the report
+slot forms the flow's new word (cycle R3 in "Pipelines", section "Report slot"). A report that waits across at most
+one frame boundary was received in ``f - 1`` or ``f``. A report received in the first cycles after a pulse can
+also reach cycle R3 before the port's own frame start, 3 to 5 cycles after the pulse, and is then judged in the
+frame before the one in which it was received (``f + 1``). In every case the report reflects every grant of frames
+``f - 2`` and earlier, and possibly none of frames ``f - 1``, ``f`` and ``f + 1``:
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +330,16 @@ possibly none of frames ``f - 1``, ``f`` and ``f + 1``:
      - the count is cleared, and the backlog becomes the reported quanta
    * - above 0, tag ``f - 1``, ``f`` or ``f + 1``
      - ignored, and the backlog and count are kept
+   * - any, while the port's report hold is set
+     - ignored, and the backlog and count are kept
 
-No grant is subtracted. A report that sets the backlog is taken only when the word holds no grant that the report
-may leave out, so the backlog never exceeds the ONU's queue less its unused grants, and an ignored report keeps a
-backlog that already met this bound. A flow is therefore never granted the same quantum twice, and a report that
-repeats an unchanged queue is ignored or replaces the backlog with the same figure.
+A report never has the count subtracted from it. A report that sets the backlog is taken only when the word holds
+no grant that the report may leave out, so the backlog never exceeds the ONU's queue less its unused grants, and an
+ignored report keeps a backlog that already met this bound. When the flow is in flight, the verdict that follows
+subtracts its size from the backlog that the report wrote (section "Where requests meet"). That grant was formed
+after the report was received, so the report counted its quanta as waiting, and the subtraction keeps the bound. A
+flow is therefore never granted the same quantum twice, and a report that repeats an unchanged queue is ignored or
+replaces the backlog with the same figure.
 
 Every access (refresh included) clears a stale count, whose tag is ``f - 2`` modulo 4. Older counts cannot be told
 from a fresh one modulo 4. A flow is refreshed once within 14,340 cycles, so in frames of full length every stale
@@ -316,17 +351,36 @@ Report wait
 ~~~~~~~~~~~
 
 The rule holds only if no report crosses more than one frame boundary between its reception by the framer and
-cycle R3. The port takes at most 48 cycles of ``clk_core`` from a transfer on the report link to cycle R3 (the
-crossing, eight FIFO entries at one per wheel, and one wheel given to a configuration access), and its frame starts
-after the framer's ``pon_frame_sync``. The framer must therefore transfer a report that it received in frame ``b``
-at least 128 cycles of ``clk_pon`` before frame ``b + 1`` ends, and drop a report that it cannot transfer by then.
-A report that is already on the link (``report_valid`` high) is held until it is taken, as every valid/ready
-source must hold its word.
+cycle R3. The port takes at most 52 cycles of ``clk_core`` from a transfer on the report link to cycle R3 (the
+crossing, eight FIFO entries at one per wheel, one wheel given to a configuration access and one to a refresh that
+has given way), and its frame starts after the framer's ``pon_frame_sync``. The framer must therefore transfer a
+report that it received in frame ``b`` at least 128 cycles of ``clk_pon`` before frame ``b + 1`` ends, and no later
+than 125 us less 128 cycles of ``clk_pon`` after frame ``b + 1`` starts, and drop a report that it cannot transfer
+by then. The second limit keeps the report ahead of a frame start that the local count makes before a late pulse
+(section "Short frames"). A report that is already on the link (``report_valid`` high) is held until it is taken,
+as every valid/ready source must hold its word.
 
 ``report_ready`` is held low across a reset of either clock, the sweep and a stop, so such a word can wait any
 number of frames. To keep the bound, the intake drops the first report that it takes after ``report_ready`` rises at
-the end of a reset, the sweep or a stop, and a port that is enabled again drops the reports that its intake FIFO
-held while it was stopped. A dropped report costs lag only, because the ONU reports again in a later frame.
+the end of a reset, the sweep or a stop, but only when ``report_valid`` was high in the last ``clk_pon`` cycle
+before ``report_ready`` rose. A report whose valid rises with or after ready is taken normally. A port that is
+enabled again also drops the reports that its intake FIFO held while it was stopped. A dropped report costs lag
+only.
+
+An ignored report is not kept. The lag bounds below therefore require the ONU to report in every frame in which its
+queue holds data. An ONU that reports only when its queue changes can leave quanta ungranted for as long as it
+sends no report.
+
+Grant delivery
+~~~~~~~~~~~~~~
+
+A grant for frame ``g`` is formed while frame ``g - 1`` is current. The rule requires that the ONU uses it in frame
+``g`` or never, except after a short frame (section "Short frames"). A grant written into the grant FIFO in the last
+cycles of frame ``g - 1``, or held there by ``grant_ready`` low across the frame start, reaches the framer after its
+frame ``g`` has begun, since the port's frame starts 3 to 5 cycles after the pulse. The framer must drop a grant
+that reaches it after the start of the frame that its frame field names, and must not place it in a later frame.
+A dropped grant stays in its flow's count, so the flow's reports are ignored until the count goes stale and its
+quanta are then granted again. This costs lag only. A late grant used one frame late could be granted twice.
 
 Resets and the count
 ~~~~~~~~~~~~~~~~~~~~
@@ -334,30 +388,37 @@ Resets and the count
 A reset of ``clk_core`` alone can leave grants at the framer and in the ONU that have not yet been used, and the
 ONU's next reports can still include their quanta. The sweep after the reset therefore writes every flow with
 backlog 0, an outstanding count of 1 and the tag of the frame being built when the sweep writes the flow
-(``f + 1``). Every grant formed before the reset is for that frame or an earlier one. The flow's reports are ignored
-while the tag reads as ``f - 1``, ``f`` or ``f + 1``, and the first report that can set the backlog is judged in
-the frame two after the tag, when every such grant is reflected. This holds for a reset at any point, and however
-long it lasts, because the port's frame count restarts with the reset and then advances with each
-``pon_frame_sync``. Each flow's first grant after a core reset is formed in the third frame after the sweep.
+(``f + 1``), and the report hold is set. Every grant formed before the reset is for that frame or an earlier one.
+The flow's reports are ignored while the tag reads as ``f - 1``, ``f`` or ``f + 1``, and the first report that can
+set the backlog is judged in the frame two after the tag, when every such grant is reflected. This holds for a
+reset at any point, and however long it lasts, because the port's frame count restarts with the reset and then
+advances with each frame start. Each flow's first grant after a core reset is formed in the third frame after the
+sweep. The frame field of the grants restarts with the count, and the framer takes its frame numbers from them again
+(section "Grant delivery"), as after a short frame.
 
-A reset of ``clk_pon`` alone loses the reports and grants in the crossing FIFOs. A lost grant stays in its flow's
-count. The flow's reports are then ignored until the count goes stale, and the quanta are granted again from the
+A reset of ``clk_pon`` alone loses the reports and grants in the crossing FIFOs, and the frame count runs on. A lost
+grant stays in its flow's count. The flow's reports are then ignored until the count goes stale, and the quanta are granted again from the
 first report after that. This costs lag and never grants twice.
 
 Lag and queue depth
 ~~~~~~~~~~~~~~~~~~~
 
-A grant for frame ``g`` blocks the flow's reports judged in frames ``g - 1`` to ``g + 1``. A flow whose reports
-reach the port in every frame is granted every quantum for a frame at most six after the one in which the quantum
-entered the ONU's queue, provided that the port grants each backlog within the frame in which the report sets it
-(no defer, rate limit or full frame). A quantum therefore waits at the ONU for at most seven frames, counting the
-frame of its arrival, and the queue of such a flow holds at most its demand of seven frames. A backlogged flow that
-reports every frame is granted its demand at its mean rate, in bursts of up to three frames of demand every third
-frame.
+A grant for frame ``g`` blocks the flow's reports judged in frames ``g - 1`` to ``g + 1``. The bound below holds
+for a flow whose reports reach the port in every frame, on a port that grants each backlog within the frame in
+which the report sets it (no defer, rate limit or full frame), with no short frame and no reset. Such a flow is
+granted every quantum for a frame at most six after the one in which the quantum entered the ONU's queue, or seven
+when a report is judged before the port's frame start (section "Reports and backlog"). A quantum therefore waits at
+the ONU for at most eight frames, counting the frame of its arrival, and the queue of such a flow holds at most its
+demand of eight frames. A backlogged flow that reports every frame is granted its demand at its mean rate, in
+bursts of up to three frames of demand every third frame. The bound does not cover the frames after a short frame
+or a core reset, in which reports are ignored for up to three frames.
 
 A flow that is granted in every frame (rate-limited, deferred, or split by the room of the frame) ignores all its
 reports until its backlog is granted. New demand waits behind the old backlog, and the lag above does not apply
-to it. The flow is still never granted a quantum twice.
+to it. The flow is still never granted a quantum twice. A rate-limited flow is granted nothing in the two frames
+after each grant, so its bucket must hold the rate of those frames: it reaches its rate only when ``tau`` is at
+least two frames (29,375 cycles). With a smaller ``tau`` its queue grows without bound at a demand equal to its
+rate.
 
 Bins and decisions
 ~~~~~~~~~~~~~~~~~~
@@ -394,7 +455,9 @@ Idle-flow bypass
 A report that makes an idle flow queued, with its deadline already due, goes straight to the shaper (bypassing
 the bins) when the port's next shaper slot is not owned by a decision in flight and the grant FIFO and frame
 credits allow. Otherwise the flow is inserted into its bin. On an otherwise idle port with no configuration
-access pending, a report's grant enters the grant FIFO at most 18 cycles after the report leaves the intake FIFO.
+access pending and the report hold clear, the grant of an idle flow whose count is 0 or stale enters the grant FIFO
+at most 18 cycles after the report leaves the intake FIFO. A report of an idle flow whose count is tagged ``f - 1``
+to ``f + 1`` is ignored, so such a flow is granted nothing from it.
 
 Group shaper
 ~~~~~~~~~~~~
@@ -670,7 +733,8 @@ Where requests meet
    * - candidates of one group in the shaper
      - served in arrival order, each seeing the debits of those before it
    * - stopped port
-     - ``report_ready`` low and no decision starts; status bit stopped is set once nothing is in flight
+     - ``report_ready`` low and no decision starts; the refresh and the frame count run on; status bit stopped is set
+       once nothing is in flight
    * - reports and the post-reset sweep
      - ``report_ready`` and ``cfg_in_ready`` stay low until every sweep has ended
 
@@ -685,8 +749,8 @@ internal reset is asserted and released on an edge of its own clock, so the cloc
 A reset of ``clk_core`` alone (``rst_core_n``) clears the occupancy bitmap, the in-flight buffer, the wheels, the
 time base, the configuration decoder and both sides of every crossing FIFO. Reports and grants in the FIFOs are
 lost. SRAM contents are kept. After release each port sweeps its 512 flows and bins, making every flow idle with no
-backlog, an outstanding count of 1 that blocks its reports for two frames (section "Reports and backlog") and
-``tat`` equal to ``now``, and every bin empty. The configuration fields are kept.
+backlog, an outstanding count of 1 that blocks its reports until the third frame start after the sweep (section
+"Resets and the count") and ``tat`` equal to ``now``, and every bin empty. The report hold is set. The configuration fields are kept.
 The top sweeps its 256 groups, setting ``tat`` to ``now`` and keeping ``tau`` and the interval. Port registers
 return to their reset values, so every port comes out of a core reset disabled. ``cfg_in_ready`` and every
 ``report_ready`` stay low until the sweeps end (about 520 cycles).

@@ -18,9 +18,9 @@ Models
    * - ``model/flow_messages.m``
      - messages between the intake, the flow table, the bins, the shaper and the configuration target, each
        taken atomically, with an ONU that queues data, reports and uses its grants frame by frame, a core reset
-       with its sweep, and a prompt port chosen at the start
-     - 2 flows, 2 bins, 1 class, ONU queue 0 to 3 quanta, maximum grant 2, outstanding count 0 or 1, one report
-       in the intake, lag bound 6 frames
+       with its sweep, a short frame made by a late pulse with the report hold, and a prompt port chosen at the start
+     - 2 flows, 2 bins, 1 class, ONU queue 0 to 3 quanta on the prompt port and 0 to 2 on the free port, maximum
+       grant 2, outstanding count 0 or 1, one report in the intake, lag bound 6 frames, hold of 2 frames
    * - ``model/flow_pipeline.m``
      - cycle by cycle: the flow-table wheel, the in-flight buffer, the waiting report slot with its forwarding,
        the six-cycle dequeue, the report and requeue inserts, the bin forwarding flops and the occupancy bit
@@ -35,7 +35,15 @@ granted, so the prompt port checks the delay from a quantum's arrival to its gra
 The report rule reads only whether the outstanding count is zero, so the model bounds the count at 1. A report
 carries no frame of its own, and the model keeps its age only to hold it within one frame boundary. A core reset,
 on a free port only, loses every message in the port and the report in the intake, keeps the grants that the ONU
-has not yet used, and sweeps every flow to idle with backlog 0 and a count of 1 tagged with the frame being built.
+has not yet used, and sweeps every flow to idle with backlog 0 and a count of 1 tagged with the frame being built,
+and it sets the report hold.
+
+A free port may also start a frame of its own ahead of a late pulse. The port's frame count advances and the
+counts age, but the ONU and the framer stay in their frame, so the grants formed for the frame before are used one
+frame late. A report's age counts the framer's frames, and this frame start needs every report in the intake to be
+of the framer's current frame ("Interface", section "Report wait"). The next frame start ends the short frame and
+sets the hold, which ignores every report until two more frame starts have passed. The framer is taken to use every
+later grant in the frame that its field names, so the ONU's grants are one frame late only once.
 
 In the message model a message that its receiver does not expect is an error: an insert of a flow that is not
 queued or already in a bin, a dequeue of a flow that is not queued, and a verdict for a flow that is not in
@@ -138,9 +146,19 @@ dequeues of one bin, an insert against an open dequeue), and an unreached cover 
 Results
 -------
 
-Runs used Rumur 2025.02.02 through ``scripts/model.sh`` (four threads) on the commit that dropped the report
-stamp. The earlier rules were run from copies made for the comparison, with the same ONU queue of 0 to 3 quanta,
-the same core reset, and the sweep of their own interface manual (count cleared): the merged count of three frames
+Runs used Rumur 2025.02.02 with the options of ``scripts/model.sh`` (four threads, deadlock as ``stuck``, C
+compiled with ``-O2 -mcx16``). The first four rows are the model with the late pulse and the report hold, and copies
+of it made for the comparison (one thread each, for the shortest trace): without the hold, without the hold and
+with one late pulse at most, and with the hold but without the framer's limit of 125 us on the report wait.
+
+The model with the late pulse and an ONU queue of 0 to 3 on both ports explored 17,210,000 states in 347 s and had
+not finished its liveness check when it was stopped, past the five minutes that ``scripts/model.sh`` allows. The
+free port's queue was therefore cut to 0 to 2. The prompt port, which checks the lag, keeps 0 to 3, since the lag
+failure of the report stamp needed three quanta. The double-grant cases found so far need at most two.
+
+The remaining rows are from the run before the late pulse was added, on the commit that dropped the report stamp,
+with an ONU queue of 0 to 3 on both ports. The earlier rules were run from copies made for that comparison, with
+the same core reset and the sweep of their own interface manual (count cleared): the merged count of three frames
 and the report stamp with one frame's count. A failing run was repeated with one thread for its shortest trace.
 
 .. list-table::
@@ -151,7 +169,27 @@ and the report stamp with one frame's count. A failing run was repeated with one
      - Rules fired
      - Time
      - Result
-   * - ``flow_messages``
+   * - ``flow_messages``, late pulse and report hold
+     - 3,937,802
+     - 34,130,872
+     - 179 s
+     - no error
+   * - ``flow_messages``, late pulse without the hold
+     - 28,153
+     - 160,432
+     - 1 s
+     - fails, quantum granted twice
+   * - ``flow_messages``, one late pulse without the hold
+     - 59,588
+     - 351,069
+     - 3 s
+     - fails, quantum granted twice
+   * - ``flow_messages``, late pulse and hold, report wait without the 125 us limit
+     - 72,468
+     - 426,831
+     - 3 s
+     - fails, quantum granted twice
+   * - ``flow_messages`` before the late pulse
      - 5,167,401
      - 48,133,544
      - 254 s
@@ -192,8 +230,8 @@ and the report stamp with one frame's count. A failing run was repeated with one
      - 0 s
      - fails as required
 
-The ``flow_pipeline`` rows are from the previous run; that model did not change. The message model takes 254 s of
-the five minutes that ``scripts/model.sh`` allows, on a machine shared with layout runs, so it has little margin.
+The ``flow_pipeline`` rows are from an earlier run; that model did not change. The message model takes 179 s
+of the five minutes that ``scripts/model.sh`` allows, on a machine shared with layout runs.
 
 The broken copy drops the report's write into the in-flight entry, so the verdict writes back the backlog
 read at dequeue. ``scripts/model.sh`` requires it to fail on the newest-copy invariant, and fails itself on any
@@ -300,6 +338,42 @@ The sweep therefore writes a count of 1 tagged with the frame being built. Every
 for that frame or an earlier one, and the flow's reports are ignored until the tag is stale, when every such grant
 is reflected. With this sweep the model finds no error.
 
+Short frames and the report hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the report hold, the model grants a quantum twice after a short frame. The shortest trace uses two short
+frames, and with one short frame at most it fails as well:
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum and reports 1; the report bypasses and passes, a grant of 1 for frame 1
+   frame 1  flow 1 reports 1, and the report waits in the intake; onu uses the grant: queue 0
+   frame 2  the local count starts the frame; the framer is still in its frame 1
+   frame 3  the late pulse starts the frame; the report is taken: tag 1 is stale, backlog 1
+            a grant of 1 passes against a queue of 0
+
+The report crossed one framer frame start but two of the port's. In the shortest trace the grant of frame 1 is
+used in frame 2, one frame late, and the report of frame 2, built before that use, finds its tag stale in a second
+short frame. With a hold that ignores every report judged in the two frames after a short frame, the model finds
+no error. The hold is set at the frame start that ends the short frame, since the port can measure the frame only
+then, so reports judged within the short frame are left to the count.
+
+The model then found that such a report can itself be stale:
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum and reports 1; the report bypasses and passes, a grant of 1 for frame 1
+   frame 1  flow 1 reports 1, and the report waits in the intake; onu uses the grant: queue 0
+   frame 2  the pulse starts the frame, and the report still waits
+   frame 3  the local count starts the frame ahead of a late pulse; the report is taken: tag 1 is stale
+            a grant of 1 passes against a queue of 0
+
+A report of framer frame 1 may wait until frame 2 of the framer ends, and the framer's frame 2 is long by the
+short frame. "Interface", section "Report wait", therefore also requires the framer to transfer a report of frame
+``b`` no later than 125 us less 128 cycles of ``clk_pon`` after frame ``b + 1`` starts, which is before the local
+count can start a frame. The model's frame start ahead of a late pulse needs every report in the intake to be of
+the framer's current frame, and with that the model finds no error.
+
 Verdict and waiting report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -351,6 +425,16 @@ What the models leave out
   count is zero.
 - The refresh. The message model clears a count at the frame start at which it goes stale, which a refresh
   within every frame does before any access can read it.
-- Reports that cross more than one frame boundary. The framer must not send one, and the model never does.
+- Reports that cross more than one frame boundary of the framer. The framer must not send one, and the model never
+  does.
+- A report judged in the frame before its reception, in the cycles between the pulse and the port's frame start.
+  The lag bound of seven frames for that case comes from the review by cases ("Design review", row V13), not from
+  the model.
+- Late grants. The model's framer never uses a grant later than its frame, except the grants of the frame before
+  a short frame, which it always uses one frame late. A framer that drops them is not modelled, since a dropped
+  grant only withholds quanta. A framer that keeps its own count after a short frame is not modelled either; it
+  breaks the rule ("Interface", section "Short frames").
+- An ONU queue of 3 quanta on the free port, which alone has the late pulse, the core reset and the configuration
+  access. The lag on a port with short frames or resets is not checked.
 - Aliasing of a count older than stale after a frame cut short by ``pon_frame_sync``, which only blocks reports.
 - The lag of a port that defers, rate-limits or fills its frame. Only the prompt port checks the lag.

@@ -676,20 +676,28 @@ Reset assertion
    cleared, so a write to a retained SRAM is never cut and no live output glitches.
 
 Backlog and outstanding count
-   The flow word holds the backlog, the outstanding count (quanta granted and assumed not yet used) and the frame tag,
-   modulo 4, of the latest grant counted in it. A report can wait in the framer and the intake across one frame
-   boundary, so a report taken while frame ``f`` is current is taken to include every grant of frames ``f - 1``,
-   ``f`` and ``f + 1``. The count is stale when its tag is ``f + 2``, and every access clears a stale count, refresh
-   included. The backlog becomes the reported quanta less the count, saturated at zero, so a report that repeats an
-   unchanged queue is never granted twice. A grant for frame ``g`` adds its size to the count when the tag is
-   ``g - 2`` to ``g`` and otherwise replaces it. Every flow is refreshed within 14,340 cycles, less than a frame, so
-   a stale count is cleared in the frame in which it goes stale, before its tag can read as current again.
+   The flow word holds the backlog, the outstanding count (quanta granted for one frame) and that frame's number
+   modulo 4 as its tag. A grant for the tag's frame adds to the count, and a grant for another frame replaces it. A
+   report is judged by the frame ``f`` current when its new word is formed. It can have been received in ``f - 1``,
+   ``f`` or, just before the port's frame start, ``f + 1``, so it reflects every grant of ``f - 2`` and earlier and
+   possibly none of ``f - 1`` to ``f + 1``. A report therefore sets the backlog only when the count is zero or stale
+   (tag ``f - 2``), and it is otherwise ignored. Nothing is subtracted from a report, so the backlog never counts a
+   grant that the ONU has used and never includes one that it has not. Every access clears a stale count, refresh
+   included, and every flow is refreshed within 14,340 cycles.
 
-   A flow granted in consecutive frames keeps one merged count, so its reports are reduced by grants that the ONU
-   has already used. A steady flow settles into bursts every third frame at its mean rate, with a deeper ONU queue
-   than exact counts by frame would give. The 64-bit flow word has no room for three counts, so this weakness is
-   accepted ("Design review", row S5). From an empty queue, a flow granted every other frame can first be served
-   at half its demand until its count saturates, which row C7 of "Design review" leaves open.
+   The rule needs three things outside the flow word. The framer transfers every report within one frame boundary
+   of its reception, and within 125 us of the next frame's start, and drops a grant that reaches it after its frame
+   has started. The sweep after a core reset
+   writes a count of 1 tagged with the frame being built, so that grants formed before the reset block the reports
+   until they are reflected. A frame shorter than 14,672 cycles, which a late ``pon_frame_sync`` makes, sets a report
+   hold of the port for the two frames after it, because the grants of the frame before it are used one frame late.
+
+   A grant for frame ``g`` blocks the reports judged in ``g - 1`` to ``g + 1``. A flow that reports every frame on a
+   port that grants each backlog in its frame is granted every quantum within six frames of its arrival, or seven
+   when a report is judged before the port's frame start. A backlogged flow is served at its mean rate in bursts
+   every third frame, and a rate-limited flow reaches its rate only when ``tau`` covers about two frames, since it is
+   granted nothing in the two frames after each grant. "Design review" lists the cases behind these figures (rows
+   C7, M4, M5 and V1 to V27).
 
 Bucket times
    Flow and group buckets are GCRA theoretical arrival times, kept modulo 2\ :sup:`18` cycles (flows) and

@@ -2,12 +2,18 @@ const
   FLOWS: 2;
   BINS: 2;
   QUEUE_MAX: 3;
+  -- the free port with its late pulse, core reset and configuration access
+  -- fits the five minutes only with a shorter queue
+  FREE_QUEUE_MAX: 2;
   -- the rule reads only whether the count is zero, so a count of 1 stands
   -- for every count above zero
   OUT_MAX: 1;
   GRANT_MAX: 2;
   REPORT_DEPTH: 1;
   LAG: 6;
+  -- frame starts, after the one that ends a short frame, through which the
+  -- report hold lasts
+  HOLD_FRAMES: 2;
 
 type
   flow_t: scalarset(FLOWS);
@@ -20,6 +26,7 @@ type
   age_t: 0..3;
   sent_t: 1..2;
   lag_t: 0..LAG-1;
+  hold_t: 0..HOLD_FRAMES;
   cfg_t: 0..1;
   count_t: 0..FLOWS;
   debt_t: 0..8;
@@ -100,6 +107,11 @@ var
   -- reports in every frame
   prompt: boolean;
 
+  -- a late pulse starts a short frame that the framer does not have, so the
+  -- onu uses the grants of the frame before it one frame late
+  short: boolean;
+  hold: hold_t;
+
 function places(f: flow_t): 0..8;
 var n: 0..8;
 begin
@@ -162,6 +174,8 @@ ruleset mode: boolean do
 startstate
 begin
   prompt := mode;
+  short := false;
+  hold := 0;
   for f: flow_t do
     word[f].state := Idle;
     word[f].backlog := 0;
@@ -204,7 +218,7 @@ end;
 
 ruleset f: flow_t do
   rule "onu data arrives"
-    onu[f].queue < QUEUE_MAX
+    (prompt & onu[f].queue < QUEUE_MAX) | (!prompt & onu[f].queue < FREE_QUEUE_MAX)
   ==>
   begin
     onu[f].queue := onu[f].queue + 1;
@@ -240,6 +254,13 @@ rule "frame advances"
   (!prompt | forall f: flow_t do word[f].state = Idle & onu[f].reported end)
 ==>
 begin
+  -- the port measures the short frame at the frame start that ends it
+  if short then
+    hold := HOLD_FRAMES;
+    short := false;
+  elsif hold > 0 then
+    hold := hold - 1;
+  endif;
   for i: 0..REPORT_DEPTH-1 do
     if i < report_count then reports[i].sent := 2; endif;
   end;
@@ -280,7 +301,7 @@ ruleset b: bin_t; bypass: boolean do
       -- a stale count is cleared at the frame start, so a count above zero
       -- holds a grant of the frame before, the current one or the one being
       -- built, which the report may not reflect. the report is then ignored
-      if w.outstanding = 0 then
+      if w.outstanding = 0 & hold = 0 then
         undefine w.age;
         w.backlog := r.quanta;
       endif;
@@ -410,6 +431,31 @@ ruleset b: bin_t; pass: boolean do
   end;
 end;
 
+-- late pulse
+-- the local count starts a frame and the pulse starts another more than 16
+-- cycles later, so this frame is short. the framer and the onu stay in their
+-- frame, and report ages count the framer's frames, so neither moves. the
+-- framer transfers a report of the frame before within 125 us of its own
+-- frame start, which comes before this frame start
+rule "local count starts a frame ahead of a late pulse"
+  !prompt & !short &
+  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].sent = 1 end)
+==>
+begin
+  if hold > 0 then hold := hold - 1; endif;
+  short := true;
+  for f: flow_t do
+    if word[f].outstanding > 0 then
+      if word[f].age = 2 then
+        word[f].outstanding := 0;
+        undefine word[f].age;
+      else
+        word[f].age := word[f].age + 1;
+      endif;
+    endif;
+  end;
+end;
+
 -- core reset
 -- the intake and every message in the port are lost, and the grants already
 -- at the framer are still used. the sweep leaves each flow idle with a count
@@ -425,6 +471,8 @@ begin
     word[f].outstanding := 1;
     word[f].age := 0;
   end;
+  short := false;
+  hold := HOLD_FRAMES;
   for b: bin_t do
     bins[b].count := 0;
     undefine bins[b].slot;
