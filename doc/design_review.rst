@@ -4,7 +4,7 @@ Design review
 The plan was checked against the requirements before design work, in two reviews. Each row below is
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
-while writing "Specification", rows M1 to M5 are the counterexamples of "Model checking of flow ownership", and
+while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
 rows L1 to L14 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
@@ -15,9 +15,9 @@ A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run
 bench at commit 8ff9a98, where all ten runs passed, with ``idle_refill`` at ``+idle_cycles=1000``. The full-length
 idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. Both flow-ownership models passed ``make model``
 at the same commit. Rows that need a layout name the run record in ``runs/`` that covers them. The RTL and bench at
-that commit predate the report rule of rows C7, M4, M5 and V1 to V27, so a bench run named there covers only the
-earlier rule, and ``flow_messages`` there means the message model with the late pulse, which passed as recorded in
-"Model checking of flow ownership", section "Results".
+that commit predate the report rule of rows C7, M4 to M6 and V1 to V27, so a bench run named there covers only the
+earlier rule, and ``flow_messages`` there means the message model with the late pulse and the relock, which passed as
+recorded in "Model checking of flow ownership", section "Results".
 
 .. list-table::
    :header-rows: 1
@@ -245,20 +245,30 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
        needs a wheel whose slot no decision owns.
      - test=idle_refill, case ``no_candidate_decision_then_bypass`` on ports 1 to 3. Passed.
    * - M4
-     - Without the report hold the message model grants a quantum twice after a short frame. A report of frame 1,
-       built before the ONU used the grant of frame 1, crosses the local count's frame start 2 and the late pulse's
-       frame start 3, and in frame 3 it finds tag 1 stale.
+     - With neither framer action at a relock the message model grants a quantum twice. A grant for frame 1 that
+       the framer holds across the relock is used one frame late, after its tag has gone stale, and a report built
+       before that use is granted again.
      - severe
-     - The report hold of V20, set at the frame start that ends a frame shorter than 14,672 cycles and kept for two
-       frames. Pending in the RTL.
-     - ``flow_messages``, no error with the hold, and the copies without it fail. Bench: Not covered yet.
+     - Framer requirements at a relock (V20): the framer discards every grant that it holds and has not yet placed,
+       and numbers its frames by the grants' frame field. No port change.
+     - ``flow_messages``, no error with the discard and the report drop; the copies with neither, with the report
+       drop alone and with the discard alone fail. Bench: Not covered yet.
    * - M5
-     - With the hold, a report of framer frame 1 that waits until late in framer frame 2 is judged in a frame that
-       the local count starts ahead of a late pulse, before the hold is set, and finds tag 1 stale.
+     - A report of framer frame 1 that waits until late in framer frame 2 is judged in a frame that the local count
+       starts ahead of a late pulse, and finds tag 1 stale.
      - serious
      - A framer requirement: a report of frame ``b`` is transferred no later than 125 us less 128 cycles of
        ``clk_pon`` after frame ``b + 1`` starts ("Interface", section "Report wait"). No RTL change.
      - ``flow_messages``, no error with the limit; the copy without it fails. Bench: Not covered yet.
+   * - M6
+     - With the framer's discard alone, the report of frame 1 in M4 still waits across the relock and is judged in
+       frame 3, two of the port's frame starts after its reception, and finds tag 1 stale.
+     - severe
+     - A framer requirement: in the port's numbering the short frame ends at the relock pulse, so a report received
+       before the relock is transferred 128 cycles of ``clk_pon`` ahead of the pulse or dropped ("Interface",
+       section "Relock"). No RTL change.
+     - ``flow_messages``, no error with the report drop; the copy with the discard alone fails. Bench: Not covered
+       yet.
    * - L1
      - The top's first full pass routed three ``u_port2`` framer outputs 3.5 mm round the centre region, 2.79 ns
        late. All 152 direct framer ports of ``u_port1`` and ``u_port2`` stood up to 90 um off their partition pins,
@@ -419,7 +429,7 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
        counts lets the next report, which still holds granted but unused quanta, set the backlog, so they are
        granted twice. A report held on the link through a long reset or stop can cross two or more boundaries.
      - severe
-     - The sweep writes a count of 1 tagged with the frame being built, and sets the report hold. The intake drops
+     - The sweep writes a count of 1 tagged with the frame being built. The intake drops
        a word held across a reset, the sweep or a stop, and the framer's report deadline is a stated requirement
        ("Interface", sections "Report wait" and "Resets and the count").
      - ``flow_messages`` with its core reset, no error. The copies whose sweep clears the count grant twice
@@ -512,11 +522,14 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
        judged in ``n + 2`` finds tag ``n`` stale: granted twice. A framer that places grants by its own count keeps
        the offset, and double grants recur.
      - severe
-     - A frame shorter than 14,672 cycles sets a report hold of the port, which ignores every report judged in the
-       two frames after it. A core reset also sets it. The framer takes its frame numbers from the grants' frame
-       field after a short frame ("Interface", section "Short frames"). No port changes. Pending in the RTL.
-     - ``flow_messages`` with its late pulse action: fails without the hold (M4), no error with it. Bench: Not
-       covered yet (a phase jump in mid-traffic is not run).
+     - A framer requirement, with no port change: such a pulse is a relock, and a frame that a pulse starts never is,
+       however short. Across a relock the framer discards every grant that it holds and has not yet placed, takes
+       the port's frame numbering from the grants' frame field from then on, and transfers a report received before
+       the relock 128 cycles of ``clk_pon`` ahead of the pulse or drops it (M6). A core reset needs only the sweep's
+       count of 1 tagged ``f + 1`` ("Interface", sections "Relock" and "Resets and the count").
+     - ``flow_messages`` with its late pulse action: fails without the discard (M4) and without the report drop
+       (M6), no error with both. Bench: Not covered yet (a phase jump in mid-traffic with a framer-model check is
+       not run).
    * - V21
      - A late grant, formed in the last cycles of frame ``f`` after the framer's ``f + 1`` began, or held by
        ``grant_ready`` across the boundary. If the framer sends it in ``f + 2``, tag ``f + 1`` is stale at ``f + 3``
@@ -544,7 +557,7 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
      - Stop and restart with reports queued: the held reports are dropped, and counts that age during the stop could
        alias as fresh for up to three frames if the refresh stopped with the port.
      - minor
-     - Stated: the refresh, the frame count and the short-frame measurement keep running while a port is stopped,
+     - Stated: the refresh and the frame count keep running while a port is stopped,
        and the reports in the intake FIFO are dropped at the restart ("Pipelines", section "Stopping").
      - test=stop passed on the earlier RTL. A restart with reports queued is Not covered yet.
    * - V25
@@ -559,7 +572,7 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
      - The requirements give at most 18 cycles from an idle flow's report to its grant, but an idle flow whose count
        is tagged ``f - 1`` to ``f + 1`` is granted nothing from its report for up to three frames.
      - moderate
-     - The figure is stated for an idle flow whose count is 0 or stale, with the report hold clear, which narrows
+     - The figure is stated for an idle flow whose count is 0 or stale, which narrows
        the requirement's figure to that case.
      - test=latency (idle flows with no count, 13 cycles) on the earlier RTL. A check that a recently granted idle
        flow's report is ignored is Not covered yet.
@@ -571,7 +584,7 @@ earlier rule, and ``flow_messages`` there means the message model with the late 
        next wheel too; refresh and frame count during a stop; the 18-cycle figure's idle flow; and the unstated
        need for the ONU to report again.
      - minor
-     - Rewritten in "Interface", sections "Frames", "Short frames", "Flow bucket", "Reports and backlog", "Report
+     - Rewritten in "Interface", sections "Frames", "Relock", "Flow bucket", "Reports and backlog", "Report
        wait", "Grant delivery", "Resets and the count" and "Idle-flow bypass", and in "Specification". The stale
        tag is written ``f - 2`` throughout.
      - Text only.

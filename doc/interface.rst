@@ -262,23 +262,29 @@ one upstream frame. The frame count restarts at zero when the core reset ends an
 by a reset of ``clk_pon`` alone, so after a core reset the frame field of the grants no longer follows the numbers
 sent before it.
 
-Short frames
-~~~~~~~~~~~~
+Relock
+~~~~~~
 
-A pulse that arrives more than 16 cycles after a frame start that the local count made starts a second frame. The
-port then has one frame more than the framer, and the grants formed for the first of the two frames are used by
-the ONU one frame later than their tag. Each port therefore measures every frame from its start to the next frame
-start. A frame shorter than 14,672 cycles (the shorter nominal frame less 15) sets the port's report hold at the
-frame start that ends it. While the hold is set, every report is ignored exactly as a report of a flow with a fresh
-count is (section "Reports and backlog"). The hold clears two frame starts later, at the third frame start counted
-from the one that ends the short frame, so every report judged in the two frames that follow the short frame is
-ignored. Reports judged in the short frame itself are judged by the count alone. The hold is also set when the core
-reset ends, which costs nothing because the sweep's counts block the same frames.
+A ``pon_frame_sync`` pulse that arrives more than 16 cycles after a frame start that the local count made is a
+relock. It starts a second frame, so the frame that the local count started is short and the port has one frame
+more than the framer. A frame that a pulse starts is never a relock, however short the frame before it. The port
+takes no action of its own at a relock, and it needs three things of the framer there:
 
-The hold only covers grants that are used one frame late once. The framer must count its frames by the port's
-frame field after a short frame, so that a later grant is used in the frame that its field names (section "Grant
-delivery"). A framer that kept its own count would use every later grant one frame late, and the flow could then be
-granted twice in every frame.
+- The framer discards every grant that it holds and has not yet placed in a frame. A grant formed before the
+  relock would otherwise be used one frame later than its frame field, after its flow's count has gone stale, and
+  a report built before that use could then be granted again.
+- From the relock on, the framer numbers its frames by the grants' frame field, so that every later grant is used
+  in the frame that its field names (section "Grant delivery"). A framer that kept its own count would use every
+  later grant one frame late, and the flow could then be granted twice in every frame.
+- In the port's numbering the short frame ends at the relock pulse, and the limits of section "Report wait" apply
+  with the short frame as frame ``b + 1``. A report received before the relock is therefore transferred at least
+  128 cycles of ``clk_pon`` before the relock pulse, or dropped. The port's count advances twice across the relock
+  and the framer's once, so a report that waited across it could find the tag of a grant that the ONU used after
+  the report was built stale.
+
+A discarded grant stays in its flow's count, so the flow's reports are ignored until the count goes stale, and its
+quanta are then granted again from the next report. A dropped report costs lag only. A relock therefore never
+grants twice.
 
 Flow bucket
 ~~~~~~~~~~~
@@ -330,8 +336,6 @@ frame before the one in which it was received (``f + 1``). In every case the rep
      - the count is cleared, and the backlog becomes the reported quanta
    * - above 0, tag ``f - 1``, ``f`` or ``f + 1``
      - ignored, and the backlog and count are kept
-   * - any, while the port's report hold is set
-     - ignored, and the backlog and count are kept
 
 A report never has the count subtracted from it. A report that sets the backlog is taken only when the word holds
 no grant that the report may leave out, so the backlog never exceeds the ONU's queue less its unused grants, and an
@@ -357,7 +361,7 @@ has given way), and its frame starts after the framer's ``pon_frame_sync``. The 
 report that it received in frame ``b`` at least 128 cycles of ``clk_pon`` before frame ``b + 1`` ends, and no later
 than 125 us less 128 cycles of ``clk_pon`` after frame ``b + 1`` starts, and drop a report that it cannot transfer
 by then. The second limit keeps the report ahead of a frame start that the local count makes before a late pulse
-(section "Short frames"). A report that is already on the link (``report_valid`` high) is held until it is taken,
+(section "Relock"). A report that is already on the link (``report_valid`` high) is held until it is taken,
 as every valid/ready source must hold its word.
 
 ``report_ready`` is held low across a reset of either clock, the sweep and a stop, so such a word can wait any
@@ -375,7 +379,7 @@ Grant delivery
 ~~~~~~~~~~~~~~
 
 A grant for frame ``g`` is formed while frame ``g - 1`` is current. The rule requires that the ONU uses it in frame
-``g`` or never, except after a short frame (section "Short frames"). A grant written into the grant FIFO in the last
+``g`` or never, and a relock discards the grants that could be used later (section "Relock"). A grant written into the grant FIFO in the last
 cycles of frame ``g - 1``, or held there by ``grant_ready`` low across the frame start, reaches the framer after its
 frame ``g`` has begun, since the port's frame starts 3 to 5 cycles after the pulse. The framer must drop a grant
 that reaches it after the start of the frame that its frame field names, and must not place it in a later frame.
@@ -388,13 +392,13 @@ Resets and the count
 A reset of ``clk_core`` alone can leave grants at the framer and in the ONU that have not yet been used, and the
 ONU's next reports can still include their quanta. The sweep after the reset therefore writes every flow with
 backlog 0, an outstanding count of 1 and the tag of the frame being built when the sweep writes the flow
-(``f + 1``), and the report hold is set. Every grant formed before the reset is for that frame or an earlier one.
+(``f + 1``). Every grant formed before the reset is for that frame or an earlier one.
 The flow's reports are ignored while the tag reads as ``f - 1``, ``f`` or ``f + 1``, and the first report that can
 set the backlog is judged in the frame two after the tag, when every such grant is reflected. This holds for a
 reset at any point, and however long it lasts, because the port's frame count restarts with the reset and then
 advances with each frame start. Each flow's first grant after a core reset is formed in the third frame after the
 sweep. The frame field of the grants restarts with the count, and the framer takes its frame numbers from them again
-(section "Grant delivery"), as after a short frame.
+(section "Grant delivery"), as after a relock.
 
 A reset of ``clk_pon`` alone loses the reports and grants in the crossing FIFOs, and the frame count runs on. A lost
 grant stays in its flow's count. The flow's reports are then ignored until the count goes stale, and the quanta are granted again from the
@@ -405,13 +409,13 @@ Lag and queue depth
 
 A grant for frame ``g`` blocks the flow's reports judged in frames ``g - 1`` to ``g + 1``. The bound below holds
 for a flow whose reports reach the port in every frame, on a port that grants each backlog within the frame in
-which the report sets it (no defer, rate limit or full frame), with no short frame and no reset. Such a flow is
+which the report sets it (no defer, rate limit or full frame), with no relock and no reset. Such a flow is
 granted every quantum for a frame at most six after the one in which the quantum entered the ONU's queue, or seven
 when a report is judged before the port's frame start (section "Reports and backlog"). A quantum therefore waits at
 the ONU for at most eight frames, counting the frame of its arrival, and the queue of such a flow holds at most its
 demand of eight frames. A backlogged flow that reports every frame is granted its demand at its mean rate, in
-bursts of up to three frames of demand every third frame. The bound does not cover the frames after a short frame
-or a core reset, in which reports are ignored for up to three frames.
+bursts of up to three frames of demand every third frame. The bound does not cover the frames after a relock or a
+core reset, in which reports are dropped or ignored for up to three frames.
 
 A flow that is granted in every frame (rate-limited, deferred, or split by the room of the frame) ignores all its
 reports until its backlog is granted. New demand waits behind the old backlog, and the lag above does not apply
@@ -455,7 +459,7 @@ Idle-flow bypass
 A report that makes an idle flow queued, with its deadline already due, goes straight to the shaper (bypassing
 the bins) when the port's next shaper slot is not owned by a decision in flight and the grant FIFO and frame
 credits allow. Otherwise the flow is inserted into its bin. On an otherwise idle port with no configuration
-access pending and the report hold clear, the grant of an idle flow whose count is 0 or stale enters the grant FIFO
+access pending, the grant of an idle flow whose count is 0 or stale enters the grant FIFO
 at most 18 cycles after the report leaves the intake FIFO. A report of an idle flow whose count is tagged ``f - 1``
 to ``f + 1`` is ignored, so such a flow is granted nothing from it.
 
@@ -750,7 +754,7 @@ A reset of ``clk_core`` alone (``rst_core_n``) clears the occupancy bitmap, the 
 time base, the configuration decoder and both sides of every crossing FIFO. Reports and grants in the FIFOs are
 lost. SRAM contents are kept. After release each port sweeps its 512 flows and bins, making every flow idle with no
 backlog, an outstanding count of 1 that blocks its reports until the third frame start after the sweep (section
-"Resets and the count") and ``tat`` equal to ``now``, and every bin empty. The report hold is set. The configuration fields are kept.
+"Resets and the count") and ``tat`` equal to ``now``, and every bin empty. The configuration fields are kept.
 The top sweeps its 256 groups, setting ``tat`` to ``now`` and keeping ``tau`` and the interval. Port registers
 return to their reset values, so every port comes out of a core reset disabled. ``cfg_in_ready`` and every
 ``report_ready`` stay low until the sweeps end (about 520 cycles).

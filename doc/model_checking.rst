@@ -18,9 +18,9 @@ Models
    * - ``model/flow_messages.m``
      - messages between the intake, the flow table, the bins, the shaper and the configuration target, each
        taken atomically, with an ONU that queues data, reports and uses its grants frame by frame, a core reset
-       with its sweep, a short frame made by a late pulse with the report hold, and a prompt port chosen at the start
+       with its sweep, a relock by a late pulse with the framer's discard, and a prompt port chosen at the start
      - 2 flows, 2 bins, 1 class, ONU queue 0 to 3 quanta on the prompt port and 0 to 2 on the free port, maximum
-       grant 2, outstanding count 0 or 1, one report in the intake, lag bound 6 frames, hold of 2 frames
+       grant 2, outstanding count 0 or 1, one report in the intake, lag bound 6 frames
    * - ``model/flow_pipeline.m``
      - cycle by cycle: the flow-table wheel, the in-flight buffer, the waiting report slot with its forwarding,
        the six-cycle dequeue, the report and requeue inserts, the bin forwarding flops and the occupancy bit
@@ -35,15 +35,16 @@ granted, so the prompt port checks the delay from a quantum's arrival to its gra
 The report rule reads only whether the outstanding count is zero, so the model bounds the count at 1. A report
 carries no frame of its own, and the model keeps its age only to hold it within one frame boundary. A core reset,
 on a free port only, loses every message in the port and the report in the intake, keeps the grants that the ONU
-has not yet used, and sweeps every flow to idle with backlog 0 and a count of 1 tagged with the frame being built,
-and it sets the report hold.
+has not yet used, and sweeps every flow to idle with backlog 0 and a count of 1 tagged with the frame being built.
 
 A free port may also start a frame of its own ahead of a late pulse. The port's frame count advances and the
 counts age, but the ONU and the framer stay in their frame, so the grants formed for the frame before are used one
 frame late. A report's age counts the framer's frames, and this frame start needs every report in the intake to be
-of the framer's current frame ("Interface", section "Report wait"). The next frame start ends the short frame and
-sets the hold, which ignores every report until two more frame starts have passed. The framer is taken to use every
-later grant in the frame that its field names, so the ONU's grants are one frame late only once.
+of the framer's current frame ("Interface", section "Report wait"). The next frame start is the relock pulse. There
+the framer discards the grants that it holds for the frames to come, which the ONU has not yet been given, and the
+report in the intake is dropped, since the framer transfers a report received before the relock 128 cycles ahead of
+the pulse or not at all ("Interface", section "Relock"). The port itself does nothing at the relock. The framer
+is taken to use every later grant in the frame that its field names.
 
 In the message model a message that its receiver does not expect is an error: an insert of a flow that is not
 queued or already in a bin, a dequeue of a flow that is not queued, and a verdict for a flow that is not in
@@ -147,9 +148,11 @@ Results
 -------
 
 Runs used Rumur 2025.02.02 with the options of ``scripts/model.sh`` (four threads, deadlock as ``stuck``, C
-compiled with ``-O2 -mcx16``). The first four rows are the model with the late pulse and the report hold, and copies
-of it made for the comparison (one thread each, for the shortest trace): without the hold, without the hold and
-with one late pulse at most, and with the hold but without the framer's limit of 125 us on the report wait.
+compiled with ``-O2 -mcx16``). The first five rows are the model with the relock, in which the framer discards the
+grants that it holds and drops the report received before the pulse, and copies of it made for the comparison (one
+thread each, for the shortest trace): with neither action, with the discard alone, with the report drop alone, and
+with both but without the framer's limit of 125 us on the report wait. The first row is the run of ``make model`` on
+the committed model, which took 186 s in all with ``flow_pipeline`` and the broken copy.
 
 The model with the late pulse and an ONU queue of 0 to 3 on both ports explored 17,210,000 states in 347 s and had
 not finished its liveness check when it was stopped, past the five minutes that ``scripts/model.sh`` allows. The
@@ -169,25 +172,30 @@ and the report stamp with one frame's count. A failing run was repeated with one
      - Rules fired
      - Time
      - Result
-   * - ``flow_messages``, late pulse and report hold
-     - 3,937,802
-     - 34,130,872
-     - 179 s
+   * - ``flow_messages``, late pulse with the relock discard and report drop
+     - 2,597,827
+     - 19,228,098
+     - 114 s
      - no error
-   * - ``flow_messages``, late pulse without the hold
+   * - ``flow_messages``, late pulse, neither discard nor report drop
      - 28,153
      - 160,432
      - 1 s
      - fails, quantum granted twice
-   * - ``flow_messages``, one late pulse without the hold
-     - 59,588
-     - 351,069
-     - 3 s
+   * - ``flow_messages``, late pulse, discard without the report drop
+     - 44,378
+     - 268,654
+     - 2 s
      - fails, quantum granted twice
-   * - ``flow_messages``, late pulse and hold, report wait without the 125 us limit
-     - 72,468
-     - 426,831
-     - 3 s
+   * - ``flow_messages``, late pulse, report drop without the discard
+     - 27,879
+     - 159,464
+     - 2 s
+     - fails, quantum granted twice
+   * - ``flow_messages``, late pulse, discard and report drop, report wait without the 125 us limit
+     - 48,838
+     - 297,326
+     - 2 s
      - fails, quantum granted twice
    * - ``flow_messages`` before the late pulse
      - 5,167,401
@@ -338,27 +346,37 @@ The sweep therefore writes a count of 1 tagged with the frame being built. Every
 for that frame or an earlier one, and the flow's reports are ignored until the tag is stale, when every such grant
 is reflected. With this sweep the model finds no error.
 
-Short frames and the report hold
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Relock
+~~~~~~
 
-Without the report hold, the model grants a quantum twice after a short frame. The shortest trace uses two short
-frames, and with one short frame at most it fails as well:
+With neither framer action at the relock, the model grants a quantum twice. With the report drop alone, a grant
+that the framer holds across the relock is used one frame late:
+
+.. code-block:: text
+
+   frame 0  flow 1 queues a quantum and reports 1; the report bypasses and passes, a grant of 1 for frame 1
+   frame 1  the local count starts the frame; the framer is still in its frame 0 and holds the grant
+   frame 2  the relock pulse starts the frame; the framer gives the ONU the grant now; flow 1 reports 1
+   frame 3  the local count starts the frame ahead of a second late pulse; the report is taken: tag 1 is stale
+            a grant of 1 passes while the ONU still holds the first grant against a queue of 1
+
+With the discard alone, a report that waits across the relock crosses one framer frame start but two of the port's:
 
 .. code-block:: text
 
    frame 0  flow 1 queues a quantum and reports 1; the report bypasses and passes, a grant of 1 for frame 1
    frame 1  flow 1 reports 1, and the report waits in the intake; onu uses the grant: queue 0
    frame 2  the local count starts the frame; the framer is still in its frame 1
-   frame 3  the late pulse starts the frame; the report is taken: tag 1 is stale, backlog 1
+   frame 3  the relock pulse starts the frame; the report is taken: tag 1 is stale, backlog 1
             a grant of 1 passes against a queue of 0
 
-The report crossed one framer frame start but two of the port's. In the shortest trace the grant of frame 1 is
-used in frame 2, one frame late, and the report of frame 2, built before that use, finds its tag stale in a second
-short frame. With a hold that ignores every report judged in the two frames after a short frame, the model finds
-no error. The hold is set at the frame start that ends the short frame, since the port can measure the frame only
-then, so reports judged within the short frame are left to the count.
+The discard alone therefore does not close the case. In the port's numbering the short frame 2 ends at the relock
+pulse, so the limits of "Interface", section "Report wait", already require the framer to transfer the report of
+frame 1 128 cycles ahead of that pulse or to drop it, and "Interface", section "Relock", states this. With the
+discard and the report drop the model finds no error. The port needs no report hold, so a frame that a pulse
+shortens, however short, leaves the port's reports alone.
 
-The model then found that such a report can itself be stale:
+A report can also be stale when it is judged in the short frame itself:
 
 .. code-block:: text
 
@@ -430,11 +448,11 @@ What the models leave out
 - A report judged in the frame before its reception, in the cycles between the pulse and the port's frame start.
   The lag bound of seven frames for that case comes from the review by cases ("Design review", row V13), not from
   the model.
-- Late grants. The model's framer never uses a grant later than its frame, except the grants of the frame before
-  a short frame, which it always uses one frame late. A framer that drops them is not modelled, since a dropped
-  grant only withholds quanta. A framer that keeps its own count after a short frame is not modelled either; it
-  breaks the rule ("Interface", section "Short frames").
+- Late grants. The model's framer never uses a grant later than its frame, and at a relock it discards every grant
+  that it holds. A framer that drops a late grant is not modelled, since a dropped grant only withholds quanta. A
+  framer that keeps its own count after a relock is not modelled either. It breaks the rule ("Interface", section
+  "Relock").
 - An ONU queue of 3 quanta on the free port, which alone has the late pulse, the core reset and the configuration
-  access. The lag on a port with short frames or resets is not checked.
+  access. The lag on a port with relocks or resets is not checked.
 - Aliasing of a count older than stale after a frame cut short by ``pon_frame_sync``, which only blocks reports.
 - The lag of a port that defers, rate-limits or fills its frame. Only the prompt port checks the lag.

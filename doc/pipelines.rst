@@ -271,6 +271,6 @@ after a ``clk_core`` register and its synchronizer. Flows in flight finish and a
 operation, dequeue, insert, in-flight entry or forwarding entry is left and every credit is returned. Bin and next
 writes are refused until then. Reports that are still in the intake FIFO when the port is enabled again are
 dropped, and so is the first report taken after ``report_ready`` rises when ``report_valid`` was high in the
-``clk_pon`` cycle before, because such a report can be older than one frame boundary. The refresh, the frame count
-and the short-frame measurement keep running while the port is stopped, so a count that goes stale during a stop is
+``clk_pon`` cycle before, because such a report can be older than one frame boundary. The refresh and the frame count
+keep running while the port is stopped, so a count that goes stale during a stop is
 cleared as it would be in a running port.

@@ -687,17 +687,19 @@ Backlog and outstanding count
 
    The rule needs three things outside the flow word. The framer transfers every report within one frame boundary
    of its reception, and within 125 us of the next frame's start, and drops a grant that reaches it after its frame
-   has started. The sweep after a core reset
-   writes a count of 1 tagged with the frame being built, so that grants formed before the reset block the reports
-   until they are reflected. A frame shorter than 14,672 cycles, which a late ``pon_frame_sync`` makes, sets a report
-   hold of the port for the two frames after it, because the grants of the frame before it are used one frame late.
+   has started. At a relock (a ``pon_frame_sync`` pulse more than 16 cycles after a frame start that the local count
+   made) the framer discards every grant that it holds and has not yet placed, takes its frame numbers from the
+   grants' frame field from then on, and drops a report received before the relock that it cannot transfer 128
+   cycles of ``clk_pon`` ahead of the pulse, since the port's count advances twice there and the framer's once. The
+   sweep after a core reset writes a count of 1 tagged with the frame being built, so that grants formed before the
+   reset block the reports until they are reflected.
 
    A grant for frame ``g`` blocks the reports judged in ``g - 1`` to ``g + 1``. A flow that reports every frame on a
    port that grants each backlog in its frame is granted every quantum within six frames of its arrival, or seven
    when a report is judged before the port's frame start. A backlogged flow is served at its mean rate in bursts
    every third frame, and a rate-limited flow reaches its rate only when ``tau`` covers about two frames, since it is
    granted nothing in the two frames after each grant. "Design review" lists the cases behind these figures (rows
-   C7, M4, M5 and V1 to V27).
+   C7, M4 to M6 and V1 to V27).
 
 Bucket times
    Flow and group buckets are GCRA theoretical arrival times, kept modulo 2\ :sup:`18` cycles (flows) and

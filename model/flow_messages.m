@@ -11,9 +11,6 @@ const
   GRANT_MAX: 2;
   REPORT_DEPTH: 1;
   LAG: 6;
-  -- frame starts, after the one that ends a short frame, through which the
-  -- report hold lasts
-  HOLD_FRAMES: 2;
 
 type
   flow_t: scalarset(FLOWS);
@@ -26,7 +23,6 @@ type
   age_t: 0..3;
   sent_t: 1..2;
   lag_t: 0..LAG-1;
-  hold_t: 0..HOLD_FRAMES;
   cfg_t: 0..1;
   count_t: 0..FLOWS;
   debt_t: 0..8;
@@ -107,10 +103,9 @@ var
   -- reports in every frame
   prompt: boolean;
 
-  -- a late pulse starts a short frame that the framer does not have, so the
-  -- onu uses the grants of the frame before it one frame late
+  -- the local count started a frame that the framer does not have, so the
+  -- next pulse is a relock
   short: boolean;
-  hold: hold_t;
 
 function places(f: flow_t): 0..8;
 var n: 0..8;
@@ -175,7 +170,6 @@ startstate
 begin
   prompt := mode;
   short := false;
-  hold := 0;
   for f: flow_t do
     word[f].state := Idle;
     word[f].backlog := 0;
@@ -254,12 +248,15 @@ rule "frame advances"
   (!prompt | forall f: flow_t do word[f].state = Idle & onu[f].reported end)
 ==>
 begin
-  -- the port measures the short frame at the frame start that ends it
+  -- relock. the framer discards every grant that it holds and has not yet
+  -- placed, and numbers its frames by the grants' frame field from here on.
+  -- in that numbering the short frame ends here, so a report received before
+  -- the pulse is taken before it or dropped
   if short then
-    hold := HOLD_FRAMES;
+    for f: flow_t do onu[f].unused_next := 0; end;
+    undefine reports;
+    report_count := 0;
     short := false;
-  elsif hold > 0 then
-    hold := hold - 1;
   endif;
   for i: 0..REPORT_DEPTH-1 do
     if i < report_count then reports[i].sent := 2; endif;
@@ -301,7 +298,7 @@ ruleset b: bin_t; bypass: boolean do
       -- a stale count is cleared at the frame start, so a count above zero
       -- holds a grant of the frame before, the current one or the one being
       -- built, which the report may not reflect. the report is then ignored
-      if w.outstanding = 0 & hold = 0 then
+      if w.outstanding = 0 then
         undefine w.age;
         w.backlog := r.quanta;
       endif;
@@ -442,7 +439,6 @@ rule "local count starts a frame ahead of a late pulse"
   (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].sent = 1 end)
 ==>
 begin
-  if hold > 0 then hold := hold - 1; endif;
   short := true;
   for f: flow_t do
     if word[f].outstanding > 0 then
@@ -472,7 +468,6 @@ begin
     word[f].age := 0;
   end;
   short := false;
-  hold := HOLD_FRAMES;
   for b: bin_t do
     bins[b].count := 0;
     undefine bins[b].slot;
