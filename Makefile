@@ -75,7 +75,11 @@ $(STAMPS)/global_route: $(BUILD)/6_2_cts.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,global_route) $(BLOCK_LIBS)
 
 $(STAMPS)/route: $(BUILD)/6_3_global_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl flow/eco.tcl flow/extract.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl $(LEVEL_CONFIG) $(BLOCK_LIBS)
+
+$(STAMPS)/finish: $(BUILD)/6_4_route.odb FORCE
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/finish.tcl flow/eco.tcl flow/eco_slew.tcl flow/extract.tcl \
+	  flow/clock_trunks.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG) $(BLOCK_LIBS)
 
 # hardened blocks whose routed GDS replaces their abstract in a level's GDS
 GDS_BLOCKS_upstream_shaper = $(BUILD)/views/port_scheduler.lef:$(PARTITION_BUILD)/6_final.gds
@@ -123,10 +127,14 @@ $(BUILD)/6_3_global_route.odb: $(STAMPS)/global_route
 	$(call picture,6_3_global_route)
 	cat $(REPORTS)/6_3_global_route_setup.txt $(REPORTS)/6_3_global_route_hold.txt
 
-# the routed database and its DEF come from one session
-$(BUILD)/6_final.def: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(STAMPS)/route
+# detailed routing and the clock trunks, then the last repairs, fill and the
+# routed database with its DEF from one session
+$(BUILD)/6_4_route.odb: $(STAMPS)/route
 	$(call run_openroad,route,6_4_route)
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(call run_openroad,finish,6_5_finish)
 	$(call picture,6_4_route)
 	$(PYTHON) flow/clock_layers.py $(BUILD)/6_final.def $(REPORTS)/6_4_clock_layers.txt
 	cat $(REPORTS)/6_4_route.txt $(REPORTS)/6_4_route_setup.txt $(REPORTS)/6_4_route_hold.txt

@@ -1,0 +1,100 @@
+# slew and load after routing
+# hold repair puts delay cells in front of memory inputs, and a delay cell that
+# drives a long route can miss a memory's slew limit once the route is
+# extracted and scaled to the slow corner. the routed database is extracted
+# again, and a buffer is put beside the driver of each memory input over a
+# fifth under its 0.595 ns limit and of every other slew or load miss. only
+# the new buffers are legalized, and only their nets are routed again
+set block [ord::get_db_block]
+save_checkpoint 6_4_eco
+set ::env(EXTRACT_CHECKPOINT) 6_4_eco
+exec openroad -no_init -no_splash -exit flow/extract.tcl > $build/logs/6_4_eco_extract.log 2>@1
+read_spef $build/6_4_eco.spef
+
+set slew_nets {}
+set memory_input_slew 0.476
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $memory_input_slew} {
+      lappend slew_nets [$iterm getNet]
+    }
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $name]
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
+    if {$net ne "NULL" && [lsearch -exact $slew_nets $net] < 0} {
+      lappend slew_nets $net
+    }
+  }
+}
+
+set touched {}
+set count 0
+if {[llength $slew_nets] > 0} {
+  set placed {}
+  set old_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_names [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  foreach net $slew_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    incr count
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_names [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set buffer_net [$iterm getNet]
+      if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $buffer_net] < 0} {
+        lappend touched $buffer_net
+      }
+    }
+  }
+  apply_rule2_padding
+  detailed_placement
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $slew_nets] nets over their slew or load limit, $count buffers added, [llength $touched] nets routed again"

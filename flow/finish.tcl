@@ -1,0 +1,80 @@
+source flow/common.tcl
+load_routing_checkpoint 6_4_route
+read_tree_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# last hold misses
+define_process_corner -ext_model_index 0 nominal
+set eco_hold_margin 0.05
+source flow/eco.tcl
+
+# last slew and load misses
+source flow/eco_slew.tcl
+
+# antennas left after routing
+# global routing repairs them with margin, and up to five more rounds mend
+# the few nets that detailed routing or the hold repair makes longer than
+# their global routes
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
+  set routed_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed_cells [$inst getName] 1
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+
+  # a diode put on a tie column or against a padded cell is legalized again,
+  # with the routed cells locked where they are
+  if {[catch {check_placement}]} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $routed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    apply_rule2_padding
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement
+  }
+  detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -verbose 1
+}
+
+# the hold repair and the antenna rounds route some trunk nets again
+source flow/clock_trunks.tcl
+set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
+
+# fill
+# plain fill cells only, since decap cells break the kit's Metal1 spacing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# routed views
+save_checkpoint 6_final
+write_def $build/6_final.def.tmp
+file rename -force $build/6_final.def.tmp $build/6_final.def
+
+# figures
+# the database and the DEF are written first, since extraction drops the
+# router's patches
+set violations 0
+if {[file exists $reports/6_4_route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $reports/6_4_route_drc.rpt]]
+}
+set file [open $reports/6_4_route.txt w]
+puts $file "router_violations $violations"
+puts $file "antenna_nets $antenna_nets"
+close $file
+tee -file $reports/6_4_route.txt -append "report_wire_length -detailed_route -summary"
+puts [exec cat $reports/6_4_route.txt]
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_setup 6_4_route
+report_hold 6_4_route
+report_utilization 6_4_route
+write_boxes $build/6_4_route.boxes
