@@ -5,7 +5,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # last hold misses
 define_process_corner -ext_model_index 0 nominal
-set eco_hold_margin 0.05
+# the top's short input paths lose about 0.04 ns more hold in sign-off's fast
+# corner, whose capacitance is the extraction's times 0.88, than the partition's
+set eco_hold_margin [dict get {port_scheduler 0.05 upstream_shaper 0.1} $level]
 source flow/eco.tcl
 
 # last slew and load misses
