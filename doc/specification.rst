@@ -796,7 +796,7 @@ repairs the nets again. These figures are from the synthesis of the partition's 
      - 745,446
      - 49.2%
 
-The floorplan script derives the outline again from each synthesis, so these figures hold for the frozen RTL. The placed database of the run record "Partition placement at 64 bins" rests on the SRAMs' abstract and
+The flow settings hold the outline at 1,197.12 x 997.92 um, so a new synthesis cannot move it, and the floorplan script reports the outline that the synthesis would fit beside it. The placed database of the run record "Partition placement at 64 bins" rests on the SRAMs' abstract and
 timing views, so the figures below are from placement and are estimates.
 
 .. list-table::

@@ -1,19 +1,19 @@
 name,figure,value
 port_scheduler,bench_frame_cycles,4857
 port_scheduler,bench_grant_latency_cycles,13
-port_scheduler,cell_area_um2,428483
+port_scheduler,cell_area_um2,430570
 port_scheduler,core_area_um2,1.17607e+06
 port_scheduler,die_area_um2,1.19463e+06
-port_scheduler,excepted_endpoints,12188
+port_scheduler,excepted_endpoints,12176
 port_scheduler,exceptions,35
-port_scheduler,hold_slack_ns,0.090322
-port_scheduler,max_delays_ns,6.43
+port_scheduler,hold_slack_ns,0.088672
+port_scheduler,max_delays_ns,9.43
 port_scheduler,period_ns,8.51
-port_scheduler,power_mw,29.8839
-port_scheduler,setup_slack_ns,0.148457
+port_scheduler,power_mw,29.6394
+port_scheduler,setup_slack_ns,0.228112
 port_scheduler,synth_cells,21931
-port_scheduler,timed_endpoints,30860
-port_scheduler,wire_length_um,1.49577e+06
+port_scheduler,timed_endpoints,30854
+port_scheduler,wire_length_um,1.50906e+06
 upstream_shaper,bench_frame_cycles,4857
 upstream_shaper,bench_grant_latency_cycles,13
 upstream_shaper,cell_area_um2,179881
