@@ -399,8 +399,6 @@ module upstream_shaper_tb;
   bit link_reset;
   bit sync_request;
   longint sync_sampled_pon;
-  longint framer_frame_start;
-  int reports_late [PORTS];
 
   // per-frame statistics for the workload figure and the clipping check
   longint frame_first [PORTS][FRAME_NUMBERS];
@@ -448,7 +446,6 @@ module upstream_shaper_tb;
       grant_forbid_from[p] = NEVER;
       grant_forbid_until[p] = 0;
       report_closed[p] = 0;
-      reports_late[p] = 0;
       for (int f = 0; f < FLOWS; f++) begin
         report_accept_time[p][f] = -1;
         latency_grant_time[p][f] = -1;
@@ -461,7 +458,6 @@ module upstream_shaper_tb;
     link_reset = 0;
     sync_request = 0;
     sync_sampled_pon = -1;
-    framer_frame_start = -1;
     pon_frame_sync = 0;
     latency_active = 0;
     latency_worst = 0;
@@ -488,18 +484,11 @@ module upstream_shaper_tb;
 
   function automatic void take_report(int p, logic [31:0] word);
     int flow;
-    int stamp;
     flow = word[8:0];
-    stamp = word[21:20];
     reports_accepted[p]++;
     report_accept_time[p][flow] = core_cycle;
     report_accept_real[p][flow] = $realtime;
     report_accept_pon[p][flow] = pon_cycle + 1;
-
-    // crossed more than one frame boundary
-    if (frame_add(model.clock.number_at(core_cycle), -stamp) % 4 > 1)
-      reports_late[p]++;
-
     model.report(p, flow, word[19:9], core_cycle);
     if (report_closed[p])
       fail($sformatf("port %0d accepted report %08h while stopped", p, word));
@@ -614,7 +603,6 @@ module upstream_shaper_tb;
     if (sync_request) begin
       pon_frame_sync <= 1;
       model.clock.sync(core_cycle);
-      framer_frame_start = core_cycle + SYNC_DELAY;
       sync_sampled_pon = pon_cycle + 2;
       sync_request = 0;
     end else begin
@@ -638,24 +626,8 @@ module upstream_shaper_tb;
     pon_wait(2);
   endtask
 
-  // report stamp
-  // the framer numbers its frames as the grant words do. a frame that it starts with its own pulse
-  // is current at the framer from the pulse on, a few core cycles before the frame timer starts it
-  function automatic int framer_stamp();
-    longint t;
-    t = (core_cycle < framer_frame_start) ? framer_frame_start : core_cycle;
-    return model.clock.number_at(t) % 4;
-  endfunction
-
-  // the framer receives a report when it queues the report towards the port, so the stamp is taken
-  // here and not when the report is driven
-  function automatic void send_report(int p, int flow, int backlog, int stamp = -1);
-    logic [31:0] word;
-    if (stamp < 0)
-      stamp = framer_stamp();
-    word = report_word(flow, backlog);
-    word[21:20] = stamp[1:0];
-    report_queue[p].push_back(word);
+  function automatic void send_report(int p, int flow, int backlog);
+    report_queue[p].push_back(report_word(flow, backlog));
   endfunction
 
   task automatic wait_reports_sent(longint timeout = 50000);
@@ -818,8 +790,6 @@ module upstream_shaper_tb;
     core_wait(20);
     if (cfg_pending_id.size() > 0)
       fail($sformatf("%0d configuration requests unanswered at the end", cfg_pending_id.size()));
-    $display("INFO reports taken over a frame after their stamp, by port: %0d %0d %0d %0d", reports_late[0],
-             reports_late[1], reports_late[2], reports_late[3]);
     $display("BENCH %s: %0d checks, %0d failures, %0d grants (%0d %0d %0d %0d), %0d core cycles", test_name,
              model.checks, model.errors, grants_seen[0] + grants_seen[1] + grants_seen[2] + grants_seen[3],
              grants_seen[0], grants_seen[1], grants_seen[2], grants_seen[3], core_cycle);
@@ -1371,10 +1341,8 @@ module upstream_shaper_tb;
     cfg_flush = 1;
     core_wait(2);
     id_first = cfg_post_read(TARGET_TOP, TABLE_TOP, TOP_STATUS, STATUS_DONE);
-
-    // no frame is current during the reset, and the frame timer restarts at frame 0 as it ends
     for (int p = 0; p < PORTS; p++)
-      send_report(p, 100 + p, 5, 0);
+      send_report(p, 100 + p, 5);
     core_wait(10);
     @(negedge clk_core);
     rst_core_n = 1;
@@ -2489,14 +2457,13 @@ module upstream_shaper_tb;
                     data[1:0], data[32:22], state, backlog));
   endtask
 
-  // a grant of one quantum for frame N + 1, then a report of two received in frame N + 1 and taken just
-  // after the frame sync that ends it; the count of frame f - 1 is kept, so exactly one more quantum is granted
+  // a grant of one quantum for frame N + 1, then a report of two taken just after the frame sync that
+  // ends frame N + 1; the count of frame f - 1 is kept, so exactly one more quantum is granted
   task automatic rounds_across_frame_boundary();
     string offsets;
     offsets = "";
     for (int r = 0; r < 3; r++) begin
       int flow;
-      int stamp;
       flow = BOUNDARY_FLOW + r;
       frame_sync();
       core_wait(40);
@@ -2506,14 +2473,13 @@ module upstream_shaper_tb;
       core_wait(60);
       frame_sync();
       core_wait(100);
-      stamp = framer_stamp();
       sync_request = 1;
       while (sync_request)
         @(posedge clk_pon);
       for (int step = 0; step < 9; step++) begin
         for (int p = 1; p < PORTS; p++)
           if (r + 3 * (p - 1) == step)
-            send_report(p, flow, 2, stamp);
+            send_report(p, flow, 2);
         @(posedge clk_pon);
       end
       expect_port_flows(flow, 1, 2, 600, 200);
