@@ -141,9 +141,8 @@ module flow_pipeline
     return difference[TIME_BITS-1] || (difference == '0);
   endfunction
 
-  // a count is stale once its tag is two frames ahead of the current frame,
-  // modulo 4. clearing it first makes a grant for frame g add to a count
-  // tagged g - 2 to g and replace any other
+  // a count is stale once its tag is two frames behind the current frame,
+  // which is two ahead modulo 4
   function automatic logic stale(input logic [1:0] tag, input logic [1:0] frame);
     return tag == 2'(frame + 2'd2);
   endfunction
@@ -281,11 +280,10 @@ module flow_pipeline
   flow_word_t         slot_word;
   flow_word_t         slot_new;
   logic [TIME_BITS-1:0] slot_tat;
-  logic [1:0]         slot_stale_tag;
+  logic               slot_stale;
+  logic               slot_taken;
   logic [10:0]        slot_outstanding;
   logic [10:0]        slot_backlog_new;
-  logic [10:0]        slot_difference;
-  logic [11:0]        slot_headroom;
   logic               slot_more;
   logic               slot_within;
   logic               slot_due;
@@ -328,13 +326,11 @@ module flow_pipeline
       slot_in_flight <= 1'b0;
       slot_forwarded <= 1'b0;
       slot_forward_word <= '0;
-      slot_stale_tag <= '0;
     end else if (phase == 2'd3) begin
       slot_hits <= slot_output ? hits_ahead : '0;
       slot_in_flight <= slot_output && (|hits_ahead);
       slot_forwarded <= slot_output && ((|hits_ahead) || verdict_ahead);
       slot_forward_word <= forward_ahead;
-      slot_stale_tag <= 2'(current_tag + 2'd2);
     end
   end
 
@@ -357,14 +353,15 @@ module flow_pipeline
   end
 
   // backlog rule and bypass size
-  // the three compares against the outstanding count run side by side. the
-  // headroom (reported backlog less the size limit) is formed from registers
-  assign slot_outstanding = (slot_word.tag == slot_stale_tag) ? 11'd0 : slot_word.outstanding;
-  assign slot_difference = slot_backlog - slot_outstanding;
-  assign slot_more = (slot_backlog > slot_outstanding);
-  assign slot_backlog_new = slot_more ? slot_difference : 11'd0;
-  assign slot_headroom = {1'b0, slot_backlog} - {1'b0, size_limit};
-  assign slot_within = slot_headroom[11] || ({1'b0, slot_outstanding} > slot_headroom);
+  // a report is taken only when the count is zero or stale in the current
+  // frame, and is otherwise ignored. the compares of both backlogs with the
+  // size limit run beside the count test
+  assign slot_stale = stale(slot_word.tag, current_tag);
+  assign slot_taken = (slot_word.outstanding == 11'd0) || slot_stale;
+  assign slot_outstanding = slot_stale ? 11'd0 : slot_word.outstanding;
+  assign slot_backlog_new = ((slot_op == OP_REPORT) && slot_taken) ? slot_backlog : slot_word.backlog;
+  assign slot_more = (slot_taken ? slot_backlog : slot_word.backlog) != 11'd0;
+  assign slot_within = slot_taken ? (slot_backlog < size_limit) : (slot_word.backlog < size_limit);
   assign bypass_size = slot_within ? slot_backlog_new : size_limit;
 
   assign slot_tat = raise(slot_word.tat, now_minus_tau);
@@ -382,6 +379,9 @@ module flow_pipeline
     slot_new.outstanding = slot_outstanding;
     if (slot_op == OP_REPORT) begin
       slot_new.backlog = slot_backlog_new;
+      if (slot_taken) begin
+        slot_new.outstanding = 11'd0;
+      end
       if (slot_queue) begin
         slot_new.state = bypass_start ? STATE_IN_FLIGHT : STATE_QUEUED;
       end
@@ -570,7 +570,8 @@ module flow_pipeline
   logic [TIME_BITS-1:0] verdict_base;
   logic [TIME_BITS-1:0] verdict_tat;
   logic [10:0]          verdict_outstanding;
-  logic [11:0]          verdict_outstanding_sum;
+  logic [10:0]          verdict_count;
+  logic [11:0]          verdict_count_sum;
   flow_word_t           verdict_new;
   logic                 verdict_deferred;
 
@@ -604,7 +605,13 @@ module flow_pipeline
   assign verdict_base = raise(verdict_word.tat, now_minus_tau);
   assign verdict_tat = verdict_granted ? verdict_base + {2'd0, verdict_product} : verdict_base;
   assign verdict_outstanding = stale(verdict_word.tag, current_tag) ? 11'd0 : verdict_word.outstanding;
-  assign verdict_outstanding_sum = {1'b0, verdict_outstanding} + {1'b0, verdict_size};
+
+  // the count holds the grants of one frame. a grant for the frame being
+  // built adds to a count tagged with it and replaces any other. the sum
+  // saturates only for a count left one frame older by a short frame, which
+  // aliases with the frame being built
+  assign verdict_count = (verdict_word.tag == building_tag) ? verdict_outstanding : 11'd0;
+  assign verdict_count_sum = {1'b0, verdict_count} + {1'b0, verdict_size};
 
   always_comb begin
     verdict_new = verdict_word;
@@ -612,7 +619,7 @@ module flow_pipeline
     verdict_new.outstanding = verdict_outstanding;
     if (verdict_granted) begin
       verdict_new.backlog = (verdict_word.backlog > verdict_size) ? verdict_word.backlog - verdict_size : 11'd0;
-      verdict_new.outstanding = verdict_outstanding_sum[11] ? 11'd2047 : verdict_outstanding_sum[10:0];
+      verdict_new.outstanding = verdict_count_sum[11] ? 11'd2047 : verdict_count_sum[10:0];
       verdict_new.tag = building_tag;
     end
     verdict_new.state = (verdict_new.backlog != 11'd0) ? STATE_QUEUED : STATE_IDLE;
@@ -790,6 +797,18 @@ module flow_pipeline
     assign entry_product[e] = held_product;
   end
 
+  // the sweep leaves every flow idle with a count of one for the frame being
+  // built, so that no report is taken before every grant formed ahead of the
+  // reset is reflected
+  flow_word_t sweep_word;
+
+  always_comb begin
+    sweep_word = '0;
+    sweep_word.outstanding = 11'd1;
+    sweep_word.tag = building_tag;
+    sweep_word.tat = now;
+  end
+
   // flow table ports
   // phase 0 dequeue read, 1 report slot write, 2 report slot read and
   // 3 verdict write-back, or a sweep write in every cycle
@@ -807,7 +826,7 @@ module flow_pipeline
         sram_enable <= 1'b1;
         sram_write <= 1'b1;
         sram_address <= sweep_index;
-        sram_write_data <= 64'(now) << TAT_LSB;
+        sram_write_data <= sweep_word;
         sram_bit_mask <= DYNAMIC_MASK;
       end else begin
         case (phase)
