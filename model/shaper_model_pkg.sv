@@ -49,6 +49,7 @@ package shaper_model_pkg;
   localparam int SYNC_DELAY = 4;
   localparam int GROUP_SLACK = 16;
   localparam int SYNC_WINDOW = 16;
+  localparam int HALF_FRAME = 7343;
 
   function automatic logic [31:0] report_word(int flow, int backlog);
     logic [31:0] word;
@@ -116,6 +117,7 @@ package shaper_model_pkg;
     longint starts[$];
     int first_number;
     longint next_timer;
+    bit counted;
     bit calibrated;
 
     function new();
@@ -127,6 +129,7 @@ package shaper_model_pkg;
       starts.push_back(t);
       first_number = 0;
       next_timer = t + FRAME_CYCLES;
+      counted = 0;
       calibrated = 0;
     endfunction
 
@@ -134,19 +137,22 @@ package shaper_model_pkg;
       while (next_timer <= t) begin
         starts.push_back(next_timer);
         next_timer += FRAME_CYCLES;
+        counted = 1;
       end
     endfunction
 
-    // a pulse in the first cycles of a frame only moves that frame's start
+    // a pulse in the first cycles of a frame, or in the first half of a frame that the
+    // count started, only moves that frame's start
     function void sync(longint t);
       longint start;
       start = t + SYNC_DELAY;
       advance(start);
-      if (start - starts[$] < SYNC_WINDOW)
+      if (start - starts[$] < SYNC_WINDOW || (counted && start - starts[$] < HALF_FRAME))
         starts[$] = start;
       else
         starts.push_back(start);
       next_timer = start + FRAME_CYCLES;
+      counted = 0;
     endfunction
 
     function int index_at(longint t);
@@ -194,6 +200,8 @@ package shaper_model_pkg;
     int backlog;
     int outstanding;
     int tag;
+    int hold_index;
+    int kept;
     longint history_time[$];
     int history_backlog[$];
     int quanta;
@@ -215,6 +223,8 @@ package shaper_model_pkg;
       backlog = 0;
       outstanding = 0;
       tag = -1;
+      hold_index = -1;
+      kept = 0;
       history_time.delete();
       history_backlog.delete();
       last_report_time = -1000000;
@@ -251,6 +261,7 @@ package shaper_model_pkg;
     int bin_shift;
     longint origin;
 
+    bit drop_next[PORTS];
     int frame_current[PORTS];
     int frame_next[PORTS];
     bit frame_loose[PORTS];
@@ -304,8 +315,26 @@ package shaper_model_pkg;
         frame_next[p] = 0;
         frame_loose[p] = 0;
         frame_loose_count[p] = 0;
+        drop_next[p] = 0;
       end
       clock.restart(t);
+
+      // the sweep tags each count with frame 1, the one being built, so reports set the backlog from frame 3
+      foreach (flows[p, f])
+        flows[p][f].hold_index = clock.index_at(t) + 3;
+    endfunction
+
+    // report_ready rose at the end of a reset, the sweep or a stop: the intake drops the next report
+    function void ready_restored(int port);
+      drop_next[port] = 1;
+    endfunction
+
+    // a port enabled again drops the reports left in its intake, so any report taken since the stop
+    // began may have left the backlog as it was
+    function void restarted(int port, longint stop_time);
+      foreach (flows[port][f])
+        if (flows[port][f].last_report_time >= stop_time - REPORT_LAG && flows[port][f].kept > flows[port][f].backlog)
+          flows[port][f].backlog = flows[port][f].kept;
     endfunction
 
     // grants in the crossing FIFOs may be lost, so gaps in a frame are allowed
@@ -331,34 +360,55 @@ package shaper_model_pkg;
       groups[group].interval16 = interval16;
     endfunction
 
-    // the design clears a count when its tag names the frame two after the current one, modulo 4,
-    // at a report or at any refresh before it; the model clears it once the current frame may have
-    // reached two past the tag, so its count is never above the design's
-    function bit tag_stale(int tag, longint t);
-      int low;
-      int count;
-      int ahead;
-      if (tag < 0)
-        return 0;
-      clock.range(t, t + REPORT_LAG, low, count);
-      ahead = frame_add(frame_add(low, count - 1), -tag);
-      return ahead >= 2 && ahead < FRAME_NUMBERS / 2;
-    endfunction
-
+    // a report sets the backlog when the count is zero or its tag is two or more frames before the
+    // current one, and is otherwise ignored. the current frame is known only within a window, so the
+    // model keeps the largest backlog of every reading
     function void report(int port, int flow, int reported, longint t);
       flow_state state;
+      int low;
+      int count;
+      int first;
+      int frame;
+      int behind;
+      int value;
+      int best;
+      bit used;
       state = flows[port][flow];
+      if (drop_next[port]) begin
+        drop_next[port] = 0;
+        return;
+      end
       state.history_time.push_back(t);
       state.history_backlog.push_back(state.backlog);
       while (state.history_time.size() > 8) begin
         void'(state.history_time.pop_front());
         void'(state.history_backlog.pop_front());
       end
-      if (tag_stale(state.tag, t))
+
+      clock.range(t, t + REPORT_LAG, low, count);
+      first = clock.index_at(t - FRAME_SLACK);
+      best = 0;
+      used = 0;
+      for (int i = 0; i < count; i++) begin
+        frame = frame_add(low, i);
+        behind = (state.tag < 0) ? 2 : frame_add(frame, -state.tag);
+        if (first + i >= state.hold_index
+            && (state.outstanding == 0 || (behind >= 2 && behind < FRAME_NUMBERS / 2))) begin
+          value = reported;
+          used = 1;
+        end else begin
+          value = state.backlog;
+        end
+        if (value > best)
+          best = value;
+      end
+
+      state.kept = state.backlog;
+      state.backlog = best;
+      if (used) begin
         state.outstanding = 0;
-      state.backlog = reported - state.outstanding;
-      if (state.backlog < 0)
-        state.backlog = 0;
+        state.tag = -1;
+      end
       state.last_report_time = t;
     endfunction
 
@@ -389,6 +439,11 @@ package shaper_model_pkg;
       check(size >= 1 && size <= limit, seen,
             $sformatf("%s: size outside 1 to the maximum grant %0d", where, limit));
 
+      // a grant counted before the last report's verdict, but seen after it, made the design ignore
+      // that report and keep the backlog it had
+      if (decided <= state.last_report_time + REPORT_LAG && state.kept > state.backlog)
+        state.backlog = state.kept;
+
       // backlog
       allowed = state.backlog;
       foreach (state.history_time[i])
@@ -399,10 +454,10 @@ package shaper_model_pkg;
       state.backlog -= size;
       if (state.backlog < 0)
         state.backlog = 0;
-      // a refresh may have cleared a count that went stale since its tag was set
-      if (state.tag >= 0 && frame_add(frame, -state.tag) >= 3 && frame_add(frame, -state.tag) < FRAME_NUMBERS / 2)
-        state.outstanding = 0;
-      if (state.tag >= 0 && frame_add(frame, -state.tag) % 4 <= 2)
+      state.kept -= size;
+      if (state.kept < 0)
+        state.kept = 0;
+      if (state.tag == frame)
         state.outstanding += size;
       else
         state.outstanding = size;
