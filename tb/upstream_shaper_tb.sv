@@ -321,6 +321,8 @@ module upstream_shaper_tb;
 
   function automatic int cfg_post_write(int target, int tbl, int index, logic [63:0] data, int expect_status);
     logic [31:0] words [$];
+    if (target < PORTS && tbl == TABLE_PORT && index == REG_CONTROL && !data[0])
+      stop_time[target] = core_cycle;
     words.push_back(request_header(OP_WRITE, target, tbl, index));
     words.push_back(data[31:0]);
     words.push_back(data[63:32]);
@@ -394,6 +396,9 @@ module upstream_shaper_tb;
   longint grant_forbid_from [PORTS];
   longint grant_forbid_until [PORTS];
   bit report_closed [PORTS];
+  longint stop_time [PORTS];
+  bit ready_wait [PORTS];
+  bit report_valid_before [PORTS];
   bit bench_live;
   bit link_quiet;
   bit link_reset;
@@ -556,7 +561,13 @@ module upstream_shaper_tb;
     for (int p = 0; p < PORTS; p++) begin
       bit accepted;
 
-      // report link
+      // report link; a word held on it while ready was low for a reset, the sweep or a stop is dropped
+      if (ready_wait[p] && report_ready[p]) begin
+        if (report_valid_before[p])
+          model.ready_restored(p);
+        ready_wait[p] = 0;
+      end
+      report_valid_before[p] = report_valid[p];
       accepted = report_valid[p] && report_ready[p];
       if (accepted) begin
         take_report(p, report_data[p]);
@@ -754,6 +765,10 @@ module upstream_shaper_tb;
   endtask
 
   task automatic enable_port(int p, bit on);
+    if (on) begin
+      model.restarted(p, stop_time[p]);
+      ready_wait[p] = 1;
+    end
     cfg_write(p, TABLE_PORT, REG_CONTROL, 64'(on));
   endtask
 
@@ -1457,6 +1472,8 @@ module upstream_shaper_tb;
     @(negedge clk_pon);
     link_quiet = 0;
     rst_pon_n = 1;
+    for (int p = 0; p < PORTS; p++)
+      ready_wait[p] = 1;
     for (int p = 0; p < PORTS; p++)
       model.grant_loss(p);
     cfg_wait(id_during);
