@@ -11,7 +11,6 @@ module frame_timer (
 
   localparam logic [13:0] SHORT_FRAME_LAST = 14'd14686;
   localparam logic [13:0] REALIGN_WINDOW = 14'd16;
-  localparam logic [13:0] HALF_FRAME = 14'd7343;
 
   logic        sync_seen;
   logic        sync_stretched;
@@ -22,8 +21,6 @@ module frame_timer (
   logic        long_frame;
   logic        frame_end;
   logic        near_start;
-  logic        counted;
-  logic        realign;
   logic        start;
 
   // frame sync stretch
@@ -66,11 +63,7 @@ module frame_timer (
   // there would skip a frame number
   assign frame_end = cycle == (SHORT_FRAME_LAST + {13'd0, long_frame});
   assign near_start = cycle < REALIGN_WINDOW;
-
-  // a frame that the count started may not exist at the framer after a phase jump, so a
-  // pulse in its first half moves its start instead of issuing a number the framer lacks
-  assign realign = near_start | (counted & (cycle < HALF_FRAME));
-  assign start = frame_end | (sync_pulse & !realign);
+  assign start = frame_end | (sync_pulse & !near_start);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -78,7 +71,6 @@ module frame_timer (
       long_frame <= 1'b0;
       frame_number <= '0;
       frame_start <= 1'b0;
-      counted <= 1'b0;
     end else begin
       if (start || sync_pulse) begin
         cycle <= '0;
@@ -88,9 +80,6 @@ module frame_timer (
       if (start) begin
         long_frame <= !long_frame;
         frame_number <= frame_number + 9'd1;
-      end
-      if (start || sync_pulse) begin
-        counted <= frame_end;
       end
       frame_start <= start;
     end
