@@ -49,7 +49,6 @@ package shaper_model_pkg;
   localparam int SYNC_DELAY = 4;
   localparam int GROUP_SLACK = 16;
   localparam int SYNC_WINDOW = 16;
-  localparam int HALF_FRAME = 7343;
 
   function automatic logic [31:0] report_word(int flow, int backlog);
     logic [31:0] word;
@@ -117,7 +116,6 @@ package shaper_model_pkg;
     longint starts[$];
     int first_number;
     longint next_timer;
-    bit counted;
     bit calibrated;
 
     function new();
@@ -129,7 +127,6 @@ package shaper_model_pkg;
       starts.push_back(t);
       first_number = 0;
       next_timer = t + FRAME_CYCLES;
-      counted = 0;
       calibrated = 0;
     endfunction
 
@@ -137,22 +134,19 @@ package shaper_model_pkg;
       while (next_timer <= t) begin
         starts.push_back(next_timer);
         next_timer += FRAME_CYCLES;
-        counted = 1;
       end
     endfunction
 
-    // a pulse in the first cycles of a frame, or in the first half of a frame that the
-    // count started, only moves that frame's start
+    // a pulse in the first cycles of a frame only moves that frame's start
     function void sync(longint t);
       longint start;
       start = t + SYNC_DELAY;
       advance(start);
-      if (start - starts[$] < SYNC_WINDOW || (counted && start - starts[$] < HALF_FRAME))
+      if (start - starts[$] < SYNC_WINDOW)
         starts[$] = start;
       else
         starts.push_back(start);
       next_timer = start + FRAME_CYCLES;
-      counted = 0;
     endfunction
 
     function int index_at(longint t);
