@@ -2,6 +2,9 @@ const
   FLOWS: 2;
   BINS: 2;
   QUEUE_MAX: 3;
+  -- the free port with its late pulse, core reset and configuration access
+  -- fits the five minutes only with a shorter queue
+  FREE_QUEUE_MAX: 2;
   -- the rule reads only whether the count is zero, so a count of 1 stands
   -- for every count above zero
   OUT_MAX: 1;
@@ -100,6 +103,10 @@ var
   -- reports in every frame
   prompt: boolean;
 
+  -- the local count started a frame that the framer does not have, so the
+  -- next pulse is a relock
+  short: boolean;
+
 function places(f: flow_t): 0..8;
 var n: 0..8;
 begin
@@ -162,6 +169,7 @@ ruleset mode: boolean do
 startstate
 begin
   prompt := mode;
+  short := false;
   for f: flow_t do
     word[f].state := Idle;
     word[f].backlog := 0;
@@ -204,7 +212,7 @@ end;
 
 ruleset f: flow_t do
   rule "onu data arrives"
-    onu[f].queue < QUEUE_MAX
+    (prompt & onu[f].queue < QUEUE_MAX) | (!prompt & onu[f].queue < FREE_QUEUE_MAX)
   ==>
   begin
     onu[f].queue := onu[f].queue + 1;
@@ -240,6 +248,16 @@ rule "frame advances"
   (!prompt | forall f: flow_t do word[f].state = Idle & onu[f].reported end)
 ==>
 begin
+  -- relock. the framer discards every grant that it holds and has not yet
+  -- placed, and numbers its frames by the grants' frame field from here on.
+  -- in that numbering the short frame ends here, so a report received before
+  -- the pulse is taken before it or dropped
+  if short then
+    for f: flow_t do onu[f].unused_next := 0; end;
+    undefine reports;
+    report_count := 0;
+    short := false;
+  endif;
   for i: 0..REPORT_DEPTH-1 do
     if i < report_count then reports[i].sent := 2; endif;
   end;
@@ -410,6 +428,30 @@ ruleset b: bin_t; pass: boolean do
   end;
 end;
 
+-- late pulse
+-- the local count starts a frame and the pulse starts another more than 16
+-- cycles later, so this frame is short. the framer and the onu stay in their
+-- frame, and report ages count the framer's frames, so neither moves. the
+-- framer transfers a report of the frame before within 125 us of its own
+-- frame start, which comes before this frame start
+rule "local count starts a frame ahead of a late pulse"
+  !prompt & !short &
+  (forall i: 0..REPORT_DEPTH-1 do i >= report_count | reports[i].sent = 1 end)
+==>
+begin
+  short := true;
+  for f: flow_t do
+    if word[f].outstanding > 0 then
+      if word[f].age = 2 then
+        word[f].outstanding := 0;
+        undefine word[f].age;
+      else
+        word[f].age := word[f].age + 1;
+      endif;
+    endif;
+  end;
+end;
+
 -- core reset
 -- the intake and every message in the port are lost, and the grants already
 -- at the framer are still used. the sweep leaves each flow idle with a count
@@ -425,6 +467,7 @@ begin
     word[f].outstanding := 1;
     word[f].age := 0;
   end;
+  short := false;
   for b: bin_t do
     bins[b].count := 0;
     undefine bins[b].slot;
