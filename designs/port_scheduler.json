@@ -69,7 +69,8 @@
       "+test=one_bin",
       "+test=meetings",
       "+test=stop",
-      "+test=idle_refill +idle_cycles=1000"
+      "+test=idle_refill +idle_cycles=1000",
+      "+test=steady"
     ]
   },
   "spec": "doc/specification.rst",

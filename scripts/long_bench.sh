@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # The idle_refill run at full length, more than 2^18 idle cycles, which the sign-off run list leaves
-# out for its run time. Plusargs on the command line replace the default run.
+# out for its run time. Plusargs on the command line replace the default run, and LONG_BENCH_OUT
+# gives another build folder, so that two long runs can go side by side.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-out=build/long_bench
+out=${LONG_BENCH_OUT:-build/long_bench}
 rm -rf "$out"
 mkdir -p "$out"
 if [ $# -gt 0 ]; then

@@ -524,6 +524,7 @@ module upstream_shaper_tb;
       clip_remaining[p][flow] -= size;
     end
     model.grant(p, word, core_cycle, decided);
+    steady_grant(p, flow, frame, size);
     grants_seen[p]++;
     quanta_seen[p] += size;
     last_grant_time[p] = core_cycle;
@@ -2721,6 +2722,211 @@ module upstream_shaper_tb;
                       model.flows[0][40].last_grant_time - accepted));
   endtask
 
+  // steady demand: every ONU receives a fixed number of quanta at each frame start and reports its
+  // whole queue once a frame; its queue falls by a grant's size in the frame the grant is for
+  localparam int STEADY_FLOWS = 6;
+  localparam int STEADY_PORT [STEADY_FLOWS] = '{0, 0, 1, 2, 3, 3};
+  localparam int STEADY_FLOW [STEADY_FLOWS] = '{200, 201, 210, 220, 230, 231};
+  localparam int STEADY_CLASS [STEADY_FLOWS] = '{0, 1, 2, 3, 1, 3};
+  localparam int STEADY_DEMAND [STEADY_FLOWS] = '{10, 3, 25, 40, 7, 16};
+  localparam int STEADY_INTERVAL [STEADY_FLOWS] = '{0, 100, 16, 8, 40, 0};
+  localparam int STEADY_OFFSET [STEADY_FLOWS] = '{150, 400, 250, 300, 200, 500};
+  localparam int STEADY_MAX_GRANT [PORTS] = '{16, 16, 32, 8};
+  localparam int STEADY_STARTUP = 4;
+  localparam int STEADY_SHOWN = 16;
+  localparam int STEADY_MAX_FRAMES = 4096;
+
+  bit steady_active;
+  int steady_first;
+  int steady_frames;
+  int steady_granted [STEADY_FLOWS];
+  int steady_granted_for [STEADY_FLOWS][STEADY_MAX_FRAMES];
+  int steady_lag_worst [STEADY_FLOWS];
+  int steady_lag_frame [STEADY_FLOWS];
+  bit steady_lag_failed [STEADY_FLOWS];
+  bit steady_twice_failed [STEADY_FLOWS];
+
+  initial steady_active = 0;
+
+  // quanta that have reached the ONU by the start of steady frame k
+  function automatic int steady_arrived(int i, int k);
+    return (k < 0) ? 0 : STEADY_DEMAND[i] * (k + 1);
+  endfunction
+
+  function automatic int steady_lag_allowed(int i);
+    return 2 * STEADY_DEMAND[i] + STEADY_MAX_GRANT[STEADY_PORT[i]];
+  endfunction
+
+  function automatic int steady_frame_now();
+    return model.clock.index_at(core_cycle) - steady_first;
+  endfunction
+
+  // a grant for frame g was decided while g - 1 was current, from a report that held at most the
+  // quanta that had arrived by then
+  function automatic void steady_grant(int p, int flow, int frame, int size);
+    int i;
+    int step;
+    int target;
+    i = -1;
+    for (int k = 0; k < STEADY_FLOWS; k++)
+      if (STEADY_PORT[k] == p && STEADY_FLOW[k] == flow)
+        i = k;
+    if (!steady_active || i < 0)
+      return;
+    step = frame_add(frame, -model.clock.number_at(core_cycle));
+    if (step >= FRAME_NUMBERS / 2)
+      step -= FRAME_NUMBERS;
+    target = steady_frame_now() + step;
+    steady_granted[i] += size;
+    if (target >= 0 && target < STEADY_MAX_FRAMES)
+      steady_granted_for[i][target] += size;
+    check(step >= 0 && step <= 1, $sformatf("steady: port %0d flow %0d granted for frame %0d in frame %0d", p,
+                                            flow, frame, model.clock.number_at(core_cycle)));
+    if (!steady_twice_failed[i] && steady_granted[i] > steady_arrived(i, target - 1)) begin
+      steady_twice_failed[i] = 1;
+      fail($sformatf("steady: port %0d flow %0d frame %0d: %0d quanta granted in all, only %0d arrived by frame %0d",
+                     p, flow, target, steady_granted[i], steady_arrived(i, target - 1), target - 1));
+    end
+  endfunction
+
+  // queue as the ONU reports it in frame k, after the grants for frames up to k have been used
+  function automatic int steady_queue(int i, int k);
+    int used;
+    used = 0;
+    for (int j = 0; j <= k && j < STEADY_MAX_FRAMES; j++)
+      used += steady_granted_for[i][j];
+    return steady_arrived(i, k) - used;
+  endfunction
+
+  function automatic void steady_check_lag(int i, int k);
+    int lag;
+    lag = steady_arrived(i, k) - steady_granted[i];
+    if (k < STEADY_STARTUP)
+      return;
+    if (lag > steady_lag_worst[i]) begin
+      steady_lag_worst[i] = lag;
+      steady_lag_frame[i] = k;
+    end
+    if (!steady_lag_failed[i] && lag > steady_lag_allowed(i)) begin
+      steady_lag_failed[i] = 1;
+      fail({$sformatf("steady: port %0d flow %0d frame %0d: %0d quanta granted of %0d arrived, %0d behind, ",
+                      STEADY_PORT[i], STEADY_FLOW[i], k, steady_granted[i], steady_arrived(i, k), lag),
+            $sformatf("more than %0d (two frames of demand %0d and one maximum grant %0d)", steady_lag_allowed(i),
+                      STEADY_DEMAND[i], STEADY_MAX_GRANT[STEADY_PORT[i]])});
+    end
+  endfunction
+
+  task automatic steady_read_flows(int k);
+    int id [STEADY_FLOWS];
+    for (int i = 0; i < STEADY_FLOWS; i++)
+      id[i] = cfg_post_read(STEADY_PORT[i], TABLE_FLOW, STEADY_FLOW[i], STATUS_DONE);
+    for (int i = 0; i < STEADY_FLOWS; i++) begin
+      cfg_wait(id[i]);
+      $display("%s%s", $sformatf("INFO steady frame %0d port %0d flow %0d: queue %0d, granted %0d of %0d, ", k,
+                                 STEADY_PORT[i], STEADY_FLOW[i], steady_queue(i, k), steady_granted[i],
+                                 steady_arrived(i, k)),
+               $sformatf("flow word backlog %0d outstanding %0d tag %0d", rsp_data[id[i]][32:22],
+                         rsp_data[id[i]][43:33], rsp_data[id[i]][45:44]));
+    end
+  endtask
+
+  task automatic run_steady();
+    int frame_cycles;
+    int order [$];
+    longint frame_start;
+
+    if (!$value$plusargs("frames=%d", steady_frames))
+      steady_frames = 32;
+    if (!$value$plusargs("frame_cycles=%d", frame_cycles))
+      frame_cycles = 800;
+    if (steady_frames > STEADY_MAX_FRAMES - 2)
+      steady_frames = STEADY_MAX_FRAMES - 2;
+    cycle_limit = longint'(steady_frames + 2) * frame_cycles + 20000;
+    power_up();
+    for (int p = 0; p < PORTS; p++)
+      setup_port(p, 32'h1111, 0, STEADY_MAX_GRANT[p], 512);
+    configure_group(0, 0, 0);
+    for (int i = 0; i < STEADY_FLOWS; i++) begin
+      configure_flow(STEADY_PORT[i], STEADY_FLOW[i], STEADY_CLASS[i], 0, STEADY_INTERVAL[i]);
+      steady_granted[i] = 0;
+      steady_lag_worst[i] = 0;
+      steady_lag_frame[i] = -1;
+      steady_lag_failed[i] = 0;
+      steady_twice_failed[i] = 0;
+      for (int k = 0; k < STEADY_MAX_FRAMES; k++)
+        steady_granted_for[i][k] = 0;
+    end
+    cfg_drain();
+    frame_sync();
+    core_wait(32);
+    calibrate_frames();
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 1);
+
+    // reports in the order of their offsets in the frame
+    for (int i = 0; i < STEADY_FLOWS; i++)
+      order.push_back(i);
+    order.sort() with (STEADY_OFFSET[item]);
+
+    $display("INFO steady: %0d frames of %0d cycles, start-up %0d frames", steady_frames, frame_cycles,
+             STEADY_STARTUP);
+    for (int k = 0; k < steady_frames; k++) begin
+      frame_sync();
+      core_wait(8);
+      if (k == 0) begin
+        steady_first = model.clock.index_at(core_cycle);
+        steady_active = 1;
+      end
+      frame_start = core_cycle;
+      check(steady_frame_now() == k, $sformatf("steady: frame %0d started as bench frame %0d", k,
+                                                steady_frame_now()));
+      if (k > 0 && k % 50 == 0)
+        steady_read_flows(k);
+      foreach (order[n]) begin
+        int i;
+        int queue;
+        i = order[n];
+        while (core_cycle < frame_start + STEADY_OFFSET[i])
+          @(posedge clk_core);
+        steady_check_lag(i, k);
+        queue = steady_queue(i, k);
+        if (queue < 0)
+          queue = 0;
+        if (queue > BACKLOG_MAX)
+          queue = BACKLOG_MAX;
+        send_report(STEADY_PORT[i], STEADY_FLOW[i], queue);
+      end
+      while (core_cycle < frame_start + frame_cycles - 8)
+        @(posedge clk_core);
+    end
+    frame_sync();
+    core_wait(200);
+    steady_active = 0;
+    steady_read_flows(steady_frames);
+
+    // per flow: demand and grants over the frames after the start-up
+    for (int i = 0; i < STEADY_FLOWS; i++) begin
+      string shown;
+      int granted_after;
+      shown = "";
+      granted_after = 0;
+      for (int k = 0; k <= steady_frames && k < STEADY_MAX_FRAMES; k++) begin
+        if (k < STEADY_SHOWN)
+          shown = {shown, $sformatf(" %0d", steady_granted_for[i][k])};
+        if (k > STEADY_STARTUP)
+          granted_after += steady_granted_for[i][k];
+      end
+      $display("INFO steady port %0d flow %0d granted for frames 0 to %0d:%s", STEADY_PORT[i], STEADY_FLOW[i],
+               STEADY_SHOWN - 1, shown);
+      $display("%s%s", $sformatf("BENCH steady port %0d flow %0d class %0d: demand %0d a frame, granted %0.2f ",
+                                 STEADY_PORT[i], STEADY_FLOW[i], STEADY_CLASS[i], STEADY_DEMAND[i],
+                                 real'(granted_after) / (steady_frames - STEADY_STARTUP)),
+               $sformatf("a frame in frames %0d to %0d, %0d of %0d in all, worst lag %0d at frame %0d (allowed %0d)",
+                         STEADY_STARTUP + 1, steady_frames, steady_granted[i], steady_arrived(i, steady_frames - 1),
+                         steady_lag_worst[i], steady_lag_frame[i], steady_lag_allowed(i)));
+    end
+  endtask
+
   // main
   initial begin
     model = new();
@@ -2740,6 +2946,7 @@ module upstream_shaper_tb;
       "meetings": run_meetings();
       "stop": run_stop();
       "idle_refill": run_idle_refill();
+      "steady": run_steady();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cfg_drain();
