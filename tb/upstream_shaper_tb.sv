@@ -2927,6 +2927,112 @@ module upstream_shaper_tb;
     end
   endtask
 
+  // wrapped find-first: one flow of each class on each port waits in the last bin of the first turn while the
+  // port is stopped, so the class's service pointer stays there, until now is in the second turn's bin
+  // BINS - 2; the flow is then moved by bin writes to a bin below the pointer, which only the find-first over
+  // the whole wrapped window reaches
+  localparam int WRAP_FLOW = 300;
+  localparam int WRAP_GROUP = 12;
+  localparam int WRAP_WAIT = 1000;
+
+  function automatic int wrap_bin(int p);
+    return bins_per_class() - 8 + 2 * p;
+  endfunction
+
+  task automatic run_wrap();
+    logic [63:0] data;
+    int bin_count;
+    int flows [$];
+    int expected [$];
+    longint last_start;
+    longint enabled;
+
+    cycle_limit = 150000;
+    power_up();
+    bin_count = bins_per_class();
+    configure_group(WRAP_GROUP, 0, 1, COLLECT_CLOSED);
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 32'h1111, 0, 1, 0);
+      for (int c = 0; c < CLASSES; c++)
+        configure_flow(p, WRAP_FLOW + c, c, WRAP_GROUP, 0);
+    end
+    cfg_drain();
+    frame_sync();
+    core_wait(32);
+    calibrate_frames();
+
+    // collect in the last bin of the first turn, deferred there again and again, then stop
+    last_start = model.origin + (longint'(bin_count - 1) << model.bin_shift);
+    while (core_cycle < last_start + 64)
+      core_wait(256);
+    for (int p = 0; p < PORTS; p++) begin
+      enable_port(p, 1);
+      grant_forbid_from[p] = core_cycle;
+      grant_forbid_until[p] = NEVER;
+      for (int c = 0; c < CLASSES; c++)
+        send_report(p, WRAP_FLOW + c, 1);
+    end
+    wait_reports_sent();
+    core_wait(64);
+    for (int p = 0; p < PORTS; p++)
+      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd0, STATUS_DONE));
+    cfg_drain();
+    for (int p = 0; p < PORTS; p++) begin
+      wait_stopped(p);
+      report_closed[p] = 1;
+    end
+    check(core_cycle < last_start + (1 << model.bin_shift),
+          $sformatf("wrap: the ports stopped at cycle %0d, after the last bin's slot", core_cycle));
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++) begin
+        cfg_read(p, TABLE_BIN, c * bin_count + bin_count - 1, data);
+        check(data[27:18] == 1 && data[8:0] == WRAP_FLOW + c,
+              $sformatf("wrap: port %0d class %0d last bin holds %0d flows from flow %0d, expected flow %0d alone",
+                        p, c, data[27:18], data[8:0], WRAP_FLOW + c));
+      end
+
+    // a turn later, move each flow below its pointer, write the pointer's bin empty and open the group
+    while (((core_cycle - model.origin) >> model.bin_shift) < 2 * bin_count - 2)
+      core_wait(256);
+    core_wait(64);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++) begin
+        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + wrap_bin(p),
+                             bin_word(WRAP_FLOW + c, WRAP_FLOW + c, 1), STATUS_DONE));
+        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + bin_count - 1, 64'd0, STATUS_DONE));
+      end
+    configure_group(WRAP_GROUP, 0, 0);
+    cfg_drain();
+    enabled = core_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      report_closed[p] = 0;
+      grant_forbid_until[p] = core_cycle;
+      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd1, STATUS_DONE));
+    end
+    cfg_drain();
+    $display("INFO wrap: flows in bins %0d to %0d, ports enabled at cycle %0d with now in slot %0d",
+             wrap_bin(0), wrap_bin(PORTS - 1), enabled, (enabled - model.origin) >> model.bin_shift);
+
+    // each flow granted its quantum at once
+    for (int p = 0; p < PORTS; p++) begin
+      flows.delete();
+      expected.delete();
+      for (int c = 0; c < CLASSES; c++) begin
+        flows.push_back(WRAP_FLOW + c);
+        expected.push_back(1);
+      end
+      reach_quanta(p, flows, expected, WRAP_WAIT - (core_cycle - enabled));
+    end
+    settle_quanta(200);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++)
+        check(flow_quanta(p, WRAP_FLOW + c) == 1 &&
+              model.flows[p][WRAP_FLOW + c].last_grant_time - enabled < WRAP_WAIT,
+              $sformatf("wrap: port %0d class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
+                        p, c, WRAP_FLOW + c, wrap_bin(p), flow_quanta(p, WRAP_FLOW + c),
+                        model.flows[p][WRAP_FLOW + c].last_grant_time, WRAP_WAIT, enabled));
+  endtask
+
   // main
   initial begin
     model = new();
@@ -2947,6 +3053,7 @@ module upstream_shaper_tb;
       "stop": run_stop();
       "idle_refill": run_idle_refill();
       "steady": run_steady();
+      "wrap": run_wrap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cfg_drain();
