@@ -142,6 +142,14 @@ Runs
        frame, which fails unless a refresh cleared the count within the frame; after the idle, a report of five
        hidden while the count is still owed, and granted at once after an idle of two frames or more, which
        fails if a ``tat`` was left to wrap
+   * - ``+test=steady``
+     - six flows on the four ports, one of each class at least, with a fixed demand of 3 to 40 quanta a frame;
+       32 frames of 800 cycles, each started by ``pon_frame_sync``; every frame each flow's ONU reports its whole
+       queue (see below)
+     - from frame 4 on, no flow's grants fall further behind its demand than two frames of demand and one maximum
+       grant; no grant takes a flow's total beyond what its ONU had queued; prints each flow's grants for frames 0
+       to 15 and a ``BENCH steady`` line with its demand and the rate granted. Fails on the frozen RTL (design
+       review C7)
 
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
@@ -194,6 +202,90 @@ The three cases of the flow-ownership models in ``idle_refill`` are:
        backlog by a report, so its dequeue at the slot start sends no candidate; an idle due flow B reported
        0 to 22 cycles after that slot start, one offset per port and round
      - A granted one quantum in all and B two, both idle with no backlog at the end
+
+Backlogged flows
+----------------
+
+The ``steady`` run follows a flow that is never idle for long, as an ONU with constant traffic sees it. The bench
+keeps one ONU queue for each flow. At each frame start the queue receives the flow's demand, and at the flow's own
+offset in the frame the ONU sends a report of its whole queue (saturated at 2,047). A grant for frame ``g`` leaves
+the queue in frame ``g``, so a report sent in frame ``k`` counts the grants for frames up to ``k`` as used and those
+for ``k + 1`` as still queued. The flows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Flow
+     - Class
+     - Demand, quanta a frame
+     - Interval, cycles a quantum
+     - Report offset, cycles
+     - Maximum grant of the port
+   * - 0
+     - 200
+     - 0
+     - 10
+     - 0
+     - 150
+     - 16
+   * - 0
+     - 201
+     - 1
+     - 3
+     - 100
+     - 400
+     - 16
+   * - 1
+     - 210
+     - 2
+     - 25
+     - 16
+     - 250
+     - 16
+   * - 2
+     - 220
+     - 3
+     - 40
+     - 8
+     - 300
+     - 32
+   * - 3
+     - 230
+     - 1
+     - 7
+     - 40
+     - 200
+     - 8
+   * - 3
+     - 231
+     - 3
+     - 16
+     - 0
+     - 500
+     - 8
+
+Two checks judge the grants against the demand, independently of the model. Let ``A(k)`` be the demand that has
+reached a flow by the start of frame ``k`` (frame 0 is the first of the run) and ``G`` the quanta granted to it
+so far:
+
+- Rate. At each report from frame 4 on, ``A(k) - G`` is at most two frames of demand plus the port's maximum
+  grant. A design that grants each report in the frame after it lags one frame of demand. The second frame and the
+  grant allow for a report granted a frame late and for a backlog split by the maximum grant.
+- No quantum twice. A grant for frame ``g`` was decided in frame ``g - 1``, from a report that held at most
+  ``A(g - 1)`` quanta, so ``G`` after the grant is at most ``A(g - 1)``.
+
+Each check prints its first failure for each flow with the frame and the figures. Frames are shortened to 800
+cycles (``+frame_cycles``) by ``pon_frame_sync``, so that 32 frames (``+frames``) fit in the sign-off bench. The
+rule of "Interface", section "Reports and backlog", counts frames and not cycles, so the length only changes how
+often a refresh visits the flow, and every flow is accessed by its own report once a frame anyway. Every 50 frames,
+and at the end, the bench reads each flow word and prints its backlog, outstanding count and tag.
+
+Both checks were first run on a copy of the bench, not kept in the repository. With every report doubled, the
+second check failed on all six flows in frame 1 (flow 200, for example, was granted 16 quanta for frame 1 with
+10 arrived by frame 0). With reports of the demand received so far instead of the queue, which the
+outstanding count then matches exactly, every flow was granted its full demand each frame with a lag of one frame,
+and the run passed.
 
 Frame syncs in ``meetings`` come every hundred cycles, faster than a refresh visits a flow, so its reports are
 placed where the tag rule at the report alone decides whether the outstanding count is kept.
@@ -295,6 +387,11 @@ B. The run gave ``BENCH FAIL`` with nine, fifteen and twelve failed checks of th
 round. ``scripts/long_bench.sh +test=no_such_run`` built the bench, printed ``BENCH FAIL`` for the unknown run
 and exited with status 1.
 
+The check of ``wrap`` was seen to fail on the partition's mutant 104 of sign-off's mutation check, built with
+this bench from sign-off's mutated netlist and run with ``+signoff_mutant=104``: the class 2 flows in bins 56 and
+58 were never granted ("wrap: port 0 class 2 flow 302 in bin 56: 0 quanta"), and the same build with no mutant
+passed.
+
 The checks of the walk and the chain in ``stop`` were seen to fail on designs from the sign-off's mutation check.
 With the bin write's load of the occupancy bit of class 2 bin 8 removed, or with the loaded value of class 3
 bin 34 inverted, the walk reported that flow with no grant. With the compare of the upper index bits inverted in
@@ -305,8 +402,8 @@ the bench that expected one flow more in the collected bins and required the col
 Run time
 --------
 
-Sign-off runs the ten runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. Run four at a time on a
-machine shared with other jobs (load average about 5 on 15 cores), they took 32 seconds together:
+Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. Run four at a time on a
+machine shared with other jobs (load average about 5 on 15 cores), the first ten took 32 seconds together:
 
 .. list-table::
    :header-rows: 1
@@ -345,18 +442,109 @@ machine shared with other jobs (load average about 5 on 15 cores), they took 32 
      - 21,820
      - 2.8
 
-At a load average of about 11 the same runs took 37 seconds. ``one_bin`` and ``stop`` are long because a bin's slot
-comes round once in 65,536 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The
-stale frame of ``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to
-3 rather than in a run of their own. Ports that wait for their totals settle once, after the last of them, rather
-than one after another.
+At a load average of about 11 the same runs took 37 seconds. In the partition's sign-off bench run with
+``steady`` added, at a load average of about 17, the times of the eleven runs added up to 36.6 seconds,
+``steady`` taking 3.5 seconds for 26,924 cycles. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
+cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
+``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than
+in a run of their own. Ports that wait for their totals settle once, after the last of them, rather than one after
+another.
 
 ``scripts/long_bench.sh`` builds the same bench from the files of the top's design description, the kit's SRAM
-models and the kit's clock gate, in ``build/long_bench/``, and runs ``+test=idle_refill +idle_cycles=300000``
-(other plusargs on its command line replace these). It fails unless the last line of the run, before the
-simulator's own report, is ``BENCH PASS``. CI runs it as a step of its own. The full idle checks that a flow
-idle for more than 2\ :sup:`18` cycles gets its full burst again, so its ``tat`` was kept within the compare
-window and its count cleared.
+models and the kit's clock gate, in ``build/long_bench/`` or in the folder that ``LONG_BENCH_OUT`` names, and runs
+``+test=idle_refill +idle_cycles=300000`` (other plusargs on its command line replace these). It fails unless the
+last line of the run, before the simulator's own report, is ``BENCH PASS``. CI runs it as a step of its own. The
+full idle checks that a flow idle for more than 2\ :sup:`18` cycles gets its full burst again, so its ``tat`` was
+kept within the compare window and its count cleared.
+
+Two more runs use the same script, each in a folder of its own so that they can run beside the first:
+
+.. code-block:: sh
+
+   LONG_BENCH_OUT=build/long_steady scripts/long_bench.sh +test=steady +frames=500
+   LONG_BENCH_OUT=build/long_wrap scripts/long_bench.sh +test=wrap
+
+The first runs ``steady`` past the saturation of the outstanding counts (402,280 cycles, 73 seconds) and exits
+with status 1 on the frozen RTL, as the sign-off length does. The second is described below (130,051 cycles, 26
+seconds) and passes.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check caught 28 of 30 mutants over all modules and 14 of 20 in control logic at the partition
+(its run in "Partition third pass"), and 28 of 30 and 18 of 20 at the top (its run in "Top third to fifth pass").
+Each survivor was read in the RTL and, where the mutated signal was not named, traced in sign-off's mutated
+netlist. All but one change nothing that a port can show, for the reasons below, which are argued and not proved.
+The remaining one is a fault of the find-first that only a run of two turns of the bins reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level, number
+     - Change
+     - Finding
+   * - partition 5
+     - ``slot_strobe`` stuck at 0 in the wheel count's enable (``shaper_link``)
+     - Equivalent. The top strobes a port every four cycles, counted from its own reset, and a withheld strobe
+       leaves the phase running, so every strobe after the first comes when ``phase`` is 3 and steps the wheel in
+       both designs. Only the first strobe after a core reset can meet another phase, and the mutant then counts
+       every wheel one lower. The wheel number only names the four in-flight entries, which are alike and all
+       free during the sweep, and is only compared with entry numbers.
+   * - partition 14, top 16
+     - ``!write`` stuck at 1 at the next table's ``A_REN`` (``sram_next``)
+     - Equivalent. The kit's macro then drives written data on its output (write-through). The output of an
+       access is captured at the end of the next cycle and used in the cycle after that: the dequeue's read in
+       phase 0 is used in phase 2, the configuration read in phase 2 is used in phase 0. The writes of phases 1
+       and 3 reach the capture only in the cycles after those uses.
+   * - partition 92
+     - ``phase == 2'd3`` stuck at 1 as the load enable of ``slot_hits`` (``flow_pipeline``)
+     - Equivalent. ``slot_hits`` is read only with ``slot_compute``, which is high only in phase 0 because the
+       report slot starts in phase 1, and in phase 0 both designs hold the value loaded at the end of phase 3.
+   * - partition 95, partition 106, top 92
+     - ``dequeue_compute``, ``dequeue_read`` and ``report_read`` never reset (``flow_pipeline``, ``bin_lists``)
+     - Equivalent. "Interface", section "Resets", keeps the clocks running for at least four cycles of a reset.
+       Each register loads a function of registers of its own domain that are held at their reset values
+       (``dequeue_output``; phase 0 and a decision start, which needs ``mask_fresh``; ``report_clamped``), so it
+       takes its reset value at the first edge. Before that edge the memory enables are already dropped and every
+       other register is held, so its old value reaches nothing.
+   * - partition 107
+     - the load enable of ``entry_count`` stuck at 1 for entry 6 of the bin forwarding store (``bin_lists``;
+       the enable's free-entry term is ``free_entry[6]`` in the mutated netlist)
+     - Equivalent. The store takes at most one update a cycle and none in phase 1, and an entry expires six cycles
+       after its last update. An entry is allocated with at most four others valid, and the lowest free entry is
+       taken, so entries 5 to 7 are never valid and their counts, read only through a hit, are never read.
+   * - partition 108
+     - the first flop of the grant FIFO's write-side peer synchronizer never reset (``sync_cell``)
+     - Equivalent. In a core reset alone the flop follows the framer side's early reset, which is high, so after
+       the release the write side sees its peer alive one edge earlier. That signal only gates FIFO writes and the
+       decision and bypass credits, and no decision starts during the sweep that follows (about 520 cycles). In a
+       framer reset the flop's own reset is not asserted, and at power-up it loads 0.
+   * - top 107
+     - ``slot_compute`` stuck at 1 as the load enable of ``slot_written_data`` (``flow_pipeline``)
+     - Equivalent. The word is then loaded again at the end of phases 1 to 3, but it is read only by a dequeue of
+       the same flow in phase 2, which gets the value loaded at the end of phase 1 instead of phase 0. Between
+       those edges the new word changes only through ``now``, in the ``tat`` raise, which the dequeue raises again
+       to ``now - tau`` and compares with the end of its slot, and through the bypass, which needs an idle flow and
+       so never one that is being dequeued. The configuration data is held until the response.
+   * - top 12
+     - ``long_frame`` never reset (``frame_timer``)
+     - Not distinguished by the specification. The first frame after a core reset is 14,687 or 14,688 cycles long
+       depending on the frames before it, and "Interface" leaves open which length comes first.
+   * - partition 104
+     - the node over bins 56 to 63 of class 2's find-first over the whole window (``decision_loop``, the
+       ``any_hit`` tree) selects its child by the inverted hit of its left child
+     - Real. When the class's window wraps and no occupied bin lies at or above the service pointer, the
+       find-first picks a wrong bin for a flow in bins 56 to 63. Reaching it needs the pointer parked in bin 57 or
+       above for about a turn of the bins, so about 130,000 cycles, beyond the sign-off bench. The long run
+       ``+test=wrap`` does this (see below) and fails on the mutated design.
+
+``+test=wrap`` runs only through ``scripts/long_bench.sh``. On every port it stops the port with one flow of each
+class deferred into the last bin of the first turn, so that each class's service pointer stays there. Once ``now``
+has reached the second turn's bin ``BINS_PER_CLASS - 2``, it writes each flow into a bin below the pointer (56, 58,
+60 or 62 with 64 bins, 120 to 126 with 128, one per port), writes the pointer's bin empty, opens the group and
+enables the port. Each flow must be granted its one quantum within 1,000 cycles, which only a correct find-first
+over the wrapped window does.
 
 Not checked
 -----------
@@ -379,3 +567,7 @@ Not checked
 - Whether a duplicated bin entry is left behind in the flow-ownership cases. They are judged by the flow's
   totals, its state and backlog, and the model's backlog check, not by a walk of the bins.
 - ``tat`` wrap after a long idle, in sign-off. Only ``scripts/long_bench.sh`` idles long enough.
+- The find-first over a wrapped window, in sign-off. Only the long run ``wrap`` reaches it, and only for flows in
+  bins 56, 58, 60 and 62 of each class.
+- Backlogged flows at the full frame length. ``steady`` shortens frames to 800 cycles, and ``+frame_cycles``
+  sets another length, but only 800 was run.
