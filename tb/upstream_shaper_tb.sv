@@ -2722,8 +2722,8 @@ module upstream_shaper_tb;
                       model.flows[0][40].last_grant_time - accepted));
   endtask
 
-  // steady demand: every ONU receives a fixed number of quanta at each frame start and reports its
-  // whole queue once a frame; its queue falls by a grant's size in the frame the grant is for
+  // steady demand. each flow's ONU receives a fixed number of quanta at each frame start and reports its
+  // whole queue once a frame, and its queue falls by a grant's size in the frame the grant is for
   localparam int STEADY_FLOWS = 6;
   localparam int STEADY_PORT [STEADY_FLOWS] = '{0, 0, 1, 2, 3, 3};
   localparam int STEADY_FLOW [STEADY_FLOWS] = '{200, 201, 210, 220, 230, 231};
@@ -2927,9 +2927,9 @@ module upstream_shaper_tb;
     end
   endtask
 
-  // wrapped find-first: one flow of each class on each port waits in the last bin of the first turn while the
-  // port is stopped, so the class's service pointer stays there, until now is in the second turn's bin
-  // BINS - 2; the flow is then moved by bin writes to a bin below the pointer, which only the find-first over
+  // wrapped find-first. one flow of each class on each port waits in the last bin of the first turn while the
+  // port is stopped, so the class's service pointer stays there, until now is in the second turn's second to
+  // last bin. the flow is then moved by bin writes to a bin below the pointer, which only the find-first over
   // the whole wrapped window reaches
   localparam int WRAP_FLOW = 300;
   localparam int WRAP_GROUP = 12;
