@@ -26,3 +26,4 @@ synthesized cells.
    top_second_pass
    top_third_to_fifth_pass
    partition_reset_trial
+   backlogged_flow_bench
