@@ -474,8 +474,16 @@ Surviving mutants
 Sign-off's mutant check caught 28 of 30 mutants over all modules and 14 of 20 in control logic at the partition
 (its run in "Partition third pass"), and 28 of 30 and 18 of 20 at the top (its run in "Top third to fifth pass").
 Each survivor was read in the RTL and, where the mutated signal was not named, traced in sign-off's mutated
-netlist. All but one change nothing that a port can show, for the reasons below, which are argued and not proved.
-The remaining one is a fault of the find-first that only a run of two turns of the bins reaches.
+netlist. All but two change nothing that a port can show, for the reasons below, which are argued and not proved.
+Of the other two, one changes only what "Interface" leaves open, and one is a fault of the find-first that only a
+run of two turns of the bins reaches.
+
+The check was run again on this bench with ``signoff run signoff/NAME.toml --only lock,design,bench,mutants``,
+with ``+test=steady`` left out of the run lists for the run, since the check needs every run to pass with no
+mutant. It drew the same mutants and gave the same counts, 28 of 30 and 14 of 20 at the partition (797 seconds)
+and 28 of 30 and 18 of 20 at the top (1,230 seconds), with the same survivors, because the run that tells
+mutant 104 apart is too long for the sign-off run list. With ``+test=steady`` in the lists the check stops before it
+draws a mutant, and it stands in ``tb/pending`` while design review C7 is open.
 
 .. list-table::
    :header-rows: 1
