@@ -11,12 +11,13 @@ that no grant takes a flow beyond what its ONU had queued.
 Two runs were made, both on that RTL with the bench of this change:
 
 - the sign-off length, 32 frames of 800 cycles, by ``build/long_steady/obj/bench +test=steady`` (the bench that
-  the long run below built), 26,924 core cycles in 3.5 seconds;
-- the long run beyond the count's saturation, ``scripts/long_bench.sh +test=steady +frames=500``, 402,280 core
-  cycles in 73 seconds, which exited with status 1.
+  the long run below built), 26,924 core cycles in 4.8 seconds;
+- the long run beyond the count's saturation, ``LONG_BENCH_OUT=build/long_steady scripts/long_bench.sh
+  +test=steady +frames=500``, 402,280 core cycles in 73 seconds, after which the script exited with status 1.
 
 ``signoff run signoff/port_scheduler.toml --only lock,design,bench`` with ``+test=steady`` in the run list gave
-``OPEN bench 14 of 15 items passed``, the steady run failing under its row in ``tb/pending``.
+``OPEN bench 14 of 15 items passed``, the steady run failing under its row in ``tb/pending`` (3.5 seconds for the
+run there). Its failing lines equal those below.
 
 Both runs fail the rate check on every flow, and the no-quantum-twice check passes on every flow. The failing
 lines of the sign-off length run are:
