@@ -287,6 +287,10 @@ second check failed on all six flows in frame 1 (flow 200, for example, was gran
 outstanding count then matches exactly, every flow was granted its full demand each frame with a lag of one frame,
 and the run passed.
 
+Sign-off's coverage and mutant checks need every run to pass, so while ``steady`` fails on the frozen RTL both
+stand in ``tb/pending``, with their figures from runs that left it out of the run lists. Without it, lines and
+branches were covered to 99.5% and 98.1% at the partition and to 99.4% and 97.9% at the top.
+
 Frame syncs in ``meetings`` come every hundred cycles, faster than a refresh visits a flow, so its reports are
 placed where the tag rule at the report alone decides whether the outstanding count is kept.
 
