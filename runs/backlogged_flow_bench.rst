@@ -124,4 +124,7 @@ before drawing any mutant:
            error run: with no mutant on, run test=steady of upstream_shaper_tb does not pass on the RTL as Yosys reads it
 
 The mutant runs of this change therefore left ``+test=steady`` out of the run lists for their duration, and the
-check stays open in ``tb/pending`` while C7 is open, so that it draws no mutants in CI until then.
+check stays open in ``tb/pending`` while C7 is open, so that it draws no mutants in CI until then. The coverage
+check stops in the same way (``error run: run test=steady of upstream_shaper_tb does not pass``) and is listed
+there too. With the run left out, both gave the figures of the runs before it was added ("Testbench", sections
+"Backlogged flows" and "Surviving mutants").
