@@ -399,6 +399,7 @@ module upstream_shaper_tb;
   longint stop_time [PORTS];
   bit ready_wait [PORTS];
   bit report_valid_before [PORTS];
+  bit report_ready_before [PORTS];
   bit bench_live;
   bit link_quiet;
   bit link_reset;
@@ -427,6 +428,7 @@ module upstream_shaper_tb;
   longint latency_taken_pon [PORTS][FLOWS];
 
   int quanta_at_reset [PORTS][FLOWS];
+  int grants_at_reset [PORTS];
 
   // exact clipping check
   bit clip_check;
@@ -491,9 +493,13 @@ module upstream_shaper_tb;
     int flow;
     flow = word[8:0];
     reports_accepted[p]++;
-    report_accept_time[p][flow] = core_cycle;
-    report_accept_real[p][flow] = $realtime;
-    report_accept_pon[p][flow] = pon_cycle + 1;
+
+    // the word that the intake drops when ready rises counts as never sent
+    if (!model.drop_next[p]) begin
+      report_accept_time[p][flow] = core_cycle;
+      report_accept_real[p][flow] = $realtime;
+      report_accept_pon[p][flow] = pon_cycle + 1;
+    end
     model.report(p, flow, word[19:9], core_cycle);
     if (report_closed[p])
       fail($sformatf("port %0d accepted report %08h while stopped", p, word));
@@ -562,13 +568,15 @@ module upstream_shaper_tb;
     for (int p = 0; p < PORTS; p++) begin
       bit accepted;
 
-      // report link; a word held on it while ready was low for a reset, the sweep or a stop is dropped
+      // report link; a word held on it while ready was low for a reset, the sweep or a stop is dropped, and
+      // an enable that finds ready high (a port already running) drops nothing
       if (ready_wait[p] && report_ready[p]) begin
-        if (report_valid_before[p])
+        if (!report_ready_before[p] && report_valid_before[p])
           model.ready_restored(p);
         ready_wait[p] = 0;
       end
       report_valid_before[p] = report_valid[p];
+      report_ready_before[p] = report_ready[p];
       accepted = report_valid[p] && report_ready[p];
       if (accepted) begin
         take_report(p, report_data[p]);
@@ -710,7 +718,7 @@ module upstream_shaper_tb;
     $display("INFO sweep after %s ended after %0d core cycles", when, core_cycle - start);
   endtask
 
-  task automatic power_up();
+  task automatic power_up(bit pass_hold = 1);
     rst_core_n = 0;
     rst_pon_n = 0;
     core_wait(16);
@@ -724,6 +732,49 @@ module upstream_shaper_tb;
     wait_sweep("power-up");
     expect_read(TARGET_TOP, TABLE_TOP, TOP_STATUS, 64'd1, 64'hffff_ffff_ffff_ffff, "top status after sweep");
     probe_bins();
+    if (pass_hold) begin
+      pass_sweep_hold();
+      clear_sweep_counts();
+    end
+  endtask
+
+  // the sweep's count blocks every report until the third frame start after the reset, and the
+  // pulses start those frames at once; they are 64 cycles apart, so none falls in a frame's first 16
+  task automatic pass_sweep_hold();
+    repeat (3) begin
+      core_wait(64);
+      frame_sync();
+    end
+  endtask
+
+  // A sweep count that no access has cleared reads as f + 1 again in frame 4, and the runs start frame 4
+  // with a pulse long before the refresh has visited every flow. A report of zero to every flow in frame 3
+  // clears them all, and the ports are stopped again afterwards.
+  task automatic clear_sweep_counts();
+    bit waiting;
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 1);
+    do begin
+      @(posedge clk_pon);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (!report_ready[p])
+          waiting = 1;
+    end while (waiting);
+    for (int f = 0; f < FLOWS; f++)
+      for (int p = 0; p < PORTS; p++)
+        send_report(p, f, 0);
+    wait_reports_sent();
+    core_wait(64);
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 0);
+    for (int p = 0; p < PORTS; p++)
+      wait_stopped(p);
+    for (int p = 0; p < PORTS; p++) begin
+      reports_accepted[p] = 0;
+      for (int f = 0; f < FLOWS; f++)
+        report_accept_time[p][f] = -1;
+    end
   endtask
 
   task automatic probe_bins();
@@ -939,8 +990,10 @@ module upstream_shaper_tb;
     return written - leaves;
   endfunction
 
+  localparam int LATENCY_FLOWS = 8;
+  localparam int BESIDE_FLOW = 80;
+
   task automatic run_latency();
-    int reported [PORTS][CLASSES];
     int worst_at [REFRESH_PERIOD];
     int external_worst;
     int external_best;
@@ -951,12 +1004,12 @@ module upstream_shaper_tb;
     configure_group(0, 0, 0);
     for (int p = 0; p < PORTS; p++) begin
       setup_port(p, 32'h1111, 0, 1, 512);
-      for (int f = 0; f < CLASSES; f++) begin
-        configure_flow(p, f, f, 0, 0);
-        reported[p][f] = 0;
-      end
+      for (int f = 0; f < LATENCY_FLOWS; f++)
+        configure_flow(p, f, f % CLASSES, 0, 0);
     end
     configure_flow(1, 50, 0, 0, 0);
+    for (int k = 0; k < 16; k++)
+      configure_flow(1, BESIDE_FLOW + k, k % CLASSES, 0, 0);
     cfg_drain();
     frame_sync();
     core_wait(32);
@@ -984,7 +1037,7 @@ module upstream_shaper_tb;
         int latency;
         int target;
         int residue;
-        f = k % CLASSES;
+        f = k % LATENCY_FLOWS;
         latency_grant_time[p][f] = -1;
         core_wait(8);
         target = 0;
@@ -995,8 +1048,7 @@ module upstream_shaper_tb;
           end
         while ((core_cycle + 2) % REFRESH_PERIOD != target)
           @(posedge clk_core);
-        reported[p][f]++;
-        send_report(p, f, reported[p][f]);
+        send_report(p, f, 1);
         deadline = core_cycle + 400;
         while (latency_grant_time[p][f] < 0 && core_cycle < deadline)
           @(posedge clk_pon);
@@ -1024,6 +1076,13 @@ module upstream_shaper_tb;
         if (latency < latency_best)
           latency_best = latency;
         latency_samples++;
+
+        // pulses after the grants of flows 0 to 2 put three frame starts between two reports of one flow,
+        // so its count is stale when the next report is judged, and the report lands
+        if (f < 3) begin
+          frame_sync();
+          core_wait(20);
+        end
       end
       check(missing == 0, $sformatf("port %0d: reports hit only %0d of the %0d refresh phases", p,
                                     REFRESH_PERIOD - missing, REFRESH_PERIOD));
@@ -1039,17 +1098,17 @@ module upstream_shaper_tb;
     $display("INFO worst intake to grant FIFO by acceptance cycle modulo 28:%s", spread);
     $display("FIGURE grant_latency_cycles %0d", latency_worst);
 
-    // idle flows reported while a busy flow of the same port is dequeued, both served
+    // idle flows reported while a busy flow of the same port is dequeued, both served; each idle flow
+    // is reported once, since a second report in the same frame would be ignored
     send_report(1, 50, BACKLOG_MAX);
     core_wait(100);
     for (int k = 0; k < 16; k++) begin
       longint deadline;
       int f;
-      f = k % CLASSES;
+      f = BESIDE_FLOW + k;
       latency_grant_time[1][f] = -1;
       pon_wait(10 + $urandom_range(13));
-      reported[1][f]++;
-      send_report(1, f, reported[1][f]);
+      send_report(1, f, 1);
       deadline = core_cycle + 300;
       while (latency_grant_time[1][f] < 0 && core_cycle < deadline)
         @(posedge clk_pon);
@@ -1129,7 +1188,7 @@ module upstream_shaper_tb;
     int id;
 
     cycle_limit = 40000;
-    power_up();
+    power_up(0);
     bin_count = bins_per_class();
     cfg_gap_pct = 20;
     cfg_out_ready_pct = 60;
@@ -1193,8 +1252,9 @@ module upstream_shaper_tb;
         check(data[21:2] == written[f][21:2],
               $sformatf("port %0d flow %0d: configuration fields read %05h, written %05h", p, f, data[21:2],
                         written[f][21:2]));
-        check(data[1:0] == 0 && data[32:22] == 0 && data[43:33] == 0,
-              $sformatf("port %0d flow %0d: write changed state, backlog or outstanding (%016h)", p, f, data));
+        check(data[1:0] == 0 && data[32:22] == 0 && data[43:33] == 1 && data[45:44] == 1,
+              $sformatf("port %0d flow %0d: write changed state, backlog or the sweep's count of 1 tagged 1 (%016h)",
+                        p, f, data));
         now_dut = core_cycle - model.origin;
         tat_error = signed_wrap(longint'(data[63:46]) - now_dut, 18);
         check(tat_error <= 8 && tat_error >= -40000,
@@ -1389,26 +1449,41 @@ module upstream_shaper_tb;
       expect_read(p, TABLE_PORT, REG_GRANTS, 64'd0, '1, "grants after the core reset");
       cfg_read(p, TABLE_FLOW, 5, data);
       check(data[21:2] == flow_before[p][21:2], $sformatf("port %0d flow 5 lost its configuration in the reset", p));
-      check(data[1:0] == 0 && data[43:22] == 0,
-            $sformatf("port %0d flow 5 not idle and empty after the sweep (%016h)", p, data));
+      check(data[1:0] == 0 && data[32:22] == 0 && data[43:33] == 1 && data[45:44] == 1,
+            $sformatf("port %0d flow 5 not idle and empty with the sweep's count of 1 tagged 1 (%016h)", p, data));
     end
     cfg_read(TARGET_TOP, TABLE_GROUP, 1, data);
     check(data[55:24] == group_before[55:24], "group 1 lost its tau or interval in the core reset");
     probe_bins();
     link_quiet = 0;
-    frame_sync();
-    core_wait(32);
-    calibrate_frames();
     for (int p = 0; p < PORTS; p++) begin
       setup_port(p, 32'h2121, 0, 1, 256);
       cfg_drain();
       enable_port(p, 1);
     end
 
-    // flows 0 to 15 reported again, 16 to 31 lost their backlog in the sweep
+    // The grants taken before the reset may still be unused at the ONU, so flows 0 to 15 report their 30
+    // quanta again in frame 0. The sweep's count makes the port ignore these reports and the waiting one,
+    // which the intake drops anyway, so nothing is granted until frame 3.
     for (int f = 0; f < 16; f++)
       for (int p = 0; p < PORTS; p++)
-        send_report(p, f, 10);
+        send_report(p, f, 30);
+    wait_reports_sent();
+    core_wait(600);
+    for (int p = 0; p < PORTS; p++)
+      check(grants_seen[p] == grants_at_reset[p],
+            $sformatf("port %0d granted %0d times on reports judged while the sweep's count is fresh", p,
+                      grants_seen[p] - grants_at_reset[p]));
+    pass_sweep_hold();
+    core_wait(32);
+    calibrate_frames();
+
+    // in frame 3 every grant of before the reset is used, so the reports give the rest of the 30
+    for (int f = 0; f < 16; f++)
+      for (int p = 0; p < PORTS; p++)
+        send_report(p, f, 30 - quanta_at_reset[p][f]);
+    for (int p = 0; p < PORTS; p++)
+      send_report(p, 100 + p, 5);
     wait_reports_sent();
     for (int p = 0; p < PORTS; p++) begin
       flows.delete();
@@ -1417,7 +1492,7 @@ module upstream_shaper_tb;
       expected.push_back(quanta_at_reset[p][100 + p] + 5);
       for (int f = 0; f < 32; f++) begin
         flows.push_back(f);
-        expected.push_back(quanta_at_reset[p][f] + (f < 16 ? 10 : 0));
+        expected.push_back(f < 16 ? 30 : quanta_at_reset[p][f]);
       end
       reach_quanta(p, flows, expected, 10000);
     end
@@ -1425,9 +1500,11 @@ module upstream_shaper_tb;
   endtask
 
   function automatic void mark_quanta();
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      grants_at_reset[p] = grants_seen[p];
       for (int f = 0; f < FLOWS; f++)
         quanta_at_reset[p][f] = model.flows[p][f].quanta;
+    end
   endfunction
 
   task automatic run_reset_pon();
@@ -1482,12 +1559,22 @@ module upstream_shaper_tb;
     pon_wait(8);
     link_reset = 0;
 
-    // queued flows are granted afterwards, short at most by the grants lost in the FIFO
+    // the word held through the reset is dropped, and a report whose valid rises after ready is taken
+    for (int p = 0; p < PORTS; p++) begin
+      flows = '{100 + p};
+      expected = '{0};
+      reach_quanta(p, flows, expected, 0);
+    end
+    settle_quanta(400);
+    for (int p = 0; p < PORTS; p++)
+      send_report(p, 100 + p, 5);
     for (int p = 0; p < PORTS; p++) begin
       flows = '{100 + p};
       expected = '{5};
       expect_quanta(p, flows, expected, 4000, 0);
     end
+
+    // queued flows are granted afterwards, short at most by the grants lost in the FIFO
     for (int p = 0; p < PORTS; p++) begin
       longint deadline;
       deadline = core_cycle + 20000;
@@ -1876,6 +1963,16 @@ module upstream_shaper_tb;
              core_cycle - model.origin);
   endtask
 
+  localparam int STORM_FRAME = 150;
+  localparam int STORM_WAIT = 800;
+
+  task automatic wait_flow_quiet(int p, int flow, longint quiet);
+    longint deadline;
+    deadline = core_cycle + 20000;
+    while (core_cycle - model.flows[p][flow].last_grant_time < quiet && core_cycle < deadline)
+      core_wait(16);
+  endtask
+
   task automatic run_meetings();
     int flows [$];
     int expected [$];
@@ -1885,6 +1982,8 @@ module upstream_shaper_tb;
     longint storm_end;
     logic [63:0] data;
     int config_toggle [PORTS];
+    int landed;
+    longint next_sync;
 
     cycle_limit = 40000;
     power_up();
@@ -1926,23 +2025,32 @@ module upstream_shaper_tb;
     expected = '{20};
     expect_quanta(0, flows, expected, 2000, 300);
 
-    // a report of zero while the flow is in flight, at three phases
+    // A report of zero to a flow in flight for its first grant, at three phases. It lands only while the
+    // count is zero or stale, so each round starts three frames after the grants before it. A report that
+    // lands leaves the candidate in flight (at most 8 quanta), and one judged after that verdict is ignored.
+    landed = 0;
     for (int k = 0; k < 3; k++) begin
+      int granted;
       int granted_before;
-      frame_sync();
-      core_wait(200);
-      frame_sync();
-      core_wait(100);
+      repeat (3) begin
+        frame_sync();
+        core_wait(100);
+      end
       granted_before = flow_quanta(1, 20);
       send_report(1, 20, 400);
-      core_wait(60 + $urandom_range(200));
+      pon_wait(2 + 6 * k);
       send_report(1, 20, 0);
-      core_wait(500);
-      check(flow_quanta(1, 20) - granted_before < 400,
-            $sformatf("port 1 flow 20 granted all %0d quanta despite a report of zero",
-                      flow_quanta(1, 20) - granted_before));
-      $display("INFO port 1 flow 20 granted %0d quanta before a report of zero", flow_quanta(1, 20) - granted_before);
+      wait_reports_sent();
+      core_wait(100);
+      wait_flow_quiet(1, 20, 200);
+      granted = flow_quanta(1, 20) - granted_before;
+      check(granted <= 8 || granted == 400,
+            $sformatf("port 1 flow 20 granted %0d quanta of a report of 400 followed by one of zero", granted));
+      if (granted <= 8)
+        landed++;
+      $display("INFO port 1 flow 20 granted %0d quanta before a report of zero", granted);
     end
+    check(landed > 0, "port 1 flow 20: no report of zero met a verdict in flight");
     repeat (3) begin
       frame_sync();
       core_wait(100);
@@ -1956,7 +2064,9 @@ module upstream_shaper_tb;
       expect_quanta(1, flows, expected, 2000, 300);
     end
 
-    // reports and configuration writes meeting dequeues and verdicts of one busy flow
+    // Reports and configuration writes meeting dequeues and verdicts of one busy flow, whose ONU reports a
+    // queue of 50 quanta. A report lands only while the count is zero or stale, so a pulse starts a frame
+    // every 150 cycles, and a flow may wait three such frames and a report's way through for its next grant.
     frame_sync();
     core_wait(64);
     calibrate_frames();
@@ -1967,26 +2077,37 @@ module upstream_shaper_tb;
       config_toggle[p] = 0;
     end
     storm_start = core_cycle;
-    storm_end = core_cycle + 1500;
+    storm_end = core_cycle + 3000;
+    next_sync = core_cycle + STORM_FRAME;
     while (core_cycle < storm_end) begin
       core_wait(4 + $urandom_range(20));
+      if (core_cycle >= next_sync) begin
+        frame_sync();
+        next_sync = core_cycle + STORM_FRAME;
+      end
       for (int p = 2; p < 4; p++) begin
         if (report_queue[p].size() == 0 && $urandom_range(1))
-          send_report(p, port_flow[p], flow_quanta(p, port_flow[p]) + 50);
+          send_report(p, port_flow[p], 50);
         if (cfg_pending_id.size() == 0 && $urandom_range(3) == 0) begin
           config_toggle[p] ^= 1;
           configure_flow(p, port_flow[p], config_toggle[p], 10 + config_toggle[p], 0);
         end
-        check(core_cycle - storm_start < 400 || core_cycle - model.flows[p][port_flow[p]].last_grant_time < 400,
-              $sformatf("port %0d flow %0d not granted for 400 cycles while its backlog is at least 40", p,
-                        port_flow[p]));
+        check(core_cycle - storm_start < STORM_WAIT || core_cycle - model.flows[p][port_flow[p]].last_grant_time < STORM_WAIT,
+              $sformatf("port %0d flow %0d not granted for %0d cycles while its ONU reports 50 quanta", p,
+                        port_flow[p], STORM_WAIT));
       end
     end
     cfg_drain();
     wait_reports_sent();
+    for (int p = 2; p < 4; p++)
+      wait_flow_quiet(p, port_flow[p], 300);
+    repeat (3) begin
+      frame_sync();
+      core_wait(100);
+    end
     for (int p = 2; p < 4; p++) begin
       final_report[p] = flow_quanta(p, port_flow[p]) + 50;
-      send_report(p, port_flow[p], final_report[p]);
+      send_report(p, port_flow[p], 50);
     end
     wait_reports_sent();
     for (int p = 2; p < 4; p++) begin
@@ -2425,7 +2546,7 @@ module upstream_shaper_tb;
       if (p == 1)
         for (int f = 40; f < 44; f++) begin
           flows.push_back(f);
-          expected.push_back(3);
+          expected.push_back(report_accept_time[1][f] >= 0 ? 3 : 0);
         end
       reach_quanta(p, flows, expected, 30000);
     end
@@ -2500,7 +2621,7 @@ module upstream_shaper_tb;
             send_report(p, flow, 2);
         @(posedge clk_pon);
       end
-      expect_port_flows(flow, 1, 2, 600, 200);
+      expect_port_flows(flow, 1, 1, 0, 600);
       for (int p = 1; p < PORTS; p++)
         offsets = {offsets, $sformatf(" %0d", report_accept_pon[p][flow] - sync_sampled_pon)};
     end
@@ -2596,6 +2717,8 @@ module upstream_shaper_tb;
       for (int p = 1; p < PORTS; p++)
         send_report(p, a, 2);
       expect_port_flows(a, 1, 1, 300, 0);
+
+      // the count of that grant is fresh, so this report is ignored and A keeps its last quantum
       for (int p = 1; p < PORTS; p++)
         send_report(p, a, 1);
       boundary = sent + 16 + width / 2;
@@ -2610,8 +2733,8 @@ module upstream_shaper_tb;
           end
         @(posedge clk_core);
       end
-      expect_port_flows(a, 1, 1, 0, 0);
       expect_port_flows(b, 1, 2, 600, 300);
+      expect_port_flows(a, 1, 2, 0, 0);
       for (int p = 1; p < PORTS; p++) begin
         expect_flow_word(p, a, 0, 0, "after a decision without a candidate");
         expect_flow_word(p, b, 0, 0, "after its grants");
@@ -2750,6 +2873,7 @@ module upstream_shaper_tb;
   localparam int STEADY_OFFSET [STEADY_FLOWS] = '{150, 400, 250, 300, 200, 500};
   localparam int STEADY_MAX_GRANT [PORTS] = '{16, 16, 32, 8};
   localparam int STEADY_STARTUP = 4;
+  localparam int STEADY_LAG_FRAMES = 6;
   localparam int STEADY_SHOWN = 16;
   localparam int STEADY_MAX_FRAMES = 4096;
 
@@ -2770,8 +2894,12 @@ module upstream_shaper_tb;
     return (k < 0) ? 0 : STEADY_DEMAND[i] * (k + 1);
   endfunction
 
+  // Every quantum is granted for a frame at most six after the frame it arrived in, so its grant is formed
+  // by the end of the fifth. Seven applies only to a report judged before the port's frame start, and these
+  // reports come 150 cycles or more after it. Before the report of frame k the grants of frame k - 1 are all
+  // seen, which covers the arrivals up to frame k - 6.
   function automatic int steady_lag_allowed(int i);
-    return 2 * STEADY_DEMAND[i] + STEADY_MAX_GRANT[STEADY_PORT[i]];
+    return STEADY_LAG_FRAMES * STEADY_DEMAND[i];
   endfunction
 
   function automatic int steady_frame_now();
@@ -2828,8 +2956,8 @@ module upstream_shaper_tb;
       steady_lag_failed[i] = 1;
       fail({$sformatf("steady: port %0d flow %0d frame %0d: %0d quanta granted of %0d arrived, %0d behind, ",
                       STEADY_PORT[i], STEADY_FLOW[i], k, steady_granted[i], steady_arrived(i, k), lag),
-            $sformatf("more than %0d (two frames of demand %0d and one maximum grant %0d)", steady_lag_allowed(i),
-                      STEADY_DEMAND[i], STEADY_MAX_GRANT[STEADY_PORT[i]])});
+            $sformatf("more than %0d (%0d frames of demand %0d)", steady_lag_allowed(i), STEADY_LAG_FRAMES,
+                      STEADY_DEMAND[i])});
     end
   endfunction
 
