@@ -37,6 +37,13 @@ flows and port registers it uses, since the flow and group memories power up wit
 keeps their configuration fields. It pulses ``pon_frame_sync`` and reads the top's frame register, so that the
 model knows the frame number at every cycle.
 
+The sweep leaves every flow with an outstanding count of 1 tagged with frame 1, which blocks its reports until the
+third frame start after the reset ("Interface", section "Resets and the count"). Every run but ``config`` therefore
+starts frames 1 to 3 with three pulses 64 cycles apart. A count that no access clears in frame 3 would read as
+``f + 1`` again from frame 4, which the runs reach with their next pulse long before a refresh has visited every
+flow. So in frame 3 the bench enables every port, reports zero quanta for all 512 flows of each port, which clears
+each stale count, and stops the ports again.
+
 Runs
 ----
 
@@ -54,10 +61,12 @@ Runs
        8 quanta of the weights, grant counters equal the grants seen, no defer anywhere; prints
        ``FIGURE frame_cycles`` and, for each port, the gaps between grants longer than five cycles
    * - ``+test=latency``
-     - one flow of each class per port, reported again each time with one quantum more than before, so each report
-       leaves an idle flow one quantum to grant; one port at a time, the others idle, each report aimed at one
-       residue of its acceptance cycle modulo 28 (the refresh period) until all 28 are hit, which also covers every
-       phase of the wheel seven times; then 16 idle reports on port 1 beside a flow that is dequeued without pause;
+     - eight flows per port, two of each class, taken in turn and reported with one quantum each time, so each
+       report leaves an idle flow one quantum to grant; a pulse after the grants of the first three flows of each
+       turn puts three frame starts between two reports of one flow, so its count is stale; one port at a time,
+       the others idle, each report aimed at one residue of its acceptance cycle modulo 28 (the refresh period)
+       until all 28 are hit, which also covers every phase of the wheel seven times; then 16 idle flows reported
+       once each on port 1 beside a flow that is dequeued without pause;
        then on every port two idle flows at 896 cycles a quantum reported with two quanta, each report aimed so
        that the second deadline (896 cycles after the verdict raised ``tat`` to now) lies 24 cycles before the
        end of a slot on one flow and 64 cycles after the start of a slot on the other
@@ -72,21 +81,26 @@ Runs
        every port, the group table and the top registers; reserved bits read as zero; a flow write leaves state,
        backlog, outstanding count and ``tat`` alone; bin and next writes refused while a port runs, and without
        effect; writes to read-only registers refused; status 1 for unknown opcode, target and table, an index
-       beyond its table, and packets one word short or long, each followed by a request that must still work
+       beyond its table, and packets one word short or long, each followed by a request that must still work;
+       the run stays in frame 0, so every flow read shows the sweep's count of 1 tagged 1
    * - ``+test=reset_core``
      - four ports with 32 flows each at 100 cycles a quantum, ``rst_core_n`` alone for 18 cycles in mid-traffic,
        with a configuration read and a report on each port waiting through the reset
      - ``report_ready`` and ``grant_valid`` low from the sixth cycle of the reset, ``report_ready`` low through the
        sweep, the waiting read taken in the first cycle that ``cfg_in_ready`` is high and answered with sweep done;
-       port registers back at reset values, flow and group configuration kept, flows idle and empty; afterwards the
-       waiting report and 16 flows reported again are granted exactly, and the 16 flows not reported again get
-       nothing
+       port registers back at reset values, flow and group configuration kept, flows idle and empty with a count of
+       1 tagged 1; in frame 0 the 16 flows report their first 30 quanta again, as an ONU that has not yet used the
+       grants taken before the reset, and no grant follows on any port (the waiting report is dropped); in frame 3
+       they report what is left of the 30 and are granted exactly to 30 in all, so no quantum is granted twice
+       across the reset, the waiting report's flow is granted the 5 of a new report, and the 16 flows not reported
+       again get nothing
    * - ``+test=reset_pon``
      - four ports with 32 flows each at 100 cycles a quantum, ``rst_pon_n`` alone for 16 cycles in mid-traffic,
        with a report waiting on each port
-     - both framer links quiet during the reset, a configuration read answered during it, the waiting report taken
-       in the first ready cycle and granted exactly; the queued flows granted afterwards, short by at most ten
-       quanta a port (the grant FIFO and its output register); the grant counter within ten of the grants seen
+     - both framer links quiet during the reset, a configuration read answered during it, the waiting report
+       dropped (nothing granted for it in 400 cycles) and a new report of the flow, whose valid rises after ready,
+       granted exactly; the queued flows granted afterwards, short by at most ten quanta a port (the grant FIFO and
+       its output register); the grant counter within ten of the grants seen
    * - ``+test=defer``
      - group 5 at 24 cycles a quantum shared by 16 flows on four ports, beside flows at 40 cycles a quantum in an
        unlimited group, ``pon_frame_sync`` pulses 150, 40 and 10 cycles apart (the last one only moves a frame
@@ -113,12 +127,15 @@ Runs
        and the second ones not before their deadlines
    * - ``+test=meetings``
      - one flow reported three times with an unchanged queue, again before its grants are used, and again once
-       the current frame is two past the frame of its grants; a report of zero to a flow in flight at three phases;
-       on two ports a busy flow hit by reports and configuration writes at random phases for 1,500 cycles
-     - an unchanged report is not granted twice, and counts again once its grants' count is stale; nothing granted
-       beyond a zero report once it has landed; the busy flow never waits 400 cycles for a grant while owed at
-       least 40 quanta, its final total equals its last report exactly, and its configuration reads back as last
-       written
+       the current frame is two past the frame of its grants; three frame starts after the grants before it, a
+       report of 400 followed by one of zero 2, 8 and 14 ``clk_pon`` cycles later; on two ports a busy flow whose
+       ONU reports 50 quanta at random phases for 3,000 cycles, beside configuration writes, with a pulse every 150
+       cycles
+     - an unchanged report is not granted twice, and counts again once its grants' count is stale; a report of
+       zero leaves at most the candidate in flight (8 quanta) when it lands and all 400 when it is judged after
+       the first verdict, and lands at least once; the busy flow never waits 800 cycles for a grant (three frames
+       and a report's way through), after three more frame starts a last report of 50 is granted exactly, and its
+       configuration reads back as last written
    * - ``+test=stop``
      - ports 0 and 1 under load, port 1 stopped by its enable, with a bin write right behind the stop; ports 2
        and 3 meanwhile run the walk and the chain of the occupancy bitmap (see below), which take the run past a
@@ -131,7 +148,8 @@ Runs
        written empty too; once the slots of those bins have begun with the port running again, it is stopped once
        more and the lists again hold exactly the flows still owed; after it is enabled
        again every owed flow has a grant within two bin widths and 1,000 cycles, every flow gets exactly what it
-       is owed, and once the port is stopped at the end every bin of its two classes is empty
+       is owed, and once the port is stopped at the end every bin of its two classes is empty; a report sent after
+       the stop that the intake drops when ``report_ready`` rises is owed nothing
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
        stale for one whole frame, after which the timer brings the tag back into the window of the report rule;
@@ -146,10 +164,9 @@ Runs
      - six flows on the four ports, one of each class at least, with a fixed demand of 3 to 40 quanta a frame;
        32 frames of 800 cycles, each started by ``pon_frame_sync``; every frame each flow's ONU reports its whole
        queue (see below)
-     - from frame 4 on, no flow's grants fall further behind its demand than two frames of demand and one maximum
-       grant; no grant takes a flow's total beyond what its ONU had queued; prints each flow's grants for frames 0
-       to 15 and a ``BENCH steady`` line with its demand and the rate granted. Fails on the frozen RTL (design
-       review C7)
+     - from frame 4 on, no flow's grants fall further behind its demand than six frames of demand; no grant takes
+       a flow's total beyond what its ONU had queued; prints each flow's grants for frames 0 to 15 and a
+       ``BENCH steady`` line with its demand and the rate granted
 
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
@@ -190,7 +207,8 @@ The three cases of the flow-ownership models in ``idle_refill`` are:
    * - ``report_across_frame_boundary``
      - a flow granted one quantum for frame N + 1, then a report of two taken 1 to 9 ``clk_pon`` cycles after
        the frame sync that ends frame N + 1 was sampled, one offset per port and round
-     - exactly one more quantum granted, since the count of frame ``f - 1`` is kept
+     - nothing more granted, since the report is judged in frame N + 2 or, before the port's frame start, in
+       N + 1, and the count tagged N + 1 is fresh in both
    * - ``verdict_meets_waiting_report``
      - the flow's group closed, a report of three that bypasses and is deferred, and a second report of five
        taken 5 to 19 ``clk_pon`` cycles after the first, one offset per port and round, which covers the wheel
@@ -198,10 +216,10 @@ The three cases of the flow-ownership models in ``idle_refill`` are:
      - a flow read shows state queued and backlog five, the port counts a defer for each round, each flow
        is then granted exactly five quanta and ends idle with no backlog
    * - ``no_candidate_decision_then_bypass``
-     - flow A with one quantum left after its first grant, its next deadline half a slot ahead, lowered to no
-       backlog by a report, so its dequeue at the slot start sends no candidate; an idle due flow B reported
-       0 to 22 cycles after that slot start, one offset per port and round
-     - A granted one quantum in all and B two, both idle with no backlog at the end
+     - flow A with one quantum left after its first grant, its next deadline half a slot ahead, and a report of
+       one that is ignored while its count is fresh, so its dequeue at the slot start sends a candidate for that
+       quantum; an idle due flow B reported 0 to 22 cycles after that slot start, one offset per port and round
+     - B granted two quanta and A two, both idle with no backlog at the end
 
 Backlogged flows
 ----------------
@@ -269,9 +287,11 @@ Two checks judge the grants against the demand, independently of the model. Let 
 reached a flow by the start of frame ``k`` (frame 0 is the first of the run) and ``G`` the quanta granted to it
 so far:
 
-- Rate. At each report from frame 4 on, ``A(k) - G`` is at most two frames of demand plus the port's maximum
-  grant. A design that grants each report in the frame after it lags one frame of demand. The second frame and the
-  grant allow for a report granted a frame late and for a backlog split by the maximum grant.
+- Rate. At each report from frame 4 on, ``A(k) - G`` is at most six frames of demand. "Interface", section "Lag
+  and queue depth", grants every quantum for a frame at most six after the frame in which it arrived, or seven
+  for a report judged before the port's frame start, which these reports never are (they come 150 cycles or more
+  after it). A grant for frame ``j + 6`` is formed while ``j + 5`` is current, so before the report of frame
+  ``k`` every quantum that arrived up to frame ``k - 6`` has been granted.
 - No quantum twice. A grant for frame ``g`` was decided in frame ``g - 1``, from a report that held at most
   ``A(g - 1)`` quanta, so ``G`` after the grant is at most ``A(g - 1)``.
 
@@ -287,12 +307,13 @@ second check failed on all six flows in frame 1 (flow 200, for example, was gran
 outstanding count then matches exactly, every flow was granted its full demand each frame with a lag of one frame,
 and the run passed.
 
-Sign-off's coverage and mutant checks need every run to pass, so while ``steady`` fails on the frozen RTL both
-stand in ``tb/pending``, with their figures from runs that left it out of the run lists. Without it, lines and
-branches were covered to 99.5% and 98.1% at the partition and to 99.4% and 97.9% at the top.
+The bound assumes a port that grants each backlog within the frame in which the report sets it. Flows 201,
+210, 220 and 230 are rate-limited, and in frames of 800 cycles their bursts of three or more frames of demand
+take longer than a frame, so the flow is granted in two frames in a row and waits a frame longer for its next
+report. They still stay within six frames of demand, at five at most (flow 210: 125 quanta for a demand of 25).
 
 Frame syncs in ``meetings`` come every hundred cycles, faster than a refresh visits a flow, so its reports are
-placed where the tag rule at the report alone decides whether the outstanding count is kept.
+placed where the tag rule at the report alone decides whether a report sets the backlog.
 
 Model checks
 ------------
@@ -334,9 +355,14 @@ check can pass a faulty design near its limit but never fails a correct one. The
      - 16
      - ports' grants of one group seen in another order than the shaper served them
 
-The model clears a flow's outstanding count once the current frame may have reached two past the frame of its
-latest grant, at a report or at the next grant, since a refresh in the design may have cleared it by then. Its
-count is therefore never above the design's, and its backlog never below.
+A report sets the model's backlog when the count is zero or stale in any frame that may be current at its verdict,
+and otherwise keeps it, so the model keeps the larger of the two where the frame is uncertain. After a core reset
+it ignores every report until frame 3. The bench calls two hooks of the model. ``ready_restored`` is called when
+``report_ready`` rises after a reset of either clock or a stop while ``report_valid`` was high in the
+``clk_pon`` cycle before, so the model drops the next report as the intake does. An enable that finds
+``report_ready`` already high drops nothing. ``restarted`` is called when a port is enabled again, and for every
+flow reported since the stop it keeps the larger of the backlog before and after that report, because the bench
+cannot tell whether the report left the intake FIFO before the stop or was dropped with the FIFO's contents.
 
 Idle-flow latency
 -----------------
@@ -391,6 +417,16 @@ B. The run gave ``BENCH FAIL`` with nine, fifteen and twelve failed checks of th
 round. ``scripts/long_bench.sh +test=no_such_run`` built the bench, printed ``BENCH FAIL`` for the unknown run
 and exited with status 1.
 
+The checks of the report rule were seen to fail on one copy of the bench that falsified four inputs. With the
+three pulses placed before the frame-0 reports of ``reset_core``, so that the ONU's pre-reset figure of 30 is
+judged in frame 3, the check of frame 0 failed on every port ("port 0 granted 100 times on reports judged while
+the sweep's count is fresh") and the run reached its watchdog. With the report of ``reset_pon`` sent after the
+reset instead of waiting through it, so that its valid rises after ready, its flow was granted ("port 0 flow
+100: 3 quanta granted, expected 0"). With the report of zero in ``meetings`` sent 300 ``clk_pon`` cycles after
+the report of 400, no round met a verdict ("no report of zero met a verdict in flight"). With one more frame
+start before the report of two across the boundary in ``idle_refill``, the report found the count stale and
+each flow was granted 3 quanta where 1 was expected. Each of the four runs gave ``BENCH FAIL``.
+
 The check of ``wrap`` was seen to fail on the partition's mutant 104 of sign-off's mutation check, built with
 this bench from sign-off's mutated netlist and run with ``+signoff_mutant=104``: the class 2 flows in bins 56 and
 58 were never granted ("wrap: port 0 class 2 flow 302 in bin 56: 0 quanta"), and the same build with no mutant
@@ -406,8 +442,10 @@ the bench that expected one flow more in the collected bins and required the col
 Run time
 --------
 
-Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. Run four at a time on a
-machine shared with other jobs (load average about 5 on 15 cores), the first ten took 32 seconds together:
+Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. In the top's sign-off
+bench run (``signoff run signoff/upstream_shaper.toml --only lock,design,bench,coverage -j 3``, load average about
+11 on 15 cores, with a second sign-off run beside it) they took 40.9 seconds together, and sign-off noted the
+runs as over their budget of 40 seconds:
 
 .. list-table::
    :header-rows: 1
@@ -416,39 +454,43 @@ machine shared with other jobs (load average about 5 on 15 cores), the first ten
      - Core cycles
      - Seconds
    * - ``workload``
-     - 10,753
-     - 1.4
+     - 13,505
+     - 2.1
    * - ``latency``
-     - 12,518
-     - 1.5
+     - 18,662
+     - 2.5
    * - ``config``
      - 7,252
-     - 0.9
+     - 1.1
    * - ``reset_core``
-     - 8,463
-     - 1.3
+     - 18,278
+     - 2.4
    * - ``reset_pon``
-     - 7,032
-     - 1.3
+     - 9,828
+     - 1.4
    * - ``defer``
-     - 10,521
-     - 1.5
+     - 13,256
+     - 1.9
    * - ``one_bin``
-     - 68,070
-     - 8.9
+     - 68,074
+     - 9.9
    * - ``meetings``
-     - 10,052
-     - 0.9
+     - 16,588
+     - 2.4
    * - ``stop``
-     - 70,843
-     - 11.3
+     - 72,899
+     - 9.6
    * - ``idle_refill +idle_cycles=1000``
-     - 21,820
-     - 2.8
+     - 23,881
+     - 3.5
+   * - ``steady``
+     - 29,680
+     - 4.6
 
-At a load average of about 11 the same runs took 37 seconds. In the partition's sign-off bench run with
-``steady`` added, at a load average of about 17, the times of the eleven runs added up to 36.6 seconds,
-``steady`` taking 3.5 seconds for 26,924 cycles. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
+The runs take 291,903 cycles together, 11% more than the 262,203 of the runs on the frozen RTL. The clearing of the
+sweep's counts costs about 2,300 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2
+and then grants the rest of each flow's 30 quanta at 100 cycles a quantum. Before the change, at a load average of
+about 17, the eleven runs took 36.6 seconds. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
 ``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than
 in a run of their own. Ports that wait for their totals settle once, after the last of them, rather than one after
@@ -468,9 +510,11 @@ Two more runs use the same script, each in a folder of its own so that they can 
    LONG_BENCH_OUT=build/long_steady scripts/long_bench.sh +test=steady +frames=500
    LONG_BENCH_OUT=build/long_wrap scripts/long_bench.sh +test=wrap
 
-The first runs ``steady`` past the saturation of the outstanding counts (402,280 cycles, 73 seconds) and exits
-with status 1 on the frozen RTL, as the sign-off length does. The second is described below (130,051 cycles, 26
-seconds) and passes.
+The first runs ``steady`` for 500 frames (405,036 cycles, 77 seconds) and passes on the RTL of the new report
+rule, with every flow within its six frames of demand at the end as at the start ("Backlogged flow bench"). The
+second is described below and passes (129,991 cycles, 22 seconds). The wrap run and the default ``idle_refill``
+long run (322,969 cycles, 66 seconds) were last run on this bench from a build made with the script's own
+Verilator command and run with the script's plusargs, not through the script itself.
 
 Surviving mutants
 -----------------
@@ -581,5 +625,15 @@ Not checked
 - ``tat`` wrap after a long idle, in sign-off. Only ``scripts/long_bench.sh`` idles long enough.
 - The find-first over a wrapped window, in sign-off. Only the long run ``wrap`` reaches it, and only for flows in
   bins 56, 58, 60 and 62 of each class.
+- A decision that sends no candidate, in the flow-ownership cases. A report can lower a queued flow's backlog only
+  while its count is zero or stale, which needs three frame starts between the flow's grant and its dequeue, and
+  the case runs inside the frame that ``idle_refill`` keeps for its stale count. B's bypass is checked beside a
+  decision that sends a candidate instead.
+- A count that a frame cut short leaves one frame older, which reads as ``f + 1`` and blocks reports for three
+  more frames. The model reads tags modulo 512 and would take such a report, so the bench clears the sweep's
+  counts in frame 3 and places its other reports where no such count is left, rather than checking the case.
+- Reports in the intake FIFO when a stopped port is enabled again. The model keeps the larger backlog for them,
+  so a design that applied a dropped report with a higher figure would pass its checks. The exact totals of
+  ``stop`` only cover the reports sent after the stop took effect.
 - Backlogged flows at the full frame length. ``steady`` shortens frames to 800 cycles, and ``+frame_cycles``
   sets another length, but only 800 was run.
