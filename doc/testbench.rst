@@ -512,7 +512,7 @@ Two more runs use the same script, each in a folder of its own so that they can 
 
 The first runs ``steady`` for 500 frames (405,036 cycles, 77 seconds) and passes on the RTL of the new report
 rule, with every flow within its six frames of demand at the end as at the start ("Backlogged flow bench"). The
-second is described below and passes (129,991 cycles, 22 seconds). The wrap run and the default ``idle_refill``
+second is described below and passes (129,983 cycles, 22 seconds). The wrap run and the default ``idle_refill``
 long run (322,969 cycles, 66 seconds) were last run on this bench from a build made with the script's own
 Verilator command and run with the script's plusargs, not through the script itself.
 
@@ -530,8 +530,10 @@ The check was run again on this bench with ``signoff run signoff/NAME.toml --onl
 with ``+test=steady`` left out of the run lists for the run, since the check needs every run to pass with no
 mutant. It drew the same mutants and gave the same counts, 28 of 30 and 14 of 20 at the partition (797 seconds)
 and 28 of 30 and 18 of 20 at the top (1,230 seconds), with the same survivors, because the run that tells
-mutant 104 apart is too long for the sign-off run list. With ``+test=steady`` in the lists the check stops before it
-draws a mutant, and it stands in ``tb/pending`` while design review C7 is open.
+mutant 104 apart is too long for the sign-off run list. On the frozen RTL, with ``+test=steady`` in the lists, the
+check stopped before it drew a mutant. On the RTL of the new report rule every run passes with no mutant, so the
+check draws its mutants with ``steady`` in the lists. The counts above and the survivors below are those of the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
