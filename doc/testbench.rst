@@ -532,8 +532,11 @@ mutant. It drew the same mutants and gave the same counts, 28 of 30 and 14 of 20
 and 28 of 30 and 18 of 20 at the top (1,230 seconds), with the same survivors, because the run that tells
 mutant 104 apart is too long for the sign-off run list. On the frozen RTL, with ``+test=steady`` in the lists, the
 check stopped before it drew a mutant. On the RTL of the new report rule every run passes with no mutant, so the
-check draws its mutants with ``steady`` in the lists. The counts above and the survivors below are those of the
-frozen RTL.
+check draws its mutants with ``steady`` in the lists. At the top (``signoff run signoff/upstream_shaper.toml
+--only lock,design,bench,mutants -j 2``, 1,225 seconds, the runs 35.7 seconds together) it caught 28 of 30 and 18
+of 20 again. Its survivors are the same four as on the frozen RTL, one number lower where the new RTL moved them
+(top 91 for ``report_read`` never reset, 106 for ``slot_compute`` stuck at 1, and 12 and 16 as before). The
+survivors below are numbered as on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
