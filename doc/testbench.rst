@@ -490,7 +490,9 @@ runs as over their budget of 40 seconds:
 The runs take 291,903 cycles together, 11% more than the 262,203 of the runs on the frozen RTL. The clearing of the
 sweep's counts costs about 2,300 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2
 and then grants the rest of each flow's 30 quanta at 100 cycles a quantum. Before the change, at a load average of
-about 17, the eleven runs took 36.6 seconds. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
+about 17, the eleven runs took 36.6 seconds. In the same sign-off runs the coverage check covered lines and branches
+to 99.4% and 97.9% at the top and to 99.5% and 98.2% at the partition, where the partition's runs took 34.0
+seconds together, one at a time. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
 ``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than
 in a run of their own. Ports that wait for their totals settle once, after the last of them, rather than one after
