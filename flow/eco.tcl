@@ -10,6 +10,35 @@
 set ::env(EXTRACT_CHECKPOINT) 6_4_route
 exec openroad -no_init -no_splash -exit flow/extract.tcl > $build/logs/6_4_extract.log 2>@1
 read_spef $build/6_4_route.spef
+
+# constraints as sign-off reads them
+# port delays count from the mean clock arrival at the level's own registers,
+# with memories and partitions left out as blocks, on the extracted tree. read
+# with the blocks in and before the parasitics, the top's input ports had
+# 0.12 ns more hold than sign-off gave them
+set block_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_masters [[$inst getMaster] getName]
+  }
+}
+rename ::sta::all_registers ::sta::all_registers_with_blocks
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_with_blocks {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  lmap pin $found {
+    if {[[[$pin instance] cell] name] in $::block_masters} {
+      continue
+    }
+    set pin
+  }
+}
+read_tree_constraints
+rename ::sta::all_registers {}
+rename ::sta::all_registers_with_blocks ::sta::all_registers
+
 set eco_hold_before [sta::worst_slack -min]
 puts [format "eco: worst hold %.3f ns after detailed routing" $eco_hold_before]
 

@@ -1,6 +1,5 @@
 source flow/common.tcl
 load_routing_checkpoint 6_4_route
-read_tree_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # last hold misses
