@@ -206,7 +206,8 @@ selftest:
 # every step runs even after a failure, so that one pass shows all misses;
 # the target fails at the end if any step failed. The partition's sign-off
 # runs beside the top's flow, which needs only the partition's views, and
-# flat timing reads both levels' sign-off netlists and parasitics.
+# the top's sign-off runs beside the own checks, and flat timing reads
+# both levels' sign-off netlists and parasitics.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff floorplan-check
@@ -223,6 +224,8 @@ signoff:
 	$(MAKE) gds LEVEL=upstream_shaper || status=1; \
 	wait $$partition_signoff || status=1; \
 	tail -3 build/signoff_port_scheduler.log; \
+	signoff run signoff/upstream_shaper.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/upstream_shaper \
+	  > build/signoff_upstream_shaper.log 2>&1 & top_signoff=$$!; \
 	for level in port_scheduler upstream_shaper; do \
 	  $(MAKE) rules LEVEL=$$level || status=1; \
 	  $(MAKE) floorplan-check LEVEL=$$level || status=1; \
@@ -230,8 +233,8 @@ signoff:
 	done; \
 	$(MAKE) targets LEVEL=upstream_shaper || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	signoff run signoff/upstream_shaper.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/upstream_shaper \
-	  || status=1; \
+	wait $$top_signoff || status=1; \
+	tail -3 build/signoff_upstream_shaper.log; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
 include flow/handoff.mk
