@@ -5,7 +5,7 @@ The plan was checked against the requirements before design work, in two reviews
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
-rows L1 to L14 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
+rows L1 to L16 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
 V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
@@ -214,13 +214,15 @@ recorded in "Model checking of flow ownership", section "Results".
        10) gives 10, and the merged count grows with every grant. The flow gets 10 every other frame, half its
        demand, and its queue grows by 5 a frame until the count saturates at 2,047 after about 400 frames (50 ms).
      - moderate
-     - Rule changed, pending the RTL. The merged count was replaced by a count of one frame's grants, and a report
-       now sets the backlog only when that count is zero or stale and is otherwise ignored, with nothing subtracted
-       ("Interface", section "Reports and backlog"). The same flow is granted 30 quanta every third frame from the
-       start, its mean rate, with a queue of at most 40 (V11). A report stamp tried in between also fixed the case
-       (V1) but failed V2 and V3.
-     - ``flow_messages``, lag property on the prompt port. Bench: Not covered yet, test=steady (being written) is
-       to check the long-run rate and lag.
+     - Fixed in the RTL of the RTL freeze at c0fd2f2. The merged count was replaced by a count of one frame's
+       grants, and a report now sets the backlog only when that count is zero or stale and is otherwise ignored,
+       with nothing subtracted ("Interface", section "Reports and backlog"). The same flow is granted 30 quanta
+       every third frame from the start, its mean rate, with a queue of at most 40 (V11). A report stamp tried in
+       between also fixed the case (V1) but failed V2 and V3. The layout passes of record still carry the frozen
+       RTL of ea9bdb3.
+     - ``flow_messages``, lag property on the prompt port. test=steady fails on the frozen RTL (every flow at half
+       its demand) and passes on the new RTL at 32 and 500 frames, every flow at its demand within three to five
+       frames of demand against six allowed (run record "Backlogged flow bench").
    * - M1
      - The message model grants a quantum twice when the count is cleared unless its tag is ``f`` or ``f + 1``. A
        report of 2 waits in the intake across a frame start, the ONU uses the grant of frame 1, and the report taken
@@ -367,6 +369,23 @@ recorded in "Model checking of flow ownership", section "Results".
        (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
        trunk to the partitions' reset pins.
      - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth.
+   * - L15
+     - Two bin-table inputs (``B_BM[8]`` 0.662 to 0.670 ns, ``B_DIN[9]`` 0.615 to 0.646 ns) miss the memory's
+       0.595 ns slew limit in sign-off. Each is driven by a hold delay cell (``sg13g2_dlygate4sd3_1``) 400 um from
+       the memory's pin edge, which the hold repair after slew repair leaves in place.
+     - minor
+     - The finish stage extracts the routed database again and puts a ``sg13g2_buf_4`` beside the driver of every
+       memory input within a fifth of its limit and of every other slew or load miss, with the placed cells locked.
+     - Partition fourth pass (closure pass): sign-off electrical passes, worst memory input 0.516 ns.
+   * - L16
+     - The top's sign-off finds hold -0.026 ns (-0.023 ns after a 0.1 ns repair margin) from ``cfg_in_last`` to
+       ``cfg_in_ready_reg/D`` at the fast corner, where the flow read +0.1 ns. The flow took the port delays' mean
+       clock arrival over the partitions' and memories' clock pins too, and before the extracted parasitics were
+       read, while sign-off counts the level's own registers on the extracted tree.
+     - minor
+     - The finish stage reads the constraints after the parasitics, with blocks left out of the mean arrival, and
+       the top's hold ECO keeps 0.1 ns of margin.
+     - Not covered yet: the first sign-off with this finish stage is the whole rebuild's ("Whole rebuild").
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

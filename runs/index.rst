@@ -27,3 +27,4 @@ synthesized cells.
    top_third_to_fifth_pass
    partition_reset_trial
    backlogged_flow_bench
+   closure_pass

@@ -30,3 +30,5 @@ Top fifth pass,e95a628,upstream_shaper,global route,0.000,0,+0.189,+0.101,0,,"7,
 Top fifth pass,e95a628,upstream_shaper,detailed route (flow),0.000,0,+0.077,+0.059,0,0,"7,859,778","10,974"
 Top fifth pass,e95a628,upstream_shaper,sign-off,0.000,0,,+0.058,0,0,"7,859,778","10,974"
 Partition reset share trial,04ce6fe with the trial's constraints,port_scheduler,sign-off,+0.237,0,,+0.087,0,0,"1,176,072","25,467"
+Partition fourth pass,f90c5ad,port_scheduler,detailed route (flow),+0.345,0,+0.387,+0.024,0,0,"1,176,072","25,482"
+Partition fourth pass,f90c5ad,port_scheduler,sign-off,+0.228,0,,+0.089,0,0,"1,176,072","25,482"
