@@ -194,6 +194,11 @@ targets:
 exceptions:
 	bash scripts/exception_report.sh $(or $(DATABASE),$(BUILD)/6_final.odb)
 
+# strict antenna deck on the merged GDS, for the nets across a partition's edge
+.PHONY: antenna-strict
+antenna-strict:
+	OUT=$(BUILD)/antenna_strict REPORT=$(REPORTS)/antenna_strict.txt bash scripts/antenna_strict.sh $(LEVEL) $(BUILD)/6_final.gds
+
 # models and self-tests
 .PHONY: model selftest
 model:

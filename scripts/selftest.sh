@@ -128,5 +128,37 @@ expect_failure targets_no_tree "^FAIL +port_skew +needs the top's clock tree" \
 expect_failure exceptions_bad_sdc "^FAIL" \
   env OUT="$out/exceptions" bash scripts/exception_report.sh "$placed" bad=tests/cases/exception_report_bad.sdc
 
+# strict antenna check: a kit inverter with 500 um of Metal2 and Metal3 on its
+# input, once with no driver and once with a driver that joins on Metal3 only,
+# which the kit's own deck passes
+for mode in wire late_driver bare diode; do
+  ${PYTHON_EXE:-python3} tests/cases/antenna_wire.py "$out/antenna_$mode.gds" "antenna_$mode" $mode \
+    > "$out/antenna_$mode.log" 2>&1 \
+    || { echo "FAIL antenna_$mode: could not write the GDS ($out/antenna_$mode.log)"; failed=$((failed + 1)); }
+done
+expect_failure antenna_long_wire "^ANTENNA FAIL 12 markers, 12 misses, .*worst ratio 828\.7 \(Ant\.b_Metal3\)" \
+  env OUT="$out/antenna_wire" REPORT="$out/antenna_wire.txt" bash scripts/antenna_strict.sh antenna_wire "$out/antenna_wire.gds"
+expect_failure antenna_late_driver "^ANTENNA FAIL 12 markers, 12 misses, .*worst ratio 414\.6 \(Ant\.b_Metal2\)" \
+  env OUT="$out/antenna_late_driver" REPORT="$out/antenna_late_driver.txt" \
+  bash scripts/antenna_strict.sh antenna_late_driver "$out/antenna_late_driver.gds"
+expect_failure antenna_missing_gds "^ANTENNA FAIL no file" \
+  env OUT="$out/antenna_missing" REPORT="$out/antenna_missing.txt" bash scripts/antenna_strict.sh antenna_wire "$out/missing.gds"
+# a deck that is strict already, as a changed kit deck would be, must not run unchecked
+expect_failure antenna_changed_deck "^ANTENNA FAIL the substitution .* changed nothing" \
+  env KIT_DECK="$out/antenna_wire/antenna_strict.drc" OUT="$out/antenna_changed" REPORT="$out/antenna_changed.txt" \
+  bash scripts/antenna_strict.sh antenna_wire "$out/antenna_wire.gds"
+# the inverter without the wire, and the wire with a diode on Metal1, must pass,
+# so that the failures above come from the wire and a repaired net stands
+for mode in bare diode; do
+  if env OUT="$out/antenna_$mode" REPORT="$out/antenna_$mode.txt" \
+    bash scripts/antenna_strict.sh "antenna_$mode" "$out/antenna_$mode.gds" > "$out/antenna_${mode}_check.log" 2>&1; then
+    echo "PASS antenna_$mode: $(tail -n 1 "$out/antenna_${mode}_check.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL antenna_$mode: the check failed ($out/antenna_${mode}_check.log)"
+    failed=$((failed + 1))
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
