@@ -995,6 +995,32 @@ Manufacturability rules
 The project's rule check reads the routed databases of both levels and reports each rule's violation count and the
 clock trunk share. The job is done when all three counts are zero and the share is at least 90%.
 
+Antennas
+--------
+
+The top reads each partition as an abstract that carries no antenna values, so the top's antenna repair cannot see
+the gate behind a partition input or the driver behind a partition output, and sign-off's antenna check does not
+see them either. The top's flow places a diode beside every partition input on the north edge and beside every gate
+that a north-edge output drives. The framer links cross only the south gap to their port buffers and get no diode,
+so their wires are judged in the layout alone.
+
+``make antenna-strict LEVEL=upstream_shaper`` runs a stricter copy of the kit's antenna deck, made at run time, on
+the level's merged GDS (``build/LEVEL/6_final.gds``), in which each partition's layout has replaced its abstract.
+The kit's deck takes any diffusion on a net as its protection diode and then judges the net against the limit with a
+diode, even where that diffusion is a partition's driver that only a higher metal joins. The copy counts a layer's
+area on a net unless a diffusion is joined at or below that layer, and judges every net against the limits without a
+diode (cumulative metal ratio 200, cumulative via ratio 20). Each marker is one gate shape of a net at one layer,
+and a marker inside a cell stands once for all of the cell's placements. A cumulative metal ratio of up to 220 may
+stand, as the closing notes of the sign-off command (``signoff help closing``, section "ihp-sg13g2") allow, so those
+markers are counted apart. Any other marker fails the check, and so does a missing GDS or report, a failed run, or a
+kit deck that one of the copy's substitutions no longer changes. The report lists the markers of each rule and the
+worst ratio.
+
+``make selftest`` builds a kit inverter with 500 um of Metal2 and Metal3 on its input. With no driver on the wire
+the check fails at a ratio of 828.7. With a driver that joins the wire on Metal3 only, which the kit's deck passes,
+it fails at 414.6 on Metal2. The inverter without the wire passes, and so does the wire with the kit's antenna diode
+joined on Metal1.
+
 Scan
 ----
 
