@@ -625,6 +625,6 @@ the group memories. That leaves 0.90 to 1.22 ns after derate, uncertainty and se
 
 The round trip leaves 3.72 ns of the top's 5.96 ns after 3.1 mm of repeated wire. The partition's 202 north pins
 need 194 of 350.08 um and its 76 south pins 73 of 192.16 um. The north channel (136.08 um and 324 tracks a layer in
-the plan, 120.96 um and 288 since row L9) carries about 206 signals over ``u_port1``. The IR split gives 18 mV to each level. A 0.9 um strap keeps 0.29 um from a
-reserved track and overlaps a rail 0.42 um from one by 0.25 um, enough for a via stack. The SRAMs have no Metal5
-shapes, so rule 3 holds over them.
+the plan, 120.96 um and 288 since row L9) carries about 206 signals over ``u_port1``. The IR split gives 18 mV to
+each level. A 0.9 um strap keeps 0.29 um from a reserved track and overlaps a rail 0.42 um from one by 0.25 um,
+enough for a via stack. The SRAMs have no Metal5 shapes, so rule 3 holds over them.

@@ -379,12 +379,13 @@ Grant delivery
 ~~~~~~~~~~~~~~
 
 A grant for frame ``g`` is formed while frame ``g - 1`` is current. The rule requires that the ONU uses it in frame
-``g`` or never, and a relock discards the grants that could be used later (section "Relock"). A grant written into the grant FIFO in the last
-cycles of frame ``g - 1``, or held there by ``grant_ready`` low across the frame start, reaches the framer after its
-frame ``g`` has begun, since the port's frame starts 3 to 5 cycles after the pulse. The framer must drop a grant
-that reaches it after the start of the frame that its frame field names, and must not place it in a later frame.
-A dropped grant stays in its flow's count, so the flow's reports are ignored until the count goes stale and its
-quanta are then granted again. This costs lag only. A late grant used one frame late could be granted twice.
+``g`` or never, and a relock discards the grants that could be used later (section "Relock"). A grant written into
+the grant FIFO in the last cycles of frame ``g - 1``, or held there by ``grant_ready`` low across the frame start,
+reaches the framer after its frame ``g`` has begun, since the port's frame starts 3 to 5 cycles after the pulse. The
+framer must drop a grant that reaches it after the start of the frame that its frame field names, and must not place
+it in a later frame. A dropped grant stays in its flow's count, so the flow's reports are ignored until the count
+goes stale and its quanta are then granted again. This costs lag only. A late grant used one frame late could be
+granted twice.
 
 Resets and the count
 ~~~~~~~~~~~~~~~~~~~~
@@ -401,8 +402,8 @@ sweep. The frame field of the grants restarts with the count, and the framer tak
 (section "Grant delivery"), as after a relock.
 
 A reset of ``clk_pon`` alone loses the reports and grants in the crossing FIFOs, and the frame count runs on. A lost
-grant stays in its flow's count. The flow's reports are then ignored until the count goes stale, and the quanta are granted again from the
-first report after that. This costs lag and never grants twice.
+grant stays in its flow's count. The flow's reports are then ignored until the count goes stale, and the quanta are
+granted again from the first report after that. This costs lag and never grants twice.
 
 Lag and queue depth
 ~~~~~~~~~~~~~~~~~~~

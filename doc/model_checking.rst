@@ -305,10 +305,11 @@ model shows the stamp's lag failure with an ONU queue of 0 to 3 (four threads, s
    frame 4  onu uses the grant: queue 1; the report of 2 is taken: tag 4 is after stamp 3, ignored
             the frame ends with the third quantum of frame 0 not granted
 
-Each report that is taken subtracts a grant that the ONU has already used, and the next one is ignored, so the
-flow is served one quantum every second frame whatever its queue. The stamp was dropped. The count still holds one frame's grants, and a report is judged by the frame ``f`` current at
-its verdict alone. It sets the backlog only when the count is zero or stale (tag ``f - 2``), and it is otherwise
-ignored. Nothing is subtracted, so the backlog never counts a grant that the ONU has used.
+Each report that is taken subtracts a grant that the ONU has already used, and the next one is ignored, so the flow
+is served one quantum every second frame whatever its queue. The stamp was dropped. The count still holds one
+frame's grants, and a report is judged by the frame ``f`` current at its verdict alone. It sets the backlog only
+when the count is zero or stale (tag ``f - 2``), and it is otherwise ignored. Nothing is subtracted, so the backlog
+never counts a grant that the ONU has used.
 
 The lag bound was found by the model. With a bound of 5 frames it fails (one thread):
 

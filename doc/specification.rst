@@ -654,11 +654,12 @@ Framer and configuration links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The framer ports leave 6.43 - 2.6 - 0.19 = 3.64 ns from pin to the first register and 6.43 - 2.9 - 0.19 = 3.34 ns
-from the last register to the pin. At the top each of these ports meets one buffer in the 30.24 um south gap, placed in
-the column of its partition pin, so the link is one short vertical run. The partition is closed against 2.8 ns in
-and 3.1 ns out, which leaves the top 0.2 ns for the buffer and the run, and it closes hold on these ports itself, with 0.25 ns to spare on inputs and 0.4 ns on
-outputs, so that the gap holds no delay cell. The configuration ports leave 8.51 - 3.8 - 0.26 = 4.45 ns in and
-8.51 - 3.4 - 0.26 = 4.85 ns out, and are registered under the ``cfg_*`` pins at the north edge of the centre region.
+from the last register to the pin. At the top each of these ports meets one buffer in the 30.24 um south gap, placed
+in the column of its partition pin, so the link is one short vertical run. The partition is closed against 2.8 ns in
+and 3.1 ns out, which leaves the top 0.2 ns for the buffer and the run, and it closes hold on these ports itself,
+with 0.25 ns to spare on inputs and 0.4 ns on outputs, so that the gap holds no delay cell. The configuration ports
+leave 8.51 - 3.8 - 0.26 = 4.45 ns in and 8.51 - 3.4 - 0.26 = 4.85 ns out, and are registered under the ``cfg_*``
+pins at the north edge of the centre region.
 
 Scheduling rules
 ----------------
@@ -796,8 +797,10 @@ repairs the nets again. These figures are from the synthesis of the partition's 
      - 745,446
      - 49.2%
 
-The flow settings hold the outline at 1,197.12 x 997.92 um, so a new synthesis cannot move it, and the floorplan script reports the outline that the synthesis would fit beside it. The placed database of the run record "Partition placement at 64 bins" rests on the SRAMs' abstract and
-timing views, so the figures below are from placement and are estimates.
+The flow settings hold the outline at 1,197.12 x 997.92 um, so a new synthesis cannot move it, and the floorplan
+script reports the outline that the synthesis would fit beside it. The placed database of the run record "Partition
+placement at 64 bins" rests on the SRAMs' abstract and timing views, so the figures below are from placement and are
+estimates.
 
 .. list-table::
    :header-rows: 1

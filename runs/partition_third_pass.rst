@@ -2,12 +2,12 @@ Partition third pass
 ====================
 
 ``port_scheduler`` was taken from synthesis to GDS with ``make gds LEVEL=port_scheduler`` on the stage scripts and
-constraints of commit 37e7792 and the RTL of commit ea9bdb3, then signed off with
-``signoff run signoff/port_scheduler.toml -D build=build/ps_final -j 6 --record``. The stages up to global routing
-ran at 8 threads in ``build/port_scheduler``, and the route and GDS stages again at 4 threads in a copy of that
-folder, ``build/ps_final``, so that the top's sign-off could go on reading the first copy. The RTL differs from the second pass only in its
-assertions, which now wait for the first reset. Synthesis still gives a netlist of its own (21,931 cells against
-22,043), since ABC's result follows the order of the nets.
+constraints of commit 37e7792 and the RTL of commit ea9bdb3, then signed off with ``signoff run
+signoff/port_scheduler.toml -D build=build/ps_final -j 6 --record``. The stages up to global routing ran at 8
+threads in ``build/port_scheduler``, and the route and GDS stages again at 4 threads in a copy of that folder,
+``build/ps_final``, so that the top's sign-off could go on reading the first copy. The RTL differs from the second
+pass only in its assertions, which now wait for the first reset. Synthesis still gives a netlist of its own (21,931
+cells against 22,043), since ABC's result follows the order of the nets.
 
 Changes since the second pass
 -----------------------------
@@ -128,11 +128,11 @@ not applicable, and wrote its figures to ``runs/signoff.csv``.
    coverage     99.5% of lines, 98.1% of branches                                                  pass
    mutants      28 of 30 (93%) over all modules, 14 of 20 (70%) in control logic                   pass
 
-Two earlier sign-off runs of this pass were stopped or spoiled and are not counted. The first ran on the copy
-whose route stage had extracted parasitics before saving: routing failed with 9,938 Min_Area markers and 7 Metal2
-spacing markers, one antenna net stood at a ratio of 200.29, and its DRC was stopped by mistake together with another run. The second,
-on ``build/ps_final``, was stopped once its antenna check failed only on a pending row that no longer had a miss
-under it.
+Two earlier sign-off runs of this pass were stopped or spoiled and are not counted. The first ran on the copy whose
+route stage had extracted parasitics before saving: routing failed with 9,938 Min_Area markers and 7 Metal2 spacing
+markers, one antenna net stood at a ratio of 200.29, and its DRC was stopped by mistake together with another run.
+The second, on ``build/ps_final``, was stopped once its antenna check failed only on a pending row that no longer
+had a miss under it.
 
 Own checks
 ----------
