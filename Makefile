@@ -212,7 +212,9 @@ selftest:
 # the target fails at the end if any step failed. The partition's sign-off
 # runs beside the top's flow, which needs only the partition's views, and
 # the top's sign-off runs beside the own checks, and flat timing reads
-# both levels' sign-off netlists and parasitics.
+# both levels' sign-off netlists and parasitics. each sub-make derives its
+# own build folder, netlist list and constraints from its level, so the
+# values that this make exports for the partition are unset first.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff floorplan-check
@@ -221,6 +223,7 @@ floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_1_stitch.odb | tee $(REPORTS)/check_floorplan.txt
 
 signoff:
+	unset BUILD RTL_FILES SDC; \
 	status=0; \
 	$(MAKE) gds LEVEL=port_scheduler || status=1; \
 	$(MAKE) views || status=1; \
@@ -237,6 +240,7 @@ signoff:
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) targets LEVEL=upstream_shaper || status=1; \
+	$(MAKE) antenna-strict LEVEL=upstream_shaper || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	wait $$top_signoff || status=1; \
 	tail -3 build/signoff_upstream_shaper.log; \
