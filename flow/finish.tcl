@@ -45,6 +45,53 @@ for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
 
 # the hold repair and the antenna rounds route some trunk nets again
 source flow/clock_trunks.tcl
+
+# trunk nets left short
+# the trunk rounds give each metal4 and metal5 run two repair iterations. a
+# trunk net beside its driver had its via stack under another trunk's metal4
+# wire, which two iterations left shorted, so that a later run took it down
+# to metal2 and metal3. a net left short gets one more run with ten
+set trunk_route [short_trunk_nets]
+if {[llength $trunk_route] > 0} {
+  foreach net [$trunk_block getNets] {
+    $net clearGuides
+  }
+  foreach net $trunk_nets {
+    set_trunk_guides $net
+  }
+  foreach net $trunk_route {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+  pin_access
+  file delete $reports/6_4_trunks_drc.rpt
+  detailed_route -output_drc $reports/6_4_trunks_drc.rpt -droute_end_iter 10 -no_pin_access -verbose 1
+  lassign [marker_nets $reports/6_4_trunks_drc.rpt] markers
+  puts "clock trunks: [llength $trunk_route] short nets routed with ten iterations, $markers markers"
+
+  # markers are mended on the flow's layers around the trunk wires
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  if {$markers > 0} {
+    foreach net [$trunk_block getNets] {
+      if {[dict exists $trunk_ids [$net getId]]} {
+        $net clearGuides
+      } else {
+        restore_guides $net
+      }
+    }
+    pin_access
+    file delete $reports/6_4_route_drc.rpt
+    detailed_route -output_drc $reports/6_4_route_drc.rpt -droute_end_iter 20 -no_pin_access -verbose 1
+    lassign [marker_nets $reports/6_4_route_drc.rpt] markers
+    puts "clock trunks: last run leaves $markers markers"
+  }
+  foreach net [$trunk_block getNets] {
+    restore_guides $net
+  }
+  short_trunk_nets
+}
 set antenna_nets [check_antennas -report_file $reports/6_4_route_antennas.txt]
 
 # fill
