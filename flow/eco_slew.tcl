@@ -3,7 +3,7 @@
 # drives a long route can miss a memory's slew limit once the route is
 # extracted and scaled to the slow corner. the routed database is extracted
 # again, and a buffer is put beside the driver of each memory input over a
-# fifth under its 0.595 ns limit and of every other slew or load miss. only
+# fifth under its 0.595 ns limit and of every other slew miss. only
 # the new buffers are legalized, and only their nets are routed again
 set block [ord::get_db_block]
 save_checkpoint 6_4_eco
@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# other pins are judged on slew alone. the flow's blanket load margin of
+# 0.24 pF held 180 top repeaters at 0.32 to 0.35 pF, far under their own
+# limits of 0.6 to 4.8 pF, and a buffer beside such a driver changes nothing
+# but crowded the incremental route
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
 foreach line [split $violators "\n"] {
   if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
@@ -66,7 +70,10 @@ if {[llength $slew_nets] > 0} {
     if {$driver eq ""} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
+    # at the driver's pin, since a partition's origin lies far from its pins
+    set pin [$driver getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set name [$net getName]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_slew_$count -net_name eco_slew_net_$count
