@@ -13,8 +13,10 @@ read_spef $build/6_4_eco.spef
 
 set slew_nets {}
 set memory_input_slew 0.476
+# memories alone, since a partition is a block too and its inputs have no
+# such limit. at the top the rule had listed 84 partition inputs
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
