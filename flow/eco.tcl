@@ -42,7 +42,7 @@ rename ::sta::all_registers_with_blocks ::sta::all_registers
 set eco_hold_before [sta::worst_slack -min]
 puts [format "eco: worst hold %.3f ns after detailed routing" $eco_hold_before]
 
-if {$eco_hold_before < 0} {
+if {$eco_hold_before < $eco_hold_trigger} {
   set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {

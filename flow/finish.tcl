@@ -7,6 +7,10 @@ define_process_corner -ext_model_index 0 nominal
 # the top's short input paths lose about 0.04 ns more hold in sign-off's fast
 # corner, whose capacitance is the extraction's times 0.88, than the partition's
 set eco_hold_margin [dict get {port_scheduler 0.05 upstream_shaper 0.1} $level]
+# the repair starts under the trigger. the partition's sign-off reads about
+# 0.04 ns more hold than this extraction (+0.089 against +0.047 ns), and the
+# top's input ports as much less, so the top repairs while under its margin
+set eco_hold_trigger [dict get {port_scheduler 0 upstream_shaper 0.1} $level]
 source flow/eco.tcl
 
 # last slew and load misses
