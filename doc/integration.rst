@@ -239,8 +239,8 @@ own tree. Each clock pin drives one load inside the block, the first trunk buffe
 
 The table gives the clock arrival at the registers behind the data ports, counted from the clock pin, midway between
 early and late arrival. It comes from both levels' hand-off netlists and parasitics linked flat in one session for
-each corner, with the functional constraints. The figures are at the extracted nominal parasitics, so they differ
-slightly from sign-off's, which scales the capacitance for each corner.
+each corner, with the functional constraints, in the hand-off read-back of the whole rebuild. The figures are at the
+extracted nominal parasitics, so they differ slightly from sign-off's, which scales the capacitance for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -251,34 +251,35 @@ slightly from sign-off's, which scales the capacitance for each corner.
      - Fast corner (ns)
    * - ``clk_core``
      - behind ``cfg_*``
-     - 3.50 to 4.54, mean 4.01
-     - 1.54 to 2.01, mean 1.76
+     - 3.59 to 4.54, mean 4.14
+     - 1.59 to 2.01, mean 1.82
    * - ``clk_pon``
      - behind ``pon0_*``
-     - 3.40 to 3.84, mean 3.81
-     - 1.53 to 1.72, mean 1.71
+     - 3.37 to 3.81, mean 3.78
+     - 1.52 to 1.71, mean 1.69
    * - ``clk_pon``
      - behind ``pon1_*``
-     - 3.45 to 3.88, mean 3.85
+     - 3.43 to 3.87, mean 3.85
      - 1.54 to 1.73, mean 1.72
    * - ``clk_pon``
      - behind ``pon2_*``
-     - 3.50 to 3.94, mean 3.91
-     - 1.57 to 1.76, mean 1.74
+     - 3.39 to 3.83, mean 3.81
+     - 1.51 to 1.70, mean 1.69
    * - ``clk_pon``
      - behind ``pon3_*``
-     - 3.21 to 3.64, mean 3.61
-     - 1.45 to 1.64, mean 1.62
+     - 3.30 to 3.74, mean 3.71
+     - 1.48 to 1.67, mean 1.66
    * - ``clk_pon``
      - ``pon_frame_sync`` register
-     - 3.86
+     - 3.85
      - 1.71
 
-Inside each framer port the data registers lie within 0.04 ns of each other at the slow corner. The earliest entry of
-each port is the clock gate that takes ``pon<n>_report_valid``, 0.40 ns ahead of the registers. Across the four
-ports the framer registers spread over 0.33 ns (slow), with ``u_port3`` earliest. Behind ``cfg_*`` most registers
-arrive between 3.98 and 4.01 ns. The clock gate that takes ``cfg_out_ready`` is earliest (3.50 ns), and the
-registers of ``cfg_in_ready``, ``cfg_out_valid`` and ``cfg_out_last`` are latest (4.35 to 4.54 ns).
+Inside each framer port the data registers lie within 0.03 ns of each other at the slow corner. The earliest entry of
+each port is the clock gate that takes ``pon<n>_report_valid``, 0.41 ns ahead of the registers. Across the four
+ports the framer registers spread over 0.17 ns (slow), with ``u_port3`` earliest and ``u_port1`` latest. Behind
+``cfg_*`` most registers arrive between 4.13 and 4.15 ns. The clock gates that take ``cfg_in_valid`` and
+``cfg_out_ready`` are earliest (3.59 ns), and the registers of ``cfg_in_ready``, ``cfg_out_valid`` and
+``cfg_out_last`` are latest (4.54 ns).
 
 The Liberty model gives the top's own clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin. The chip can balance its clock to the block against these figures or the table.
@@ -358,8 +359,8 @@ then through the matching chain of each partition, from ``u_port3`` in the east 
    * - Chain
      - Pins
      - Clock
-     - Flops (top fifth pass)
-     - Of which in each partition (partition third pass)
+     - Flops
+     - Of which in each partition
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk_core``
@@ -368,8 +369,8 @@ then through the matching chain of each partition, from ``u_port3`` in the east 
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk_core``
-     - 3,571
-     - 813
+     - 3,567
+     - 812
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk_core``
@@ -378,15 +379,17 @@ then through the matching chain of each partition, from ``u_port3`` in the east 
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk_core``
-     - 3,571
-     - 813
+     - 3,567
+     - 812
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk_pon``
-     - 961
-     - 239
+     - 969
+     - 241
 
-The project's shift simulation passed every bit of all five chains on the top fifth pass (``make scan-sim``).
+The chain lengths are those of the whole rebuild's scan reports at both levels. In the whole rebuild the project's
+shift simulation (``make scan-sim``) passed every bit of the partition's five chains. Its last run on the top, which
+passed every bit of all five chains, was on the top fifth pass.
 
 Views
 -----
@@ -396,8 +399,8 @@ routed databases from ``PARTITION_BUILD`` (default ``build/port_scheduler``) and
 ``build/upstream_shaper``), and writes into ``HANDOFF`` (default ``build/handoff``). A view is written again only
 when the content of its database, its constraints or its scripts changes. The top's timing model is made from the
 partition's, so the partition comes first. Run it with ``make -j2`` at most, since each of the top's sessions takes
-several GB. On the partition's third and the top's fifth pass, ``make -j2 handoff`` took 12.5 minutes from an empty
-folder, and 3 seconds when nothing had changed.
+several GB. On the whole rebuild, ``make -j2 handoff`` took about 6 minutes from an empty folder. On the partition's
+third and the top's fifth pass it took 3 seconds when nothing had changed.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +490,9 @@ delays 0.3 ns late) and passes only when each of these fails.
 Figures of record
 -----------------
 
-These figures come from the partition's third pass and the top's fifth pass and change with the next layout pass.
-"Hand-off read-back" is ``make handoff`` on those two databases.
+These figures come from the whole rebuild of both levels (run record "Whole rebuild", commit 6e78705) wherever the
+run column names it, and change with the next layout pass. "Hand-off read-back" is ``make -j2 handoff`` on the two
+routed databases of that rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -497,50 +501,52 @@ These figures come from the partition's third pass and the top's fifth pass and 
      - Value
      - Run
    * - static IR drop, partition
-     - 0.077% at 29.9 mW, against 1.5%
-     - partition third pass, sign-off
+     - 0.071% (0.848 mV on ``VSS``, 0.805 mV on ``VDD``) at 28.8 mW, against 1.5%
+     - Whole rebuild, partition sign-off
    * - static IR drop, top
      - 0.069% (0.83 mV on ``VSS``, 0.78 mV on ``VDD``) at 136.4 mW, against 1.5%
      - top fifth pass, sign-off
+   * - worst slack, partition, every mode
+     - setup +0.165 ns (slow), hold +0.096 ns (fast)
+     - Whole rebuild, partition sign-off
+   * - reset bound, partition, 3.0 ns from the reset pins
+     - met in every mode, worst slack +0.598 ns in ``shift`` (``rst_core_n`` to a clock gate in ``u_flow_pipeline``)
+       and +0.640 ns for recovery in ``shift`` and ``capture`` (slow)
+     - Whole rebuild, partition sign-off
    * - worst slack, top, functional
-     - setup 0.000 ns on ``clk_core`` and +0.077 ns on ``clk_pon`` (slow), hold +0.063 ns on ``clk_core`` (fast)
+     - setup 0.000 ns on ``clk_core`` and +0.245 ns on ``clk_pon`` (slow), hold +0.044 ns on ``clk_core`` (fast)
      - hand-off read-back, nominal parasitics
    * - worst slack, partition, functional
-     - setup +0.342 ns on ``clk_core`` (slow), hold +0.089 ns on ``clk_core`` (fast)
+     - setup +0.222 ns on ``clk_core`` and +0.460 ns on ``clk_pon`` (slow), hold +0.098 ns on ``clk_core`` (fast)
      - hand-off read-back, nominal parasitics
+   * - largest clock-to-output in the timing models
+     - partition 4.343, 2.776 and 1.841 ns, top 7.898, 5.065 and 3.404 ns (slow, typical, fast)
+     - hand-off read-back
    * - clock arrival at the port registers
      - section "Clocks"
      - hand-off read-back
    * - top's clock tree in its model, ``clk_core``
-     - 2.97 to 5.02 ns (slow), 1.32 to 2.30 ns (fast)
+     - 2.94 to 5.18 ns (slow), 1.30 to 2.33 ns (fast)
      - hand-off read-back
    * - top's clock tree in its model, ``clk_pon``
-     - 3.02 to 3.12 ns (slow), 1.35 to 1.38 ns (fast)
+     - 3.00 to 3.97 ns (slow), 1.34 to 1.76 ns (fast)
      - hand-off read-back
-   * - scan chains
-     - 3,566, 3,571, 3,566, 3,571 and 961 flops
-     - top fifth pass
-   * - rule 1, short clock trunk nets
-     - 51 of 287 (partition, share 96.3%) and 87 of 315 (top, share 97.5%)
+   * - scan chain lengths
+     - section "Test"
+     - Whole rebuild, scan reports of both levels
+   * - rule 1, clock trunk nets under 90% on Metal4 and Metal5
+     - 0 of 290 (partition, share 98.3%) and 0 of 319 (top, share 99.3%)
      - hand-off read-back
    * - rules 2 and 3
-     - no violation at either level
+     - no violation at either level (rule 2 judged on 5,501 cells in the partition and 1,729 at the top, rule 3 on
+       595 and 685 reserved tracks)
      - hand-off read-back
 
 Open items
 ----------
 
-- Rule 1 is missed in the databases of record by 51 short trunk nets in the partition and 87 at the top. The flow's
-  trunk step clears them, but no pass with it has yet been signed off.
-- Flat timing of both levels misses the test-mode reset bound to ``u_port3`` by 1.94 ns in ``shift`` and
-  ``capture`` (top fifth pass), since each level bounds its own reset pins at 6.43 ns.
-- The current partition constraints bound the reset pins to 3.0 ns inside the partition in every mode. The
-  partition of record was routed before that bound and misses it by 2.22 ns in ``shift`` and ``capture``, at the
-  reset pin of ``u_bin_lists.b_address[3]_reg`` (hand-off read-back), so its constraints and its database do not yet
-  agree.
+- The result of flat timing across both levels of the whole rebuild is given in run record "Whole rebuild".
 - The SPEF is the kit's one nominal extraction. Sign-off scales the capacitance for its slow and fast corners, so the
   hand-off's slacks and timing models differ slightly from sign-off's figures.
-- A timing model is written with its constraints read before the parasitics, as the partition views that the top
-  was closed against are. The mean-arrival helper then picks its reference register without wires, and the
-  partition's clock-to-output arcs come out up to 0.09 ns lower than with the parasitics read first. The models are
-  not compared with flat timing.
+- The timing models are compared with the timing of the routed databases (read-back checks ``sdc`` and ``blocks``),
+  not with flat timing.
