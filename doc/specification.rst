@@ -81,15 +81,28 @@ Levels, clocks, resets and modes
    * - Level
      - Module
      - Content
-     - Size
+     - Size, estimate
+     - Size, measured
    * - top
      - ``upstream_shaper``
      - configuration decoder, frame time base, group shaper, port links, four partitions
-     - about 12,000 instances of its own (estimate), 2 SRAMs
+     - about 12,000 instances of its own, 2 SRAMs
+     - 10,995 placed instances of its own, 2 SRAMs
    * - partition
      - ``port_scheduler``
      - one PON port, placed four times as ``u_port0`` to ``u_port3``
-     - about 17,000 instances (estimate), 21,549 cells synthesized at 64 bins, 3 SRAMs
+     - about 17,000 instances, 3 SRAMs
+     - 21,881 cells synthesized at 64 bins, 25,324 placed after scan, the clock tree and repairs
+   * - block
+     - ``upstream_shaper`` with its partitions
+     - 
+     - about 80,000 placed instances, 14 SRAMs
+     - 112,291 placed instances, 14 SRAMs
+
+The measured sizes are sign-off's placed-cell counts of the whole rebuild (run record "Whole rebuild"). The
+partition came out half as large again as its estimate at 64 bins, the smallest setting that the plan allows, since
+scan, tie cells, the clock tree and hold and slew repair add about 3,400 cells to the synthesized netlist. The block
+therefore exceeds its estimate by the same share.
 
 The partition is one hardened block. ``BINS_PER_CLASS`` is therefore set in the partition's package and never
 overridden at the top.
