@@ -521,12 +521,15 @@ Verilator command and run with the script's plusargs, not through the script its
 Surviving mutants
 -----------------
 
-Sign-off's mutant check caught 28 of 30 mutants over all modules and 14 of 20 in control logic at the partition
-(its run in "Partition third pass"), and 28 of 30 and 18 of 20 at the top (its run in "Top third to fifth pass").
-Each survivor was read in the RTL and, where the mutated signal was not named, traced in sign-off's mutated
-netlist. All but two change nothing that a port can show, for the reasons below, which are argued and not proved.
-Of the other two, one changes only what "Interface" leaves open, and one is a fault of the find-first that only a
-run of two turns of the bins reaches.
+Sign-off's mutant check caught 27 of 30 mutants over all modules and 14 of 20 in control logic at the partition
+(its run in "Whole rebuild", at commit 6e78705), and 28 of 30 and 18 of 20 at the top (its run in "Top third to
+fifth pass"). The partition's survivors in that run are mutant 2, which is new, and eight whose change texts agree
+with the rows below under the same numbers (5, 14, 92, 95, 104, 106, 107 and 108). Each survivor was read in the
+RTL and, where the mutated signal was not named, traced in sign-off's mutated netlist. Of that run's netlist only
+mutant 2 was traced, so the entry of 107 and the node of 104 rest on the earlier draw. All but three change
+nothing that a port can show, for the reasons below, which are argued and not proved. Of the other three, one
+changes only what "Interface" leaves open, one is a fault of the find-first that only a run of two turns of the
+bins reaches, and one is a lost bin-write load that ``stop`` now catches.
 
 The check was run again on this bench with ``signoff run signoff/NAME.toml --only lock,design,bench,mutants``,
 with ``+test=steady`` left out of the run lists for the run, since the check needs every run to pass with no
@@ -594,6 +597,13 @@ survivors below are numbered as on the frozen RTL.
      - ``long_frame`` never reset (``frame_timer``)
      - Not distinguished by the specification. The first frame after a core reset is 14,687 or 14,688 cycles long
        depending on the frames before it, and "Interface" leaves open which length comes first.
+   * - partition 2 (whole rebuild)
+     - the line of the low three index bits of ``decode`` stuck at 0 in the term of class 2 bin 8 of
+       ``load_hot`` (``decision_loop``; in the mutated netlist the term feeds bit 136 of ``load_hot`` alone)
+     - Real. A bin write while stopped no longer sets or clears the occupancy bit of class 2 bin 8, so a flow
+       written into that bin while it is empty is never granted. The walk in ``stop`` missed it because the walk
+       port's flows had collected in bins 8 and 9, whose bits were already set, so the walk's loads there changed
+       nothing. The refill of ``stop`` (see below) covers the bins where the walk port collects.
    * - partition 104
      - the node over bins 56 to 63 of class 2's find-first over the whole window (``decision_loop``, the
        ``any_hit`` tree) selects its child by the inverted hit of its left child
@@ -601,6 +611,21 @@ survivors below are numbered as on the frozen RTL.
        find-first picks a wrong bin for a flow in bins 56 to 63. Reaching it needs the pointer parked in bin 57 or
        above for about a turn of the bins, so about 130,000 cycles, beyond the sign-off bench. The long run
        ``+test=wrap`` does this (see below) and fails on the mutated design.
+
+The walk can only catch a lost load in a bin whose bit was clear before the write, and the bins where the walk
+port's flows collected are set by the collection. ``stop`` therefore reports four more flows of each class on the
+chain port with the chain's flows (flows 160 to 175, one quantum each), which the chain's writes leave out of
+every list. Once the chain has been granted, which clears the bits of the chain port's collected bins, the chain
+port is stopped, the four flows of each class are written as lists into that port's bins with the indices where the
+walk port collected, and the port is enabled again. Each of the flows must be granted once, in the slot that its
+bin stands for, within 300 cycles of its start. This adds 2,090 cycles to ``stop`` (74,989 in all).
+
+Both checks were run with ``scripts/long_bench.sh +test=stop`` on copies of the RTL outside the repository, each
+with one bit of ``load_hot`` forced to 0. With class 2 bin 8 (mutant 2), the run's changed timing left the walk
+port's flows collected in bin 9 only, and the walk failed ("port 3 flow 392 (class 2 bin 8): 0 quanta, the last
+seen at -1000000, expected one from 73758 to 74058"). With class 2 bin 9, the walk passed and the refill failed
+("port 2 refill flow 168 (class 2): 0 quanta"), on all four flows of the class. Both runs gave ``BENCH FAIL``, and
+the unaltered RTL passed.
 
 ``+test=wrap`` runs only through ``scripts/long_bench.sh``. On every port it stops the port with one flow of each
 class deferred into the last bin of the first turn, so that each class's service pointer stays there. Once ``now``

@@ -32,6 +32,8 @@ module upstream_shaper_tb;
   localparam int CHAIN_FLOW = 96;
   localparam int CHAIN_WAIT = 1000;
   localparam int WALK_SLACK = 300;
+  localparam int REFILL_FLOW = 160;
+  localparam int REFILL_COUNT = 4;
 
   // run selection
   string test_name;
@@ -2184,6 +2186,12 @@ module upstream_shaper_tb;
     return FLOWS - CLASSES * bins_per_class() + class_index * bins_per_class() + bin;
   endfunction
 
+  function automatic int refill_flow(int class_index, int position);
+    return REFILL_FLOW + REFILL_COUNT * class_index + position;
+  endfunction
+
+  int collected_bins [PORTS][CLASSES][$];
+
   // the bins from the slot of the first report to the slot of now hold every reported flow, and the first
   // occupied bin of each class is where its service pointer stays while the port is stopped
   task automatic find_collected(int p, longint from_slot, int reported, output longint first_slot [CLASSES],
@@ -2196,9 +2204,12 @@ module upstream_shaper_tb;
     counted = 0;
     for (int c = 0; c < CLASSES; c++) begin
       first_slot[c] = -1;
+      collected_bins[p][c].delete();
       for (longint s = from_slot; s <= to_slot; s++) begin
         cfg_read(p, TABLE_BIN, c * bin_count + int'(s % bin_count), data);
         counted += data[27:18];
+        if (data[27:18] != 0)
+          collected_bins[p][c].push_back(int'(s % bin_count));
         if (data[27:18] != 0 && first_slot[c] < 0)
           first_slot[c] = s;
       end
@@ -2222,9 +2233,12 @@ module upstream_shaper_tb;
       grant_forbid_from[p] = core_cycle;
       grant_forbid_until[p] = NEVER;
     end
-    for (int c = 0; c < CLASSES; c++)
+    for (int c = 0; c < CLASSES; c++) begin
       for (int i = 0; i < chain_length(); i++)
         send_report(CHAIN_PORT, chain_flow(c, i), 1);
+      for (int i = 0; i < REFILL_COUNT; i++)
+        send_report(CHAIN_PORT, refill_flow(c, i), 1);
+    end
     for (int b = 0; b < bin_count; b++)
       for (int c = 0; c < CLASSES; c++)
         send_report(WALK_PORT, walk_flow(c, b), 1);
@@ -2237,7 +2251,7 @@ module upstream_shaper_tb;
       wait_stopped(p);
       report_closed[p] = 1;
     end
-    find_collected(CHAIN_PORT, from_slot, CLASSES * chain_length(), chain_first, chain_last);
+    find_collected(CHAIN_PORT, from_slot, CLASSES * (chain_length() + REFILL_COUNT), chain_first, chain_last);
     find_collected(WALK_PORT, from_slot, CLASSES * bin_count, walk_first, walk_last);
   endtask
 
@@ -2351,6 +2365,97 @@ module upstream_shaper_tb;
                         model.flows[CHAIN_PORT][chain_flow(c, i - 1)].last_grant_time));
   endtask
 
+  // the walk loads bits that its collection had already set in the bins where the walk port's flows
+  // collected, so a load lost there would pass it. the refill flows of the chain port, left out of every
+  // list by the chain, are written into those bins of the chain port once its chain has cleared their bits
+  task automatic start_refill(output longint enabled);
+    int bin_count;
+    bin_count = bins_per_class();
+    enable_port(CHAIN_PORT, 0);
+    wait_stopped(CHAIN_PORT);
+    for (int c = 0; c < CLASSES; c++) begin
+      int lists;
+      lists = collected_bins[WALK_PORT][c].size();
+      check(lists > 0 && lists <= REFILL_COUNT,
+            $sformatf("port %0d class %0d collected in %0d bins, the refill has %0d flows", WALK_PORT, c, lists,
+                      REFILL_COUNT));
+      if (lists == 0 || lists > REFILL_COUNT)
+        continue;
+      for (int k = 0; k < lists; k++) begin
+        int members [$];
+        for (int i = k; i < REFILL_COUNT; i += lists)
+          members.push_back(refill_flow(c, i));
+        for (int i = 0; i + 1 < members.size(); i++)
+          void'(cfg_post_write(CHAIN_PORT, TABLE_NEXT, members[i], 64'(members[i + 1]), STATUS_DONE));
+        void'(cfg_post_write(CHAIN_PORT, TABLE_BIN, c * bin_count + collected_bins[WALK_PORT][c][k],
+                             bin_word(members[0], members[members.size() - 1], members.size()), STATUS_DONE));
+      end
+    end
+    cfg_drain();
+    enable_port(CHAIN_PORT, 1);
+    enabled = core_cycle;
+    begin
+      string listed;
+      listed = "";
+      foreach (collected_bins[WALK_PORT][0][k])
+        listed = {listed, $sformatf(" %0d", collected_bins[WALK_PORT][0][k])};
+      $display("INFO port %0d: refill flows written into the bins where port %0d collected (class 0:%s), enabled at cycle %0d",
+               CHAIN_PORT, WALK_PORT, listed, enabled);
+    end
+  endtask
+
+  // each refill flow is granted once in the slot that its bin stands for, as in the walk
+  task automatic finish_refill(longint enabled);
+    int flows [$];
+    int expected [$];
+    longint opens [$];
+    longint latest;
+    longint enabled_slot;
+    int bin_count;
+    bin_count = bins_per_class();
+    enabled_slot = (enabled - model.origin) >> model.bin_shift;
+    latest = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      int lists;
+      lists = collected_bins[WALK_PORT][c].size();
+      if (lists == 0 || lists > REFILL_COUNT)
+        continue;
+      for (int i = 0; i < REFILL_COUNT; i++) begin
+        longint slot;
+        longint open;
+        int b;
+        b = collected_bins[WALK_PORT][c][i % lists];
+        slot = enabled_slot + (b - enabled_slot % bin_count + bin_count) % bin_count;
+        open = model.origin + (slot << model.bin_shift);
+        if (open < enabled)
+          open = enabled;
+        if (open > latest)
+          latest = open;
+        flows.push_back(refill_flow(c, i));
+        expected.push_back(1);
+        opens.push_back(open);
+      end
+    end
+    reach_quanta(CHAIN_PORT, flows, expected, latest + WALK_SLACK - core_cycle);
+    settle_quanta(100);
+    foreach (flows[i]) begin
+      longint seen;
+      seen = model.flows[CHAIN_PORT][flows[i]].last_grant_time;
+      check(seen >= opens[i] && seen <= opens[i] + WALK_SLACK,
+            $sformatf("port %0d refill flow %0d (class %0d): %0d quanta, the last seen at %0d, expected one from %0d to %0d",
+                      CHAIN_PORT, flows[i], i / REFILL_COUNT, flow_quanta(CHAIN_PORT, flows[i]), seen, opens[i],
+                      opens[i] + WALK_SLACK));
+    end
+    begin
+      int granted;
+      granted = 0;
+      foreach (flows[i])
+        if (flow_quanta(CHAIN_PORT, flows[i]) == 1)
+          granted++;
+      $display("INFO port %0d: %0d of %0d refill flows granted", CHAIN_PORT, granted, flows.size());
+    end
+  endtask
+
   task automatic run_stop();
     logic [63:0] data;
     logic [63:0] moved;
@@ -2368,6 +2473,7 @@ module upstream_shaper_tb;
     longint chain_last;
     longint walk_first [CLASSES];
     longint walk_enabled;
+    longint refill_enabled;
 
     cycle_limit = 90000;
     power_up();
@@ -2379,6 +2485,8 @@ module upstream_shaper_tb;
     for (int c = 0; c < CLASSES; c++) begin
       for (int i = 0; i < chain_length(); i++)
         configure_flow(CHAIN_PORT, chain_flow(c, i), c, COLLECT_GROUP, 0);
+      for (int i = 0; i < REFILL_COUNT; i++)
+        configure_flow(CHAIN_PORT, refill_flow(c, i), c, COLLECT_GROUP, 0);
       for (int b = 0; b < bin_count; b++)
         configure_flow(WALK_PORT, walk_flow(c, b), c, COLLECT_GROUP, 0);
     end
@@ -2562,7 +2670,9 @@ module upstream_shaper_tb;
     end
 
     run_chain(chain_first, chain_last);
+    start_refill(refill_enabled);
     finish_walk(walk_first, walk_enabled);
+    finish_refill(refill_enabled);
   endtask
 
   // flows of ports 1 to 3 in the cases of the flow-ownership models
