@@ -25,6 +25,10 @@ fail() {
 rm -rf "$out"
 mkdir -p "$out"
 
+# absolute paths, since klayout saves the report relative to the input's folder
+gds=$(realpath "$gds")
+out=$(realpath "$out")
+
 # strict copy of the deck
 # the kit's deck takes any diffusion on a net as its diode and then judges the
 # net at 20000, even when only a higher metal joins that diffusion, as at a
@@ -57,6 +61,10 @@ status=$?
 echo "antenna_strict: klayout exit $status after $((SECONDS - started)) s" | tee -a "$report"
 [ $status -eq 124 ] && fail "klayout ran past its time limit ($out/klayout.log)"
 [ $status -eq 0 ] || { grep -m 3 ERROR "$out/klayout.log"; fail "klayout stopped with exit $status ($out/klayout.log)"; }
+if grep -q "^ERROR" "$out/klayout.log"; then
+  grep -m 3 "^ERROR" "$out/klayout.log"
+  fail "klayout reported an error with exit 0 ($out/klayout.log)"
+fi
 [ -s "$lyrdb" ] || fail "no report $lyrdb"
 
 # judgement
