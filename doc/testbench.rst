@@ -146,9 +146,10 @@ Runs
        then toured through empty bins whose low and middle three index bits each take every value and left in a
        bin just after the slot of now, every bin it leaves written empty, and three empty bins a few slots ahead
        written empty too; once the slots of those bins have begun with the port running again, it is stopped once
-       more and the lists again hold exactly the flows still owed; after it is enabled
-       again every owed flow has a grant within two bin widths and 1,000 cycles, every flow gets exactly what it
-       is owed, and once the port is stopped at the end every bin of its two classes is empty; a report sent after
+       more and the lists again hold exactly the flows still owed; on the chain port, once its chain is granted,
+       four flows of each class written into the bins where the walk port collected, each granted once within 300
+       cycles of its bin's slot; after port 1 is enabled again every owed flow has a grant within two bin widths
+       and 1,000 cycles, every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes is empty; a report sent after
        the stop that the intake drops when ``report_ready`` rises is owed nothing
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
@@ -478,7 +479,7 @@ runs as over their budget of 40 seconds:
      - 16,588
      - 2.4
    * - ``stop``
-     - 72,899
+     - 74,989
      - 9.6
    * - ``idle_refill +idle_cycles=1000``
      - 23,881
@@ -487,7 +488,8 @@ runs as over their budget of 40 seconds:
      - 29,680
      - 4.6
 
-The runs take 291,903 cycles together, 11% more than the 262,203 of the runs on the frozen RTL. The clearing of the
+The runs take 293,993 cycles together, 12% more than the 262,203 of the runs on the frozen RTL. The seconds of
+``stop`` are from its run before the refill, which added 2,090 cycles. The clearing of the
 sweep's counts costs about 2,300 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2
 and then grants the rest of each flow's 30 quanta at 100 cycles a quantum. Before the change, at a load average of
 about 17, the eleven runs took 36.6 seconds. In the same sign-off runs the coverage check covered lines and branches
