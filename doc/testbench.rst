@@ -142,15 +142,15 @@ Runs
        whole turn of the bins
      - bin and next writes refused while the port runs; the racing write either refused or accepted only once
        stopped; no report taken and no grant after the stop; the bins of the stopped port hold exactly the flows
-       still owed quanta, each list walked through the next table; a list moved to another bin and read back,
-       then toured through empty bins whose low and middle three index bits each take every value and left in a
-       bin just after the slot of now, every bin it leaves written empty, and three empty bins a few slots ahead
-       written empty too; once the slots of those bins have begun with the port running again, it is stopped once
-       more and the lists again hold exactly the flows still owed; on the chain port, once its chain is granted,
-       four flows of each class written into the bins where the walk port collected, each granted once within 300
-       cycles of its bin's slot; after port 1 is enabled again every owed flow has a grant within two bin widths
-       and 1,000 cycles, every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes is empty; a report sent after
-       the stop that the intake drops when ``report_ready`` rises is owed nothing
+       still owed quanta, each list walked through the next table; a list moved to another bin and read back, then
+       toured through empty bins whose low and middle three index bits each take every value and left in a bin just
+       after the slot of now, every bin it leaves written empty, and three empty bins a few slots ahead written
+       empty too; once the slots of those bins have begun with the port running again, it is stopped once more and
+       the lists again hold exactly the flows still owed; on the chain port, once its chain is granted, four flows
+       of each class written into the bins where the walk port collected, each granted once within 300 cycles of its
+       bin's slot; after port 1 is enabled again every owed flow has a grant within two bin widths and 1,000 cycles,
+       every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes
+       is empty; a report sent after the stop that the intake drops when ``report_ready`` rises is owed nothing
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
        stale for one whole frame, after which the timer brings the tag back into the window of the report rule;
