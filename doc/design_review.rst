@@ -5,7 +5,7 @@ The plan was checked against the requirements before design work, in two reviews
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
-rows L1 to L16 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
+rows L1 to L18 come from the layout passes and their sign-off runs. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
 V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
@@ -368,7 +368,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - Open. The partition's flow constraints need ``test_mode`` free and a reset bound of the partition's share
        (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
        trunk to the partitions' reset pins.
-     - Flat timing (``tb/pending``), recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth.
+     - Flat timing, recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth. Whole rebuild:
+       ``flat_timing: PASS`` in every mode, worst recovery +0.890 ns in ``shift`` and ``capture``.
    * - L15
      - Two bin-table inputs (``B_BM[8]`` 0.662 to 0.670 ns, ``B_DIN[9]`` 0.615 to 0.646 ns) miss the memory's
        0.595 ns slew limit in sign-off. Each is driven by a hold delay cell (``sg13g2_dlygate4sd3_1``) 400 um from
@@ -385,7 +386,27 @@ recorded in "Model checking of flow ownership", section "Results".
      - minor
      - The finish stage reads the constraints after the parasitics, with blocks left out of the mean arrival, and
        the top's hold ECO keeps 0.1 ns of margin.
-     - Not covered yet: the first sign-off with this finish stage is the whole rebuild's ("Whole rebuild").
+     - Whole rebuild: the top's sign-off passes hold at +0.034 ns (``shift``, fast corner), after 4 hold cells from
+       the ECO, which now starts under the top's 0.1 ns trigger.
+   * - L17
+     - Rule 1 fails in the partition's rebuild on one trunk net, ``u_config_target.request_clk`` (7.3 um from a
+       clock gate to its root buffer, 0% on Metal4 and Metal5). Its via stack lay under another trunk's Metal4
+       wire, two repair iterations of the Metal4 and Metal5 run left the short, and the run that mends markers on
+       the flow's layers then routed the net on Metal2 and Metal3, in all three rounds.
+     - minor
+     - The finish stage gives a trunk net still under 90% one more Metal4 and Metal5 run with ten repair
+       iterations.
+     - Whole rebuild: ``make rules`` on the partition, 0 violations, 290 trunk nets.
+   * - L18
+     - The slew ECO of the finish stage buffers too much at the top. It judged other pins against the flow's blanket
+       0.24 pF load margin (180 repeaters at 0.32 to 0.35 pF, whose own limits are 0.6 to 4.8 pF) and took the
+       partitions' inputs for memory inputs (84 pins over 0.476 ns, with no slew limit in the partition's timing
+       model). The buffers left the incremental route congested and 72 antenna nets, and the antenna round stopped
+       with DRT-0352.
+     - moderate
+     - Other pins are judged on slew alone, the memory rule takes the memories alone, and each buffer goes to its
+       driver's pin rather than the driver's origin.
+     - Whole rebuild: the top's finish stage.
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

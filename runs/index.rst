@@ -28,3 +28,4 @@ synthesized cells.
    partition_reset_trial
    backlogged_flow_bench
    closure_pass
+   whole_rebuild

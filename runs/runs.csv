@@ -32,3 +32,9 @@ Top fifth pass,e95a628,upstream_shaper,sign-off,0.000,0,,+0.058,0,0,"7,859,778",
 Partition reset share trial,04ce6fe with the trial's constraints,port_scheduler,sign-off,+0.237,0,,+0.087,0,0,"1,176,072","25,467"
 Partition fourth pass,f90c5ad,port_scheduler,detailed route (flow),+0.345,0,+0.387,+0.024,0,0,"1,176,072","25,482"
 Partition fourth pass,f90c5ad,port_scheduler,sign-off,+0.228,0,,+0.089,0,0,"1,176,072","25,482"
+Whole rebuild,6e78705,port_scheduler,global route,+0.179,0,+0.267,+0.097,0,,"1,176,072","25,316"
+Whole rebuild,6e78705,port_scheduler,detailed route (flow),+0.223,0,+0.460,+0.047,0,0,"1,176,072","25,324"
+Whole rebuild,6e78705,port_scheduler,sign-off,+0.165,0,,+0.096,0,0,"1,176,072","25,324"
+Whole rebuild,6e78705,upstream_shaper,global route,0.000,0,+0.088,+0.106,0,,"7,859,778","10,844"
+Whole rebuild,6e78705,upstream_shaper,detailed route (flow),0.000,0,+0.238,+0.043,0,0,"7,859,778","10,995"
+Whole rebuild,6e78705,upstream_shaper,sign-off,0.000,0,,+0.034,0,0,"7,859,778","10,995"

@@ -1,31 +1,31 @@
 name,figure,value
-port_scheduler,bench_frame_cycles,4857
+port_scheduler,bench_frame_cycles,4858
 port_scheduler,bench_grant_latency_cycles,13
-port_scheduler,cell_area_um2,430570
+port_scheduler,cell_area_um2,427910
 port_scheduler,core_area_um2,1.17607e+06
 port_scheduler,die_area_um2,1.19463e+06
-port_scheduler,excepted_endpoints,12176
+port_scheduler,excepted_endpoints,12180
 port_scheduler,exceptions,35
-port_scheduler,hold_slack_ns,0.088672
+port_scheduler,hold_slack_ns,0.095911
 port_scheduler,max_delays_ns,9.43
 port_scheduler,period_ns,8.51
-port_scheduler,power_mw,29.6394
-port_scheduler,setup_slack_ns,0.228112
-port_scheduler,synth_cells,21931
-port_scheduler,timed_endpoints,30854
-port_scheduler,wire_length_um,1.50906e+06
-upstream_shaper,bench_frame_cycles,4857
+port_scheduler,power_mw,28.8432
+port_scheduler,setup_slack_ns,0.164573
+port_scheduler,synth_cells,21881
+port_scheduler,timed_endpoints,30856
+port_scheduler,wire_length_um,1.49809e+06
+upstream_shaper,bench_frame_cycles,4858
 upstream_shaper,bench_grant_latency_cycles,13
-upstream_shaper,cell_area_um2,179881
+upstream_shaper,cell_area_um2,181005
 upstream_shaper,core_area_um2,7.85978e+06
 upstream_shaper,die_area_um2,7.92286e+06
-upstream_shaper,excepted_endpoints,5250
+upstream_shaper,excepted_endpoints,5222
 upstream_shaper,exceptions,17
-upstream_shaper,hold_slack_ns,0.058317
+upstream_shaper,hold_slack_ns,0.03402
 upstream_shaper,max_delays_ns,6.43
 upstream_shaper,period_ns,8.51
-upstream_shaper,power_mw,136.411
+upstream_shaper,power_mw,131.376
 upstream_shaper,setup_slack_ns,0
 upstream_shaper,synth_cells,6810
-upstream_shaper,timed_endpoints,13962
-upstream_shaper,wire_length_um,1.84465e+06
+upstream_shaper,timed_endpoints,13948
+upstream_shaper,wire_length_um,1.84412e+06

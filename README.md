@@ -6,49 +6,58 @@ IHP SG13G2 at 117.5 MHz. The top level `upstream_shaper` holds four copies of th
 time base and the 256-group service shaper. Each partition schedules grants for 512 flows in four classes from
 token buckets, deadline bins and a four-cycle decision loop, with three SRAMs. The top adds two group memories.
 
-![Top fifth pass](runs/top-fifth-pass.png)
+![Top level, whole rebuild](runs/whole-rebuild-top.png)
 
 ## Status
 
-Both levels pass sign-off. The partition's third pass gives `SIGNOFF PASS port_scheduler` with 28 checks passed, and
-the top's fifth pass, which merges that partition, gives `SIGNOFF PASS upstream_shaper` with 30 checks passed, DRC
-with the kit's extra decks and LVS included. Their figures are in `runs/signoff.csv`, and the records "Partition
-third pass" and "Top third to fifth passes" in `runs/` give the runs. The design is not yet done, since two of the
-project's own checks still fail. Rule 1 is missed by short clock trunk nets at both levels (51 and 87 nets under
-90%). Flat timing of both levels together misses the test-mode reset bound to the far partition by 1.94 ns (design
-review L14). Both misses stand in `tb/pending` with their causes. The flow now carries the rule 1 step
-(`flow/clock_trunks.tcl`) and more antenna rounds, which came after these databases and have not yet run in a
-sign-off pass. `make signoff`, the whole rebuild with sign-off, has not yet been run end to end.
+Release 1.0 is signed off. One `make signoff` from a clean checkout at commit 6e78705 (run record "Whole rebuild")
+gives `SIGNOFF PASS port_scheduler` with 29 checks passed and `SIGNOFF PASS upstream_shaper` with 30, DRC and LVS
+with the kit's extra decks included. The project's own checks pass on the same databases: the three product rules
+at both levels, the scan shift through every chain, the floorplan checks, the targets, the four-state reset
+simulation and flat timing of both levels in every mode. The strict antenna check of the top's GDS failed inside
+that run on a path fault of its own script. Fixed in 08e04ee, it passes by hand on the same GDS (worst ratio 203.1,
+within the 220 allowance). `tb/pending` is empty. The release's views are built by `make handoff` and described in
+`doc/integration.rst`. Later commits change only the records, the documents, the testbench's stop run and that
+script, not the RTL, constraints or flow.
 
-RTL freeze is declared at commit ea9bdb3 for both levels. From that commit on, an RTL change needs a reason from a
-report, a review row or a failing test. `doc/specification.rst` states the die outline that the frozen RTL's
-synthesis gives: 1,197.12 x 997.92 um for the partition (47.0% of its free core area) and 6,894.72 x 1,149.12 um
-for the top.
+RTL freeze is declared at commit c0fd2f2 for both levels, the RTL of the report rule that fixes design review C7.
+From that commit on, an RTL change needs a reason from a report, a review row or a failing test. The earlier
+freeze, ea9bdb3, differs only in the report intake and the flow pipeline. Both levels' outlines are held in the flow
+settings: 1,197.12 x 997.92 um for the partition (46.8% of its free core area at the floorplan) and 6,894.72 x
+1,149.12 um for the top.
 
-| Target (specification) | Measured | Run, commit |
+The figures below come from the run record "Whole rebuild", `make signoff` at commit 6e78705, unless the last column
+says otherwise.
+
+| Target (specification) | Measured | Run |
 |---|---|---|
-| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition +0.148 ns setup, +0.090 ns hold (sign-off); top: every slack item passes, hold +0.058 ns at the fast corner (sign-off) | Partition third pass, 37e7792; Top fifth pass, e95a628 |
-| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing of both levels: setup and hold pass in every mode (hold +0.058 / +0.133 ns), recovery -1.937 ns on the test-mode reset bypass to `u_port3` | same runs |
-| placed slack within 5% of the period | partition +0.365 ns, top +0.109 ns, after placement | Partition third pass; Top fifth pass |
-| `frame_cycles` at most 4,860 | 4,857 | bench, test=workload |
-| `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | bench, test=latency |
-| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 64 bins: 21,931 cells from synthesis, 25,407 placed after the clock tree and repairs | Partition third pass |
-| about 12,000 instances at the top | 10,974 placed at the top's own level | Top fifth pass |
-| 48% of the free core area | 47.0% at the floorplan | Partition third pass |
-| plain channels at most 40 um | 39.84 um (83 tracks) | Top fifth pass (`make targets`) |
-| static IR drop at most 1.5% per level | partition 0.077% at 29.9 mW of workload power (sign-off); top passes (sign-off) | Partition third pass; Top fifth pass |
-| rule 1, clock trunk at least 90% on Metal4 and Metal5 | 96.3% (partition) and 97.5% (top) in all, but 51 of 287 and 87 of 315 short trunk nets under 90% | `make rules` on the partition's third and the top's fifth pass |
+| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.165 ns, hold +0.096 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.034 ns | sign-off |
+| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | sign-off, `make flat-timing` |
+| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | partition: its 3.0 ns bound met in every mode, +0.598 ns worst (`shift`); flat timing: passes, worst recovery +0.890 ns in `shift` and `capture` | sign-off, `make flat-timing` |
+| placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns on the flow's 2.6 ns bound from `rst_pon_n` to `u_port3`, met from global routing on (+0.088 ns) | flow reports |
+| `frame_cycles` at most 4,860 | 4,858 | sign-off bench, test=workload |
+| `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | sign-off bench, test=latency |
+| a backlogged flow is granted its demand | test=steady passes on the RTL and both netlists; 500 frames: every flow at its demand, worst lag three to five frames of demand against six allowed | sign-off gatesim; Backlogged flow bench |
+| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 64 bins: 21,881 cells from synthesis, 25,324 placed after scan, the clock tree and repairs | sign-off |
+| about 80,000 placed instances in the block | 112,291 (10,995 at the top and 25,324 in each partition) | sign-off |
+| 48% of the free core area | 46.8% at the floorplan | flow reports |
+| plain channels at most 40 um | 39.84 um (83 tracks) | `make targets` |
+| static IR drop at most 1.5% per level | partition 0.071% (VSS) and 0.067% (VDD) at 28.8 mW; top 0.063% (VSS) and 0.064% (VDD) at 131.4 mW, the partitions counted at their own 28.8 mW each | sign-off |
+| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.3% (290 nets), top 99.3% (319 nets) | `make rules` |
 | rules 2 and 3 | no violation at either level | `make rules` |
-| port-register skew across the partitions | 142 ps (`clk_core`), 183 ps (`clk_pon`), at most 300 | Top fifth pass (`make targets`) |
-| coverage 90% of lines and branches | partition 99.5% of lines and 98.1% of branches | Partition third pass |
-| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | Partition third pass; Top fifth pass |
-| DRC and LVS | clean at both levels (sign-off, the kit's extra decks included) | Partition third pass; Top fifth pass |
+| port-register skew across the partitions | 75 ps (`clk_core`) and 83 ps (`clk_pon`), at most 300 | `make targets` |
+| coverage 90% of lines and branches | partition 99.5% of lines and 98.2% of branches; top 99.4% and 97.9% | sign-off |
+| mutants 85% of 30 and 70% of 20 in control logic | partition 27 of 30 and 14 of 20; top 28 of 30 and 18 of 20; the partition's new survivor is caught by the stop run from ae2e5f3 on (28 of 30 there) | sign-off |
+| DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | sign-off |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD,
-OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
-`make model` also needs Rumur (Debian package `rumur`). Nothing of the kit is copied into the repository.
+The project needs the installed `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` counts as
+signed off), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3, GNU
+make, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package `rumur`). Nothing of the
+kit is copied into the repository. The project's own checks (below) measure what `signoff` does not: the three
+product rules, the scan shift, the reset simulation, flat timing of both levels, the floorplan, the targets and
+the antennas of nets that cross a partition's edge.
 
 ## Use
 
@@ -58,15 +67,18 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the
 | `make gds LEVEL=port_scheduler` | every stage of the partition, from synthesis to GDS, into `build/port_scheduler/` |
 | `make views` | the partition's abstract and its Liberty views, one corner a session, for the top |
 | `make gds LEVEL=upstream_shaper` | every stage of the top, on the partition's views, with the partition's GDS merged |
-| `make rules`, `make scan-sim`, `make targets` (with `LEVEL=`), `make reset-sim`, `make flat-timing` | the project's own checks: the three product rules, the scan shift through every chain, the targets that `signoff` does not measure, the four-state reset simulation and flat timing |
+| `make rules`, `make floorplan-check`, `make scan-sim`, `make targets`, `make antenna-strict` (with `LEVEL=`), `make reset-sim`, `make flat-timing`, `make exceptions` | the project's own checks: the three product rules, the floorplan and scan targets of the placed database, the scan shift through every chain, the targets that `signoff` does not measure, the strict antenna check of the merged GDS, the four-state reset simulation, flat timing, and the endpoints under each timing exception |
 | `make selftest` | each own check on the bad inputs in `tests/cases/`, where it must fail |
 | `make model` | the flow-ownership models in Rumur |
-| `make signoff` | both levels rebuilt to GDS, `signoff` run on each, and every own check |
+| `make signoff` | both levels rebuilt to GDS, `signoff` run on each with `--record` (the partition's beside the top's flow), and every own check |
+| `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty, netlists, SPEF, standalone SDC, pin order, rule report) with their read-back checks, into `build/handoff/`; see `doc/integration.rst` |
 
-Each stage writes a checkpoint under `build/LEVEL/` and runs again only when the content of one of its inputs
-changes. `THREADS` pins the thread count (4 by default), since runs repeat exactly only at a fixed count. The flow
-repairs each level against `constraints/LEVEL.flow.sdc` where one exists: the functional constraints with margins
-that only the flow needs, and `test_mode` left free at the top. Sign-off reads the three mode files.
+The stages are synthesis, floorplan, scan, power grid, placement, scan stitching, clock tree, global route, route
+(detailed routing and the clock trunks of rule 1) and finish (the hold and slew ECO on the extracted database,
+antenna rounds, fill). Each writes a checkpoint under `build/LEVEL/` and runs again only when the content of one of
+its inputs changes. `THREADS` pins the thread count (4 by default), since runs repeat exactly only at a fixed count.
+The flow repairs each level against `constraints/LEVEL.flow.sdc`: the functional constraints with margins that only
+the flow needs and `test_mode` left free. Sign-off reads the three mode files.
 
 ## Layout
 
@@ -77,7 +89,7 @@ that only the flow needs, and `test_mode` left free at the top. Sign-off reads t
 | `constraints/` | one SDC per level and mode (`func`, `shift`, `capture`), and the flow's own |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and level settings in `flow/LEVEL/` |
 | `signoff/` | the sign-off configuration of each level, with the specification's locked limits |
-| `doc/` | specification, interface, pipelines, testbench, model checking and design review |
+| `doc/` | specification, interface, pipelines, testbench, model checking, design review and the integration manual |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `scripts/`, `tests/cases/` | the project's own checks and the bad inputs each is seen to fail on |
 
