@@ -388,8 +388,7 @@ then through the matching chain of each partition, from ``u_port3`` in the east 
      - 241
 
 The chain lengths are those of the whole rebuild's scan reports at both levels. In the whole rebuild the project's
-shift simulation (``make scan-sim``) passed every bit of the partition's five chains. Its last run on the top, which
-passed every bit of all five chains, was on the top fifth pass.
+shift simulation (``make scan-sim``) passed every bit of the five chains at both levels.
 
 Views
 -----
@@ -504,8 +503,15 @@ routed databases of that rebuild.
      - 0.071% (0.848 mV on ``VSS``, 0.805 mV on ``VDD``) at 28.8 mW, against 1.5%
      - Whole rebuild, partition sign-off
    * - static IR drop, top
-     - 0.069% (0.83 mV on ``VSS``, 0.78 mV on ``VDD``) at 136.4 mW, against 1.5%
-     - top fifth pass, sign-off
+     - 0.064% (0.755 mV on ``VSS``, 0.768 mV on ``VDD``) at 131.4 mW, each partition counted at the 28.8 mW of
+       its own run, against 1.5%
+     - Whole rebuild, top sign-off
+   * - worst slack, top, every mode
+     - setup 0 ns at a scan lockup latch, which borrows time, hold +0.034 ns (fast), recovery +0.894 ns (slow)
+     - Whole rebuild, top sign-off
+   * - flat timing of both levels
+     - passes in every mode at both corners, worst recovery +0.890 ns in ``shift`` and ``capture``
+     - Whole rebuild, ``make flat-timing``
    * - worst slack, partition, every mode
      - setup +0.165 ns (slow), hold +0.096 ns (fast)
      - Whole rebuild, partition sign-off
@@ -545,7 +551,6 @@ routed databases of that rebuild.
 Open items
 ----------
 
-- The result of flat timing across both levels of the whole rebuild is given in run record "Whole rebuild".
 - The SPEF is the kit's one nominal extraction. Sign-off scales the capacitance for its slow and fast corners, so the
   hand-off's slacks and timing models differ slightly from sign-off's figures.
 - The timing models are compared with the timing of the routed databases (read-back checks ``sdc`` and ``blocks``),
