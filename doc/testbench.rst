@@ -524,8 +524,9 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check caught 27 of 30 mutants over all modules and 14 of 20 in control logic at the partition
-(its run in "Whole rebuild", at commit 6e78705), and 28 of 30 and 18 of 20 at the top (its run in "Top third to
-fifth pass"). The partition's survivors in that run are mutant 2, which is new, and eight whose change texts agree
+(its run in "Whole rebuild", at commit 6e78705), and 28 of 30 and 18 of 20 at the top in the same run. With the
+stop run's refill check, the release run of that record caught 28 of 30 and 14 of 20 at the partition, mutant 2
+included. The partition's survivors in that run are mutant 2, which is new, and eight whose change texts agree
 with the rows below under the same numbers (5, 14, 92, 95, 104, 106, 107 and 108). Each survivor was read in the
 RTL and, where the mutated signal was not named, traced in sign-off's mutated netlist. Of that run's netlist only
 mutant 2 was traced, so the entry of 107 and the node of 104 rest on the earlier draw. All but three change

@@ -3,17 +3,19 @@ Whole rebuild
 
 Both levels were rebuilt from a clean checkout on the RTL of the report rule (freeze c0fd2f2) with ``make signoff
 THREADS=6 SIGNOFF_THREADS=8``, through GDS, sign-off with ``--record`` and every own check. The partition gives
-``SIGNOFF PASS port_scheduler`` and the top ``SIGNOFF PASS upstream_shaper``. Every stage ran in one session on 21 December 2026,
-and the build folder started empty.
+``SIGNOFF PASS port_scheduler`` and the top ``SIGNOFF PASS upstream_shaper``. Every stage ran in one session on
+21 December 2026. The first checkout's build folder started empty, and the second's held only the partition's
+folder copied from the first. The run of release 1.0 followed on the same databases (section "Release run").
 
 Runs
 ----
 
-The run of record is ``make signoff`` at commit 6e78705 in a clean checkout. Its partition stages from synthesis to
-route had run in an earlier clean checkout of the same session, and its top stages from synthesis to route in a
-second one. Make found their inputs unchanged by content and reused them. The finish stage of both levels, the
-views, both sign-off runs and the own checks ran in the run of record. Four faults of the flow and one stale pending row stopped the earlier
-attempts, each fixed at its cause before the next.
+The run of record is ``make signoff`` at commit 6e78705, in the second of two clean checkouts of this session,
+brought to that commit by ``git pull`` with its working tree clean. Its partition stages from synthesis to route had
+run in the first checkout and were copied over, and its top stages from synthesis to route had run in the second
+checkout at 09936ef. Make found their inputs unchanged by content and reused them. The finish stage of both levels,
+the views, both sign-off runs and the own checks ran in the run of record. Four faults of the flow and one stale
+pending row stopped the earlier attempts, each fixed at its cause before the next.
 
 .. list-table::
    :header-rows: 1
@@ -199,13 +201,50 @@ Flow figures
      - +0.043 / +0.155
      - 10,995
 
+Release run
+-----------
+
+``make signoff`` ran again at 9518c49 in the checkout of the run of record, after the stop run's new check
+(ae2e5f3) and the fix of the strict antenna script (08e04ee). Every stage of both levels was up to date by
+content, so make rebuilt nothing, and the views, both sign-off runs and every own check ran again on the same
+databases. This run is the one of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition sign-off
+     - ``SIGNOFF PASS port_scheduler: 29 passed``; setup +0.165 ns, hold +0.096 ns; mutants 28 of 30 and 14 of 20
+   * - top sign-off
+     - ``SIGNOFF PASS upstream_shaper: 30 passed``; setup 0 ns (lockup latch), hold +0.034 ns, IR 0.064% at
+       131.4 mW; mutants 28 of 30 and 18 of 20; DRC 2,962 s
+   * - ``make rules``
+     - PASS at both levels, 0 0 0, trunk shares 98.3% and 99.3%
+   * - ``make floorplan-check``
+     - 38 and 62 passed, 0 failed
+   * - scan shift
+     - SCAN PASS at both levels (44 s and 1,162 s)
+   * - ``make targets``
+     - 4 passed, port-register skew 75 ps and 83 ps
+   * - ``make antenna-strict``
+     - ANTENNA PASS, 32 markers, all within the 220 allowance, worst ratio 203.1
+   * - ``make reset-sim``
+     - RESET PASS, 8,246 samples, 0 unknown
+   * - flat timing
+     - ``flat_timing: PASS``
+   * - ``make`` exit
+     - 0, the run took 68 minutes
+
+``make -j2 handoff`` built the views of both levels from the same databases in the run of record's checkout (32
+and 37 read-back checks passed, 0 failed, about 6 minutes) and found them up to date at 9518c49. ``make selftest``
+passed 34 cases, 0 failed, on copies of the same databases.
+
 What stays open
 ---------------
 
-- The strict antenna step of ``make signoff`` failed on a path fault of its own script, not on the layout. The
-  fixed script passed by hand on the same GDS, and has not yet run inside a whole ``make signoff``.
-- The stop run's new check (ae2e5f3) and the script fix (08e04ee) came after the run's commit. Only the mutant
-  check of the partition was run again on them. No build input of the flow changed after 6e78705.
+- No build input of the flow changed after 6e78705. The stop run's new check and the antenna script's fix were
+  judged by the release run alone.
 - The survivors that remain are argued equivalent or out of the specification's reach in the testbench manual,
   "Surviving mutants", by reading the RTL, and none of them is proved. Partition mutant 104 is a real fault of the
   find-first that only the long run ``test=wrap`` tells apart, outside sign-off's run list.
