@@ -33,7 +33,7 @@ unless the last column says otherwise.
 | `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.165 ns, hold +0.096 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.034 ns | sign-off |
 | `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | sign-off, `make flat-timing` |
 | reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | partition: its 3.0 ns bound met in every mode, +0.598 ns worst (`shift`); flat timing: passes, worst recovery +0.890 ns in `shift` and `capture` | sign-off, `make flat-timing` |
-| placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns on the flow's 2.6 ns bound from `rst_pon_n` to `u_port3`, met from global routing on (+0.088 ns) | flow reports |
+| placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns at 2 endpoints on the flow's own 2.6 ns bound from `rst_pon_n` to `u_port3`, set 0.6 ns under the top's 3.2 ns share, met from global routing on (+0.088 ns) | flow reports |
 | `frame_cycles` at most 4,860 | 4,858 | sign-off bench, test=workload |
 | `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | sign-off bench, test=latency |
 | a backlogged flow is granted its demand | test=steady passes on the RTL and both netlists; 500 frames: every flow at its demand, worst lag three to five frames of demand against six allowed | sign-off gatesim; Backlogged flow bench |
