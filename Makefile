@@ -1,7 +1,24 @@
 LEVEL ?= port_scheduler
 THREADS ?= 4
-BUILD ?= build/$(LEVEL)
 PYTHON ?= python3
+
+# setting
+# BINS selects the bins a class: 64 is the release's, 128 the derivative's,
+# which builds into build/128/ from designs/LEVEL_128.json (the same RTL with
+# its defines) and flow/LEVEL/bins128.tcl (the release's settings, then its own)
+BINS ?= 64
+ifeq ($(BINS),64)
+VARIANT :=
+BUILD_ROOT := build
+LEVEL_CONFIG := flow/$(LEVEL)/config.tcl
+else ifeq ($(BINS),128)
+VARIANT := _128
+BUILD_ROOT := build/128
+LEVEL_CONFIG := flow/$(LEVEL)/bins128.tcl
+else
+$(error BINS=$(BINS): the settings are 64 (release) and 128 (derivative))
+endif
+BUILD ?= $(BUILD_ROOT)/$(LEVEL)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -12,14 +29,16 @@ REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 STAMP := $(PYTHON) flow/stamp.py
 
-RTL_FILES ?= $(shell $(PYTHON) flow/files.py $(LEVEL))
-DESIGN_JSON := $(wildcard designs/$(LEVEL).json)
-LEVEL_CONFIG := flow/$(LEVEL)/config.tcl
+RTL_FILES ?= $(shell $(PYTHON) flow/files.py $(LEVEL)$(VARIANT))
+RTL_DEFINES := $(shell $(PYTHON) flow/files.py --defines $(LEVEL)$(VARIANT))
+DESIGN_JSON := $(wildcard designs/$(LEVEL)$(VARIANT).json)
 level_script = $(wildcard flow/$(LEVEL)/$(1).tcl)
+# every settings file that the level reads
+LEVEL_SETTINGS := $(sort flow/$(LEVEL)/config.tcl $(LEVEL_CONFIG))
 SYNTH_SCRIPT := $(or $(call level_script,synth),flow/synth.tcl)
 SDC ?= $(or $(wildcard constraints/$(LEVEL).flow.sdc),constraints/$(LEVEL).func.sdc)
 
-export LEVEL THREADS BUILD RTL_FILES SDC
+export LEVEL THREADS BUILD RTL_FILES SDC LEVEL_CONFIG RTL_DEFINES BINS BUILD_ROOT VARIANT
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -51,35 +70,35 @@ BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 # a stage runs again when the content of an input changes, since a fresh
 # checkout gives every file a new date
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(LEVEL_CONFIG) $(call level_script,synth)
+	@$(STAMP) $@ $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(LEVEL_SETTINGS) $(call level_script,synth)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/floorplan.tcl $(LEVEL_CONFIG) $(call level_script,floorplan) $(BLOCK_LEFS)
+	@$(STAMP) $@ $< flow/common.tcl flow/floorplan.tcl $(LEVEL_SETTINGS) $(call level_script,floorplan) $(BLOCK_LEFS)
 
 $(STAMPS)/scan: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/scan.tcl $(LEVEL_CONFIG) $(call level_script,scan)
+	@$(STAMP) $@ $< flow/common.tcl flow/scan.tcl $(LEVEL_SETTINGS) $(call level_script,scan)
 
 $(STAMPS)/pdn: $(BUILD)/3_scan.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/pdn.tcl $(LEVEL_CONFIG) $(call level_script,pdn)
+	@$(STAMP) $@ $< flow/common.tcl flow/pdn.tcl $(LEVEL_SETTINGS) $(call level_script,pdn)
 
 $(STAMPS)/place: $(BUILD)/4_pdn.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/place.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,place) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/place.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,place) $(BLOCK_LIBS)
 
 $(STAMPS)/stitch: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,stitch) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,stitch) $(BLOCK_LIBS)
 
 $(STAMPS)/cts: $(BUILD)/6_1_stitch.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/cts.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,cts) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/cts.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,cts) $(BLOCK_LIBS)
 
 $(STAMPS)/global_route: $(BUILD)/6_2_cts.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_CONFIG) $(call level_script,global_route) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/global_route.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,global_route) $(BLOCK_LIBS)
 
 $(STAMPS)/route: $(BUILD)/6_3_global_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl $(LEVEL_CONFIG) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl $(LEVEL_SETTINGS) $(BLOCK_LIBS)
 
 $(STAMPS)/finish: $(BUILD)/6_4_route.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/finish.tcl flow/eco.tcl flow/eco_slew.tcl flow/extract.tcl \
-	  flow/clock_trunks.tcl flow/clock_layers.py flow/picture.py $(LEVEL_CONFIG) $(BLOCK_LIBS)
+	  flow/clock_trunks.tcl flow/clock_layers.py flow/picture.py $(LEVEL_SETTINGS) $(BLOCK_LIBS)
 
 # hardened blocks whose routed GDS replaces their abstract in a level's GDS
 GDS_BLOCKS_upstream_shaper = $(BUILD)/views/port_scheduler.lef:$(PARTITION_BUILD)/6_final.gds
@@ -152,11 +171,11 @@ clean-level:
 # the top reads port_scheduler as a hardened block: an abstract LEF from the
 # partition's latest database and, once it is placed, a Liberty view for each
 # corner, every corner in a session of its own
-PARTITION_BUILD ?= build/port_scheduler
+PARTITION_BUILD ?= $(BUILD_ROOT)/port_scheduler
 PARTITION_DB = $(firstword $(wildcard $(PARTITION_BUILD)/6_final.odb $(PARTITION_BUILD)/5_place.odb) \
   $(PARTITION_BUILD)/2_floorplan.odb)
 VIEWS := $(PARTITION_BUILD)/views
-TOP_BUILD ?= build/upstream_shaper
+TOP_BUILD ?= $(BUILD_ROOT)/upstream_shaper
 TOP_VIEWS := $(TOP_BUILD)/views
 abstract = PARTITION=port_scheduler PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=constraints/port_scheduler.func.sdc \
   VIEWS=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CORNER=$(1) \
@@ -207,7 +226,8 @@ model:
 selftest:
 	bash scripts/selftest.sh
 
-# whole rebuild and sign-off of both levels
+# whole rebuild and sign-off of both levels, of the release or with BINS=128
+# of the derivative
 # every step runs even after a failure, so that one pass shows all misses;
 # the target fails at the end if any step failed. The partition's sign-off
 # runs beside the top's flow, which needs only the partition's views, and
@@ -216,24 +236,24 @@ selftest:
 # own build folder, netlist list and constraints from its level, so the
 # values that this make exports for the partition are unset first.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff
 .PHONY: signoff floorplan-check
 floorplan-check:
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD)/6_1_stitch.odb | tee $(REPORTS)/check_floorplan.txt
 
 signoff:
-	unset BUILD RTL_FILES SDC; \
+	unset BUILD RTL_FILES SDC LEVEL_CONFIG RTL_DEFINES; \
 	status=0; \
 	$(MAKE) gds LEVEL=port_scheduler || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/port_scheduler.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/port_scheduler \
-	  > build/signoff_port_scheduler.log 2>&1 & partition_signoff=$$!; \
+	signoff run signoff/port_scheduler$(VARIANT).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/port_scheduler$(VARIANT) \
+	  > $(BUILD_ROOT)/signoff_port_scheduler$(VARIANT).log 2>&1 & partition_signoff=$$!; \
 	$(MAKE) gds LEVEL=upstream_shaper || status=1; \
 	wait $$partition_signoff || status=1; \
-	tail -3 build/signoff_port_scheduler.log; \
-	signoff run signoff/upstream_shaper.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/upstream_shaper \
-	  > build/signoff_upstream_shaper.log 2>&1 & top_signoff=$$!; \
+	tail -3 $(BUILD_ROOT)/signoff_port_scheduler$(VARIANT).log; \
+	signoff run signoff/upstream_shaper$(VARIANT).toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/upstream_shaper$(VARIANT) \
+	  > $(BUILD_ROOT)/signoff_upstream_shaper$(VARIANT).log 2>&1 & top_signoff=$$!; \
 	for level in port_scheduler upstream_shaper; do \
 	  $(MAKE) rules LEVEL=$$level || status=1; \
 	  $(MAKE) floorplan-check LEVEL=$$level || status=1; \
@@ -243,7 +263,7 @@ signoff:
 	$(MAKE) antenna-strict LEVEL=upstream_shaper || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	wait $$top_signoff || status=1; \
-	tail -3 build/signoff_upstream_shaper.log; \
+	tail -3 $(BUILD_ROOT)/signoff_upstream_shaper$(VARIANT).log; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status
 include flow/handoff.mk

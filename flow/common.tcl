@@ -2,7 +2,8 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-source flow/$level/config.tcl
+# the level's settings, or a derivative's (make BINS=128), which source them first
+source [expr {[info exists ::env(LEVEL_CONFIG)] && $::env(LEVEL_CONFIG) ne "" ? $::env(LEVEL_CONFIG) : "flow/$level/config.tcl"}]
 
 set_thread_count $::env(THREADS)
 

@@ -1,10 +1,26 @@
 #!/usr/bin/env python3
+"""RTL files of a design, or with --defines its defines, from designs/NAME.json.
+
+usage: files.py [--defines] NAME
+"""
 import json
 import pathlib
 import sys
 
-level = sys.argv[1]
+args = sys.argv[1:]
+defines = args[:1] == ["--defines"]
+if defines:
+    args = args[1:]
+if len(args) != 1:
+    sys.exit(__doc__.strip())
+level = args[0]
 design = pathlib.Path("designs") / f"{level}.json"
+
+if defines:
+    # a design without a JSON has no defines
+    if design.exists():
+        print(" ".join(json.loads(design.read_text()).get("defines", [])))
+    sys.exit(0)
 
 if design.exists():
     files = json.loads(design.read_text())["files"]

@@ -4,7 +4,8 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-source flow/$level/config.tcl
+# the level's settings, or a derivative's (make BINS=128), which source them first
+source [expr {[info exists ::env(LEVEL_CONFIG)] && $::env(LEVEL_CONFIG) ne "" ? $::env(LEVEL_CONFIG) : "flow/$level/config.tcl"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,7 +20,14 @@ foreach macro $macro_masters {
 }
 
 # elaboration
-read_slang --top $top {*}$::env(RTL_FILES)
+# the design's defines select a derivative's setting
+set rtl_defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend rtl_defines -D $define
+  }
+}
+read_slang --top $top {*}$rtl_defines {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # generic synthesis

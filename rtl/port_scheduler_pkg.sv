@@ -1,7 +1,13 @@
 package port_scheduler_pkg;
 
   // sizing
+  // the release's setting is 64 bins a class; SHP_BINS_PER_CLASS names the
+  // derivative's (128), given to every tool by the design's defines
+`ifdef SHP_BINS_PER_CLASS
+  localparam int BINS_PER_CLASS = `SHP_BINS_PER_CLASS;
+`else
   localparam int BINS_PER_CLASS = 64;
+`endif
   localparam int CLASSES = 4;
   localparam int BIN_BITS = $clog2(BINS_PER_CLASS);
   localparam int BIN_ENTRIES = CLASSES * BINS_PER_CLASS;

@@ -1,5 +1,6 @@
 yosys -import
-source flow/upstream_shaper/config.tcl
+set level upstream_shaper
+source [expr {[info exists ::env(LEVEL_CONFIG)] && $::env(LEVEL_CONFIG) ne "" ? $::env(LEVEL_CONFIG) : "flow/$level/config.tcl"}]
 
 # partitions as black boxes
 # The top is synthesized around its hardened partitions. The common script reads the RTL with
