@@ -1,20 +1,33 @@
 #!/usr/bin/env bash
 # Four-state simulation of the top's RTL through both resets, together and alone:
 # every control output must be known from a few cycles into the first reset on.
-# usage: reset_sim.sh, with TOP and FILES to override the design
+# usage: reset_sim.sh, with TOP, FILES and DEFINES to override the design and OUT the folder
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 top=${TOP:-upstream_shaper}
-out=build/reset_sim/$top
+out=${OUT:-${BUILD_ROOT:-build}/reset_sim/$top}
 fail() {
   echo "reset_sim: FAIL, $*"
   exit 1
 }
+# the design's files and defines, of the derivative with BINS=128
+design=designs/upstream_shaper${VARIANT:-}.json
 if [ -z "${FILES:-}" ]; then
-  FILES=$(python3 -c 'import json; print(" ".join(json.load(open("designs/upstream_shaper.json"))["files"]))') \
-    || fail "designs/upstream_shaper.json can't be read"
+  FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design can't be read"
+  if [ -z "${DEFINES+set}" ]; then
+    DEFINES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' "$design") \
+      || fail "$design can't be read"
+  fi
+  if [ -n "${VARIANT:-}" ]; then
+    echo "reset_sim: setting BINS=${BINS:-?}, $design, defines ${DEFINES:-none}"
+  fi
 fi
+slang_defines=
+for define in ${DEFINES:-}; do
+  slang_defines+=" -D $define"
+done
 for file in $FILES; do
   [ -f "$file" ] || fail "no file $file"
 done
@@ -33,7 +46,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
   for lib in "$sram"/lib/RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C.lib; do
     echo "read_liberty -lib $lib"
   done
-  echo "read_slang --top $top $FILES"
+  echo "read_slang --top $top$slang_defines $FILES"
   echo "hierarchy -check -top $top"
   echo "write_verilog -noattr $out/rtl.v"
 } > "$out/elaborate.ys"
