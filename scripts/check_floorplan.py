@@ -5,6 +5,7 @@ usage: check_floorplan.py LEVEL DATABASE
 """
 
 import fnmatch
+import math
 import os
 import pathlib
 import re
@@ -75,6 +76,8 @@ TOP = {
                  "partition_master": "port_scheduler", "group_memory_master": "RM_IHPSG13_2P_256x32_c2_bm_bist",
                  "lockup_latch": "sg13g2_dllrq_1", "scan_chains": "clk_core 4 clk_pon 1"},
 }
+# the partition outline that the figures above are derived from
+RELEASE_PARTITION = (1197.12, 997.92)
 # figures that only the flow gives
 TOP_FLOW = ["macro_halo", "block_halo_x", "block_halo_y", "north_pin_span", "centre_minimum",
             "horizontal_pin_layer", "vertical_pin_layer"]
@@ -99,13 +102,22 @@ def on_grid(value, grid):
     return abs(value / grid - round(value / grid)) < 1e-6
 
 
+def level_config(level):
+    """The level's settings file: make's LEVEL_CONFIG for its own level, else the one that BINS selects."""
+    if os.environ.get("LEVEL") == level and os.environ.get("LEVEL_CONFIG"):
+        return pathlib.Path(os.environ["LEVEL_CONFIG"])
+    bins = os.environ.get("BINS", "64")
+    return pathlib.Path("flow") / level / ("config.tcl" if bins == "64" else f"bins{bins}.tcl")
+
+
 def flow_settings(level, names):
     """Values of the level's flow settings, read by Tcl itself."""
-    config = pathlib.Path("flow") / level / "config.tcl"
+    config = level_config(level)
     if not config.is_file():
         return None
     # the top's config names its views under the build folder
-    script = f"set ::env(BUILD) build/{level}\nsource {config}\n" + "".join(
+    build_root = os.environ.get("BUILD_ROOT", "build")
+    script = f"set ::env(BUILD) {build_root}/{level}\nsource {config}\n" + "".join(
         f"if {{[info exists {name}]}} {{ puts \"{name}=[set {name}]\" }}\n" for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     values = {}
@@ -296,14 +308,21 @@ def check_partition(level, block, report):
 
 def compare_settings(level, targets, report):
     values = flow_settings(level, list(targets))
+    config = level_config(level)
     if values is None:
-        report.add("FAIL", "settings", f"no flow/{level}/config.tcl")
+        report.add("FAIL", "settings", f"no {config}")
         return
     for name, target in targets.items():
         if name not in values:
-            report.add("FAIL", f"settings/{name}", f"not set in flow/{level}/config.tcl")
+            report.add("FAIL", f"settings/{name}", f"not set in {config}")
             continue
-        if isinstance(target, str):
+        if isinstance(target, tuple):
+            # any of the accepted values, an empty one leaving the figure to the flow
+            good = " ".join(values[name].split()) in target
+            if not values[name].strip():
+                values[name] = "empty, so the flow derives it"
+            target = " or ".join(value or "empty" for value in target)
+        elif isinstance(target, str):
             good = values[name].split() == target.split()
         else:
             try:
@@ -317,8 +336,58 @@ def overlaps(box, x1, y1, x2, y2):
     return box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
 
 
+def derive_top(width, height):
+    """The top's outline, partition origins, north channel and centre region from a partition outline,
+    as "Specification", section "Floorplan", subsection "Top" derives them."""
+    margin, channel, south_gap = TOP["settings"]["west_margin"], TOP["channel"], TOP["partition_y"]
+    steps = (height + south_gap + TOP["north_channel"]) / HEIGHT_STEP
+    top_height = round(math.ceil(steps - 1e-6) * HEIGHT_STEP, 2)
+    top_width = round(TOP["aspect"] * top_height, 2)
+    second = margin + width + channel
+    third = top_width - margin - 2 * width - channel
+    return {"outline": (top_width, top_height),
+            "partitions": {"u_port0": (margin, "R0"), "u_port1": (round(second, 2), "R0"),
+                           "u_port2": (round(third, 2), "MY"), "u_port3": (round(third + width + channel, 2), "MY")},
+            "north_channel": round(top_height - south_gap - height, 2),
+            "centre": (round(second + width, 2), round(third - second - width, 2))}
+
+
+def top_targets(report):
+    """The specification's figures of the top, or with a derivative's settings the figures that the same
+    derivation gives from the partition outline that those settings hold."""
+    if not os.environ.get("VARIANT"):
+        return TOP
+    release = derive_top(*RELEASE_PARTITION)
+    if any(release[name] != TOP[name] for name in release):
+        report.add("FAIL", "outline/derivation", f"the release's partition {RELEASE_PARTITION[0]:.2f} x "
+                   f"{RELEASE_PARTITION[1]:.2f} um gives {release}, not the specification's figures")
+        return None
+    config = level_config(TOP["partition_master"])
+    values = flow_settings(TOP["partition_master"], ["die_size"])
+    if values is None:
+        report.add("FAIL", "outline/derivation", f"no {config}, so the top's figures can't be derived")
+        return None
+    try:
+        width, height = (float(value) for value in values.get("die_size", "").split())
+    except ValueError:
+        report.add("FAIL", "outline/derivation", f"die_size in {config} holds no partition outline, "
+                   "so the top's figures can't be derived")
+        return None
+    targets = dict(TOP, **derive_top(width, height))
+    top_width, top_height = targets["outline"]
+    targets["settings"] = dict(TOP["settings"], die_size=("", f"{top_width:.2f} {top_height:.2f}"))
+    origins = ", ".join(f"{x:.2f}" for x, _ in targets["partitions"].values())
+    report.add("PASS", "outline/derivation",
+               f"{top_width:.2f} x {top_height:.2f} um from the partition's {width:.2f} x {height:.2f} um ({config}), "
+               f"partitions at x {origins}, centre at x {targets['centre'][0]:.2f}, {targets['centre'][1]:.2f} um wide; "
+               f"the release's partition gives the specification's figures")
+    return targets
+
+
 def check_top(block, report):
-    targets = TOP
+    targets = top_targets(report)
+    if targets is None:
+        return
     dbu = block.getDbUnitsPerMicron()
     microns = lambda value: value / dbu
     near = lambda value, target, tolerance=0.005: abs(value - target) <= tolerance
@@ -327,7 +396,7 @@ def check_top(block, report):
     flow = flow_settings(TOP_LEVEL, TOP_FLOW) or {}
     missing = [name for name in TOP_FLOW if name not in flow]
     if missing:
-        report.add("FAIL", "settings", f"{', '.join(missing)} not set in flow/{TOP_LEVEL}/config.tcl")
+        report.add("FAIL", "settings", f"{', '.join(missing)} not set in {level_config(TOP_LEVEL)}")
         return
     halo = float(flow["macro_halo"])
     block_halo = (float(flow["block_halo_x"]), float(flow["block_halo_y"]))
@@ -763,6 +832,9 @@ def check(level, database):
         return report
     block = db.getChip().getBlock()
     report = Report()
+    if os.environ.get("VARIANT"):
+        print(f"setting     BINS={os.environ.get('BINS', '?')}, {level}{os.environ['VARIANT']}, settings "
+              f"{level_config(level)}, {database}")
     if level == TOP_LEVEL:
         check_top(block, report)
     else:
