@@ -189,6 +189,8 @@ def main():
             print(f"FAIL check_place: no file {path}")
             sys.exit(1)
 
+    if os.environ.get("VARIANT"):
+        print(f"setting BINS={os.environ.get('BINS', '?')}, variant {os.environ['VARIANT']}, {database}")
     failed = 0
     for index, sdc in enumerate(sdcs):
         problems, counts = run_mode(database, sdc, physical=(index == 0))

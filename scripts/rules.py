@@ -291,6 +291,8 @@ def check(database):
         return str(len(report[f"rule{rule}"]))
 
     print(f"rules {block.getName()} {database}")
+    if os.environ.get("VARIANT"):
+        print(f"setting BINS={os.environ.get('BINS', '?')}, {block.getName()}{os.environ['VARIANT']}")
     print(f"{'rule':<6} {'violations':>10}  figure")
     if share is None:
         print(f"{'1':<6} {'-':>10}  not judged")

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Hold a level to the targets that sign-off does not measure.
 
-usage: targets.py LEVEL, with TARGETS_BUILD to read the databases from elsewhere
+usage: targets.py LEVEL, with TARGETS_BUILD to read the databases from elsewhere and TARGETS_OUT to
+write the timing session's files elsewhere
 """
 
 import os
@@ -23,7 +24,9 @@ CHANNEL_UM = 40.0
 # here across the four copies at the top
 PORT_SKEW_NS = 0.300
 TREE_STAGES = ["6_final", "6_3_global_route", "6_2_cts"]
-BUILD = pathlib.Path(os.environ.get("TARGETS_BUILD", "build"))
+BUILD_ROOT = pathlib.Path(os.environ.get("BUILD_ROOT", "build"))
+BUILD = pathlib.Path(os.environ.get("TARGETS_BUILD", BUILD_ROOT))
+OUT = pathlib.Path(os.environ.get("TARGETS_OUT", BUILD_ROOT / "targets"))
 
 
 def latest(level, stages):
@@ -114,7 +117,7 @@ def port_skew(rows):
     if partition_database is None:
         rows.append(("FAIL", "port_skew", f"needs the partition's clock tree: no {BUILD}/{PARTITION}/6_2_cts.odb or later"))
         return
-    out = pathlib.Path("build/targets")
+    out = OUT
     out.mkdir(parents=True, exist_ok=True)
     netlists = []
     for level, database in ((PARTITION, partition_database), (TOP, top_database)):
@@ -141,7 +144,7 @@ def port_skew(rows):
                              capture_output=True, text=True, timeout=3600)
     (out / "port_skew.log").write_text(session.stdout + session.stderr)
     if session.returncode != 0 or not arrivals.is_file():
-        rows.append(("FAIL", "port_skew", f"the timing session stopped (build/targets/port_skew.log)"))
+        rows.append(("FAIL", "port_skew", f"the timing session stopped ({out}/port_skew.log)"))
         return
     by_clock = {}
     for line in arrivals.read_text().splitlines():
@@ -171,6 +174,9 @@ def main():
         os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", __file__] + sys.argv[1:])
     level = sys.argv[1]
     rows = []
+    if os.environ.get("VARIANT"):
+        rows.append(("INFO", "setting", f"BINS={os.environ.get('BINS', '?')}, {level}{os.environ['VARIANT']}, "
+                                        f"databases in {BUILD}"))
     try:
         utilization(level, rows)
         if level == TOP:
