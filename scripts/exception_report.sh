@@ -7,12 +7,15 @@ cd "$(dirname "$0")/.."
 database=$1
 shift
 level=${LEVEL:-port_scheduler}
-out=${OUT:-build/exceptions}
+out=${OUT:-${BUILD_ROOT:-build}/exceptions}
 modes=("$@")
 if [ ${#modes[@]} -eq 0 ]; then
   modes=(func=constraints/$level.func.sdc shift=constraints/$level.shift.sdc capture=constraints/$level.capture.sdc)
 fi
 mkdir -p "$out"
+if [ -n "${VARIANT:-}" ]; then
+  echo "exception_report: setting BINS=${BINS:-?}, $level$VARIANT, $database"
+fi
 if [ ! -f "$database" ]; then
   echo "exception_report: FAIL, no file $database"
   exit 1

@@ -2,8 +2,9 @@
 # Flat timing of the top with every partition copy linked in, in each mode, setup at
 # the slow corner and hold at both. Inputs are sign-off's final netlist and parasitics
 # of each level (build/signoff/LEVEL/layout/final.v, and parasitics/CORNER.spef named
-# after the kit's corner). Where one is missing, the flow's latest database and SPEF
-# stand in, the figures are still printed, and the run fails.
+# after the kit's corner), with BINS=128 those of build/128/signoff/LEVEL_128. Where one
+# is missing, the flow's latest database and SPEF stand in, the figures are still
+# printed, and the run fails.
 # usage: flat_timing.sh, with SIGNOFF_DIR and FLOW_DIR to read the inputs from elsewhere
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -11,16 +12,18 @@ cd "$(dirname "$0")/.."
 top=upstream_shaper
 partition=port_scheduler
 instances="u_port0 u_port1 u_port2 u_port3"
-signoff_dir=${SIGNOFF_DIR:-build/signoff}
-flow_dir=${FLOW_DIR:-build}
-out=${OUT:-build/flat_timing}
+build_root=${BUILD_ROOT:-build}
+variant=${VARIANT:-}
+signoff_dir=${SIGNOFF_DIR:-$build_root/signoff}
+flow_dir=${FLOW_DIR:-$build_root}
+out=${OUT:-$build_root/flat_timing}
 rm -rf "$out"
 mkdir -p "$out"
 missing=()
 
 # netlist of a level: sign-off's, else written from the flow's latest database
 netlist() {
-  local level=$1 final=$signoff_dir/$1/layout/final.v stage
+  local level=$1 final=$signoff_dir/$1$variant/layout/final.v stage
   if [ -f "$final" ]; then
     echo "$final"
     return
@@ -48,7 +51,7 @@ corner_name() {
 
 # parasitics of a level and corner: sign-off's, else the flow's one extraction
 parasitics() {
-  local level=$1 corner=$2 spef=$signoff_dir/$1/parasitics/$(corner_name $2).spef
+  local level=$1 corner=$2 spef=$signoff_dir/$1$variant/parasitics/$(corner_name $2).spef
   if [ -f "$spef" ]; then
     echo "$spef"
     return
@@ -61,18 +64,21 @@ parasitics() {
 }
 
 : > "$out/inputs.txt"
+if [ -n "$variant" ]; then
+  echo "flat_timing: setting BINS=${BINS:-?}, sign-off of $top$variant and $partition$variant in $signoff_dir"
+fi
 top_netlist=$(netlist $top) || { echo "flat_timing: FAIL, no netlist of $top in $signoff_dir or $flow_dir"; exit 1; }
 partition_netlist=$(netlist $partition) \
   || { echo "flat_timing: FAIL, no netlist of $partition in $signoff_dir or $flow_dir"; exit 1; }
 # command substitution runs in a subshell, so the lists are taken again here
 missing=()
-[ -f "$signoff_dir/$top/layout/final.v" ] || missing+=("$signoff_dir/$top/layout/final.v")
-[ -f "$signoff_dir/$partition/layout/final.v" ] || missing+=("$signoff_dir/$partition/layout/final.v")
+[ -f "$signoff_dir/$top$variant/layout/final.v" ] || missing+=("$signoff_dir/$top$variant/layout/final.v")
+[ -f "$signoff_dir/$partition$variant/layout/final.v" ] || missing+=("$signoff_dir/$partition$variant/layout/final.v")
 export TOP_SPEF_SLOW PARTITION_SPEF_SLOW TOP_SPEF_FAST PARTITION_SPEF_FAST
 for corner in slow fast; do
   for level in $top $partition; do
     spef=$(parasitics $level $corner)
-    spef_file=$signoff_dir/$level/parasitics/$(corner_name $corner).spef
+    spef_file=$signoff_dir/$level$variant/parasitics/$(corner_name $corner).spef
     [ -f "$spef_file" ] || missing+=("$spef_file")
     name=$([ $level = $top ] && echo TOP || echo PARTITION)_SPEF_${corner^^}
     printf -v "$name" '%s' "$spef"
