@@ -1,10 +1,11 @@
 # hand-off views
 # each level's views go to HANDOFF/LEVEL from its routed database and are read
 # back once. the top's timing model takes the partition's, so the partition
-# comes first. keep to make -j2 at most: the top's sessions take several GB
-PARTITION_BUILD ?= build/port_scheduler
-TOP_BUILD ?= build/upstream_shaper
-HANDOFF ?= build/handoff
+# comes first. keep to make -j2 at most: the top's sessions take several GB.
+# with BINS=128 the derivative's views go to build/128/handoff
+PARTITION_BUILD ?= $(BUILD_ROOT)/port_scheduler
+TOP_BUILD ?= $(BUILD_ROOT)/upstream_shaper
+HANDOFF ?= $(BUILD_ROOT)/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture

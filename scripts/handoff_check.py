@@ -483,6 +483,8 @@ def main():
                                                    "rules.txt")]
     expected += [f"{level}_{corner}.lib" for corner in CORNERS] + [f"{level}.{mode}.sdc" for mode in MODES]
     result = Result()
+    if os.environ.get("VARIANT"):
+        print(f"INFO  {'setting':<24} BINS={os.environ.get('BINS', '?')}, {level}{os.environ['VARIANT']}, views in {views}")
     if "files" in sections:
         check_files(level, views, result, expected)
     steps = {"lef": lambda: check_lef(level, views, result, work),
