@@ -6,13 +6,17 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 level=${1:?usage: scan_shift.sh LEVEL}
-build=build/$level
-out=${OUT:-build/scan_shift/$level}
+build_root=${BUILD_ROOT:-build}
+build=$build_root/$level
+out=${OUT:-$build_root/scan_shift/$level}
 chains=${CHAINS:-$build/reports/scan_chains.tsv}
 fail() {
   echo "scan_shift: FAIL, $*"
   exit 1
 }
+if [ -n "${VARIANT:-}" ]; then
+  echo "scan_shift: setting BINS=${BINS:-?}, $level$VARIANT, build folder $build_root"
+fi
 
 # latest database that holds the chains
 database=${DATABASE:-}
@@ -40,8 +44,8 @@ netlists=("$out/netlist.v")
 while read -r block; do
   block_database=
   for stage in 6_final 6_3_global_route 6_2_cts 6_1_stitch; do
-    if [ -f "build/$block/$stage.odb" ]; then
-      block_database=build/$block/$stage.odb
+    if [ -f "$build_root/$block/$stage.odb" ]; then
+      block_database=$build_root/$block/$stage.odb
       break
     fi
   done
