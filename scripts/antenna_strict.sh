@@ -6,9 +6,10 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 level=${1:?usage: antenna_strict.sh LEVEL [GDS]}
-gds=${2:-build/$level/6_final.gds}
-out=${OUT:-build/$level/antenna_strict}
-report=${REPORT:-build/$level/reports/antenna_strict.txt}
+build_root=${BUILD_ROOT:-build}
+gds=${2:-$build_root/$level/6_final.gds}
+out=${OUT:-$build_root/$level/antenna_strict}
+report=${REPORT:-$build_root/$level/reports/antenna_strict.txt}
 rule_decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 kit_deck=${KIT_DECK:-$rule_decks/antenna.drc}
 threads=${THREADS:-4}
@@ -19,6 +20,9 @@ fail() {
   echo "ANTENNA FAIL $*" | tee -a "$report"
   exit 1
 }
+if [ -n "${VARIANT:-}" ]; then
+  echo "antenna_strict: setting BINS=${BINS:-?}, $level$VARIANT, build folder $build_root" | tee -a "$report"
+fi
 
 [ -f "$gds" ] || fail "no file $gds"
 [ -f "$kit_deck" ] || fail "no kit deck $kit_deck"
