@@ -36,7 +36,7 @@ level_script = $(wildcard flow/$(LEVEL)/$(1).tcl)
 # every settings file that the level reads
 LEVEL_SETTINGS := $(sort flow/$(LEVEL)/config.tcl $(LEVEL_CONFIG))
 SYNTH_SCRIPT := $(or $(call level_script,synth),flow/synth.tcl)
-SDC ?= $(or $(wildcard constraints/$(LEVEL).flow.sdc),constraints/$(LEVEL).func.sdc)
+SDC ?= $(or $(wildcard constraints/$(LEVEL)$(VARIANT).flow.sdc),$(wildcard constraints/$(LEVEL).flow.sdc),constraints/$(LEVEL).func.sdc)
 
 export LEVEL THREADS BUILD RTL_FILES SDC LEVEL_CONFIG RTL_DEFINES BINS BUILD_ROOT VARIANT
 export TMPDIR := /tmp

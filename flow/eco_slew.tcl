@@ -49,6 +49,25 @@ foreach line [split $violators "\n"] {
   }
 }
 
+# a setting may add the pins over Liberty's capacitance limit
+if {[info exists eco_capacitance] && $eco_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  foreach line [split $violators "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set objects [get_pins -quiet $name]
+      if {[llength $objects] == 0} {
+        set objects [get_ports -quiet $name]
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
+      if {$net ne "NULL" && [lsearch -exact $slew_nets $net] < 0} {
+        lappend slew_nets $net
+      }
+    }
+  }
+}
+
 set touched {}
 set count 0
 if {[llength $slew_nets] > 0} {

@@ -7,3 +7,14 @@ source flow/upstream_shaper/config.tcl
 # height with the south gap and north channel, rounded up to the 15.12 um
 # step, and 6:1 around four partitions in a row. empty would derive it again
 set die_size {7348.32 1224.72}
+
+# clock tree
+# a register near its driver on a long mid-level net gets a buffer of its
+# own. the first pass left shaper_rsp_valid[3]_reg on a branch net whose loads
+# span 1.3 mm, at 192 ps of clock pin slew at the typical corner
+set register_net_span 600.0
+
+# finish
+# the slew ECO also takes pins over Liberty's capacitance limit. the first
+# pass left a repeater at 305.9 fF against its 300 fF
+set eco_capacitance 1

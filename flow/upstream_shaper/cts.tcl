@@ -205,10 +205,31 @@ proc mean_register_arrival {port} {
 # far registers
 # the tree builder can hang a register on a mid-level net whose other loads
 # lie half a millimetre or more away, and the long wire then slews past the
-# clock pin limit. such registers get a buffer of their own among them
+# clock pin limit. such registers get a buffer of their own among them. a
+# setting may also give one to a register near its driver on a net whose
+# loads span more than register_net_span um
+proc net_span {net} {
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+
 proc isolate_far_registers {reach} {
   set block [ord::get_db_block]
   set limit [$block micronsToDbu $reach]
+  set span_limit 0
+  if {[info exists ::register_net_span]} {
+    set span_limit [$block micronsToDbu $::register_net_span]
+  }
   set inserted 0
   set far {}
   foreach inst [$block getInsts] {
@@ -236,6 +257,8 @@ proc isolate_far_registers {reach} {
     lassign [$clock_pin getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       dict lappend far "[$net getName] [expr {$x < $driver_x ? "west" : "east"}]" [list $x $y [$clock_pin getName]]
+    } elseif {$span_limit > 0 && [net_span $net] > $span_limit} {
+      dict lappend far "[$net getName] near" [list $x $y [$clock_pin getName]]
     }
   }
 
