@@ -104,8 +104,8 @@ partition came out half as large again as its estimate at 64 bins, the smallest 
 scan, tie cells, the clock tree and hold and slew repair add about 3,400 cells to the synthesized netlist. The block
 therefore exceeds its estimate by the same share.
 
-The partition is one hardened block. ``BINS_PER_CLASS`` is therefore set in the partition's package and never
-overridden at the top.
+The partition is one hardened block. ``BINS_PER_CLASS`` is therefore set in the partition's package, from the same
+define at both levels of a setting, and never overridden at the top.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +257,16 @@ once the pipelines and the in-flight buffer are empty. Writes to the bin and nex
 Bins per class
 ~~~~~~~~~~~~~~
 
-``BINS_PER_CLASS`` is 64, so a bin covers 2\ :sup:`10` cycles of deadline (``S`` = 10, 8.7 us) and the bins of a
-class still span 65,536 cycles. The occupancy bitmap, its find-first and its masks scale with the bin count, and
-the throughput does not. Synthesis of the partition gives:
+Release 1.0 has 64 bins a class, so a bin covers 2\ :sup:`10` cycles of deadline (``S`` = 10, 8.7 us) and the bins
+of a class span 65,536 cycles. The derivative of release 1.1 has the plan's 128 bins (``S`` = 9, 4.4 us), at which
+the occupancy bitmap is 512 bits and every class gets twice the deadline resolution. The occupancy bitmap, its
+find-first and its masks scale with the bin count, and the throughput does not.
+
+One RTL serves both settings. The package takes ``BINS_PER_CLASS`` from the define ``SHP_BINS_PER_CLASS`` when it is
+given and is 64 otherwise. The derivative's design files (``designs/port_scheduler_128.json`` and
+``designs/upstream_shaper_128.json``) give it to every tool, and ``make BINS=128`` builds the derivative into
+``build/128/`` with the settings of ``flow/LEVEL/bins128.tcl``, which read the release's and then change the outline.
+Synthesis of the partition at commit e010476 gives:
 
 .. list-table::
    :header-rows: 1
@@ -269,18 +276,20 @@ the throughput does not. Synthesis of the partition gives:
      - Cells
      - Without ABC buffers
      - Flops
-   * - 128
+   * - 128 (release 1.1)
      - 9
-     - 27,636
-     - 25,213
-     - 4,064
-   * - 64
+     - 28,210
+     - 25,717
+     - 4,286
+   * - 64 (release 1.0)
      - 10
-     - 21,549
-     - 19,655
-     - 3,277
+     - 21,881
+     - 19,900
+     - 3,489
 
-64 comes nearest the specification's estimate of about 17,000 instances for a partition, so it is the setting.
+64 comes nearest the estimate of about 17,000 instances for a partition, so release 1.0 uses it. The synthesized
+netlists of release 1.0 at both levels are the same file at its commit 9518c49 and at e010476, where the define
+was added.
 
 Top ``upstream_shaper``
 -----------------------
@@ -663,6 +672,13 @@ The longest run, from an end partition's notch to the shaper, is 2.8 to 3.1 mm. 
 wire that is 0.84 to 1.55 ns. The top's margin also covers the clock arrival difference between a partition's
 registers and the top's, which the clock plan below keeps small. The same figures hold in the other direction.
 
+At 128 bins the end partitions lie further from the group shaper. The centre of the centre region moves 226.80 um
+east (from 3,447.36 to 3,674.16 um) and the east edge of ``u_port0``'s north-east notch 90.72 um (to 1,343.04 um), so
+the run from an end partition's notch grows by 0.14 to 0.23 mm to 2.9 to 3.3 mm. At the same 0.53 ns/mm, derated,
+3.3 mm takes 1.75 ns and leaves the top 3.60 ns of its 5.35 ns. The partition's own share does not change, since its
+registers stay beside its pins. The split therefore stays at 70% of the period for the top and 30% for the partition
+at both settings, and the derivative's partition configuration keeps the release's port budgets.
+
 Framer and configuration links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -827,6 +843,31 @@ estimates.
    * - static IR drop at 1.08 V
      - 0.37% on VDD and 0.34% on VSS, against 1.5%
 
+The derivative's outline follows the same rule from its own synthesis at commit e010476: 457,280 um\ :sup:`2` of
+cells at scan-flop size, without the ABC buffers. Its settings hold the outline at 1,287.84 x 1,073.52 um. The
+memories and their places are those of the release, so the memory table and the halos above hold for both. The
+logic band and both notches are 90.72 um wider, so the north-east notch is 473.76 um wide and the south-east notch
+315.84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at 128 bins
+     - Size (um)
+     - Core (um)
+     - Rows free of memories and halos (um\ :sup:`2`)
+     - Utilization
+   * - chosen, 71 steps of 15.12 um
+     - 1,287.84 x 1,073.52
+     - 1,278.24 x 1,065.96
+     - 967,202
+     - 47.3%
+   * - one step smaller
+     - 1,270.08 x 1,058.40
+     - 1,260.48 x 1,050.84
+     - 929,212
+     - 49.2%
+
 .. list-table::
    :header-rows: 1
 
@@ -899,6 +940,36 @@ under each partition for the 76 framer port buffers.
    * - east margin
      - 6,834.72
      - 5,637.60 + 1,197.12, then 60.00 to 6,894.72
+
+At 128 bins the same rules give a top of 7,348.32 x 1,224.72 um: 30.24 + 1,073.52 + 120.96 = 1,224.72 um, exactly
+81 steps, and six times that. The channels, margins, south gap and north channel are those of the release, and the
+centre region is 1,997.28 um wide. The group memories sit at x = 2,951.04 and 3,694.08 um, which leaves about 276 um
+at each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object at 128 bins
+     - x origin (um)
+     - Derivation
+   * - ``u_port0``
+     - 60.00
+     - west margin
+   * - ``u_port1``
+     - 1,387.68
+     - 60.00 + 1,287.84 + 39.84
+   * - centre region
+     - 2,675.52
+     - 1,387.68 + 1,287.84
+   * - ``u_port2``
+     - 4,672.80
+     - 7,348.32 - 60.00 - 2 x 1,287.84 - 39.84
+   * - ``u_port3``
+     - 6,000.48
+     - 4,672.80 + 1,287.84 + 39.84
+   * - east margin
+     - 7,288.32
+     - 6,000.48 + 1,287.84, then 60.00 to 7,348.32
 
 The channels are 39.84 um (83 tracks of 0.48 um) rather than 40 um, so that all origins lie on the site and track
 grid. The partition height and the 30.24 um offset are multiples of 1.68 um, so the partitions' reserved Metal5
