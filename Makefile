@@ -63,7 +63,10 @@ gds: $(BUILD)/6_final.gds
 # from placement on reads their Liberty views
 BLOCK_LEFS_upstream_shaper = $(BUILD)/views/port_scheduler.lef
 BLOCK_LIBS_upstream_shaper = $(BUILD)/views/port_scheduler_slow.lib $(BUILD)/views/port_scheduler_fast.lib
+# and its stitching extends every chain through their chains
+BLOCK_CHAINS_upstream_shaper = $(BUILD_ROOT)/port_scheduler/reports/scan_chains.tsv
 BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
+BLOCK_CHAINS := $(BLOCK_CHAINS_$(LEVEL))
 BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 
 # stamps
@@ -85,7 +88,8 @@ $(STAMPS)/place: $(BUILD)/4_pdn.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/place.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,place) $(BLOCK_LIBS)
 
 $(STAMPS)/stitch: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,stitch) $(BLOCK_LIBS)
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/stitch.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,stitch) $(BLOCK_LIBS) \
+	  $(BLOCK_CHAINS)
 
 $(STAMPS)/cts: $(BUILD)/6_1_stitch.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/cts.tcl flow/picture.py $(LEVEL_SETTINGS) $(call level_script,cts) $(BLOCK_LIBS)

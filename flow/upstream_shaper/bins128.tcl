@@ -2,6 +2,9 @@
 # then what differs
 source flow/upstream_shaper/config.tcl
 
+# partition views and scan report
+set partition_build build/128/$partition_master
+
 # floorplan
 # outline derived from the 128-bin partition (1,287.84 x 1,073.52 um): its
 # height with the south gap and north channel, rounded up to the 15.12 um
