@@ -528,4 +528,289 @@ package shaper_model_pkg;
     endfunction
   endclass
 
+  // framer and ONU of one port, for the flows that a run hands to them
+  localparam longint FRAMER_NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int FRAMER_LAG = 6;
+  localparam int FRAMER_RELAXED_LAG = 10;
+  localparam int FRAMER_REPORT_DELAY = 24;
+  localparam int FRAMER_REPORT_MARGIN = 97;
+  localparam int FRAMER_FRAMES = 64;
+
+  // The ONU receives quanta, builds a report of its whole queue at the end of every frame, before it uses
+  // that frame's grants, and uses each grant at the end of the frame that it is placed in. Every report
+  // therefore counts the grants of its own frame as queued, the worst case that "Interface" allows. The
+  // framer transfers each report 24 cycles into the next frame, holds each grant until the frame that its
+  // field names, and performs the duties of "Interface", sections "Report wait", "Grant delivery" and
+  // "Relock", each of which a run can leave out. Frames are counted here by the framer's pulses.
+  class framer_model;
+    shaper_model model;
+    int port;
+    bit report_wait;
+    bit grant_delivery;
+    bit relock_grants;
+    bit relock_reports;
+
+    bit active;
+    int frame;
+    bit numbered;
+    int pulse;
+    int relock_pulse;
+    int relaxed_until;
+    longint next_pulse;
+    bit next_relock;
+
+    int flows [$];
+    bit member [FLOWS];
+    int queue [FLOWS];
+    int unused [FLOWS];
+    int arrived [FLOWS];
+    int placed [FLOWS];
+    int arrived_in [FLOWS][FRAMER_FRAMES];
+    int report_delay [FLOWS];
+    bit twice_failed [FLOWS];
+    bit lag_failed [FLOWS];
+    int fields [FLOWS][$];
+    int late_grants [FLOWS];
+    int dropped_grants [FLOWS];
+    int discarded_grants [FLOWS];
+    int dropped_reports [FLOWS];
+
+    int held_flow [$];
+    int held_size [$];
+    int held_target [$];
+    int placed_flow [$];
+    int placed_size [$];
+
+    logic [31:0] pending_word [$];
+    int pending_received [$];
+    int pending_frame [$];
+    longint pending_time [$];
+
+    function new(shaper_model handle, int index);
+      model = handle;
+      port = index;
+      report_wait = 1;
+      grant_delivery = 1;
+      relock_grants = 1;
+      relock_reports = 1;
+      active = 0;
+      foreach (member[f])
+        member[f] = 0;
+    endfunction
+
+    // current is the port's number of the frame in progress
+    function void start(int current);
+      active = 1;
+      frame = current;
+      numbered = 1;
+      pulse = 0;
+      relock_pulse = -FRAMER_FRAMES;
+      relaxed_until = 0;
+      next_pulse = FRAMER_NEVER;
+      next_relock = 0;
+    endfunction
+
+    function void add_flow(int flow);
+      flows.push_back(flow);
+      member[flow] = 1;
+      queue[flow] = 0;
+      unused[flow] = 0;
+      arrived[flow] = 0;
+      placed[flow] = 0;
+      report_delay[flow] = 0;
+      twice_failed[flow] = 0;
+      lag_failed[flow] = 0;
+      late_grants[flow] = 0;
+      dropped_grants[flow] = 0;
+      discarded_grants[flow] = 0;
+      dropped_reports[flow] = 0;
+      fields[flow].delete();
+      for (int k = 0; k < FRAMER_FRAMES; k++)
+        arrived_in[flow][k] = 0;
+    endfunction
+
+    function void arrive(int flow, int quanta);
+      queue[flow] += quanta;
+      arrived[flow] += quanta;
+      if (pulse < FRAMER_FRAMES)
+        arrived_in[flow][pulse] += quanta;
+    endfunction
+
+    // a report received in frame received may still go on the link at cycle t
+    function bit expired(int received, longint t);
+      bit late;
+      late = 0;
+      if (relock_reports && (received < relock_pulse || (next_relock && next_pulse - t < FRAMER_REPORT_MARGIN)))
+        late = 1;
+      if (report_wait && (pulse >= received + 2 || (pulse == received + 1 && next_pulse - t < FRAMER_REPORT_MARGIN)))
+        late = 1;
+      return late;
+    endfunction
+
+    function void drop_report(logic [31:0] word);
+      if (member[word[8:0]])
+        dropped_reports[word[8:0]]++;
+    endfunction
+
+    // the next report due for the link at cycle t, after dropping those whose time has passed
+    function bit due(longint t, output logic [31:0] word, output int received);
+      int i;
+      i = 0;
+      while (i < pending_word.size()) begin
+        if (expired(pending_received[i], t)) begin
+          drop_report(pending_word[i]);
+          pending_word.delete(i);
+          pending_received.delete(i);
+          pending_frame.delete(i);
+          pending_time.delete(i);
+        end else if (pending_time[i] <= t) begin
+          word = pending_word[i];
+          received = pending_received[i];
+          pending_word.delete(i);
+          pending_received.delete(i);
+          pending_frame.delete(i);
+          pending_time.delete(i);
+          return 1;
+        end else begin
+          i++;
+        end
+      end
+      return 0;
+    endfunction
+
+    // the framer's pulse at cycle t ends a frame and starts the next
+    function void frame_start(longint t, bit relock);
+      int required;
+      int allowed;
+      int index;
+
+      // reports of the frame that ends, then the use of its grants
+      foreach (flows[i]) begin
+        int flow;
+        int reported;
+        flow = flows[i];
+        reported = (queue[flow] > BACKLOG_MAX) ? BACKLOG_MAX : (queue[flow] < 0) ? 0 : queue[flow];
+        pending_word.push_back(report_word(flow, reported));
+        pending_received.push_back(pulse);
+        pending_frame.push_back(pulse + 1 + report_delay[flow]);
+        pending_time.push_back(FRAMER_NEVER);
+      end
+      foreach (placed_flow[i]) begin
+        queue[placed_flow[i]] -= placed_size[i];
+        unused[placed_flow[i]] -= placed_size[i];
+      end
+      placed_flow.delete();
+      placed_size.delete();
+
+      // a relock discards the grants held for later frames, and the numbering is taken from the next grant
+      if (relock) begin
+        relock_pulse = pulse + 1;
+        relaxed_until = pulse + 1 + FRAMER_RELAXED_LAG;
+        if (relock_grants) begin
+          foreach (held_flow[i])
+            discarded_grants[held_flow[i]]++;
+          held_flow.delete();
+          held_size.delete();
+          held_target.delete();
+          numbered = 0;
+        end
+      end
+      pulse++;
+      frame = frame_add(frame, 1);
+
+      // grants for the new frame are given to the ONU
+      index = 0;
+      while (index < held_flow.size()) begin
+        int i;
+        i = index;
+        if (held_target[i] == frame) begin
+          int flow;
+          flow = held_flow[i];
+          if (!twice_failed[flow] && unused[flow] + held_size[i] > queue[flow]) begin
+            twice_failed[flow] = 1;
+            model.fail(t, $sformatf("framer %0d flow %0d: grant of %0d placed in frame %0d while the ONU holds %0d quanta and %0d of unused grants, so a quantum is granted twice",
+                                    port, flow, held_size[i], frame, queue[flow], unused[flow]));
+          end
+          unused[flow] += held_size[i];
+          placed[flow] += held_size[i];
+          placed_flow.push_back(flow);
+          placed_size.push_back(held_size[i]);
+          held_flow.delete(i);
+          held_size.delete(i);
+          held_target.delete(i);
+        end else begin
+          index++;
+        end
+      end
+      foreach (pending_frame[i])
+        if (pending_frame[i] == pulse)
+          pending_time[i] = t + FRAMER_REPORT_DELAY;
+
+      // every quantum placed within six frames of its arrival, ten after a relock or a core reset
+      allowed = (pulse < relaxed_until) ? FRAMER_RELAXED_LAG : FRAMER_LAG;
+      foreach (flows[i]) begin
+        int flow;
+        flow = flows[i];
+        required = 0;
+        for (int k = 0; k <= pulse - allowed && k < FRAMER_FRAMES; k++)
+          required += arrived_in[flow][k];
+        model.checks++;
+        if (!lag_failed[flow] && placed[flow] < required) begin
+          lag_failed[flow] = 1;
+          model.fail(t, $sformatf("framer %0d flow %0d: %0d quanta placed by frame %0d, %0d arrived %0d or more frames before",
+                                  port, flow, placed[flow], frame, required, allowed));
+        end
+      end
+    endfunction
+
+    // a grant taken from the link at cycle t
+    function void grant(logic [39:0] word, longint t);
+      int flow;
+      int size;
+      int field;
+      int ahead;
+      flow = word[8:0];
+      size = word[30:20];
+      field = word[39:31];
+      if (!member[flow])
+        return;
+      fields[flow].push_back(field);
+      if (!numbered) begin
+        frame = frame_add(field, -1);
+        numbered = 1;
+      end
+      ahead = frame_add(field, -frame);
+      if (ahead == 0 || ahead >= FRAME_NUMBERS / 2) begin
+        late_grants[flow]++;
+        if (grant_delivery) begin
+          dropped_grants[flow]++;
+          return;
+        end
+        field = frame_add(frame, 1);
+      end
+      held_flow.push_back(flow);
+      held_size.push_back(size);
+      held_target.push_back(field);
+    endfunction
+
+    // the framer numbers its frames as the port does, after a time without pulses
+    function void resync(int current);
+      frame = current;
+      numbered = 1;
+    endfunction
+
+    // a core reset restarts the port's numbering, which the framer takes from the next grant
+    function void core_reset();
+      numbered = 0;
+      relaxed_until = pulse + 1 + FRAMER_RELAXED_LAG;
+    endfunction
+
+    // every quantum that arrived has been placed once, and the ONU has sent it
+    function void settled(longint t, int flow);
+      model.check(placed[flow] == arrived[flow] && queue[flow] == 0 && unused[flow] == 0, t,
+                  $sformatf("framer %0d flow %0d: %0d quanta arrived, %0d placed, %0d still queued at the ONU",
+                            port, flow, arrived[flow], placed[flow], queue[flow]));
+    endfunction
+  endclass
+
 endpackage

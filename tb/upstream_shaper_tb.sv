@@ -406,7 +406,18 @@ module upstream_shaper_tb;
   bit link_quiet;
   bit link_reset;
   bit sync_request;
+  bit sync_relock;
   longint sync_sampled_pon;
+
+  // framers with their duties, for the flows that a run hands to them
+  framer_model framer [PORTS];
+  int report_received [PORTS][$];
+  int intake_drops [PORTS];
+  logic [31:0] ready_word [PORTS];
+  bit ready_word_pending [PORTS];
+  longint ready_seen_pon [PORTS];
+  longint framer_next_pulse;
+  bit framer_next_relock;
 
   // per-frame statistics for the workload figure and the clipping check
   longint frame_first [PORTS][FRAME_NUMBERS];
@@ -455,6 +466,9 @@ module upstream_shaper_tb;
       grant_forbid_from[p] = NEVER;
       grant_forbid_until[p] = 0;
       report_closed[p] = 0;
+      intake_drops[p] = 0;
+      ready_word_pending[p] = 0;
+      ready_seen_pon[p] = -1;
       for (int f = 0; f < FLOWS; f++) begin
         report_accept_time[p][f] = -1;
         latency_grant_time[p][f] = -1;
@@ -466,7 +480,10 @@ module upstream_shaper_tb;
     link_quiet = 0;
     link_reset = 0;
     sync_request = 0;
+    sync_relock = 0;
     sync_sampled_pon = -1;
+    framer_next_pulse = 0;
+    framer_next_relock = 0;
     pon_frame_sync = 0;
     latency_active = 0;
     latency_worst = 0;
@@ -497,6 +514,8 @@ module upstream_shaper_tb;
     reports_accepted[p]++;
 
     // the word that the intake drops when ready rises counts as never sent
+    if (model.drop_next[p])
+      intake_drops[p]++;
     if (!model.drop_next[p]) begin
       report_accept_time[p][flow] = core_cycle;
       report_accept_real[p][flow] = $realtime;
@@ -537,6 +556,8 @@ module upstream_shaper_tb;
       clip_remaining[p][flow] -= size;
     end
     model.grant(p, word, core_cycle, decided);
+    if (framer[p].active)
+      framer[p].grant(word, core_cycle);
     steady_grant(p, flow, frame, size);
     grants_seen[p]++;
     quanta_seen[p] += size;
@@ -576,6 +597,12 @@ module upstream_shaper_tb;
         if (!report_ready_before[p] && report_valid_before[p])
           model.ready_restored(p);
         ready_wait[p] = 0;
+        ready_seen_pon[p] = pon_cycle;
+        if (ready_word_pending[p]) begin
+          report_queue[p].push_back(ready_word[p]);
+          report_received[p].push_back(-1);
+          ready_word_pending[p] = 0;
+        end
       end
       report_valid_before[p] = report_valid[p];
       report_ready_before[p] = report_ready[p];
@@ -583,8 +610,23 @@ module upstream_shaper_tb;
       if (accepted) begin
         take_report(p, report_data[p]);
         void'(report_queue[p].pop_front());
+        void'(report_received[p].pop_front());
+      end
+      if (framer[p].active) begin
+        logic [31:0] word;
+        int received;
+        while (framer[p].due(core_cycle, word, received)) begin
+          report_queue[p].push_back(word);
+          report_received[p].push_back(received);
+        end
       end
       if (!report_valid[p] || accepted) begin
+        // a report that the framer can no longer transfer in time is dropped before it goes on the link
+        while (framer[p].active && report_queue[p].size() > 0 && report_received[p][0] >= 0 &&
+               framer[p].expired(report_received[p][0], core_cycle)) begin
+          framer[p].drop_report(report_queue[p].pop_front());
+          void'(report_received[p].pop_front());
+        end
         if (report_queue[p].size() > 0 && $urandom_range(99) >= report_gap_pct[p]) begin
           report_valid[p] <= 1;
           report_data[p] <= report_queue[p][0];
@@ -625,8 +667,15 @@ module upstream_shaper_tb;
     if (sync_request) begin
       pon_frame_sync <= 1;
       model.clock.sync(core_cycle);
+      for (int p = 0; p < PORTS; p++)
+        if (framer[p].active) begin
+          framer[p].frame_start(core_cycle, sync_relock);
+          framer[p].next_pulse = framer_next_pulse;
+          framer[p].next_relock = framer_next_relock;
+        end
       sync_sampled_pon = pon_cycle + 2;
       sync_request = 0;
+      sync_relock = 0;
     end else begin
       pon_frame_sync <= 0;
     end
@@ -650,6 +699,7 @@ module upstream_shaper_tb;
 
   function automatic void send_report(int p, int flow, int backlog);
     report_queue[p].push_back(report_word(flow, backlog));
+    report_received[p].push_back(-1);
   endfunction
 
   task automatic wait_reports_sent(longint timeout = 50000);
@@ -1539,14 +1589,19 @@ module upstream_shaper_tb;
     for (int p = 0; p < PORTS; p++)
       check(grants_seen[p] > 50, $sformatf("port %0d not busy before the framer reset", p));
 
-    // reset the framer side alone, with a report waiting for the first ready cycle
+    // reset the framer side alone, with a report waiting for the first ready cycle on ports 0 and 1, and
+    // on ports 2 and 3 the link idle and a report presented in the first cycle that ready is seen high
     @(negedge clk_pon);
     rst_pon_n = 0;
     link_reset = 1;
     pon_wait(4);
     link_quiet = 1;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < 2; p++)
       send_report(p, 100 + p, 5);
+    for (int p = 2; p < PORTS; p++) begin
+      ready_word[p] = report_word(100 + p, 5);
+      ready_word_pending[p] = 1;
+    end
     id_during = cfg_post_read(0, TABLE_PORT, REG_TAU, STATUS_DONE);
     pon_wait(12);
     @(negedge clk_pon);
@@ -1564,13 +1619,17 @@ module upstream_shaper_tb;
     // the word held through the reset is dropped, and a report whose valid rises after ready is taken
     for (int p = 0; p < PORTS; p++) begin
       flows = '{100 + p};
-      expected = '{0};
-      reach_quanta(p, flows, expected, 0);
+      expected = '{p < 2 ? 0 : 5};
+      reach_quanta(p, flows, expected, p < 2 ? 0 : 400);
     end
     settle_quanta(400);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 2; p < PORTS; p++)
+      check(ready_seen_pon[p] >= 0 && report_accept_pon[p][100 + p] == ready_seen_pon[p] + 2,
+            $sformatf("port %0d: report presented when ready was seen at framer cycle %0d taken at %0d", p,
+                      ready_seen_pon[p], report_accept_pon[p][100 + p]));
+    for (int p = 0; p < 2; p++)
       send_report(p, 100 + p, 5);
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < 2; p++) begin
       flows = '{100 + p};
       expected = '{5};
       expect_quanta(p, flows, expected, 4000, 0);
@@ -2219,40 +2278,22 @@ module upstream_shaper_tb;
                                          p, from_slot, to_slot, counted, reported));
   endtask
 
-  // the flows of ports 2 and 3 report into a group that defers every candidate, with no defer delay, so each
-  // keeps returning to the bin of now; both ports are then stopped with every flow in a bin
-  task automatic collect_flows(output longint chain_first [CLASSES], output longint chain_last,
-                               output longint walk_first [CLASSES]);
+  // the flows of a port report into a group that defers every candidate, with no defer delay, so each keeps
+  // returning to the bin of now; the port is then stopped with every flow in a bin
+  task automatic collect_flows(int p, int members [$], output longint first_slot [CLASSES], output longint to_slot);
     longint from_slot;
-    longint walk_last;
-    int bin_count;
-    bin_count = bins_per_class();
     from_slot = (core_cycle - model.origin) >> model.bin_shift;
-    for (int p = CHAIN_PORT; p <= WALK_PORT; p++) begin
-      enable_port(p, 1);
-      grant_forbid_from[p] = core_cycle;
-      grant_forbid_until[p] = NEVER;
-    end
-    for (int c = 0; c < CLASSES; c++) begin
-      for (int i = 0; i < chain_length(); i++)
-        send_report(CHAIN_PORT, chain_flow(c, i), 1);
-      for (int i = 0; i < REFILL_COUNT; i++)
-        send_report(CHAIN_PORT, refill_flow(c, i), 1);
-    end
-    for (int b = 0; b < bin_count; b++)
-      for (int c = 0; c < CLASSES; c++)
-        send_report(WALK_PORT, walk_flow(c, b), 1);
+    enable_port(p, 1);
+    grant_forbid_from[p] = core_cycle;
+    grant_forbid_until[p] = NEVER;
+    foreach (members[i])
+      send_report(p, members[i], 1);
     wait_reports_sent();
     core_wait(64);
-    for (int p = CHAIN_PORT; p <= WALK_PORT; p++)
-      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd0, STATUS_DONE));
-    cfg_drain();
-    for (int p = CHAIN_PORT; p <= WALK_PORT; p++) begin
-      wait_stopped(p);
-      report_closed[p] = 1;
-    end
-    find_collected(CHAIN_PORT, from_slot, CLASSES * (chain_length() + REFILL_COUNT), chain_first, chain_last);
-    find_collected(WALK_PORT, from_slot, CLASSES * bin_count, walk_first, walk_last);
+    cfg_write(p, TABLE_PORT, REG_CONTROL, 64'd0);
+    wait_stopped(p);
+    report_closed[p] = 1;
+    find_collected(p, from_slot, members.size(), first_slot, to_slot);
   endtask
 
   // walk start, one flow in every bin
@@ -2278,11 +2319,14 @@ module upstream_shaper_tb;
     int flows [$];
     int expected [$];
     longint opens [FLOWS];
+    longint slack [FLOWS];
     longint latest;
     longint worst;
     int bin_count;
+    int due;
     bin_count = bins_per_class();
     latest = 0;
+    due = 0;
     for (int c = 0; c < CLASSES; c++)
       for (int b = 0; b < bin_count; b++) begin
         int f;
@@ -2290,24 +2334,30 @@ module upstream_shaper_tb;
         f = walk_flow(c, b);
         slot = first_slot[c] + (b - first_slot[c] % bin_count + bin_count) % bin_count;
         opens[f] = model.origin + (slot << model.bin_shift);
-        if (opens[f] < enabled)
+        if (opens[f] < enabled) begin
           opens[f] = enabled;
+          due++;
+        end
         if (opens[f] > latest)
           latest = opens[f];
         flows.push_back(f);
         expected.push_back(1);
       end
-    reach_quanta(WALK_PORT, flows, expected, latest + WALK_SLACK - core_cycle);
+
+    // the flows whose slots had begun are due at once at the enable, one decision every four cycles
+    foreach (flows[i])
+      slack[flows[i]] = (opens[flows[i]] == enabled) ? WALK_SLACK + 4 * due : WALK_SLACK;
+    reach_quanta(WALK_PORT, flows, expected, latest + WALK_SLACK + 4 * due - core_cycle);
     settle_quanta(100);
     worst = 0;
     foreach (flows[i]) begin
       longint seen;
       seen = model.flows[WALK_PORT][flows[i]].last_grant_time;
       check(flow_quanta(WALK_PORT, flows[i]) == 1 && seen >= opens[flows[i]] &&
-            seen <= opens[flows[i]] + WALK_SLACK,
+            seen <= opens[flows[i]] + slack[flows[i]],
             $sformatf("port %0d flow %0d (class %0d bin %0d): %0d quanta, the last seen at %0d, expected one from %0d to %0d",
                       WALK_PORT, flows[i], i / bin_count, i % bin_count, flow_quanta(WALK_PORT, flows[i]), seen,
-                      opens[flows[i]], opens[flows[i]] + WALK_SLACK));
+                      opens[flows[i]], opens[flows[i]] + slack[flows[i]]));
       if (seen - opens[flows[i]] > worst)
         worst = seen - opens[flows[i]];
     end
@@ -2472,32 +2522,50 @@ module upstream_shaper_tb;
     longint chain_first [CLASSES];
     longint chain_last;
     longint walk_first [CLASSES];
+    longint walk_last;
     longint walk_enabled;
     longint refill_enabled;
+    int members [$];
 
-    cycle_limit = 90000;
+    cycle_limit = 160000;
     power_up();
+    tat_idle_from = core_cycle;
     bin_count = bins_per_class();
     configure_group(0, 0, 0);
     configure_group(COLLECT_GROUP, 0, 1, COLLECT_CLOSED);
     for (int p = 0; p < PORTS; p++)
       setup_port(p, 32'h1111, 0, 1, (p < 2) ? 512 : 0);
+
+    // the chain port collects first, since its flows must collect in the first group of bins, and with
+    // 128 bins the walk port's configuration alone takes longer than that group's slots
     for (int c = 0; c < CLASSES; c++) begin
-      for (int i = 0; i < chain_length(); i++)
+      for (int i = 0; i < chain_length(); i++) begin
         configure_flow(CHAIN_PORT, chain_flow(c, i), c, COLLECT_GROUP, 0);
-      for (int i = 0; i < REFILL_COUNT; i++)
+        members.push_back(chain_flow(c, i));
+      end
+      for (int i = 0; i < REFILL_COUNT; i++) begin
         configure_flow(CHAIN_PORT, refill_flow(c, i), c, COLLECT_GROUP, 0);
-      for (int b = 0; b < bin_count; b++)
-        configure_flow(WALK_PORT, walk_flow(c, b), c, COLLECT_GROUP, 0);
+        members.push_back(refill_flow(c, i));
+      end
     end
     cfg_drain();
-    collect_flows(chain_first, chain_last, walk_first);
+    collect_flows(CHAIN_PORT, members, chain_first, chain_last);
+    members.delete();
+    for (int c = 0; c < CLASSES; c++)
+      for (int b = 0; b < bin_count; b++)
+        configure_flow(WALK_PORT, walk_flow(c, b), c, COLLECT_GROUP, 0);
+    for (int b = 0; b < bin_count; b++)
+      for (int c = 0; c < CLASSES; c++)
+        members.push_back(walk_flow(c, b));
+    cfg_drain();
+    collect_flows(WALK_PORT, members, walk_first, walk_last);
     for (int p = 0; p < 2; p++) begin
       for (int f = 0; f < 32; f++)
         configure_flow(p, f, f % 2, 0, 200);
       for (int f = 40; f < 44; f++)
         configure_flow(p, f, 0, 0, 0);
     end
+    configure_flow(0, TAT_FLOW, 0, 0, TAT_INTERVAL);
     cfg_drain();
     frame_sync();
     core_wait(32);
@@ -2669,10 +2737,368 @@ module upstream_shaper_tb;
                                         data[27:18], data[31:0]));
     end
 
+    wrap_park();
     run_chain(chain_first, chain_last);
     start_refill(refill_enabled);
     finish_walk(walk_first, walk_enabled);
     finish_refill(refill_enabled);
+    framer_cases();
+    wrap_release();
+    tat_check();
+    framer_core_reset();
+  endtask
+
+  // wrapped find-first. every class of port 0 keeps one flow in bin BINS_PER_CLASS - 6 of the first turn while
+  // the port is stopped, so that its service pointer stays there, until now is in the second turn's bin
+  // BINS_PER_CLASS - 7. the flows are then moved by bin writes to the two bins below the pointer, which only
+  // the find-first over the whole wrapped window reaches
+  localparam int WRAP_FLOW = 300;
+  localparam int WRAP_GROUP = 12;
+  localparam int WRAP_WAIT = 1000;
+
+  function automatic int wrap_park_bin();
+    return bins_per_class() - 6;
+  endfunction
+
+  function automatic int wrap_bin(int class_index);
+    return bins_per_class() - 8 + class_index % 2;
+  endfunction
+
+  // the flows are deferred with no delay by a closed group, so each returns to the bin of now
+  task automatic wrap_park();
+    logic [63:0] data;
+    int bin_count;
+    longint park_start;
+
+    bin_count = bins_per_class();
+    configure_group(WRAP_GROUP, 0, 1, COLLECT_CLOSED);
+    setup_port(0, 32'h1111, 0, 1, 0);
+    for (int c = 0; c < CLASSES; c++)
+      configure_flow(0, WRAP_FLOW + c, c, WRAP_GROUP, 0);
+    cfg_drain();
+    park_start = model.origin + (longint'(wrap_park_bin()) << model.bin_shift);
+    check(core_cycle < park_start, $sformatf("wrap: cycle %0d is past the start of the slot of bin %0d", core_cycle,
+                                             wrap_park_bin()));
+    while (core_cycle < park_start + 64)
+      @(posedge clk_core);
+    grant_forbid_from[0] = core_cycle;
+    grant_forbid_until[0] = NEVER;
+    for (int c = 0; c < CLASSES; c++)
+      send_report(0, WRAP_FLOW + c, 1);
+    wait_reports_sent();
+    core_wait(64);
+    cfg_write(0, TABLE_PORT, REG_CONTROL, 64'd0);
+    wait_stopped(0);
+    report_closed[0] = 1;
+    check(core_cycle < park_start + (1 << model.bin_shift),
+          $sformatf("wrap: port 0 stopped at cycle %0d, after the slot of bin %0d", core_cycle, wrap_park_bin()));
+    for (int c = 0; c < CLASSES; c++) begin
+      cfg_read(0, TABLE_BIN, c * bin_count + wrap_park_bin(), data);
+      check(data[27:18] == 1 && data[8:0] == WRAP_FLOW + c,
+            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows from flow %0d, expected flow %0d alone", c,
+                      wrap_park_bin(), data[27:18], data[8:0], WRAP_FLOW + c));
+    end
+  endtask
+
+  task automatic wrap_release();
+    int bin_count;
+    int flows [$];
+    int expected [$];
+    longint enabled;
+
+    bin_count = bins_per_class();
+    while (((core_cycle - model.origin) >> model.bin_shift) < 2 * bin_count - 7)
+      core_wait(64);
+    core_wait(64);
+    for (int c = 0; c < CLASSES; c++) begin
+      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_bin(c), bin_word(WRAP_FLOW + c, WRAP_FLOW + c, 1),
+                           STATUS_DONE));
+      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_park_bin(), 64'd0, STATUS_DONE));
+    end
+    configure_group(WRAP_GROUP, 0, 0);
+    cfg_drain();
+    enabled = core_cycle;
+    report_closed[0] = 0;
+    grant_forbid_until[0] = core_cycle;
+    enable_port(0, 1);
+    $display("INFO wrap: port 0 flows in bins %0d and %0d, enabled at cycle %0d with now in slot %0d",
+             wrap_bin(0), wrap_bin(1), enabled, (enabled - model.origin) >> model.bin_shift);
+    for (int c = 0; c < CLASSES; c++) begin
+      flows.push_back(WRAP_FLOW + c);
+      expected.push_back(1);
+    end
+    reach_quanta(0, flows, expected, WRAP_WAIT - (core_cycle - enabled));
+    settle_quanta(200);
+    for (int c = 0; c < CLASSES; c++)
+      check(flow_quanta(0, WRAP_FLOW + c) == 1 && model.flows[0][WRAP_FLOW + c].last_grant_time - enabled < WRAP_WAIT,
+            $sformatf("wrap: port 0 class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
+                      c, WRAP_FLOW + c, wrap_bin(c), flow_quanta(0, WRAP_FLOW + c),
+                      model.flows[0][WRAP_FLOW + c].last_grant_time, WRAP_WAIT, enabled));
+  endtask
+
+  // a flow of port 0 whose tat was last raised by the report of zero in frame 3; without the refresh its tat
+  // would read as far ahead once now is more than 2^17 cycles past it, and its report would wait for a bin
+  localparam int TAT_FLOW = 450;
+  localparam int TAT_INTERVAL = 1000;
+
+  longint tat_idle_from;
+
+  task automatic tat_check();
+    int flows [$];
+    int expected [$];
+    longint accepted;
+    while (core_cycle < tat_idle_from + (longint'(1) << 17) + 2000)
+      core_wait(64);
+    send_report(0, TAT_FLOW, 1);
+    wait_reports_sent();
+    accepted = report_accept_time[0][TAT_FLOW];
+    flows = '{TAT_FLOW};
+    expected = '{1};
+    expect_quanta(0, flows, expected, 400, 200);
+    check(flow_quanta(0, TAT_FLOW) == 1 && model.flows[0][TAT_FLOW].last_grant_time - accepted < 400,
+          $sformatf("port 0 flow %0d idle for %0d cycles: its report granted %0d cycles after it was taken", TAT_FLOW,
+                    accepted - tat_idle_from, model.flows[0][TAT_FLOW].last_grant_time - accepted));
+    $display("INFO port 0 flow %0d reported after %0d idle cycles, granted %0d cycles later", TAT_FLOW,
+             accepted - tat_idle_from, model.flows[0][TAT_FLOW].last_grant_time - accepted);
+  endtask
+
+  // framer cases, on ports 1 to 3 once the stop run's own cases are done. frames are 1,000 cycles long, and
+  // each case is named after the review row that it covers
+  localparam int FRAMER_FRAME = 1000;
+  localparam int RELOCK_LATE = 500;
+  localparam int LATE_REPORT_FLOW = 470;
+  localparam int HELD_GRANT_FLOW = 471;
+  localparam int RESET_HELD_FLOW = 472;
+  localparam int RESET_PLACED_FLOW = 473;
+  localparam int LATE_GRANT_FLOW = 480;
+  localparam int RELOCK_REPORT_FLOW = 481;
+  localparam int RECENT_IDLE_FLOW = 490;
+  localparam int STOPPED_REPORT_FLOW = 491;
+
+  // the framer's next pulse, which it announced one frame ahead
+  task automatic framer_pulse(longint length = FRAMER_FRAME, bit relock_next = 0);
+    longint due;
+    due = (framer_next_pulse > core_cycle) ? framer_next_pulse : core_cycle;
+    while (core_cycle < due)
+      @(posedge clk_core);
+    framer_next_pulse = due + length;
+    sync_relock = framer_next_relock;
+    framer_next_relock = relock_next;
+    frame_sync();
+  endtask
+
+  function automatic string frame_list(int values [$]);
+    string listed;
+    listed = "";
+    foreach (values[i])
+      listed = {listed, $sformatf(" %0d", values[i])};
+    return (listed == "") ? " none" : listed;
+  endfunction
+
+  // the frame fields of a flow's grants, as the framer received them
+  function automatic void expect_fields(int p, int flow, int expected [$], string what);
+    bit same;
+    same = framer[p].fields[flow].size() == expected.size();
+    foreach (expected[i])
+      if (same && framer[p].fields[flow][i] != expected[i])
+        same = 0;
+    check(same, $sformatf("%s: port %0d flow %0d granted for frames%s, expected%s", what, p, flow,
+                          frame_list(framer[p].fields[flow]), frame_list(expected)));
+  endfunction
+
+  task automatic expect_count(int p, int flow, int state, int backlog, int outstanding, int tag, string what);
+    logic [63:0] data;
+    cfg_read(p, TABLE_FLOW, flow, data);
+    check(data[1:0] == state && data[32:22] == backlog && data[43:33] == outstanding &&
+          (outstanding == 0 || data[45:44] == tag % 4),
+          $sformatf("%s: port %0d flow %0d reads state %0d backlog %0d outstanding %0d tag %0d, expected %0d %0d %0d %0d",
+                    what, p, flow, data[1:0], data[32:22], data[43:33], data[45:44], state, backlog, outstanding,
+                    tag % 4));
+  endtask
+
+  task automatic framer_cases();
+    int a;
+    int n;
+
+    for (int p = 1; p < PORTS; p++)
+      setup_port(p, 32'h1111, 0, 8, 512);
+    configure_flow(1, LATE_REPORT_FLOW, 0, 0, 0);
+    configure_flow(1, HELD_GRANT_FLOW, 0, 0, 0);
+    configure_flow(1, RESET_HELD_FLOW, 0, 0, 0);
+    configure_flow(1, RESET_PLACED_FLOW, 0, 0, 0);
+    configure_flow(2, LATE_GRANT_FLOW, 0, 0, 0);
+    configure_flow(2, RELOCK_REPORT_FLOW, 0, 0, 0);
+    configure_flow(3, RECENT_IDLE_FLOW, 0, 0, 0);
+    configure_flow(3, STOPPED_REPORT_FLOW, 0, 0, 0);
+    cfg_drain();
+    for (int p = 1; p < PORTS; p++)
+      enable_port(p, 1);
+    while (model.clock.near_start(core_cycle - 32, core_cycle + 64))
+      core_wait(16);
+    for (int p = 1; p < PORTS; p++)
+      framer[p].start(model.clock.number_at(core_cycle));
+    framer[1].add_flow(LATE_REPORT_FLOW);
+    framer[1].add_flow(HELD_GRANT_FLOW);
+    framer[2].add_flow(LATE_GRANT_FLOW);
+    framer[2].add_flow(RELOCK_REPORT_FLOW);
+    framer[3].add_flow(RECENT_IDLE_FLOW);
+    framer[3].add_flow(STOPPED_REPORT_FLOW);
+
+    // V14, V21 and V26, each flow with one quantum in frame a, granted for a + 2 from the report of a
+    framer_pulse();
+    a = framer[1].frame;
+    framer[1].arrive(LATE_REPORT_FLOW, 1);
+    framer[2].arrive(LATE_GRANT_FLOW, 1);
+    framer[3].arrive(RECENT_IDLE_FLOW, 1);
+    framer_pulse();
+
+    // V21: grant_ready low across the start of a + 2, so the grant for a + 2 reaches the framer late
+    ready_mode[2] = 1;
+    framer_pulse();
+    framer[3].arrive(RECENT_IDLE_FLOW, 1);
+    core_wait(50);
+    ready_mode[2] = 0;
+
+    // V26: the flow is idle with its count of a + 2, so its reports judged in a + 2 and a + 3 are ignored
+    core_wait(300);
+    expect_count(3, RECENT_IDLE_FLOW, 0, 0, 1, frame_add(a, 2), "recently granted idle flow");
+
+    // V14: the report built at the end of a + 2, before the ONU used its grant, waits at the framer
+    // for two frame starts, past its deadline
+    framer[1].report_delay[LATE_REPORT_FLOW] = 1;
+    framer_pulse();
+    framer[1].report_delay[LATE_REPORT_FLOW] = 0;
+    repeat (4)
+      framer_pulse();
+    expect_fields(1, LATE_REPORT_FLOW, '{frame_add(a, 2)}, "report held past its deadline");
+    if (framer[1].report_wait)
+      check(framer[1].dropped_reports[LATE_REPORT_FLOW] == 1,
+            $sformatf("port 1 flow %0d: the framer dropped %0d reports at their deadline, expected 1",
+                      LATE_REPORT_FLOW, framer[1].dropped_reports[LATE_REPORT_FLOW]));
+    expect_fields(2, LATE_GRANT_FLOW, '{frame_add(a, 2), frame_add(a, 5)}, "grant held across its frame start");
+    check(framer[2].late_grants[LATE_GRANT_FLOW] == 1,
+          $sformatf("port 2 flow %0d: %0d grants reached the framer after their frame began, expected 1",
+                    LATE_GRANT_FLOW, framer[2].late_grants[LATE_GRANT_FLOW]));
+    expect_fields(3, RECENT_IDLE_FLOW, '{frame_add(a, 2), frame_add(a, 5)}, "recently granted idle flow");
+
+    // M4, M6 and V24 around a relock. frame n + 1 is ended by the local count, and the pulse that comes
+    // 500 cycles later is the relock; in the port's numbering it starts n + 3
+    framer_pulse();
+    n = frame_add(framer[3].frame, 3);
+    framer[3].arrive(STOPPED_REPORT_FLOW, 1);
+    framer_pulse();
+    framer_pulse();
+    framer[2].arrive(RELOCK_REPORT_FLOW, 1);
+
+    // V24: port 3 stops before the end of n - 1, so the report built then, before the ONU uses its grant for
+    // n - 1, waits on the link while the port is stopped
+    while (core_cycle < framer_next_pulse - 300)
+      @(posedge clk_core);
+    cfg_write(3, TABLE_PORT, REG_CONTROL, 64'd0);
+    wait_stopped(3);
+    report_closed[3] = 1;
+    framer_pulse();
+    framer[1].arrive(HELD_GRANT_FLOW, 1);
+    framer_pulse(FRAME_CYCLES + RELOCK_LATE, 1);
+
+    // the count of n - 1 is stale in the long frame n + 1, and the refresh runs while the port is stopped
+    while (core_cycle < framer_next_pulse - RELOCK_LATE - 200)
+      core_wait(16);
+    expect_count(3, STOPPED_REPORT_FLOW, 0, 0, 0, 0, "stopped port's flow after its stale frame");
+    framer_pulse();
+    core_wait(100);
+    report_closed[3] = 0;
+    enable_port(3, 1);
+    repeat (5)
+      framer_pulse();
+    core_wait(100);
+    expect_fields(1, HELD_GRANT_FLOW, '{frame_add(n, 2), frame_add(n, 5)}, "grant held across the relock");
+    if (framer[1].relock_grants)
+      check(framer[1].discarded_grants[HELD_GRANT_FLOW] == 1,
+            $sformatf("port 1 flow %0d: the framer discarded %0d grants at the relock, expected 1", HELD_GRANT_FLOW,
+                      framer[1].discarded_grants[HELD_GRANT_FLOW]));
+    expect_fields(2, RELOCK_REPORT_FLOW, '{frame_add(n, 1)}, "report received before the relock");
+    if (framer[2].relock_reports)
+      check(framer[2].dropped_reports[RELOCK_REPORT_FLOW] == 1,
+            $sformatf("port 2 flow %0d: the framer dropped %0d reports at the relock, expected 1", RELOCK_REPORT_FLOW,
+                      framer[2].dropped_reports[RELOCK_REPORT_FLOW]));
+    expect_fields(3, STOPPED_REPORT_FLOW, '{frame_add(n, -1)}, "report held on the link while stopped");
+    check(intake_drops[3] == 1, $sformatf("port 3: the intake dropped %0d reports at the restart, expected 1",
+                                          intake_drops[3]));
+    for (int p = 1; p < PORTS; p++)
+      foreach (framer[p].flows[i])
+        framer[p].settled(core_cycle, framer[p].flows[i]);
+    $display("INFO framer cases: frames %0d to %0d, relock before frame %0d", a, frame_add(n, 8), frame_add(n, 3));
+  endtask
+
+  // V8: a core reset in mid-traffic, with flow 473's grant for the next frame at the ONU and flow 472's for
+  // the frame after at the framer. both ONUs report those quanta as queued in the port's frames 1 and 2
+  task automatic framer_core_reset();
+    int k;
+    int busy_base [PORTS];
+
+    for (int p = 2; p < PORTS; p++)
+      for (int f = 0; f < 16; f++)
+        configure_flow(p, f, f % CLASSES, 0, 50);
+    cfg_drain();
+    framer[1].add_flow(RESET_HELD_FLOW);
+    framer[1].add_flow(RESET_PLACED_FLOW);
+
+    // the local count has started frames since the last pulse
+    while (model.clock.near_start(core_cycle - 32, core_cycle + 64))
+      core_wait(16);
+    for (int p = 1; p < PORTS; p++)
+      framer[p].resync(model.clock.number_at(core_cycle));
+    framer_pulse();
+    k = framer[1].frame;
+    framer[1].arrive(RESET_PLACED_FLOW, 1);
+    for (int p = 2; p < PORTS; p++) begin
+      busy_base[p] = 0;
+      for (int f = 0; f < 16; f++) begin
+        busy_base[p] += flow_quanta(p, f);
+        send_report(p, f, 100);
+      end
+    end
+    framer_pulse();
+    framer[1].arrive(RESET_HELD_FLOW, 1);
+    framer_pulse(2 * FRAMER_FRAME);
+    core_wait(300);
+    for (int p = 2; p < PORTS; p++) begin
+      int granted;
+      granted = -busy_base[p];
+      for (int f = 0; f < 16; f++)
+        granted += flow_quanta(p, f);
+      check(granted > 0 && granted < 1600,
+            $sformatf("port %0d: %0d of 1,600 quanta granted when the core reset starts, so not in mid-traffic", p,
+                      granted));
+    end
+
+    @(negedge clk_core);
+    rst_core_n = 0;
+    link_reset = 1;
+    core_wait(6);
+    link_quiet = 1;
+    cfg_flush = 1;
+    core_wait(12);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    model.core_reset(core_cycle);
+    for (int p = 1; p < PORTS; p++)
+      framer[p].core_reset();
+    wait_sweep("the core reset");
+    link_quiet = 0;
+    link_reset = 0;
+    probe_bins();
+    setup_port(1, 32'h1111, 0, 8, 512);
+    cfg_drain();
+    enable_port(1, 1);
+    repeat (5)
+      framer_pulse();
+    core_wait(100);
+    expect_fields(1, RESET_PLACED_FLOW, '{frame_add(k, 2)}, "grant at the ONU across the core reset");
+    expect_fields(1, RESET_HELD_FLOW, '{frame_add(k, 3)}, "grant at the framer across the core reset");
+    framer[1].settled(core_cycle, RESET_PLACED_FLOW);
+    framer[1].settled(core_cycle, RESET_HELD_FLOW);
   endtask
 
   // flows of ports 1 to 3 in the cases of the flow-ownership models
@@ -3182,116 +3608,24 @@ module upstream_shaper_tb;
     end
   endtask
 
-  // wrapped find-first. one flow of each class on each port waits in the last bin of the first turn while the
-  // port is stopped, so the class's service pointer stays there, until now is in the second turn's second to
-  // last bin. the flow is then moved by bin writes to a bin below the pointer, which only the find-first over
-  // the whole wrapped window reaches
-  localparam int WRAP_FLOW = 300;
-  localparam int WRAP_GROUP = 12;
-  localparam int WRAP_WAIT = 1000;
-
-  function automatic int wrap_bin(int p);
-    return bins_per_class() - 8 + 2 * p;
-  endfunction
-
-  task automatic run_wrap();
-    logic [63:0] data;
-    int bin_count;
-    int flows [$];
-    int expected [$];
-    longint last_start;
-    longint enabled;
-
-    cycle_limit = 150000;
-    power_up();
-    bin_count = bins_per_class();
-    configure_group(WRAP_GROUP, 0, 1, COLLECT_CLOSED);
-    for (int p = 0; p < PORTS; p++) begin
-      setup_port(p, 32'h1111, 0, 1, 0);
-      for (int c = 0; c < CLASSES; c++)
-        configure_flow(p, WRAP_FLOW + c, c, WRAP_GROUP, 0);
-    end
-    cfg_drain();
-    frame_sync();
-    core_wait(32);
-    calibrate_frames();
-
-    // collect in the last bin of the first turn, deferred there again and again, then stop
-    last_start = model.origin + (longint'(bin_count - 1) << model.bin_shift);
-    while (core_cycle < last_start + 64)
-      core_wait(256);
-    for (int p = 0; p < PORTS; p++) begin
-      enable_port(p, 1);
-      grant_forbid_from[p] = core_cycle;
-      grant_forbid_until[p] = NEVER;
-      for (int c = 0; c < CLASSES; c++)
-        send_report(p, WRAP_FLOW + c, 1);
-    end
-    wait_reports_sent();
-    core_wait(64);
-    for (int p = 0; p < PORTS; p++)
-      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd0, STATUS_DONE));
-    cfg_drain();
-    for (int p = 0; p < PORTS; p++) begin
-      wait_stopped(p);
-      report_closed[p] = 1;
-    end
-    check(core_cycle < last_start + (1 << model.bin_shift),
-          $sformatf("wrap: the ports stopped at cycle %0d, after the last bin's slot", core_cycle));
-    for (int p = 0; p < PORTS; p++)
-      for (int c = 0; c < CLASSES; c++) begin
-        cfg_read(p, TABLE_BIN, c * bin_count + bin_count - 1, data);
-        check(data[27:18] == 1 && data[8:0] == WRAP_FLOW + c,
-              $sformatf("wrap: port %0d class %0d last bin holds %0d flows from flow %0d, expected flow %0d alone",
-                        p, c, data[27:18], data[8:0], WRAP_FLOW + c));
-      end
-
-    // a turn later, move each flow below its pointer, write the pointer's bin empty and open the group
-    while (((core_cycle - model.origin) >> model.bin_shift) < 2 * bin_count - 2)
-      core_wait(256);
-    core_wait(64);
-    for (int p = 0; p < PORTS; p++)
-      for (int c = 0; c < CLASSES; c++) begin
-        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + wrap_bin(p),
-                             bin_word(WRAP_FLOW + c, WRAP_FLOW + c, 1), STATUS_DONE));
-        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + bin_count - 1, 64'd0, STATUS_DONE));
-      end
-    configure_group(WRAP_GROUP, 0, 0);
-    cfg_drain();
-    enabled = core_cycle;
-    for (int p = 0; p < PORTS; p++) begin
-      report_closed[p] = 0;
-      grant_forbid_until[p] = core_cycle;
-      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd1, STATUS_DONE));
-    end
-    cfg_drain();
-    $display("INFO wrap: flows in bins %0d to %0d, ports enabled at cycle %0d with now in slot %0d",
-             wrap_bin(0), wrap_bin(PORTS - 1), enabled, (enabled - model.origin) >> model.bin_shift);
-
-    // each flow granted its quantum at once
-    for (int p = 0; p < PORTS; p++) begin
-      flows.delete();
-      expected.delete();
-      for (int c = 0; c < CLASSES; c++) begin
-        flows.push_back(WRAP_FLOW + c);
-        expected.push_back(1);
-      end
-      reach_quanta(p, flows, expected, WRAP_WAIT - (core_cycle - enabled));
-    end
-    settle_quanta(200);
-    for (int p = 0; p < PORTS; p++)
-      for (int c = 0; c < CLASSES; c++)
-        check(flow_quanta(p, WRAP_FLOW + c) == 1 &&
-              model.flows[p][WRAP_FLOW + c].last_grant_time - enabled < WRAP_WAIT,
-              $sformatf("wrap: port %0d class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
-                        p, c, WRAP_FLOW + c, wrap_bin(p), flow_quanta(p, WRAP_FLOW + c),
-                        model.flows[p][WRAP_FLOW + c].last_grant_time, WRAP_WAIT, enabled));
-  endtask
-
   // main
   initial begin
+    string skipped;
     model = new();
     void'($value$plusargs("failures_shown=%d", model.error_limit));
+    for (int p = 0; p < PORTS; p++)
+      framer[p] = new(model, p);
+
+    // a framer duty left out, to see the case that needs it fail
+    if ($value$plusargs("framer_skip=%s", skipped))
+      for (int p = 0; p < PORTS; p++)
+        case (skipped)
+          "report_wait": framer[p].report_wait = 0;
+          "grant_delivery": framer[p].grant_delivery = 0;
+          "relock_grants": framer[p].relock_grants = 0;
+          "relock_reports": framer[p].relock_reports = 0;
+          default: fail($sformatf("unknown framer duty %s", skipped));
+        endcase
     rst_core_n = 0;
     rst_pon_n = 0;
     core_wait(2);
@@ -3308,7 +3642,6 @@ module upstream_shaper_tb;
       "stop": run_stop();
       "idle_refill": run_idle_refill();
       "steady": run_steady();
-      "wrap": run_wrap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cfg_drain();
