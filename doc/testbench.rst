@@ -3,8 +3,9 @@ Testbench
 
 The top-level testbench ``upstream_shaper_tb`` (``tb/upstream_shaper_tb.sv``) places ``upstream_shaper`` once as
 ``dut`` and drives it only at its ports. It was written from "Interface" and the plan, without the RTL. Four framer
-models send reports and take grants, a driver sends configuration packets and checks every response, and a
-generator pulses ``pon_frame_sync``. Every grant taken on a framer link is checked at once against the reference
+models send reports and take grants, a driver sends configuration packets and checks every response, and a generator
+pulses ``pon_frame_sync``. For the framer cases a model of each port's framer and ONU performs the framer duties of
+"Interface" (section "Framer model"). Every grant taken on a framer link is checked at once against the reference
 model ``shaper_model_pkg`` (``model/shaper_model_pkg.sv``), which follows the flow, group, backlog and frame rules
 of "Interface". A run ends with a count line and ``BENCH PASS`` or ``BENCH FAIL`` as its last line, and a failed
 check prints its cycle, port, flow and the values seen and expected.
@@ -96,11 +97,13 @@ Runs
        again get nothing
    * - ``+test=reset_pon``
      - four ports with 32 flows each at 100 cycles a quantum, ``rst_pon_n`` alone for 16 cycles in mid-traffic,
-       with a report waiting on each port
-     - both framer links quiet during the reset, a configuration read answered during it, the waiting report
-       dropped (nothing granted for it in 400 cycles) and a new report of the flow, whose valid rises after ready,
-       granted exactly; the queued flows granted afterwards, short by at most ten quanta a port (the grant FIFO and
-       its output register); the grant counter within ten of the grants seen
+       with a report waiting on ports 0 and 1; on ports 2 and 3 the link is idle through the reset, and a report
+       goes on the link in the first cycle that ``report_ready`` is seen high
+     - both framer links quiet during the reset, a configuration read answered during it; on ports 0 and 1 the
+       waiting report dropped (nothing granted for it in 400 cycles) and a new report of the flow, whose valid
+       rises after ready, granted exactly; on ports 2 and 3 the report taken at the next edge and granted exactly;
+       the queued flows granted afterwards, short by at most ten quanta a port (the grant FIFO and its output
+       register); the grant counter within ten of the grants seen
    * - ``+test=defer``
      - group 5 at 24 cycles a quantum shared by 16 flows on four ports, beside flows at 40 cycles a quantum in an
        unlimited group, ``pon_frame_sync`` pulses 150, 40 and 10 cycles apart (the last one only moves a frame
@@ -139,7 +142,10 @@ Runs
    * - ``+test=stop``
      - ports 0 and 1 under load, port 1 stopped by its enable, with a bin write right behind the stop; ports 2
        and 3 meanwhile run the walk and the chain of the occupancy bitmap (see below), which take the run past a
-       whole turn of the bins
+       whole turn of the bins; port 0 then holds one flow of each class for the find-first over a wrapped window
+       until the second turn, and one of its flows stays idle for 2\ :sup:`17` + 2,000 cycles (both in section
+       "Wrapped window and long idle"); ports 1 to 3 meanwhile run the framer cases, and a core reset with grants
+       at the framer ends the run (section "Framer model")
      - bin and next writes refused while the port runs; the racing write either refused or accepted only once
        stopped; no report taken and no grant after the stop; the bins of the stopped port hold exactly the flows
        still owed quanta, each list walked through the next table; a list moved to another bin and read back, then
@@ -150,7 +156,9 @@ Runs
        of each class written into the bins where the walk port collected, each granted once within 300 cycles of its
        bin's slot; after port 1 is enabled again every owed flow has a grant within two bin widths and 1,000 cycles,
        every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes
-       is empty; a report sent after the stop that the intake drops when ``report_ready`` rises is owed nothing
+       is empty; a report sent after the stop that the intake drops when ``report_ready`` rises is owed nothing;
+       the wrapped window's flows each granted within 1,000 cycles of the enable, the idle flow's report granted
+       within 400 cycles; the framer cases' checks
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
        stale for one whole frame, after which the timer brings the tag back into the window of the report rule;
@@ -171,9 +179,15 @@ Runs
 
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
-Both ports are then stopped with every flow in a bin, and the bench reads the bins of the slots since the first
+Each port is then stopped with every flow in a bin, and the bench reads the bins of the slots since its first
 report. Each class's service pointer stays on the first occupied one of them while the port is stopped. The
 flows are then placed by bin writes, each bin getting a list of one flow of its own class, and the group is opened.
+The chain port is configured and collects first, and the walk port after it. With 128 bins the walk port's 512
+flow writes take about 11,000 cycles, longer than the first group of 16 slots, and the release bench, which
+configured both ports before either collected, failed ``stop`` at 128 bins on that ("port 2 class 0 collected in
+slot 30, after the first group", with the chain's flows never granted). The same run failed the walk on the four
+flows of bin 46, granted up to 10 cycles after the 300 that the walk then allowed at the enable, since the walk's
+512 bin writes let many slots begin before the enable, and their flows were all due at once.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +199,9 @@ flows are then placed by bin writes, each bin getting a list of one flow of its 
      - 64 flows of each class, one written to every bin of every class, so that every occupancy bit is loaded
        by a bin write; the port then runs until the last bin's slot has come round
      - no grant before the enable; each flow granted exactly once, in the slot that its bin stands for (the first
-       slot of that index from the service pointer on) within 300 cycles of its start, or within 300 cycles of the
-       enable when that slot had already begun; a bin write that leaves its bit clear strands its flow for a whole
-       turn
+       slot of that index from the service pointer on) within 300 cycles of its start, or, when that slot had
+       already begun, within 300 cycles of the enable and four more for each flow then due, one decision each; a
+       bin write that leaves its bit clear strands its flow for a whole turn
    * - chain, port 2
      - seven flows of each class; the port stays stopped until ``now`` is in slot 60, then one flow stays on the
        pointer's bin (written first, so the pointer stays) and the others go to two neighbouring bins in each later
@@ -316,6 +330,151 @@ report. They still stay within six frames of demand, at five at most (flow 210: 
 Frame syncs in ``meetings`` come every hundred cycles, faster than a refresh visits a flow, so its reports are
 placed where the tag rule at the report alone decides whether a report sets the backlog.
 
+Framer model
+------------
+
+Ports 1 to 3 of ``stop`` run the cases of the framer duties of "Interface" (sections "Report wait", "Grant
+delivery" and "Relock") with a framer and ONU model of each port (``framer_model`` in the model package), for the
+flows that a case hands to it. The ONU of such a flow receives quanta at the frame starts that the case chooses.
+At the end of every frame it builds a report of its whole queue, before it uses the grants of that frame, and it
+uses each grant at the end of the frame that it was placed in. Every report therefore counts the grants of its
+own frame as still queued, the worst of the cases that "Interface", section "Reports and backlog", allows. The
+framer sends ``pon_frame_sync`` every 1,000 cycles, puts each report on the link 24 cycles after the next pulse,
+and holds each grant until the pulse that starts the frame in its frame field, where it gives the grant to the
+ONU. Frames are counted by the framer's pulses. It performs four duties, and ``+framer_skip=NAME`` leaves one out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Duty
+     - Without it
+   * - ``report_wait``
+     - a report received in frame ``b`` that is not on the link 128 cycles of ``clk_pon`` (97 core cycles) before
+       frame ``b + 1`` ends is dropped
+     - the report goes on the link when the framer gets to it
+   * - ``grant_delivery``
+     - a grant that reaches the framer after the pulse of the frame in its field is dropped
+     - the grant is placed in the next frame
+   * - ``relock_grants``
+     - at a relock pulse every grant that the framer holds is discarded, and its frame numbers are taken from the
+       next grant's field
+     - the grants are kept and placed by the framer's own count
+   * - ``relock_reports``
+     - a report received before a relock pulse that is not on the link 97 cycles before it is dropped
+     - the report goes on the link after the pulse
+
+Three checks judge every case, besides the frame fields that each case expects of its flows' grants:
+
+- No quantum twice. When a grant is placed, the ONU's unused grants together with it must not exceed its queue.
+- Lag. At each pulse, every quantum that arrived six or more frames before has been placed, or ten in the frames
+  after a relock or a core reset, which "Interface", section "Lag and queue depth", leaves out of its bound.
+- Settled. At the end of its case every quantum that arrived has been placed once and sent.
+
+Each case is named by the row of "Design review" that it covers. Frame ``a`` starts with the first pulse of the
+cases, and frame ``n + 1`` is ended by the port's own count 14,687 cycles after it starts, so the pulse 500 cycles
+later is a relock. It starts frame ``n + 3`` in the port's numbering, while the framer counts it as ``n + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Port, flow
+     - Case
+     - Checked
+   * - V14
+     - 1, 470
+     - one quantum in frame ``a``, granted for ``a + 2`` and used at its end; the report built at the end of
+       ``a + 2`` waits at the framer for two pulses
+     - the framer drops that report at its deadline; grants for ``a + 2`` only
+   * - V21
+     - 2, 480
+     - one quantum in ``a``; ``grant_ready`` low from the pulse of ``a + 1`` until 50 cycles after that of
+       ``a + 2``, so the grant for ``a + 2`` reaches the framer in its own frame
+     - one late grant, dropped; the report judged in ``a + 4`` finds the count stale; grants for ``a + 2`` and
+       ``a + 5``
+   * - V26
+     - 3, 490
+     - one quantum in ``a``, granted for ``a + 2``; a second one in ``a + 2``, while the flow is idle with its count
+       of ``a + 2``
+     - the flow word reads idle with backlog 0 and a count of 1 tagged ``a + 2``; the reports judged in ``a + 2``
+       and ``a + 3`` are ignored and the one judged in ``a + 4`` is taken; grants for ``a + 2`` and ``a + 5``
+   * - V24
+     - 3, 491
+     - one quantum in ``n - 3``, granted for ``n - 1``; the port is stopped 300 cycles before ``n - 1`` ends, so
+       the report built then waits on the link through ``n`` and the long frame ``n + 1``; the port is enabled
+       again 100 cycles after the relock pulse
+     - the flow word read late in ``n + 1`` shows the count of ``n - 1`` cleared, since the refresh runs while
+       the port is stopped; the intake drops the waiting report at the restart; grants for ``n - 1`` only
+   * - M6
+     - 2, 481
+     - one quantum in ``n - 1``, granted for ``n + 1``, which the ONU uses at the relock; the report built there
+       counts it as queued
+     - the framer drops that report; grants for ``n + 1`` only
+   * - M4
+     - 1, 471
+     - one quantum in ``n``, granted for ``n + 2`` from the report judged in the long frame, so the grant is held
+       at the framer across the relock
+     - the framer discards it; the report judged in ``n + 4`` finds the count stale; grants for ``n + 2`` and
+       ``n + 5``
+   * - V8
+     - 1, 472 and 473
+     - at the end of the run: 473 granted for ``k + 2`` and placed at the ONU, 472 granted for ``k + 3`` and held
+       at the framer, when ``rst_core_n`` falls for 18 cycles, with 16 flows of ports 2 and 3 owed quanta; the
+       framer places both grants by its own count, and both ONUs report their quanta as queued in the port's
+       frames 1 and 2 after the reset
+     - no grant of either flow after the reset; both settled
+
+Before the core reset the framers number their frames as the port does again, since the port's own count has
+started frames while no pulse came. A first version of the case left that out, and its no-quantum-twice check
+failed on both flows, placed a second time for the port's frame 4 after the reset.
+
+``scripts/framer_duties.sh`` builds the bench with ``scripts/long_bench.sh`` in ``build/framer_duties/`` (or the
+folder that ``FRAMER_DUTIES_OUT`` names) and runs ``stop`` with every duty, which must pass. It then runs ``stop``
+once with each duty left out, and fails unless each of those runs ends with ``BENCH FAIL`` and its
+no-quantum-twice check fails on the flow of that duty's case. Its runs on this bench failed as follows, the same
+on a build of this bench outside the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Left out
+     - First failing check
+   * - ``report_wait``
+     - ``framer 1 flow 470: grant of 1 placed in frame 14 while the ONU holds 0 quanta and 0 of unused grants, so
+       a quantum is granted twice``
+   * - ``grant_delivery``
+     - ``framer 2 flow 480: grant of 1 placed in frame 14 while the ONU holds 0 quanta ...``
+   * - ``relock_grants``
+     - ``framer 1 flow 471: grant of 1 placed in frame 25 while the ONU holds 0 quanta ...``
+   * - ``relock_reports``
+     - ``framer 2 flow 481: grant of 1 placed in frame 24 while the ONU holds 0 quanta ...``
+
+Wrapped window and long idle
+----------------------------
+
+The find-first over a class's whole window is used only when the window wraps past the last bin and no occupied
+eligible bin lies at or above the service pointer. The pointer moves once every four cycles to the first eligible
+occupied bin, or with none to the slot of ``now``, so it never lies after ``now``, and no configuration access sets
+it. A bin write only loads the occupancy bit. The window therefore wraps only once ``now`` is in a later turn of the
+bins (65,536 cycles) than the pointer, and a flow below the pointer in bins 56 to 63 (64 bins) is reached only
+with ``now`` in the second turn's bin 56 or later, at least 122,880 cycles after the reset.
+
+Port 0 of ``stop`` therefore stops just before the chain starts, with one flow of each class collected in bin
+``BINS_PER_CLASS - 6`` (58, or 122 with 128 bins) as the walk's flows collect, and stays stopped through the framer
+cases. Once ``now`` is in the second turn's bin ``BINS_PER_CLASS - 7``, the flows are written to bin
+``BINS_PER_CLASS - 8`` (classes 0 and 2) and ``BINS_PER_CLASS - 7`` (classes 1 and 3), the pointer's bin is
+written empty, the group opened and the port enabled. Each flow must be granted its quantum within 1,000 cycles,
+which only a correct find-first over the wrapped window does. This takes ``stop`` from 74,989 to 145,328 cycles,
+where a run of its own would add about 130,000.
+
+Port 0's flow 450 (1,000 cycles a quantum) is last accessed by the report of zero in frame 3 of the power-up, and
+from then on only refreshed. A flow write changes only the configuration fields ("Interface", section "Port
+tables (target 0 to 3)"), so ``tat`` cannot be moved by configuration and the idle must be real. Once
+2\ :sup:`17` + 2,000 cycles have passed since the end of the power-up, the flow is reported with one quantum and
+must be granted within 400 cycles (16 cycles in the run at 64 bins, 17 at 128). Without the refresh its ``tat``
+would then read as about 129,000 cycles ahead of ``now``, and the report would wait for a bin.
+
 Model checks
 ------------
 
@@ -428,10 +587,21 @@ the report of 400, no round met a verdict ("no report of zero met a verdict in f
 start before the report of two across the boundary in ``idle_refill``, the report found the count stale and
 each flow was granted 3 quanta where 1 was expected. Each of the four runs gave ``BENCH FAIL``.
 
-The check of ``wrap`` was seen to fail on the partition's mutant 104 of sign-off's mutation check, built with
-this bench from sign-off's mutated netlist and run with ``+signoff_mutant=104``: the class 2 flows in bins 56 and
-58 were never granted ("wrap: port 0 class 2 flow 302 in bin 56: 0 quanta"), and the same build with no mutant
-passed.
+The wrapped window of ``stop`` was seen to fail on the partition's mutant 104 of sign-off's mutation check
+(section "Surviving mutants"). The check of the long idle was seen to fail on a copy of the RTL outside the
+repository whose refresh leaves ``tat`` as it was: the report after the idle was not granted ("port 0 flow 450: 0
+quanta granted, expected 1"), and the unaltered RTL passed.
+
+The checks that the framer cases and ``reset_pon`` add were seen to fail on one copy of the bench outside the
+repository, built from the bench of commit be2d648. It expected one more dropped report, late grant, discarded
+grant and intake drop than the cases give, the count of the idle flow of V26 tagged one frame later and that of
+V24 not cleared, a lag of two frames, the report of ``reset_pon`` taken one edge after ready was seen rather than
+two, and the wrapped window's grants within 10 cycles. ``stop`` gave ``BENCH FAIL`` with 13 failed checks, each
+kind among them ("framer 2 flow 480: 0 quanta placed by frame 11, 1 arrived 2 or more frames before", "port 3: the
+intake dropped 1 reports at the restart, expected 1", the message keeping the unaltered figure), and
+``reset_pon`` with two ("port 2: report presented when ready was seen at framer cycle 8378 taken at 8380"). The
+no-quantum-twice, frame-field and settled checks of the framer cases fail in the runs of
+``scripts/framer_duties.sh`` (section "Framer model").
 
 The checks of the walk and the chain in ``stop`` were seen to fail on designs from the sign-off's mutation check.
 With the bin write's load of the occupancy bit of class 2 bin 8 removed, or with the loaded value of class 3
@@ -443,62 +613,117 @@ the bench that expected one flow more in the collected bins and required the col
 Run time
 --------
 
-Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. In the top's sign-off
-bench run (``signoff run signoff/upstream_shaper.toml --only lock,design,bench,coverage -j 3``, load average about
-11 on 15 cores, with a second sign-off run beside it) they took 40.9 seconds together, and sign-off noted the
-runs as over their budget of 40 seconds:
+Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. The figures below are
+from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage -j 4`` at each level and setting, run one
+after another at commit be2d648 on 15 cores with a load average of 9 to 16 from other work. Sign-off gave the
+runs' total as 29.8 seconds at the partition and 31.5 at the top with 64 bins, and 49.5 and 57.1 seconds with 128
+bins, where it noted them as over their budget of 40 seconds. The release bench at 64 bins took 26.4 seconds at
+the partition on the same machine with a load average under 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Core cycles
-     - Seconds
+     - Core cycles, 64 bins
+     - Seconds, partition
+     - Seconds, top
+     - Core cycles, 128 bins
+     - Seconds, partition
+     - Seconds, top
    * - ``workload``
      - 13,505
-     - 2.1
+     - 1.2
+     - 1.1
+     - 13,508
+     - 1.8
+     - 1.9
    * - ``latency``
      - 18,662
-     - 2.5
+     - 1.4
+     - 1.5
+     - 16,615
+     - 2.3
+     - 2.9
    * - ``config``
      - 7,252
-     - 1.1
+     - 0.5
+     - 0.5
+     - 7,243
+     - 1.3
+     - 1.4
    * - ``reset_core``
      - 18,278
-     - 2.4
-   * - ``reset_pon``
-     - 9,828
+     - 1.6
      - 1.4
+     - 18,352
+     - 2.4
+     - 3.0
+   * - ``reset_pon``
+     - 9,668
+     - 0.8
+     - 0.8
+     - 9,714
+     - 1.5
+     - 1.7
    * - ``defer``
      - 13,256
-     - 1.9
+     - 1.5
+     - 1.1
+     - 14,508
+     - 2.0
+     - 2.2
    * - ``one_bin``
      - 68,074
-     - 9.9
+     - 5.9
+     - 5.6
+     - 68,078
+     - 9.1
+     - 10.8
    * - ``meetings``
      - 16,588
-     - 2.4
+     - 1.6
+     - 2.1
+     - 16,588
+     - 2.8
+     - 2.6
    * - ``stop``
-     - 74,989
-     - 9.6
+     - 145,328
+     - 11.2
+     - 13.1
+     - 145,300
+     - 19.6
+     - 20.8
    * - ``idle_refill +idle_cycles=1000``
      - 23,881
-     - 3.5
+     - 2.0
+     - 1.9
+     - 23,873
+     - 3.0
+     - 4.3
    * - ``steady``
      - 29,680
-     - 4.6
+     - 2.2
+     - 2.6
+     - 29,680
+     - 3.7
+     - 5.9
 
-The runs take 293,993 cycles together, 12% more than the 262,203 of the runs on the frozen RTL. The seconds of
-``stop`` are from its run before the refill, which added 2,090 cycles. The clearing of the
-sweep's counts costs about 2,300 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2
-and then grants the rest of each flow's 30 quanta at 100 cycles a quantum. Before the change, at a load average of
-about 17, the eleven runs took 36.6 seconds. In the same sign-off runs the coverage check covered lines and branches
-to 99.4% and 97.9% at the top and to 99.5% and 98.2% at the partition, where the partition's runs took 34.0
-seconds together, one at a time. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
-cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
-``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than
-in a run of their own. Ports that wait for their totals settle once, after the last of them, rather than one after
-another.
+The runs take 364,172 cycles together at 64 bins and 363,459 at 128, against 293,993 for the release bench. A
+cycle at 128 bins costs about 1.6 times one at 64, since the bitmap, its find-first trees and the eligibility
+masks are twice as wide. ``stop`` grew from 74,989 to 145,328 cycles for the wrapped window and the long idle, which
+cannot be shorter (section "Wrapped window and long idle"), and carries the framer cases in the time that they
+wait. A run of its own for the wrapped window would add about 130,000 cycles, and one for the framer cases about
+36,000. With 128 bins the eleven runs stay over 40 seconds, as
+the release bench's were already. Its ``stop`` ran 81,081 cycles there before it failed, which, scaled by the cycles
+of this run, puts its total at about 41 seconds at the partition and 48 at the top under the same load, an
+estimate and not a run. The clearing of the sweep's counts costs about 2,300 cycles in
+each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each flow's 30
+quanta at 100 cycles a quantum. In the same sign-off runs the coverage check covered lines and branches to 99.9%
+and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%, and 99.7% and
+98.1%, with 128. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536 cycles, so only
+a run that long reaches every bin of the find-first and the bitmap. The stale frame of ``idle_refill`` needs one
+whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than in a run of their own.
+Ports that wait for their totals settle once, after the last of them, rather than one after another.
 
 ``scripts/long_bench.sh`` builds the same bench from the files of the top's design description, the kit's SRAM
 models and the kit's clock gate, in ``build/long_bench/`` or in the folder that ``LONG_BENCH_OUT`` names, and runs
@@ -507,44 +732,39 @@ last line of the run, before the simulator's own report, is ``BENCH PASS``. CI r
 full idle checks that a flow idle for more than 2\ :sup:`18` cycles gets its full burst again, so its ``tat`` was
 kept within the compare window and its count cleared.
 
-Two more runs use the same script, each in a folder of its own so that they can run beside the first:
+Two more scripts use the same build, each in a folder of its own so that they can run beside the first:
 
 .. code-block:: sh
 
    LONG_BENCH_OUT=build/long_steady scripts/long_bench.sh +test=steady +frames=500
-   LONG_BENCH_OUT=build/long_wrap scripts/long_bench.sh +test=wrap
+   scripts/framer_duties.sh
 
 The first runs ``steady`` for 500 frames (405,036 cycles, 77 seconds) and passes on the RTL of the new report
 rule, with every flow within its six frames of demand at the end as at the start ("Backlogged flow bench"). The
-second is described below and passes (129,983 cycles, 22 seconds). The wrap run and the default ``idle_refill``
-long run (322,969 cycles, 66 seconds) were last run on this bench from a build made with the script's own
-Verilator command and run with the script's plusargs, not through the script itself.
+second is described in section "Framer model". The default ``idle_refill`` long run (322,969 cycles, 66 seconds)
+was last run on the bench before the framer model, from a build made with the script's own Verilator command and
+run with the script's plusargs, not through the script itself.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutant check caught 27 of 30 mutants over all modules and 14 of 20 in control logic at the partition
-(its run in "Whole rebuild", at commit 6e78705), and 28 of 30 and 18 of 20 at the top in the same run. With the
-stop run's refill check, the release run of that record caught 28 of 30 and 14 of 20 at the partition, mutant 2
-included. The partition's survivors in that run are mutant 2, which is new, and eight whose change texts agree
-with the rows below under the same numbers (5, 14, 92, 95, 104, 106, 107 and 108). Each survivor was read in the
-RTL and, where the mutated signal was not named, traced in sign-off's mutated netlist. Of that run's netlist only
-mutant 2 was traced, so the entry of 107 and the node of 104 rest on the earlier draw. All but three change
-nothing that a port can show, for the reasons below, which are argued and not proved. Of the other three, one
-changes only what "Interface" leaves open, one is a fault of the find-first that only a run of two turns of the
-bins reaches, and one is a lost bin-write load that ``stop`` now catches.
+Sign-off's mutant check on this bench (``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 4`` at
+commit be2d648, one level after the other, load average about 15) caught 28 of 30 mutants over all modules and 15
+of 20 in control logic at the partition (341 seconds), and 28 of 30 and 18 of 20 at the top (505 seconds). The
+whole rebuild's run ("Whole rebuild", commit 6e78705) had caught 27 of 30 and 14 of 20 at the partition, and its
+release run, with the stop run's refill check, 28 of 30 and 14 of 20. The partition's mutants 2 and 104 are now
+caught by ``stop``, 104 on the wrapped window ("wrap: port 0 class 2 flow 302 in bin 56: 0 quanta, the last seen at
+-1000000, expected one within 1000 cycles of 124111", in ``mutants/runs/104.log`` of the check), and with no
+mutant every run passed. The partition's seven survivors have the change texts of the rows below under the same
+numbers (5, 14, 92, 95, 106, 107 and 108). At the top the check proved mutants 24 and 91 equivalent and drew two
+others in their place, and its survivors are 12, 16 and 106 as before, with 110. Each survivor was read in the RTL
+and, where the mutated signal was not named, traced in sign-off's mutated netlist; partition 107 rests on an earlier
+draw's netlist. All but one change nothing that a port can show, for the reasons below, which are argued and not
+proved, and the top's mutant 12 changes only what "Interface" leaves open.
 
-The check was run again on this bench with ``signoff run signoff/NAME.toml --only lock,design,bench,mutants``,
-with ``+test=steady`` left out of the run lists for the run, since the check needs every run to pass with no
-mutant. It drew the same mutants and gave the same counts, 28 of 30 and 14 of 20 at the partition (797 seconds)
-and 28 of 30 and 18 of 20 at the top (1,230 seconds), with the same survivors, because the run that tells
-mutant 104 apart is too long for the sign-off run list. On the frozen RTL, with ``+test=steady`` in the lists, the
-check stopped before it drew a mutant. On the RTL of the new report rule every run passes with no mutant, so the
-check draws its mutants with ``steady`` in the lists. At the top (``signoff run signoff/upstream_shaper.toml
---only lock,design,bench,mutants -j 2``, 1,225 seconds, the runs 35.7 seconds together) it caught 28 of 30 and 18
-of 20 again. Its survivors are the same four as on the frozen RTL, one number lower where the new RTL moved them
-(top 91 for ``report_read`` never reset, 106 for ``slot_compute`` stuck at 1, and 12 and 16 as before). The
-survivors below are numbered as on the frozen RTL.
+Before the report rule of design review C7, the check stopped before it drew a mutant with ``+test=steady`` in the
+run lists, since it needs every run to pass with no mutant, and its runs then left ``steady`` out. The survivors
+below keep the numbers of this bench's draw.
 
 .. list-table::
    :header-rows: 1
@@ -570,11 +790,11 @@ survivors below are numbered as on the frozen RTL.
      - ``phase == 2'd3`` stuck at 1 as the load enable of ``slot_hits`` (``flow_pipeline``)
      - Equivalent. ``slot_hits`` is read only with ``slot_compute``, which is high only in phase 0 because the
        report slot starts in phase 1, and in phase 0 both designs hold the value loaded at the end of phase 3.
-   * - partition 95, partition 106, top 92
-     - ``dequeue_compute``, ``dequeue_read`` and ``report_read`` never reset (``flow_pipeline``, ``bin_lists``)
+   * - partition 95, partition 106
+     - ``dequeue_compute`` and ``dequeue_read`` never reset (``flow_pipeline``, ``bin_lists``)
      - Equivalent. "Interface", section "Resets", keeps the clocks running for at least four cycles of a reset.
        Each register loads a function of registers of its own domain that are held at their reset values
-       (``dequeue_output``; phase 0 and a decision start, which needs ``mask_fresh``; ``report_clamped``), so it
+       (``dequeue_output``; phase 0 and a decision start, which needs ``mask_fresh``), so it
        takes its reset value at the first edge. Before that edge the memory enables are already dropped and every
        other register is held, so its old value reaches nothing.
    * - partition 107
@@ -589,7 +809,7 @@ survivors below are numbered as on the frozen RTL.
        the release the write side sees its peer alive one edge earlier. That signal only gates FIFO writes and the
        decision and bypass credits, and no decision starts during the sweep that follows (about 520 cycles). In a
        framer reset the flop's own reset is not asserted, and at power-up it loads 0.
-   * - top 107
+   * - top 106
      - ``slot_compute`` stuck at 1 as the load enable of ``slot_written_data`` (``flow_pipeline``)
      - Equivalent. The word is then loaded again at the end of phases 1 to 3, but it is read only by a dequeue of
        the same flow in phase 2, which gets the value loaded at the end of phase 1 instead of phase 0. Between
@@ -600,28 +820,20 @@ survivors below are numbered as on the frozen RTL.
      - ``long_frame`` never reset (``frame_timer``)
      - Not distinguished by the specification. The first frame after a core reset is 14,687 or 14,688 cycles long
        depending on the frames before it, and "Interface" leaves open which length comes first.
-   * - partition 2 (whole rebuild)
-     - the line of the low three index bits of ``decode`` stuck at 0 in the term of class 2 bin 8 of
-       ``load_hot`` (``decision_loop``; in the mutated netlist the term feeds bit 136 of ``load_hot`` alone)
-     - Real. A bin write while stopped no longer sets or clears the occupancy bit of class 2 bin 8, so a flow
-       written into that bin while it is empty is never granted. The walk in ``stop`` missed it because the walk
-       port's flows had collected in bins 8 and 9, whose bits were already set, so the walk's loads there changed
-       nothing. The refill of ``stop`` (see below) covers the bins where the walk port collects.
-   * - partition 104
-     - the node over bins 56 to 63 of class 2's find-first over the whole window (``decision_loop``, the
-       ``any_hit`` tree) selects its child by the inverted hit of its left child
-     - Real. When the class's window wraps and no occupied bin lies at or above the service pointer, the
-       find-first picks a wrong bin for a flow in bins 56 to 63. Reaching it needs the pointer parked in bin 57 or
-       above for about a turn of the bins, so about 130,000 cycles, beyond the sign-off bench. The long run
-       ``+test=wrap`` does this (see below) and fails on the mutated design.
+   * - top 110
+     - the update condition of entry 7 of port 2's bin forwarding store inverted in the logic of its
+       ``entry_age`` (``bin_lists``; ``_16489_[7]`` on the free-entry side in the mutated netlist)
+     - Equivalent, as partition 107. Entry 7 is taken only while entries 0 to 6 are valid, which never happens,
+       so it is never valid, and its age is read only to expire it.
 
-The walk can only catch a lost load in a bin whose bit was clear before the write, and the bins where the walk
-port's flows collected are set by the collection. ``stop`` therefore reports four more flows of each class on the
-chain port with the chain's flows (flows 160 to 175, one quantum each), which the chain's writes leave out of
-every list. Once the chain has been granted, which clears the bits of the chain port's collected bins, the chain
-port is stopped, the four flows of each class are written as lists into that port's bins with the indices where the
-walk port collected, and the port is enabled again. Each of the flows must be granted once, in the slot that its
-bin stands for, within 300 cycles of its start. This adds 2,090 cycles to ``stop`` (74,989 in all).
+Partition mutant 2 of the whole rebuild's draw, which loses the bin write's load of the occupancy bit of class 2 bin
+8, was a real miss of the walk. The walk can only catch a lost load in a bin whose bit was clear before the write,
+and the bins where the walk port's flows collected are set by the collection. ``stop`` therefore reports four more
+flows of each class on the chain port with the chain's flows (flows 160 to 175, one quantum each), which the chain's
+writes leave out of every list. Once the chain has been granted, which clears the bits of the chain port's collected
+bins, the chain port is stopped, the four flows of each class are written as lists into that port's bins with the
+indices where the walk port collected, and the port is enabled again. Each of the flows must be granted once, in the
+slot that its bin stands for, within 300 cycles of its start. This added 2,090 cycles to ``stop``.
 
 Both checks were run with ``scripts/long_bench.sh +test=stop`` on copies of the RTL outside the repository, each
 with one bit of ``load_hot`` forced to 0. With class 2 bin 8 (mutant 2), the run's changed timing left the walk
@@ -629,13 +841,6 @@ port's flows collected in bin 9 only, and the walk failed ("port 3 flow 392 (cla
 seen at -1000000, expected one from 73758 to 74058"). With class 2 bin 9, the walk passed and the refill failed
 ("port 2 refill flow 168 (class 2): 0 quanta"), on all four flows of the class. Both runs gave ``BENCH FAIL``, and
 the unaltered RTL passed.
-
-``+test=wrap`` runs only through ``scripts/long_bench.sh``. On every port it stops the port with one flow of each
-class deferred into the last bin of the first turn, so that each class's service pointer stays there. Once ``now``
-has reached the second turn's bin ``BINS_PER_CLASS - 2``, it writes each flow into a bin below the pointer (56, 58,
-60 or 62 with 64 bins, 120 to 126 with 128, one per port), writes the pointer's bin empty, opens the group and
-enables the port. Each flow must be granted its one quantum within 1,000 cycles, which only a correct find-first
-over the wrapped window does.
 
 Not checked
 -----------
@@ -657,9 +862,21 @@ Not checked
   "Interface", which the bench cannot see inside the design.
 - Whether a duplicated bin entry is left behind in the flow-ownership cases. They are judged by the flow's
   totals, its state and backlog, and the model's backlog check, not by a walk of the bins.
-- ``tat`` wrap after a long idle, in sign-off. Only ``scripts/long_bench.sh`` idles long enough.
-- The find-first over a wrapped window, in sign-off. Only the long run ``wrap`` reaches it, and only for flows in
-  bins 56, 58, 60 and 62 of each class.
+- An idle of 2\ :sup:`18` cycles, in sign-off. ``stop`` idles one flow with no count for 2\ :sup:`17` + 2,000
+  cycles, and only ``scripts/long_bench.sh`` idles a flow with a count for more than 2\ :sup:`18` cycles.
+- The find-first over a wrapped window for flows in other bins than 56 and 57 (120 and 121 with 128 bins), and on
+  other ports than port 0.
+- Reports inside the intake FIFO when a port stops. The V24 case of ``stop`` holds its report on the link, and
+  nothing checks which reports the FIFO held at the stop.
+- Grants that the ONU uses before the end of their frame, and reports that reach cycle R3 before the port's frame
+  start (design review V13). The framer model uses every grant at the end of its frame and transfers every report
+  24 cycles after a pulse.
+- The framer's second limit of "Interface", section "Report wait" (125 us less 128 cycles of ``clk_pon`` after
+  frame ``b + 1`` starts, design review M5). The framer's frames are 1,000 cycles long, but for the one that the
+  port's own count ends before the relock.
+- A relock under load. The relock cases run one flow on each of ports 1 to 3.
+- A report dropped by the intake after a core reset. It cannot be told from one that the sweep's count makes the
+  port ignore, so ``reset_core`` checks only that nothing is granted, and ``reset_pon`` covers the drop.
 - A decision that sends no candidate, in the flow-ownership cases. A report can lower a queued flow's backlog only
   while its count is zero or stale, which needs three frame starts between the flow's grant and its dequeue, and
   the case runs inside the frame that ``idle_refill`` keeps for its stale count. B's bypass is checked beside a
