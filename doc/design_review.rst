@@ -11,13 +11,15 @@ twice after C7, and each version was reviewed by working concrete cases through 
 V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
 review of the current rule. "Interface" and "Specification" state every fix.
 
-A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in the sign-off
-bench at commit 8ff9a98, where all ten runs passed, with ``idle_refill`` at ``+idle_cycles=1000``. The full-length
-idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. Both flow-ownership models passed ``make model``
-at the same commit. Rows that need a layout name the run record in ``runs/`` that covers them. The RTL and bench at
-that commit predate the report rule of rows C7, M4 to M6 and V1 to V27, so a bench run named there covers only the
-earlier rule, and ``flow_messages`` there means the message model with the late pulse and the relock, which passed as
-recorded in "Model checking of flow ownership", section "Results".
+A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in sign-off's
+bench check of both levels at 64 and at 128 bins a class, on the RTL of release 1.0 with the bench of "Testbench",
+where all eleven runs passed, with ``idle_refill`` at ``+idle_cycles=1000`` ("Testbench", section "Run time").
+The full-length idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. The framer cases of
+``test=stop`` judge the framer duties of "Interface" ("Testbench", section "Framer model"), and
+``scripts/framer_duties.sh`` shows the case of each duty granting a quantum twice when the bench's framer leaves
+that duty out. ``flow_messages`` means the message model with the late pulse and the relock, which passed as
+recorded in "Model checking of flow ownership", section "Results"; ``make model`` was not run again for this table.
+Rows that need a layout name the run record in ``runs/`` that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +117,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - Text corrected. Straps are at most 0.9 um (0.29 um of spacing), and rails without a stack are tied through
        Metal2.
      - the run "Partition first full pass": rule 3 clean on 595 reserved tracks (``scripts/rules.py``), ``signoff``
-       grid and drc passed on the routed partition. The top is not yet routed.
+       grid and drc passed on the routed partition. Whole rebuild: rules 2 and 3 at 0 at both levels (``make
+       rules``), and both levels signed off.
    * - S1
      - A queued flow dequeued for the port's next shaper slot and an idle flow bypassing the bins both claim that slot.
      - serious
@@ -160,8 +163,10 @@ recorded in "Model checking of flow ownership", section "Results".
      - moderate
      - A refresh of every flow in the report slot once every 28 cycles and of every group through port B of the group
        memories, which keeps every stored time within the signed compare window (C1 to C3).
-     - test=idle_refill (refresh clears a stale count within a frame). Passed. ``scripts/long_bench.sh`` (a flow
-       idle for 300,000 cycles, then its full burst) passed at the same commit. An idle group is not run.
+     - test=idle_refill (refresh clears a stale count within a frame), and test=stop (a flow idle for 2\ :sup:`17`
+       + 2,000 cycles granted at once; a copy of the RTL whose refresh leaves ``tat`` alone fails it). Passed.
+       ``scripts/long_bench.sh`` (a flow idle for 300,000 cycles, then its full burst) passed at commit 8ff9a98.
+       An idle group is not run.
    * - C1
      - ``tau`` = 65,535 and a grant whose product ``I * s`` saturates at 65,535. With ``now`` at the start of a slot
        the flow is sent up to one slot early, and its ``tat`` becomes up to ``now + 131,581`` with 128 bins,
@@ -199,7 +204,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - minor
      - Adopted: the partition's constraints in all three modes carry 2.8 ns in and 3.1 ns out, the top's budgets
        plus 0.2 ns for its wiring from the die edge to the partition pins.
-     - flat timing across the hierarchy on sign-off's netlists and parasitics. Not yet run.
+     - flat timing across the hierarchy on sign-off's netlists and parasitics. Whole rebuild: ``flat_timing: PASS``
+       in every mode at both corners.
    * - C6
      - An early ``pon_frame_sync`` cuts frame ``f`` below 14,340 cycles. An idle flow whose count went stale in ``f``
        can miss its refresh there, and its tag then reads as ``f + 1`` for three more frames, so its reports are
@@ -218,8 +224,7 @@ recorded in "Model checking of flow ownership", section "Results".
        grants, and a report now sets the backlog only when that count is zero or stale and is otherwise ignored,
        with nothing subtracted ("Interface", section "Reports and backlog"). The same flow is granted 30 quanta
        every third frame from the start, its mean rate, with a queue of at most 40 (V11). A report stamp tried in
-       between also fixed the case (V1) but failed V2 and V3. The layout passes of record still carry the frozen
-       RTL of ea9bdb3.
+       between also fixed the case (V1) but failed V2 and V3. The whole rebuild carries this RTL.
      - ``flow_messages``, lag property on the prompt port. test=steady fails on the frozen RTL (every flow at half
        its demand) and passes on the new RTL at 32 and 500 frames, every flow at its demand within three to five
        frames of demand against six allowed (run record "Backlogged flow bench").
@@ -254,14 +259,19 @@ recorded in "Model checking of flow ownership", section "Results".
      - Framer requirements at a relock (V20): the framer discards every grant that it holds and has not yet placed,
        and numbers its frames by the grants' frame field. No port change.
      - ``flow_messages``, no error with the discard and the report drop; the copies with neither, with the report
-       drop alone and with the discard alone fail. Bench: Not covered yet.
+       drop alone and with the discard alone fail. Bench: test=stop, case M4 (a grant held at the framer across a
+       relock, discarded). Passed. With the framer's discard and renumbering left out the flow is granted twice
+       (``scripts/framer_duties.sh``).
    * - M5
      - A report of framer frame 1 that waits until late in framer frame 2 is judged in a frame that the local count
        starts ahead of a late pulse, and finds tag 1 stale.
      - serious
      - A framer requirement: a report of frame ``b`` is transferred no later than 125 us less 128 cycles of
        ``clk_pon`` after frame ``b + 1`` starts ("Interface", section "Report wait"). No RTL change.
-     - ``flow_messages``, no error with the limit; the copy without it fails. Bench: Not covered yet.
+     - ``flow_messages``, no error with the limit; the copy without it fails. Bench: Not covered. The bench's
+       framer drops a report received before a relock that is not on the link 97 cycles ahead of the pulse, but
+       no case holds a report through a frame that the port's own count ends, and the 125 us limit is not
+       modelled.
    * - M6
      - With the framer's discard alone, the report of frame 1 in M4 still waits across the relock and is judged in
        frame 3, two of the port's frame starts after its reception, and finds tag 1 stale.
@@ -269,8 +279,9 @@ recorded in "Model checking of flow ownership", section "Results".
      - A framer requirement: in the port's numbering the short frame ends at the relock pulse, so a report received
        before the relock is transferred 128 cycles of ``clk_pon`` ahead of the pulse or dropped ("Interface",
        section "Relock"). No RTL change.
-     - ``flow_messages``, no error with the report drop; the copy with the discard alone fails. Bench: Not covered
-       yet.
+     - ``flow_messages``, no error with the report drop; the copy with the discard alone fails. Bench: test=stop,
+       case M6 (the report built at the relock before the ONU used its grant, dropped). Passed. With the drop left
+       out the flow is granted twice (``scripts/framer_duties.sh``).
    * - L1
      - The top's first full pass routed three ``u_port2`` framer outputs 3.5 mm round the centre region, 2.79 ns
        late. All 152 direct framer ports of ``u_port1`` and ``u_port2`` stood up to 90 um off their partition pins,
@@ -297,7 +308,8 @@ recorded in "Model checking of flow ownership", section "Results".
        away.
      - minor
      - Each latch takes the clock branch of the partition whose scan input it feeds, a few um away.
-     - Top second pass: no latch over the clock slew limit; four port-link registers still are (tb/pending).
+     - Top second pass: no latch over the clock slew limit. The port-link registers over it in that pass are the
+       case of row L11.
    * - L5
      - In ``shift`` and ``capture`` the reset ports reach 407 flops through the test bypass 2.0 ns over the 6.43 ns
        bound. The flow's constraints held ``test_mode`` at 0, so repair never saw that path.
@@ -365,9 +377,9 @@ recorded in "Model checking of flow ownership", section "Results".
        buffer and a chain of seven ``sg13g2_buf_1`` in its reset tree. Each level bounds its own reset ports at
        6.43 ns, and neither sees the sum.
      - moderate
-     - Open. The partition's flow constraints need ``test_mode`` free and a reset bound of the partition's share
-       (about 3.5 ns from its pins), so that repair builds a tree rather than a chain, and the top needs a driven
-       trunk to the partitions' reset pins.
+     - The reset bound is shared between the levels: 3.0 ns inside the partition from its reset pins in every
+       mode, with ``test_mode`` free in the partition's flow constraints so that repair builds the bypass as a
+       tree, and 3.2 ns of the top's trunk to the partitions' reset pins ("Specification", section "Resets").
      - Flat timing, recovery -2.012 ns on the fourth top pass and -1.937 ns on the fifth. Whole rebuild:
        ``flat_timing: PASS`` in every mode, worst recovery +0.890 ns in ``shift`` and ``capture``.
    * - L15
@@ -414,7 +426,7 @@ recorded in "Model checking of flow ownership", section "Results".
        40, lag 5). The count no longer grows, so C7 was fixed by that rule.
      - none
      - None needed. The stamp was later dropped (V2, V3), and V11 gives the same case under the current rule.
-     - Not covered yet. test=steady, being written, is to check the mean rate and a queue of at most 40.
+     - As V11.
    * - V2
      - Stamp rule: a report built after the ONU used its grant and taken with tag equal to stamp subtracts a grant
        already used, and the next report is ignored. With 1 quantum in frame 2 and 2 in frame 3 the flow is granted
@@ -424,8 +436,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - The stamp was dropped. A report sets the backlog only when the count is zero or stale and is otherwise
        ignored, so nothing is subtracted. The message model's prompt port has an ONU queue of 0 to 3.
      - ``flow_messages``, no quantum ungranted after six frames on the prompt port. The stamp copy fails its lag
-       bound ("Model checking of flow ownership", section "Results"). The 13 and 21 quanta case: Not covered yet,
-       test=steady.
+       bound ("Model checking of flow ownership", section "Results"). The 13 and 21 quanta case is not run.
+       test=steady checks the lag at steady demands of 3 to 40 quanta a frame. Passed.
    * - V3
      - Stamp rule: the stamp and the tag counted frames from different origins, and a core reset restarts only the
        port's count. With the stamp one ahead, a report of frame 5 built before use and taken in frame 6 clears the
@@ -434,8 +446,9 @@ recorded in "Model checking of flow ownership", section "Results".
      - severe
      - The stamp was dropped. Only the port's frame count numbers the tag, and "Interface", section "Frames", says
        which frame every statement means.
-     - ``flow_messages`` with its core reset, no error; the stamp copy grants twice after a core reset. Bench: Not
-       covered yet (test=reset_core predates the rule).
+     - ``flow_messages`` with its core reset, no error; the stamp copy grants twice after a core reset. Bench:
+       test=reset_core (the reports of grants taken before the reset ignored until frame 3, then each flow granted
+       exactly to its total). Passed.
    * - V4
      - Stamp rule: a report stamped ``f + 1`` at a frame boundary, because the port starts its frame 3 to 5 cycles
        after the pulse and the synchronizer, is ignored, and that frame has no report.
@@ -449,8 +462,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - minor
      - Stated in "Interface", sections "Reports and backlog" (the grant's frame is the one being built when the
        verdict passes) and "Lag and queue depth".
-     - Not covered yet. test=steady is to run a rate-limited backlogged flow reporting every frame, checking no
-       double grant and the rate.
+     - test=steady: four rate-limited backlogged flows that report every frame, none granted beyond its ONU's
+       queue and each within six frames of demand. Passed.
    * - V6
      - A count older than stale aliases modulo 4 as fresh. A ``pon_frame_sync`` that cuts a frame below 14,340
        cycles can leave such a count unrefreshed, which blocks the flow for one or two frames more.
@@ -463,7 +476,8 @@ recorded in "Model checking of flow ownership", section "Results".
      - The same report of an unchanged queue is repeated across frames.
      - none
      - None needed. It is ignored or sets the same backlog, and is never granted twice.
-     - ``flow_messages``, invariant that no quantum is granted twice. test=meetings passed on the earlier rule.
+     - ``flow_messages``, invariant that no quantum is granted twice. test=meetings (a repeated unchanged report
+       ignored, and taken again once the count is stale). Passed.
    * - V8
      - Core reset alone in mid-stream with grants for ``f + 1`` already at the framer. A sweep that clears the
        counts lets the next report, which still holds granted but unused quanta, set the backlog, so they are
@@ -473,14 +487,17 @@ recorded in "Model checking of flow ownership", section "Results".
        a word held across a reset, the sweep or a stop, and the framer's report deadline is a stated requirement
        ("Interface", sections "Report wait" and "Resets and the count").
      - ``flow_messages`` with its core reset, no error. The copies whose sweep clears the count grant twice
-       ("Model checking of flow ownership", section "Results"). Bench: Not covered yet (test=reset_core predates the
-       rule).
+       ("Model checking of flow ownership", section "Results"). Bench: test=stop, case V8 (a core reset in
+       mid-traffic with one flow's grant at the framer and another's at the ONU, both reported as queued after the
+       reset, neither granted again), and test=reset_core. Passed.
    * - V9
      - Reset of ``clk_pon`` alone: reports lost in the intake cost lag only, and grants lost in the grant FIFO stay
        in their flow's count, so the flow is under-granted until the count goes stale.
      - minor
      - Stated in "Interface", section "Resets and the count".
-     - Not covered yet for the current rule (test=reset_pon predates it). The model leaves out a ``clk_pon`` reset.
+     - test=reset_pon: the grants lost in the crossing leave at most ten quanta a port ungranted, and none is
+       granted twice. Passed. The grant of those quanta once the count is stale is not run. The model leaves out a
+       ``clk_pon`` reset.
    * - V10
      - Wording of the stamp rule: whose frame number the stamp carried, whether "taken" meant the intake read or the
        write-back and which frame applies across a frame start, that "no count" means count 0 whatever the tag,
@@ -496,15 +513,16 @@ recorded in "Model checking of flow ownership", section "Results".
        most 40.
      - none
      - None needed. Stated in "Interface", section "Lag and queue depth".
-     - ``flow_messages``, lag property on the prompt port. Bench: Not covered yet, test=steady (long-run rate and
-       lag).
+     - ``flow_messages``, lag property on the prompt port. Bench: test=steady (three frames of demand every third
+       frame, within six frames of lag, "Backlogged flow bench"). Passed.
    * - V12
      - A report delayed across one boundary (received at the end of frame ``b``, judged in ``b + 1``, also in the
        first cycles of a frame) is treated as received in ``f - 1`` and blocked by tags ``f - 1`` to ``f + 1``. No
        double grant, and lag at most 6.
      - none
      - None needed.
-     - ``flow_messages`` (its reports wait across one frame start), no error.
+     - ``flow_messages`` (its reports wait across one frame start), no error. Bench: every report of the framer
+       cases of test=stop is built at the end of its frame and goes on the link in the next. Passed.
    * - V13
      - A report received just after the framer's pulse reaches cycle R3 before the port's frame ``b`` starts and is
        judged in ``b - 1``. This is safe, but the lag becomes 7: frame 0's report is late and frame 1 grants the
@@ -512,21 +530,25 @@ recorded in "Model checking of flow ownership", section "Results".
        frame 5's report is late, so frame 0's quantum is granted for frame 7.
      - minor
      - Stated: a report can be judged in the frame before its reception, and the lag bound is seven frames.
-     - Not covered yet. The message model never judges a report before its frame of reception, and no bench run
-       sends reports in the first cycles after the pulse.
+     - test=idle_refill, case ``report_across_frame_boundary`` (reports taken 1 to 9 ``clk_pon`` cycles after the
+       pulse, judged before or after the port's frame start, nothing granted twice). Passed. The lag of seven
+       frames is not run, and the message model never judges a report before its frame of reception.
    * - V14
      - A report older than one boundary (the framer misses its deadline) or a tag that wraps: a grant for ``b``, a
        report built in ``b`` before use and judged in ``b + 2`` finds tag ``b`` stale, so the backlog includes the
        sent quanta and they are granted twice.
      - moderate
      - Safety rests on the framer's deadline and the intake's drop of a held word. The deadline is a framer
-       requirement stated in "Interface", section "Report wait". A framer-model assertion in the bench is open.
-     - Not covered yet. The model never lets a report cross two boundaries.
+       requirement stated in "Interface", section "Report wait", and the bench's framer model meets it.
+     - test=stop, case V14 (a report built before the ONU used its grant and held at the framer for two frame
+       starts, dropped at its deadline). Passed. With the deadline left out of the framer the flow is granted
+       twice (``scripts/framer_duties.sh``). The message model never lets a report cross two boundaries.
    * - V15
      - Grants in consecutive frames, and a grant split over two passes.
      - none
      - None needed.
-     - ``flow_messages`` (maximum grant 2), no error. Bench: Not covered yet, test=steady.
+     - ``flow_messages`` (maximum grant 2), no error. Bench: test=steady (flows 210 and 220 granted in two frames
+       in a row, every burst split by the maximum grant). Passed.
    * - V16
      - A refresh that gives way to every waiting report: a burst of 512 reports (about 2,048 cycles) pushes a
        visit past 14,336 + 2,048 cycles, the count then reads as ``f + 1`` and blocks three more frames (lag only).
@@ -548,13 +570,14 @@ recorded in "Model checking of flow ownership", section "Results".
        stated.
      - none
      - Stated in "Interface", sections "Frames" and "Resets and the count".
-     - ``flow_messages`` with its core reset, no error.
+     - ``flow_messages`` with its core reset, no error. test=reset_core (a report waiting through the reset
+       dropped, reports in frame 0 ignored). Passed.
    * - V19
      - Reset of ``clk_pon`` alone: a lost grant stays in the count, and its quanta are granted again once the count
        is stale. Safe, at a cost in lag.
      - none
      - None needed. Stated in "Interface", section "Resets and the count".
-     - Not covered yet for the current rule (test=reset_pon predates it).
+     - test=reset_pon, as V9. Passed. The grant again once the count is stale is not run.
    * - V20
      - A ``pon_frame_sync`` phase jump: the local count starts frame ``n`` and a pulse more than 16 cycles later
        starts a second, short frame, so the port has a frame that the framer lacks. A grant tagged ``n`` formed
@@ -568,8 +591,9 @@ recorded in "Model checking of flow ownership", section "Results".
        the relock 128 cycles of ``clk_pon`` ahead of the pulse or drops it (M6). A core reset needs only the sweep's
        count of 1 tagged ``f + 1`` ("Interface", sections "Relock" and "Resets and the count").
      - ``flow_messages`` with its late pulse action: fails without the discard (M4) and without the report drop
-       (M6), no error with both. Bench: Not covered yet (a phase jump in mid-traffic with a framer-model check is
-       not run).
+       (M6), no error with both. Bench: test=stop, cases M4 and M6 (a relock after a frame that the port's own
+       count ends, judged by the framer model). Passed. The relock is run with one flow on each of ports 1 to 3,
+       not under load.
    * - V21
      - A late grant, formed in the last cycles of frame ``f`` after the framer's ``f + 1`` began, or held by
        ``grant_ready`` across the boundary. If the framer sends it in ``f + 2``, tag ``f + 1`` is stale at ``f + 3``
@@ -577,8 +601,9 @@ recorded in "Model checking of flow ownership", section "Results".
      - moderate
      - A framer requirement: the framer drops a grant that reaches it after its frame has started ("Interface",
        section "Grant delivery"). No RTL change.
-     - Not covered yet. The model leaves late grants out, and no bench run holds ``grant_ready`` low across a
-       frame start with a framer-model check.
+     - test=stop, case V21 (``grant_ready`` low across the start of the grant's frame, the late grant dropped by
+       the framer). Passed. With the drop left out of the framer the flow is granted twice
+       (``scripts/framer_duties.sh``). The message model leaves late grants out.
    * - V22
      - A rate-limited flow granted every frame (demand 10 a frame, 2,000 frames) is granted nothing for two frames
        after each backlog. With no burst allowance and rate equal to demand it gets 9.56 a frame and its queue
@@ -586,36 +611,45 @@ recorded in "Model checking of flow ownership", section "Results".
        frames of rate) it gets 9.99 a frame with lag 3.
      - moderate
      - Stated: a rate-limited flow reaches its rate only when ``tau`` covers about two frames (29,375 cycles).
-     - Not covered yet. test=steady is to run a flow at demand equal to its rate and measure the long-run rate.
+     - Not covered. test=steady runs four rate-limited flows with ``tau`` 0 at rates above their demand, each at
+       its demand within six frames of lag ("Backlogged flow bench"). A flow whose demand equals its rate is not
+       run.
    * - V23
      - A port limited by frame room (64 flows): at load 0.95 it serves 0.95 with a worst lag of 6 frames, and at
        load 1.0 it grants 1,209 quanta a frame.
      - none
      - None needed.
-     - Not covered yet. test=steady, the sustained workload, is to measure it.
+     - Not covered. test=steady shortens its frames to 800 cycles, where 200 decisions rather than the frame's room
+       limit a port, and test=workload fills one frame from reports of 2,047 quanta. Neither runs a load of 0.95 to
+       1.0 of the frame's room.
    * - V24
      - Stop and restart with reports queued: the held reports are dropped, and counts that age during the stop could
        alias as fresh for up to three frames if the refresh stopped with the port.
      - minor
      - Stated: the refresh and the frame count keep running while a port is stopped,
        and the reports in the intake FIFO are dropped at the restart ("Pipelines", section "Stopping").
-     - test=stop passed on the earlier RTL. A restart with reports queued is Not covered yet.
+     - test=stop, case V24 (a report built before the ONU used its grant waits on the link while the port is
+       stopped across three frame starts, and is dropped at the restart; the count, stale in the long frame of the
+       stop, reads as cleared by the refresh). Passed. Which reports the intake FIFO held at the stop is not
+       checked.
    * - V25
      - The intake drops the first report after ``report_ready`` rises even when ``report_valid`` was low then (for
        example after a reset that also reset the framer), costing one frame of lag.
      - minor
      - The intake drops that report only when ``report_valid`` was high in the last ``clk_pon`` cycle before
-       ``report_ready`` rose. Pending in the RTL.
-     - Not covered yet. A reset with the link idle (first report taken) and with a word held (dropped) is not
-       run.
+       ``report_ready`` rose. In the RTL since commit 35bb785, before the freeze.
+     - test=reset_pon: ports 0 and 1 hold a word through the framer reset (dropped, nothing granted), and on
+       ports 2 and 3 the link is idle and the report put on it in the first cycle that ready is seen high is taken
+       and granted. Passed. After a core reset a dropped report cannot be told from one that the sweep's count
+       makes the port ignore, so that reset is not run for this row.
    * - V26
      - The requirements give at most 18 cycles from an idle flow's report to its grant, but an idle flow whose count
        is tagged ``f - 1`` to ``f + 1`` is granted nothing from its report for up to three frames.
      - moderate
      - The figure is stated for an idle flow whose count is 0 or stale, which narrows
        the requirement's figure to that case.
-     - test=latency (idle flows with no count, 13 cycles) on the earlier RTL. A check that a recently granted idle
-       flow's report is ignored is Not covered yet.
+     - test=latency (idle flows with no count, 13 cycles), and test=stop, case V26 (an idle flow with its count of
+       frame ``a + 2``: the reports judged in ``a + 2`` and ``a + 3`` ignored, the next one granted). Passed.
    * - V27
      - Wording of the current rule: which frame "received in frame ``b``" and "the ONU sends in frame ``g``" meant; a
        report received in ``f + 1`` and judged in ``f``; no deadline for a grant to reach the framer and no action
