@@ -55,10 +55,11 @@ partition() {
   step partition early_partition signoff_step "$out/ps_early.verdict" run signoff/port_scheduler.toml --early "$placed" --out "$out/ps_early"
 }
 
-# the top's constraints on its synthesized netlist
+# the top's constraints on its synthesized netlist, and the derivative's partition bench at 128 bins
 top() {
   step top synth_top make synth LEVEL=upstream_shaper THREADS="$threads"
   step top early_top signoff_step "$out/us_early.verdict" run signoff/upstream_shaper.toml --early build/upstream_shaper/1_synth.v --out "$out/us_early"
+  step top bench_partition_128 signoff_step "$out/ps128.verdict" run signoff/port_scheduler_128.toml --only lock,design,bench --out "$out/ps128"
 }
 
 benches &
@@ -69,7 +70,7 @@ wait
 
 passed=$(cat "$out"/*.results 2>/dev/null | grep -c '^PASS')
 failed=$(cat "$out"/*.results 2>/dev/null | grep -c '^FAIL')
-expected=11
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL ci: $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))
