@@ -37,6 +37,64 @@ if {$route_repair_design} {
   repair_design -slew_margin 20 -cap_margin 20
 }
 repair_timing -setup -setup_margin 0.6
+
+# rebuffer runs
+# setup repair can string a run of rebuffer cells, each the only load of the
+# one before, along a side branch that then becomes critical, and sign-off's
+# extraction reads such a run far slower than this estimate (24 of them cost
+# a decision-loop path 0.39 ns in the 128-bin partition). runs of four or
+# more are taken out, and setup is repaired again without new buffers
+proc rebuffer_runs {length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} {
+      continue
+    }
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $name [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set cells {}
+  dict for {name successor} $next {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set run [list $name]
+    while {[dict exists $next [lindex $run end]]} {
+      lappend run [dict get $next [lindex $run end]]
+    }
+    if {[llength $run] >= $length} {
+      lappend cells {*}$run
+    }
+  }
+  return $cells
+}
+
+set run_cells [rebuffer_runs 4]
+if {[llength $run_cells] > 0} {
+  remove_buffers {*}$run_cells
+  repair_timing -setup -setup_margin 0.6 -skip_buffering
+}
+puts "global_route: [llength $run_cells] rebuffer cells in runs of four or more removed"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion_incremental.rpt
