@@ -101,7 +101,7 @@ $(STAMPS)/route: $(BUILD)/6_3_global_route.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/route.tcl flow/clock_trunks.tcl $(LEVEL_SETTINGS) $(BLOCK_LIBS)
 
 $(STAMPS)/finish: $(BUILD)/6_4_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/finish.tcl flow/eco.tcl flow/eco_slew.tcl flow/extract.tcl \
+	@$(STAMP) $@ $< $(SDC) flow/common.tcl flow/finish.tcl flow/eco.tcl flow/eco_setup.tcl flow/eco_slew.tcl flow/extract.tcl \
 	  flow/clock_trunks.tcl flow/clock_layers.py flow/picture.py $(LEVEL_SETTINGS) $(BLOCK_LIBS)
 
 # hardened blocks whose routed GDS replaces their abstract in a level's GDS

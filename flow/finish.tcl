@@ -13,6 +13,9 @@ set eco_hold_margin [dict get {port_scheduler 0.05 upstream_shaper 0.1} $level]
 set eco_hold_trigger [dict get {port_scheduler 0 upstream_shaper 0.1} $level]
 source flow/eco.tcl
 
+# last setup misses, and hold again after them
+source flow/eco_setup.tcl
+
 # last slew and load misses
 source flow/eco_slew.tcl
 
