@@ -16,7 +16,7 @@ module upstream_shaper_tb;
   localparam int SPREAD_HOLD_PERIOD = 8192;
   localparam int SPREAD_SLACK = 300;
   localparam longint SPREAD_END = 68000;
-  localparam int SPREAD_INTERVALS [2] = '{341, 1023};
+  localparam int SPREAD_SLOW_INTERVAL = 1023;
   localparam int SPREAD_FAR_FLOW = 420;
   localparam int SPREAD_FAR_GROUP = 41;
   localparam int SPREAD_FAR_DELAY = 4 * SPREAD_HOLD_PERIOD;
@@ -1919,8 +1919,15 @@ module upstream_shaper_tb;
     longint hold_until;
     bit late [PORTS][FLOWS];
     longint phase_start;
+    int intervals [2];
 
     width = longint'(1) << model.bin_shift;
+
+    // the fast flows' grants of three quanta come one cycle less than a bin width apart, so that their
+    // deadlines step through the bins one at a time with either bin setting
+    intervals[0] = int'((width - 1) / SPREAD_GRANT);
+    intervals[1] = SPREAD_SLOW_INTERVAL;
+
     cycle_limit = end_time + model.origin + 4000;
     configure_group(SPREAD_GROUP, 0, 0);
     configure_group(SPREAD_FAR_GROUP, 0, 1, SPREAD_FAR_CLOSED);
@@ -1929,7 +1936,7 @@ module upstream_shaper_tb;
       setup_port(p, 32'h1213, 0, SPREAD_GRANT, SPREAD_FAR_DELAY);
       for (int c = 0; c < CLASSES; c++) begin
         for (int k = 0; k < 2; k++)
-          configure_flow(p, SPREAD_FLOW + 2 * c + k, c, SPREAD_GROUP, SPREAD_INTERVALS[k]);
+          configure_flow(p, SPREAD_FLOW + 2 * c + k, c, SPREAD_GROUP, intervals[k]);
         configure_flow(p, SPREAD_FAR_FLOW + c, c, SPREAD_FAR_GROUP, 0);
         configure_flow(p, SPREAD_LATE_FLOW + c, c, SPREAD_LATE_GROUP, 0);
       end
@@ -1993,10 +2000,10 @@ module upstream_shaper_tb;
             since = model.flows[p][f].last_grant_time;
             if (since < released[p])
               since = released[p];
-            if (!late[p][f] && core_cycle - since > SPREAD_INTERVALS[k] * SPREAD_GRANT + width + SPREAD_SLACK) begin
+            if (!late[p][f] && core_cycle - since > intervals[k] * SPREAD_GRANT + width + SPREAD_SLACK) begin
               late[p][f] = 1;
               fail($sformatf("port %0d flow %0d (class %0d, interval %0d) not granted for %0d cycles", p, f, c,
-                             SPREAD_INTERVALS[k], core_cycle - since));
+                             intervals[k], core_cycle - since));
             end
           end
     end
@@ -2748,33 +2755,46 @@ module upstream_shaper_tb;
     framer_core_reset();
   endtask
 
-  // wrapped find-first. every class of port 0 keeps one flow in bin BINS_PER_CLASS - 6 of the first turn while
-  // the port is stopped, so that its service pointer stays there, until now is in the second turn's bin
-  // BINS_PER_CLASS - 7. the flows are then moved by bin writes to the two bins below the pointer, which only
-  // the find-first over the whole wrapped window reaches
+  // wrapped find-first. every class of port 0 keeps two flows in bin BINS_PER_CLASS - 2 of the first turn while
+  // the port is stopped, so that its service pointer stays there, until now is in the second turn's slot of
+  // the highest bin below. one flow of each class is then moved by a bin write to a bin below the pointer,
+  // which only the find-first over the whole wrapped window reaches. the bins differ by class, so that the
+  // four trees are walked on different paths
   localparam int WRAP_FLOW = 300;
   localparam int WRAP_GROUP = 12;
   localparam int WRAP_WAIT = 1000;
 
+  int wrap_head [CLASSES];
+  int wrap_tail [CLASSES];
+
   function automatic int wrap_park_bin();
-    return bins_per_class() - 6;
+    return bins_per_class() - 2;
   endfunction
 
+  // class 2's bin lies in the lower half of the bins with either setting
   function automatic int wrap_bin(int class_index);
-    return bins_per_class() - 8 + class_index % 2;
+    case (class_index)
+      0:       return bins_per_class() - 22;
+      1:       return bins_per_class() - 7;
+      2:       return 60;
+      default: return bins_per_class() - 8;
+    endcase
   endfunction
 
   // the flows are deferred with no delay by a closed group, so each returns to the bin of now
   task automatic wrap_park();
     logic [63:0] data;
+    logic [63:0] link;
     int bin_count;
     longint park_start;
 
     bin_count = bins_per_class();
     configure_group(WRAP_GROUP, 0, 1, COLLECT_CLOSED);
     setup_port(0, 32'h1111, 0, 1, 0);
-    for (int c = 0; c < CLASSES; c++)
+    for (int c = 0; c < CLASSES; c++) begin
       configure_flow(0, WRAP_FLOW + c, c, WRAP_GROUP, 0);
+      configure_flow(0, WRAP_FLOW + CLASSES + c, c, WRAP_GROUP, 0);
+    end
     cfg_drain();
     park_start = model.origin + (longint'(wrap_park_bin()) << model.bin_shift);
     check(core_cycle < park_start, $sformatf("wrap: cycle %0d is past the start of the slot of bin %0d", core_cycle,
@@ -2783,8 +2803,10 @@ module upstream_shaper_tb;
       @(posedge clk_core);
     grant_forbid_from[0] = core_cycle;
     grant_forbid_until[0] = NEVER;
-    for (int c = 0; c < CLASSES; c++)
+    for (int c = 0; c < CLASSES; c++) begin
       send_report(0, WRAP_FLOW + c, 1);
+      send_report(0, WRAP_FLOW + CLASSES + c, 1);
+    end
     wait_reports_sent();
     core_wait(64);
     cfg_write(0, TABLE_PORT, REG_CONTROL, 64'd0);
@@ -2794,46 +2816,82 @@ module upstream_shaper_tb;
           $sformatf("wrap: port 0 stopped at cycle %0d, after the slot of bin %0d", core_cycle, wrap_park_bin()));
     for (int c = 0; c < CLASSES; c++) begin
       cfg_read(0, TABLE_BIN, c * bin_count + wrap_park_bin(), data);
-      check(data[27:18] == 1 && data[8:0] == WRAP_FLOW + c,
-            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows from flow %0d, expected flow %0d alone", c,
-                      wrap_park_bin(), data[27:18], data[8:0], WRAP_FLOW + c));
+      cfg_read(0, TABLE_NEXT, data[8:0], link);
+      wrap_head[c] = data[8:0];
+      wrap_tail[c] = data[17:9];
+      check(data[27:18] == 2 && link[8:0] == data[17:9] && data[8:0] != data[17:9] &&
+            (data[8:0] == WRAP_FLOW + c || data[8:0] == WRAP_FLOW + CLASSES + c) &&
+            (data[17:9] == WRAP_FLOW + c || data[17:9] == WRAP_FLOW + CLASSES + c),
+            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows from flow %0d through %0d to %0d, expected flows %0d and %0d",
+                      c, wrap_park_bin(), data[27:18], data[8:0], link[8:0], data[17:9], WRAP_FLOW + c,
+                      WRAP_FLOW + CLASSES + c));
     end
   endtask
 
+  // the pointer's bin keeps the head of its list and the tail moves below the pointer. weights of 15 let each
+  // class take both in consecutive decisions, so that the find-first over the wrapped window picks the bin of
+  // a decision. with the port stopped it would only move the pointer, and the pointer's next move, four cycles
+  // later, would hide a wrong bin below the right one
   task automatic wrap_release();
     int bin_count;
+    int last_bin;
     int flows [$];
     int expected [$];
+    int read_id [$];
     longint enabled;
 
     bin_count = bins_per_class();
-    while (((core_cycle - model.origin) >> model.bin_shift) < 2 * bin_count - 7)
+    last_bin = 0;
+    for (int c = 0; c < CLASSES; c++)
+      if (wrap_bin(c) > last_bin)
+        last_bin = wrap_bin(c);
+    while (((core_cycle - model.origin) >> model.bin_shift) < bin_count + last_bin)
       core_wait(64);
     core_wait(64);
     for (int c = 0; c < CLASSES; c++) begin
-      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_bin(c), bin_word(WRAP_FLOW + c, WRAP_FLOW + c, 1),
+      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_bin(c), bin_word(wrap_tail[c], wrap_tail[c], 1),
                            STATUS_DONE));
-      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_park_bin(), 64'd0, STATUS_DONE));
+      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_park_bin(), bin_word(wrap_head[c], wrap_head[c], 1),
+                           STATUS_DONE));
     end
+    void'(cfg_post_write(0, TABLE_PORT, REG_WEIGHTS, 64'hffff, STATUS_DONE));
     configure_group(WRAP_GROUP, 0, 0);
     cfg_drain();
     enabled = core_cycle;
     report_closed[0] = 0;
     grant_forbid_until[0] = core_cycle;
     enable_port(0, 1);
-    $display("INFO wrap: port 0 flows in bins %0d and %0d, enabled at cycle %0d with now in slot %0d",
-             wrap_bin(0), wrap_bin(1), enabled, (enabled - model.origin) >> model.bin_shift);
+    $display("INFO wrap: port 0 flows in bins %0d %0d %0d %0d below the pointer's bin %0d, enabled at cycle %0d with now in slot %0d",
+             wrap_bin(0), wrap_bin(1), wrap_bin(2), wrap_bin(3), wrap_park_bin(), enabled,
+             (enabled - model.origin) >> model.bin_shift);
     for (int c = 0; c < CLASSES; c++) begin
-      flows.push_back(WRAP_FLOW + c);
+      flows.push_back(wrap_head[c]);
+      expected.push_back(1);
+      flows.push_back(wrap_tail[c]);
       expected.push_back(1);
     end
     reach_quanta(0, flows, expected, WRAP_WAIT - (core_cycle - enabled));
     settle_quanta(200);
-    for (int c = 0; c < CLASSES; c++)
-      check(flow_quanta(0, WRAP_FLOW + c) == 1 && model.flows[0][WRAP_FLOW + c].last_grant_time - enabled < WRAP_WAIT,
+    for (int c = 0; c < CLASSES; c++) begin
+      check(flow_quanta(0, wrap_tail[c]) == 1 && model.flows[0][wrap_tail[c]].last_grant_time - enabled < WRAP_WAIT,
             $sformatf("wrap: port 0 class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
-                      c, WRAP_FLOW + c, wrap_bin(c), flow_quanta(0, WRAP_FLOW + c),
-                      model.flows[0][WRAP_FLOW + c].last_grant_time, WRAP_WAIT, enabled));
+                      c, wrap_tail[c], wrap_bin(c), flow_quanta(0, wrap_tail[c]),
+                      model.flows[0][wrap_tail[c]].last_grant_time, WRAP_WAIT, enabled));
+      check(flow_quanta(0, wrap_tail[c]) == 0 ||
+            model.flows[0][wrap_head[c]].last_grant_time < model.flows[0][wrap_tail[c]].last_grant_time,
+            $sformatf("wrap: port 0 class %0d flow %0d in the pointer's bin granted at %0d, not before flow %0d below it at %0d",
+                      c, wrap_head[c], model.flows[0][wrap_head[c]].last_grant_time, wrap_tail[c],
+                      model.flows[0][wrap_tail[c]].last_grant_time));
+    end
+
+    // every flow of port 0 is idle again, so a decision on a wrong bin shows as a count left in it
+    for (int b = 0; b < CLASSES * bin_count; b++)
+      read_id.push_back(cfg_post_read(0, TABLE_BIN, b, STATUS_DONE));
+    cfg_drain();
+    foreach (read_id[b])
+      check(rsp_data[read_id[b]][27:18] == 0,
+            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows once every flow is idle (word %08h)",
+                      b / bin_count, b % bin_count, rsp_data[read_id[b]][27:18], rsp_data[read_id[b]][31:0]));
   endtask
 
   // a flow of port 0 whose tat was last raised by the report of zero in frame 3; without the refresh its tat
