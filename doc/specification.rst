@@ -104,6 +104,10 @@ partition came out half as large again as its estimate at 64 bins, the smallest 
 scan, tie cells, the clock tree and hold and slew repair add about 3,400 cells to the synthesized netlist. The block
 therefore exceeds its estimate by the same share.
 
+At 128 bins the partition has 28,210 cells from synthesis and 32,312 placed (run record "Derivative at 128 bins",
+fourth pass), within the 34,000 cells that the derivative's limits allow. Its top and block are not yet measured on
+a signed-off pass.
+
 The partition is one hardened block. ``BINS_PER_CLASS`` is therefore set in the partition's package, from the same
 define at both levels of a setting, and never overridden at the top.
 

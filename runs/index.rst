@@ -29,3 +29,4 @@ synthesized cells.
    backlogged_flow_bench
    closure_pass
    whole_rebuild
+   derivative_128

@@ -38,3 +38,11 @@ Whole rebuild,6e78705,port_scheduler,sign-off,+0.165,0,,+0.096,0,0,"1,176,072","
 Whole rebuild,6e78705,upstream_shaper,global route,0.000,0,+0.088,+0.106,0,,"7,859,778","10,844"
 Whole rebuild,6e78705,upstream_shaper,detailed route (flow),0.000,0,+0.238,+0.043,0,0,"7,859,778","10,995"
 Whole rebuild,6e78705,upstream_shaper,sign-off,0.000,0,,+0.034,0,0,"7,859,778","10,995"
+Derivative at 128 bins,e010476,port_scheduler,placement before repair,-0.333,-26.711,+0.262,,,,"1,362,553",
+Derivative at 128 bins,e010476,port_scheduler,sign-off (first pass),+0.115,0,,+0.074,,0,"1,362,553","32,331"
+Derivative at 128 bins,ace8dc9,port_scheduler,sign-off (second pass),-0.313,-0.313,,,,,"1,362,553",
+Derivative at 128 bins,ca88768,port_scheduler,sign-off (third pass),-0.009,-0.009,,,,,"1,362,553",
+Derivative at 128 bins,3e9b7cb,port_scheduler,detailed route and ECO (flow),+0.333,0,+0.061,+0.060,,0,"1,362,553","32,312"
+Derivative at 128 bins,3e9b7cb,port_scheduler,sign-off (fourth pass),+0.269,0,,+0.082,,0,"1,362,553","32,312"
+Derivative at 128 bins,e010476,upstream_shaper,sign-off (first pass),,,-0.069,,,0,"8,932,396",
+Derivative at 128 bins,3e9b7cb,upstream_shaper,detailed route and ECO (flow),0.000,0,-0.123,-0.288,,0,"8,932,396","11,502"

@@ -1,0 +1,206 @@
+Derivative at 128 bins
+======================
+
+The derivative of release 1.1 was built with ``make BINS=128`` from synthesis: the same RTL as release 1.0 with the
+define ``SHP_BINS_PER_CLASS=128``, its own outlines, the release's constraints and settings otherwise, and the
+sign-off configurations ``port_scheduler_128`` and ``upstream_shaper_128``. It took four passes in the working build
+folder, each started from the stage that a fix changed. The release was rebuilt beside it from a clean checkout
+(section "Release 1.0 rebuilt").
+
+Decision loop at placement
+--------------------------
+
+The loop's paths were read on the partition's first placement at commit e010476, at the slow corner with scan
+flops, clock gates, 5% OCV and the specification's uncertainty in, and with ideal clocks. Before repair the worst
+path of the whole partition was -0.333 ns, 3.9% of the 8.51 ns period, so the loop stays within the 5% that the
+requirements allow and the RTL was not changed. The figures after placement repair were read from the placed
+database in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst path
+     - Cells
+     - Before repair
+     - After repair
+   * - find-first to the dequeue address
+     - ``u_decision_loop.occupancy[407]`` to ``u_bin_lists.a_address[0]``
+     - 34
+     - -0.164 ns
+     - +0.240 ns
+   * - class choice
+     - ``u_decision_loop.occupancy[407]`` to ``clear_class[0]``
+     - 31
+     - not among the 40 worst (over +0.46 ns)
+     - +1.121 ns
+   * - bit clear, bin of the cleared bit
+     - ``u_decision_loop.occupancy[407]`` to ``clear_bin[5]``
+     - 34
+     - +0.117 ns
+     - +0.539 ns
+   * - bit clear, occupancy word
+     - ``u_bin_lists.lookup_key[8]`` to ``u_decision_loop.occupancy[280]``
+     - 23
+     - +0.527 ns
+     - +0.487 ns
+
+The 64-bin netlist is the release's, byte for byte, so the release's timing stands as signed off.
+
+Passes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass, commit
+     - What it reached
+     - Misses, and the fix that followed
+   * - first, e010476
+     - both levels to GDS and sign-off, every own check
+     - The bench's ``stop`` run failed at 128 bins at both levels, and with it coverage, mutants and gate-level
+       simulation: the chain port's flows collected in slot 30 where the run needs the first 16 (a bench fault,
+       fixed in be2d648). The top's sign-off missed setup by 0.069 ns at ``pon3_report_valid`` (L19), clock pin
+       slew at the typical corner by 42 ps (L20) and one pin's capacitance by 5.9 fF (L21). The top's scan shift
+       failed on chains 0 to 3 (L22), and flat timing read -0.221 ns at ``u_port3``'s report FIFO (L19).
+   * - second, ace8dc9 and df97ac2
+     - partition sign-off up to its layout decks, top to global route
+     - The partition missed setup by 0.313 ns at a find-first path that a run of 24 rebuffer cells had
+       lengthened (L23). The run was stopped.
+   * - third, ca88768
+     - partition sign-off up to its layout decks, top to detailed routing
+     - The partition missed setup by 0.009 ns on a decode of weak cells that sign-off's extraction reads 0.59 ns
+       slower than the flow's (L24). The run was stopped.
+   * - fourth, 3e9b7cb
+     - the partition's finish stage again, both sign-off runs, the top from placement
+     - see below
+
+The stopped runs gave way to the next pass once a sign-off miss was known, since the partition's views, and with
+them the top from placement on, change with every partition fix. The fourth pass's partition ran its finish stage
+outside make on the third pass's routed database, with make's variables, because the setting that it adds is read
+by every stage's stamp and would have run the unchanged stages again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - First pass
+     - Fourth pass
+   * - bench, coverage, mutants, gate-level simulation (``stop`` at 128 bins)
+     - fail at both levels
+     - partition passes
+   * - partition setup at sign-off
+     - +0.115 ns (second pass -0.313 ns, third pass -0.009 ns)
+     - +0.269 ns
+   * - top setup at the framer inputs
+     - -0.069 ns
+     -
+   * - top clock pin slew at typical
+     - 191.95 ps
+     -
+   * - top capacitance
+     - 305.9 fF
+     -
+   * - top scan shift
+     - chains 0 to 3 fail
+     -
+   * - flat timing
+     - -0.221 ns
+     -
+
+Fourth pass
+-----------
+
+The partition's setup ECO resized 86 cells and routed 146 nets again, and the hold repair after it added two delay
+cells. The flow then read setup +0.333 ns (``clk_core``) and +0.061 ns (``clk_pon``, framer inputs 0.3 ns inside
+their budget) and hold +0.060 ns, with no router violation and no antenna net, 32,312 instances and a clock trunk
+share of 98.3%. Sign-off of the partition ran from a clean checkout at 3e9b7cb on these databases, so that no
+uncommitted file entered it:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 266 s
+   PASS  bench        15 of 15 items passed, 377 s
+   PASS  gatesim      22 of 22 items passed, 476 s
+   PASS  lvs          12 of 12 items passed, 536 s
+   PASS  mutants      2 of 2 items passed, 954 s
+   PASS  drc          3 of 3 items passed, 1114 s
+   SIGNOFF PASS port_scheduler_128: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, partition sign-off
+     - Value
+   * - setup, hold
+     - +0.269 ns, +0.082 ns
+   * - static IR drop
+     - 0.072% (0.86 mV) at 36.9 mW
+   * - cells
+     - 28,210 synthesized, 32,312 placed
+   * - coverage
+     - 99.9% of lines, 98.5% of branches
+   * - mutants
+     - 27 of 30, 15 of 20 in control logic
+   * - ``frame_cycles``, grant latency
+     - 4,858 and 13 cycles
+
+``make rules``, ``make floorplan-check`` and ``make scan-sim`` of the partition pass on the same databases: rules 0,
+0 and 0 with a trunk share of 98.3%, 38 floorplan items, and the five chains of 1,011 to 1,012 flops (241 on
+``clk_pon``) shifted intact.
+
+.. image:: derivative-128-partition.png
+   :width: 60%
+
+The top's fourth pass ran from placement on the partition's new views and reached GDS with no router violation, no
+antenna net, 11,502 instances and a trunk share of 99.3%, but the flow's final reports keep two misses, so its
+sign-off and own checks were not run:
+
+.. code-block:: text
+
+   clock         wns_ns     tns_ns   failing
+   clk_core       0.000      0.000         0
+   clk_pon       -0.123     -0.123         1
+   clk_pon    -0.123      2  pon3_grant_ready -> u_port3/grant_ready
+
+   clock         whs_ns     ths_ns   failing
+   clk_core      -0.288     -0.648        15
+
+   eco: worst hold -0.017 ns after detailed routing
+   eco: 26 cells added, 52 nets routed again
+   eco: 83 nets over their slew or load limit, 83 buffers added, 166 nets routed again
+
+The hold misses come from the capacitance rule of L21. It reads the violators of ``report_check_types``, whose limit
+at the top is the flow's blanket 0.24 pF (``constraints/upstream_shaper.flow.sdc``) rather than Liberty's, so it put
+83 buffers on nets that meet their own limits, after the hold ECO had run. The rule must judge Liberty's limit alone,
+and hold must be repaired after it. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
+partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns): the top's tree put
+``u_port3/clk_pon`` 1.50 ns ahead of the top's ``clk_pon`` registers at global route, against 0.78 ns when the tree
+was balanced, so the input's reference moved later than the partition's registers. That shift is not yet explained.
+
+.. image:: derivative-128-top.png
+   :width: 100%
+
+Open
+----
+
+- The top's fourth-pass misses above (L19 at ``grant_ready``, L21's rule), then the top's sign-off, its scan shift
+  (L22), the targets, the strict antenna check, the reset simulation and flat timing on one pass of both levels.
+- The partition's fourth pass ran its finish stage outside make. A run from a clean checkout rebuilds every stage.
+- The bench changed after the partition's sign-off (2c102e3), and at 128 bins its runs take 45 to 57 seconds
+  together, over the 40 that sign-off advises.
+- The release's own ``make signoff`` at the final commit of release 1.1.
+
+Release 1.0 rebuilt
+-------------------
+
+Release 1.0 was rebuilt with ``make signoff THREADS=6 SIGNOFF_THREADS=8`` from a clean checkout at df97ac2, with an
+empty build folder, beside the derivative's passes. It took 106.6 minutes and exited 0. The partition gave
+``SIGNOFF PASS port_scheduler`` with 29 checks and the top ``SIGNOFF PASS upstream_shaper`` with 30, with the
+figures of the release's own record (partition setup +0.165 ns, hold +0.096 ns, IR drop 0.071%; top hold
++0.034 ns, IR drop 0.064% at 131.4 mW), and every own check passed (rules 0, 0 and 0 at 98.3% and 99.3%, floorplan
+38 and 62 items, the scan shift at both levels, targets 4 of 4, the strict antenna check at a worst ratio of 203.1,
+the reset simulation and flat timing). Its ``6_final.odb`` is the release rebuild's byte for byte at both levels,
+and its GDS differs only in the dates of the library and structure records. Later commits changed the global-route
+and finish stages and the bench, and this run predates them.

@@ -14,40 +14,54 @@ Release 1.0 is commit 9518c49, and it is signed off. Its `make signoff` (run rec
 "Release run") gives `SIGNOFF PASS port_scheduler` with 29 checks passed and `SIGNOFF PASS upstream_shaper` with 30,
 DRC and LVS with the kit's extra decks included, and every own check passes on the same databases: the three
 product rules at both levels, the scan shift through every chain, the floorplan checks, the targets, the strict
-antenna check of the merged GDS, the four-state reset simulation and flat timing of both levels in every mode. The
-databases were built from a clean checkout at 6e78705, and no input of the flow has changed since. `tb/pending` is
-empty. `make handoff` builds the release's views, which `doc/integration.rst` describes. Later commits change only
-records and documents.
+antenna check of the merged GDS, the four-state reset simulation and flat timing of both levels in every mode.
+`make handoff` builds the release's views, which `doc/integration.rst` describes. The release was built again from a
+clean checkout at df97ac2 with an empty build folder (run record "Derivative at 128 bins", section "Release 1.0
+rebuilt"): `make signoff` exited 0 with the same verdicts and figures, and both routed databases came out equal to
+the release's byte for byte. The global-route and finish stages and the bench changed after that run, so the
+release's own run at the final commit of release 1.1 is still to be made.
 
 RTL freeze is declared at commit c0fd2f2 for both levels, the RTL of the report rule that fixes design review C7.
 From that commit on, an RTL change needs a reason from a report, a review row or a failing test. The earlier
 freeze, ea9bdb3, differs only in the report intake and the flow pipeline. Both levels' outlines are held in the flow
 settings: 1,197.12 x 997.92 um for the partition (46.8% of its free core area at the floorplan) and 6,894.72 x
-1,149.12 um for the top.
+1,149.12 um for the top. Commit e010476 made the bin count a define of the package, and the release's synthesized
+netlists of both levels are the same files before and after it.
 
-The figures below come from the run record "Whole rebuild" (layouts built at 6e78705, signed off again at 9518c49),
-unless the last column says otherwise.
+Release 1.1 is the derivative at 128 bins a class, the plan's setting, built with `make BINS=128` into `build/128/`
+from the same RTL and signed off through `signoff/port_scheduler_128.toml` and `signoff/upstream_shaper_128.toml`.
+It is not released yet. Its fourth pass (run record "Derivative at 128 bins") gives `SIGNOFF PASS
+port_scheduler_128` with 29 checks passed at commit 3e9b7cb, and the partition's rules, floorplan check and scan
+shift pass. The top's fourth pass reached GDS with two misses in the flow's own reports, a framer input 0.123 ns
+short of setup and hold at -0.288 ns after a capacitance rule that took the flow's blanket limit for Liberty's (design
+review L19 and L21), so its sign-off was not run. The top's sign-off and own checks, flat timing, the hand-off views,
+the derivative's RTL freeze and its run from a clean checkout are still open. Its outlines, 1,287.84 x 1,073.52 um and
+7,348.32 x 1,224.72 um, are derived in the specification and stated as goals in its configurations until the freeze.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.165 ns, hold +0.096 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.034 ns | sign-off |
-| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | sign-off, `make flat-timing` |
-| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | partition: its 3.0 ns bound met in every mode, +0.598 ns worst (`shift`); flat timing: passes, worst recovery +0.890 ns in `shift` and `capture` | sign-off, `make flat-timing` |
-| placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns at 2 endpoints on the flow's own 2.6 ns bound from `rst_pon_n` to `u_port3`, set 0.6 ns under the top's 3.2 ns share, met from global routing on (+0.088 ns) | flow reports |
-| `frame_cycles` at most 4,860 | 4,858 | sign-off bench, test=workload |
-| `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | sign-off bench, test=latency |
-| a backlogged flow is granted its demand | test=steady passes on the RTL and both netlists; 500 frames: every flow at its demand, worst lag three to five frames of demand against six allowed | sign-off gatesim; Backlogged flow bench |
-| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 64 bins: 21,881 cells from synthesis, 25,324 placed after scan, the clock tree and repairs | sign-off |
-| about 80,000 placed instances in the block | 112,291 (10,995 at the top and 25,324 in each partition) | sign-off |
-| 48% of the free core area | 46.8% at the floorplan | flow reports |
-| plain channels at most 40 um | 39.84 um (83 tracks) | `make targets` |
-| static IR drop at most 1.5% per level | partition 0.071% (VSS) and 0.067% (VDD) at 28.8 mW; top 0.063% (VSS) and 0.064% (VDD) at 131.4 mW, the partitions counted at their own 28.8 mW each | sign-off |
-| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.3% (290 nets), top 99.3% (319 nets) | `make rules` |
-| rules 2 and 3 | no violation at either level | `make rules` |
-| port-register skew across the partitions | 75 ps (`clk_core`) and 83 ps (`clk_pon`), at most 300 | `make targets` |
-| coverage 90% of lines and branches | partition 99.5% of lines and 98.2% of branches; top 99.4% and 97.9% | sign-off |
-| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | sign-off |
-| DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | sign-off |
+The figures of release 1.0 come from the run record "Whole rebuild" (layouts built at 6e78705, signed off again at
+9518c49), and those of release 1.1 from the fourth pass of "Derivative at 128 bins", unless the last column says
+otherwise. A dash marks a figure not yet measured.
+
+| Target (specification) | Release 1.0 (64 bins) | Release 1.1 (128 bins), in progress | Run |
+|---|---|---|---|
+| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.165 ns, hold +0.096 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.034 ns | partition setup +0.269 ns, hold +0.082 ns (fast corner); top - | sign-off |
+| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | within the partition's figures; top and flat timing - | sign-off, `make flat-timing` |
+| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | partition: its 3.0 ns bound met in every mode, +0.598 ns worst (`shift`); flat timing: passes, worst recovery +0.890 ns in `shift` and `capture` | partition: its 3.0 ns bound met in sign-off; flat timing - | sign-off, `make flat-timing` |
+| placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns at 2 endpoints on the flow's own 2.6 ns bound from `rst_pon_n` to `u_port3`, set 0.6 ns under the top's 3.2 ns share, met from global routing on (+0.088 ns) | partition -0.333 ns before repair (3.9% of the period; decision loop -0.164 ns), +0.050 ns after repair, first pass; top - | flow reports |
+| `frame_cycles` at most 4,860 | 4,858 | 4,858 | sign-off bench, test=workload |
+| `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | 13 | sign-off bench, test=latency |
+| a backlogged flow is granted its demand | test=steady passes on the RTL and both netlists; 500 frames: every flow at its demand, worst lag three to five frames of demand against six allowed | test=steady passes on the RTL and both netlists of the partition | sign-off gatesim; Backlogged flow bench |
+| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 64 bins: 21,881 cells from synthesis, 25,324 placed after scan, the clock tree and repairs | 28,210 cells from synthesis, 32,312 placed | sign-off |
+| about 80,000 placed instances in the block | 112,291 (10,995 at the top and 25,324 in each partition) | - | sign-off |
+| 48% of the free core area | 46.8% at the floorplan | 47.3% at the floorplan | flow reports |
+| plain channels at most 40 um | 39.84 um (83 tracks) | 39.84 um (83 tracks), first pass | `make targets` |
+| static IR drop at most 1.5% per level | partition 0.071% (VSS) and 0.067% (VDD) at 28.8 mW; top 0.063% (VSS) and 0.064% (VDD) at 131.4 mW, the partitions counted at their own 28.8 mW each | partition 0.072% at 36.9 mW; top - | sign-off |
+| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.3% (290 nets), top 99.3% (319 nets) | partition 98.3%; top - | `make rules` |
+| rules 2 and 3 | no violation at either level | partition: no violation; top - | `make rules` |
+| port-register skew across the partitions | 75 ps (`clk_core`) and 83 ps (`clk_pon`), at most 300 | - | `make targets` |
+| coverage 90% of lines and branches | partition 99.5% of lines and 98.2% of branches; top 99.4% and 97.9% | partition 99.9% of lines and 98.5% of branches; top - | sign-off |
+| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | partition 27 of 30 and 15 of 20; top - | sign-off |
+| DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | partition clean; top - | sign-off |
 
 ## Tools
 
