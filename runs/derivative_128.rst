@@ -175,9 +175,29 @@ The hold misses come from the capacitance rule of L21. It reads the violators of
 at the top is the flow's blanket 0.24 pF (``constraints/upstream_shaper.flow.sdc``) rather than Liberty's, so it put
 83 buffers on nets that meet their own limits, after the hold ECO had run. The rule must judge Liberty's limit alone,
 and hold must be repaired after it. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
-partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns): the top's tree put
-``u_port3/clk_pon`` 1.50 ns ahead of the top's ``clk_pon`` registers at global route, against 0.78 ns when the tree
-was balanced, so the input's reference moved later than the partition's registers. That shift is not yet explained.
+partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns). The difference lies in the
+top's tree. It balances the top's five ``clk_pon`` registers, which give the framer ports their reference, against
+the partitions' pins plus the view's insertion delay, with placement estimates, behind a chain of delay buffers (20
+at 128 bins, 18 in the release). After routing that chain reads slower than the estimate, and the reference moves
+later than the partitions' registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - ``clk_pon`` registers after the partition pins, at the tree
+     - the same after routing
+     - ``pon3_grant_ready`` after routing
+   * - release (whole rebuild)
+     - 0.70 ns
+     - 1.19 ns
+     - +0.245 ns
+   * - 128 bins, fourth pass
+     - 0.78 ns
+     - 1.53 ns
+     - -0.123 ns
+
+The next pass should balance that chain on routed delays, or leave the derivative's registers the shift ahead.
 
 .. image:: derivative-128-top.png
    :width: 100%
