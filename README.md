@@ -85,7 +85,7 @@ the antennas of nets that cross a partition's edge.
 | `make model` | the flow-ownership models in Rumur |
 | `make signoff` | both levels rebuilt to GDS, `signoff` run on each with `--record` (the partition's beside the top's flow), and every own check |
 | `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty, netlists, SPEF, standalone SDC, pin order, rule report) with their read-back checks, into `build/handoff/`; see `doc/integration.rst` |
-| `BINS=128` with any of the above | the same for the 128-bin derivative of release 1.1, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl` |
+| `make gds`, `make views`, `make signoff` and the own checks with `BINS=128` | the same for the 128-bin derivative of release 1.1, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl`; `make handoff BINS=128` is not yet tried |
 
 The stages are synthesis, floorplan, scan, power grid, placement, scan stitching, clock tree, global route, route
 (detailed routing and the clock trunks of rule 1) and finish (the hold and slew ECO on the extracted database,
