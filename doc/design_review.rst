@@ -445,8 +445,8 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        300 fF limit. The finish stage's ECO judged other pins on slew alone (L18).
      - minor
      - The derivative's finish ECO also takes pins over Liberty's capacitance limit, without the flow's margin
-       (``eco_capacitance``). Open: the rule reads the violators against the top flow's blanket 0.24 pF, and in
-       the fourth pass it buffered 83 nets after the hold ECO, which left hold at -0.288 ns.
+       (``eco_capacitance``). Open: in the fourth pass the slew and load ECO buffered 83 nets (2 in the release)
+       after the hold ECO, which left hold at -0.288 ns, and which of its rules took them is not yet known.
      - Not covered yet.
    * - L22
      - The derivative's top stitched its chains from the release partition's chain report, since the top's

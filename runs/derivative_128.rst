@@ -171,10 +171,11 @@ sign-off and own checks were not run:
    eco: 26 cells added, 52 nets routed again
    eco: 83 nets over their slew or load limit, 83 buffers added, 166 nets routed again
 
-The hold misses come from the capacitance rule of L21. It reads the violators of ``report_check_types``, whose limit
-at the top is the flow's blanket 0.24 pF (``constraints/upstream_shaper.flow.sdc``) rather than Liberty's, so it put
-83 buffers on nets that meet their own limits, after the hold ECO had run. The rule must judge Liberty's limit alone,
-and hold must be repaired after it. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
+The hold misses follow the slew and load ECO, which ran after the hold ECO and buffered 83 nets, where the
+release's top took 2. Its new capacitance rule (L21) reads the violators of ``report_check_types``, whose limit at the
+top includes the flow's blanket 0.24 pF (``constraints/upstream_shaper.flow.sdc``). A scratch run of the finish stage
+with the design's limit raised to 1,000 pF first still took 83 nets, so that limit alone does not explain them, and
+which rule took them is not yet known. Hold must in any case be repaired after this ECO. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
 partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns). The difference lies in the
 top's tree. It balances the top's five ``clk_pon`` registers, which give the framer ports their reference, against
 the partitions' pins plus the view's insertion delay, with placement estimates, behind a chain of delay buffers (20
@@ -205,7 +206,7 @@ The next pass should balance that chain on routed delays, or leave the derivativ
 Open
 ----
 
-- The top's fourth-pass misses above (L19 at ``grant_ready``, L21's rule), then the top's sign-off, its scan shift
+- The top's fourth-pass misses above (L19 at ``grant_ready``, the 83 nets of the slew and load ECO), then the top's sign-off, its scan shift
   (L22), the targets, the strict antenna check, the reset simulation and flat timing on one pass of both levels.
 - The partition's fourth pass ran its finish stage outside make. A run from a clean checkout rebuilds every stage.
 - The bench changed after the partition's sign-off (2c102e3), and at 128 bins its runs take 45 to 57 seconds
