@@ -446,7 +446,8 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - minor
      - The derivative's finish ECO also takes pins over Liberty's capacitance limit, without the flow's margin
        (``eco_capacitance``). Open: in the fourth pass the slew and load ECO buffered 83 nets (2 in the release)
-       after the hold ECO, which left hold at -0.288 ns, and which of its rules took them is not yet known.
+       after the hold ECO, which left hold at -0.288 ns. The rule read repeaters at 0.27 to 0.35 pF against the top
+       flow's blanket 0.24 pF, as in L18, and must compare each pin with Liberty's limit itself.
      - Not covered yet.
    * - L22
      - The derivative's top stitched its chains from the release partition's chain report, since the top's

@@ -172,10 +172,11 @@ sign-off and own checks were not run:
    eco: 83 nets over their slew or load limit, 83 buffers added, 166 nets routed again
 
 The hold misses follow the slew and load ECO, which ran after the hold ECO and buffered 83 nets, where the
-release's top took 2. Its new capacitance rule (L21) reads the violators of ``report_check_types``, whose limit at the
-top includes the flow's blanket 0.24 pF (``constraints/upstream_shaper.flow.sdc``). A scratch run of the finish stage
-with the design's limit raised to 1,000 pF first still took 83 nets, so that limit alone does not explain them, and
-which rule took them is not yet known. Hold must in any case be repaired after this ECO. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
+release's top took 2. Its new capacitance rule (L21) reads the violators of ``report_check_types``, and on the ECO's
+extracted database that report lists repeaters at 0.27 to 0.35 pF against the flow's blanket 0.24 pF
+(``constraints/upstream_shaper.flow.sdc``), far under their own limits, as in L18. A scratch run of the finish stage
+that set the design's limit to 1,000 pF ahead of the report still took 83 nets, so the rule must compare each pin with
+Liberty's limit itself. Hold must also be repaired after this ECO. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
 partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns). The difference lies in the
 top's tree. It balances the top's five ``clk_pon`` registers, which give the framer ports their reference, against
 the partitions' pins plus the view's insertion delay, with placement estimates, behind a chain of delay buffers (20

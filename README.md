@@ -33,8 +33,8 @@ from the same RTL and signed off through `signoff/port_scheduler_128.toml` and `
 It is not released yet. Its fourth pass (run record "Derivative at 128 bins") gives `SIGNOFF PASS
 port_scheduler_128` with 29 checks passed at commit 3e9b7cb, and the partition's rules, floorplan check and scan
 shift pass. The top's fourth pass reached GDS with two misses in the flow's own reports, a framer input 0.123 ns
-short of setup and hold at -0.288 ns after a slew and load ECO that buffered 83 nets (design review L19 and L21), so
-its sign-off was not run. The top's sign-off and own checks, flat timing, the hand-off views,
+short of setup and hold at -0.288 ns after a load rule that took the flow's blanket limit for Liberty's and buffered
+83 nets (design review L19 and L21), so its sign-off was not run. The top's sign-off and own checks, flat timing, the hand-off views,
 the derivative's RTL freeze and its run from a clean checkout are still open. Its outlines, 1,287.84 x 1,073.52 um and
 7,348.32 x 1,224.72 um, are derived in the specification and stated as goals in its configurations until the freeze.
 
