@@ -16,6 +16,7 @@ module upstream_shaper_tb;
   localparam int SPREAD_HOLD_PERIOD = 8192;
   localparam int SPREAD_SLACK = 300;
   localparam longint SPREAD_END = 68000;
+  localparam int SPREAD_FAST_INTERVAL = 341;
   localparam int SPREAD_SLOW_INTERVAL = 1023;
   localparam int SPREAD_FAR_FLOW = 420;
   localparam int SPREAD_FAR_GROUP = 41;
@@ -1919,14 +1920,17 @@ module upstream_shaper_tb;
     longint hold_until;
     bit late [PORTS][FLOWS];
     longint phase_start;
-    int intervals [2];
+    int intervals [PORTS][2];
 
     width = longint'(1) << model.bin_shift;
 
-    // the fast flows' grants of three quanta come one cycle less than a bin width apart, so that their
-    // deadlines step through the bins one at a time with either bin setting
-    intervals[0] = int'((width - 1) / SPREAD_GRANT);
-    intervals[1] = SPREAD_SLOW_INTERVAL;
+    // on ports 0 and 1 the fast flows' grants of three quanta come one cycle less than a bin width apart, so
+    // that their deadlines step through the bins one at a time with either bin setting. ports 2 and 3 keep 341
+    // cycles, which with 128 bins steps two bins a grant, so that the ports differ in where the holds fall
+    for (int p = 0; p < PORTS; p++) begin
+      intervals[p][0] = (p < 2) ? int'((width - 1) / SPREAD_GRANT) : SPREAD_FAST_INTERVAL;
+      intervals[p][1] = SPREAD_SLOW_INTERVAL;
+    end
 
     cycle_limit = end_time + model.origin + 4000;
     configure_group(SPREAD_GROUP, 0, 0);
@@ -1936,7 +1940,7 @@ module upstream_shaper_tb;
       setup_port(p, 32'h1213, 0, SPREAD_GRANT, SPREAD_FAR_DELAY);
       for (int c = 0; c < CLASSES; c++) begin
         for (int k = 0; k < 2; k++)
-          configure_flow(p, SPREAD_FLOW + 2 * c + k, c, SPREAD_GROUP, intervals[k]);
+          configure_flow(p, SPREAD_FLOW + 2 * c + k, c, SPREAD_GROUP, intervals[p][k]);
         configure_flow(p, SPREAD_FAR_FLOW + c, c, SPREAD_FAR_GROUP, 0);
         configure_flow(p, SPREAD_LATE_FLOW + c, c, SPREAD_LATE_GROUP, 0);
       end
@@ -2000,10 +2004,10 @@ module upstream_shaper_tb;
             since = model.flows[p][f].last_grant_time;
             if (since < released[p])
               since = released[p];
-            if (!late[p][f] && core_cycle - since > intervals[k] * SPREAD_GRANT + width + SPREAD_SLACK) begin
+            if (!late[p][f] && core_cycle - since > intervals[p][k] * SPREAD_GRANT + width + SPREAD_SLACK) begin
               late[p][f] = 1;
               fail($sformatf("port %0d flow %0d (class %0d, interval %0d) not granted for %0d cycles", p, f, c,
-                             intervals[k], core_cycle - since));
+                             intervals[p][k], core_cycle - since));
             end
           end
     end
