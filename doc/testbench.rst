@@ -117,9 +117,10 @@ Runs
      - 64 flows of one class on each port reported with ``grant_ready`` held low, so they collect in one bin; then
        flows of 1,000, 700 and 300 quanta with maximum grant 1,215, ``grant_ready`` random and held low for 200
        cycles at a time, frame syncs every 1,000 cycles; then, until the time base has passed all 64 bins (68,000
-       cycles), two backlogged flows of every class on every port at 341 and 1,023 cycles a quantum with maximum
-       grant 3, so that their deadlines step through every bin of their class, with every link held for 2,600 cycles
-       in each 8,192 (once across the wrap of the bins); beside them, one flow of each class whose group is closed
+       cycles), two backlogged flows of every class on every port with maximum grant 3, at 341 and 1,023 cycles
+       a quantum, so that the faster one's deadlines step through every bin of their class (with 128 bins the
+       faster flows of ports 0 and 1 take 170 cycles a quantum for that, and those of ports 2 and 3 step two bins
+       a grant), with every link held for 2,600 cycles in each 8,192 (once across the wrap of the bins); beside them, one flow of each class whose group is closed
        at its first pass, so that it is deferred by 32,768 cycles and waits in a bin far ahead while its group
        opens, and a second one, deferred after half the bins, that waits in a bin of the next turn behind the
        service pointer
@@ -142,7 +143,7 @@ Runs
    * - ``+test=stop``
      - ports 0 and 1 under load, port 1 stopped by its enable, with a bin write right behind the stop; ports 2
        and 3 meanwhile run the walk and the chain of the occupancy bitmap (see below), which take the run past a
-       whole turn of the bins; port 0 then holds one flow of each class for the find-first over a wrapped window
+       whole turn of the bins; port 0 then holds two flows of each class for the find-first over a wrapped window
        until the second turn, and one of its flows stays idle for 2\ :sup:`17` + 2,000 cycles (both in section
        "Wrapped window and long idle"); ports 1 to 3 meanwhile run the framer cases, and a core reset with grants
        at the framer ends the run (section "Framer model")
@@ -157,8 +158,9 @@ Runs
        bin's slot; after port 1 is enabled again every owed flow has a grant within two bin widths and 1,000 cycles,
        every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes
        is empty; a report sent after the stop that the intake drops when ``report_ready`` rises is owed nothing;
-       the wrapped window's flows each granted within 1,000 cycles of the enable, the idle flow's report granted
-       within 400 cycles; the framer cases' checks
+       the wrapped window's flows each granted within 1,000 cycles of the enable and after the flow left on the
+       pointer's bin, then every bin of port 0 empty; the idle flow's report granted within 400 cycles; the framer
+       cases' checks
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
        stale for one whole frame, after which the timer brings the tag back into the window of the report rule;
@@ -457,22 +459,55 @@ The find-first over a class's whole window is used only when the window wraps pa
 eligible bin lies at or above the service pointer. The pointer moves once every four cycles to the first eligible
 occupied bin, or with none to the slot of ``now``, so it never lies after ``now``, and no configuration access sets
 it. A bin write only loads the occupancy bit. The window therefore wraps only once ``now`` is in a later turn of the
-bins (65,536 cycles) than the pointer, and a flow below the pointer in bins 56 to 63 (64 bins) is reached only
-with ``now`` in the second turn's bin 56 or later, at least 122,880 cycles after the reset.
+bins (65,536 cycles) than the pointer, and a flow below the pointer is reached only with ``now`` in the second
+turn's slot of its bin or later.
 
-Port 0 of ``stop`` therefore stops just before the chain starts, with one flow of each class collected in bin
-``BINS_PER_CLASS - 6`` (58, or 122 with 128 bins) as the walk's flows collect, and stays stopped through the framer
-cases. Once ``now`` is in the second turn's bin ``BINS_PER_CLASS - 7``, the flows are written to bin
-``BINS_PER_CLASS - 8`` (classes 0 and 2) and ``BINS_PER_CLASS - 7`` (classes 1 and 3), the pointer's bin is
-written empty, the group opened and the port enabled. Each flow must be granted its quantum within 1,000 cycles,
-which only a correct find-first over the wrapped window does. This takes ``stop`` from 74,989 to 145,328 cycles,
-where a run of its own would add about 130,000.
+Port 0 of ``stop`` therefore stops in the slot of bin ``BINS_PER_CLASS - 2`` (62, or 126 with 128 bins), with two
+flows of each class collected in that bin, and stays stopped while the chain, the walk and the framer cases run.
+Each class's pointer stays on that bin. Once ``now`` is in the second turn's slot of the highest bin in the table
+below, the pointer's bin is rewritten to hold the head of its list alone, the tail is written to the class's bin
+below the pointer, the group is opened and the port enabled with class weights of 15. The bins are chosen so that
+the four classes' trees are walked on different paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Bin, 64 bins
+     - Bin, 128 bins
+   * - 0
+     - 42
+     - 106
+   * - 1
+     - 57
+     - 121
+   * - 2
+     - 60
+     - 60
+   * - 3
+     - 56
+     - 120
+
+Each class first takes the flow on the pointer's bin and then, with that bin empty, the flow below the pointer,
+which only a correct find-first over the wrapped window reaches. Both must be granted within 1,000 cycles of the
+enable, in that order. The weights make the two decisions of a class consecutive, so that the second one's bin
+comes from the find-first over the wrapped window. If that bin were chosen while the port was stopped, it would
+only move the pointer, and a wrong bin below the right one would be corrected by the pointer's next move four
+cycles later without any decision being taken there. A decision on a wrong, empty bin leaves a count in it, so
+once every flow is granted the bench reads every bin of port 0 (256, or 512 with 128 bins) and requires each to
+count no flow. A wrong bin above the right one moves the pointer past the flow, which then waits for a whole turn.
+
+Each class's tree is walked on one path per run, so a fault of the tree elsewhere is not reached (section "Not
+checked"). The port is enabled with ``now`` in the second turn's slot 124 with 64 bins and 249 with 128. The bin
+reads end before the long idle below, so ``stop`` takes 145,300 cycles with 64 bins and 145,312 with 128 (section
+"Run time"). Without the wrapped window and the long idle it took 74,989 cycles, and a run of its own for them
+would add about 130,000.
 
 Port 0's flow 450 (1,000 cycles a quantum) is last accessed by the report of zero in frame 3 of the power-up, and
 from then on only refreshed. A flow write changes only the configuration fields ("Interface", section "Port
 tables (target 0 to 3)"), so ``tat`` cannot be moved by configuration and the idle must be real. Once
 2\ :sup:`17` + 2,000 cycles have passed since the end of the power-up, the flow is reported with one quantum and
-must be granted within 400 cycles (16 cycles in the run at 64 bins, 17 at 128). Without the refresh its ``tat``
+must be granted within 400 cycles (17 cycles in the runs at either setting). Without the refresh its ``tat``
 would then read as about 129,000 cycles ahead of ``now``, and the report would wait for a bin.
 
 Model checks
@@ -610,15 +645,28 @@ the eligibility of class 0 bin 52, the chain reported the flow of bin 53 granted
 the bench that expected one flow more in the collected bins and required the collection before slot 0 gave
 ``BENCH FAIL`` with both messages, on each port and each class.
 
+The wrapped decisions and bin reads of ``stop`` and the stepping flows of ``one_bin`` were seen to fail on the
+derivative's mutants inside sign-off's mutant checks of the table in section "Surviving mutants of the 128-bin
+derivative", and before that on benches built outside the repository from sign-off's mutated netlists, with the
+derivative's define, and run with ``+signoff_mutant=N``. The bin reads failed on partition mutant 27 ("wrap: port
+0 class 0 bin 104 holds 1023 flows once every flow is idle") and the wrapped flow's grant on partition mutant 107
+("wrap: port 0 class 2 flow 306 in bin 60: 0 quanta, the last seen at -1000000, expected one within 1000 cycles of
+127709"). ``one_bin`` failed on top mutants 29 and 100 (messages in that section). In the release's check at
+2c102e3 the bin reads failed on partition mutant 104 ("wrap: port 0 class 2 bin 59 holds 1023 flows once every flow
+is idle"). Every run of the sign-off checks passed with no mutant.
+
 Run time
 --------
 
 Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. The figures below are
-from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage -j 4`` at each level and setting, run one
-after another at commit be2d648 on 15 cores with a load average of 9 to 16 from other work. Sign-off gave the
-runs' total as 29.8 seconds at the partition and 31.5 at the top with 64 bins, and 49.5 and 57.1 seconds with 128
-bins, where it noted them as over their budget of 40 seconds. The release bench at 64 bins took 26.4 seconds at
-the partition on the same machine with a load average under 2.
+from ``signoff run signoff/NAME.toml --only lock,design,bench -j 3`` at each level and setting, run one after
+another at commit 11b5d37 on 15 cores with other work on the machine. Sign-off gave the runs' total as 35.0
+seconds at the partition and 25.8 at the top with 64 bins, and 47.9 and 60.2 seconds with 128 bins, where it noted
+them as over their budget of 40 seconds. The seconds vary with that load: the same runs at commit 2c102e3, which
+differ only in the traffic of ``one_bin`` with 128 bins, gave 30.0, 26.2, 53.6 and 49.2 seconds at a load average
+of about 6, and ``stop`` with 128 bins took 23.9 seconds there at the partition and 18.6 here. At
+commit be2d648, with a load average of 9 to 16, the totals were 29.8, 31.5, 49.5 and 57.1 seconds. The release
+bench at 64 bins took 26.4 seconds at the partition on the same machine with a load average under 2.
 
 .. list-table::
    :header-rows: 1
@@ -632,98 +680,104 @@ the partition on the same machine with a load average under 2.
      - Seconds, top
    * - ``workload``
      - 13,505
-     - 1.2
+     - 1.1
      - 1.1
      - 13,508
-     - 1.8
      - 1.9
+     - 2.1
    * - ``latency``
      - 18,662
-     - 1.4
+     - 2.2
      - 1.5
      - 16,615
-     - 2.3
-     - 2.9
+     - 2.1
+     - 3.0
    * - ``config``
      - 7,252
-     - 0.5
+     - 0.8
      - 0.5
      - 7,243
-     - 1.3
-     - 1.4
+     - 0.9
+     - 1.0
    * - ``reset_core``
      - 18,278
-     - 1.6
-     - 1.4
+     - 1.5
+     - 1.3
      - 18,352
      - 2.4
-     - 3.0
+     - 3.3
    * - ``reset_pon``
      - 9,668
-     - 0.8
+     - 0.9
      - 0.8
      - 9,714
-     - 1.5
+     - 1.8
      - 1.7
    * - ``defer``
      - 13,256
-     - 1.5
-     - 1.1
+     - 1.4
+     - 1.0
      - 14,508
      - 2.0
-     - 2.2
+     - 2.9
    * - ``one_bin``
      - 68,074
-     - 5.9
      - 5.6
+     - 4.7
      - 68,078
-     - 9.1
-     - 10.8
+     - 9.3
+     - 13.1
    * - ``meetings``
      - 16,588
-     - 1.6
-     - 2.1
+     - 1.9
+     - 1.2
      - 16,588
-     - 2.8
-     - 2.6
+     - 2.2
+     - 2.9
    * - ``stop``
-     - 145,328
-     - 11.2
-     - 13.1
      - 145,300
-     - 19.6
-     - 20.8
+     - 14.7
+     - 9.9
+     - 145,312
+     - 18.6
+     - 21.5
    * - ``idle_refill +idle_cycles=1000``
      - 23,881
-     - 2.0
-     - 1.9
+     - 2.3
+     - 1.7
      - 23,873
-     - 3.0
-     - 4.3
+     - 2.9
+     - 4.6
    * - ``steady``
      - 29,680
-     - 2.2
      - 2.6
+     - 2.1
      - 29,680
      - 3.7
-     - 5.9
+     - 4.1
 
-The runs take 364,172 cycles together at 64 bins and 363,459 at 128, against 293,993 for the release bench. A
+The runs take 364,144 cycles together at 64 bins and 363,471 at 128, against 293,993 for the release bench. A
 cycle at 128 bins costs about 1.6 times one at 64, since the bitmap, its find-first trees and the eligibility
-masks are twice as wide. ``stop`` grew from 74,989 to 145,328 cycles for the wrapped window and the long idle, which
+masks are twice as wide. ``stop`` grew from 74,989 to 145,300 cycles for the wrapped window and the long idle, which
 cannot be shorter (section "Wrapped window and long idle"), and carries the framer cases in the time that they
 wait. A run of its own for the wrapped window would add about 130,000 cycles, and one for the framer cases about
-36,000. With 128 bins the eleven runs stay over 40 seconds, as
-the release bench's were already. Its ``stop`` ran 81,081 cycles there before it failed, which, scaled by the cycles
+36,000. With 128 bins the eleven runs stay over 40 seconds, as the release bench's were already. Its ``stop`` ran 81,081 cycles there before it failed, which, scaled by the cycles
 of this run, puts its total at about 41 seconds at the partition and 48 at the top under the same load, an
 estimate and not a run. The clearing of the sweep's counts costs about 2,300 cycles in
 each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each flow's 30
-quanta at 100 cycles a quantum. In the same sign-off runs the coverage check covered lines and branches to 99.9%
+quanta at 100 cycles a quantum. In the sign-off runs at be2d648 the coverage check covered lines and branches to 99.9%
 and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%, and 99.7% and
 98.1%, with 128. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536 cycles, so only
 a run that long reaches every bin of the find-first and the bitmap. The stale frame of ``idle_refill`` needs one
 whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than in a run of their own.
 Ports that wait for their totals settle once, after the last of them, rather than one after another.
+
+With 128 bins the faster stepping flows of ports 0 and 1 give ``one_bin`` 1,968 grants, where the bench of be2d648
+gave 1,664. A form of the bench with the faster flows of all four ports at 170 cycles a quantum (2,272 grants) was
+timed against the bench of be2d648 at 128 bins, on one build of each made as ``scripts/long_bench.sh`` makes it,
+taking turns, twice, at a load average of 9 to 13. ``one_bin`` took 16.6 and 16.5 seconds before and 17.3 and 18.9
+after, and ``stop`` 35.3 and 38.4 before and 37.5 and 36.2 after, so the cost was about a second in ``one_bin``.
+The present form, with fewer grants, was not timed that way. With 64 bins the stepping flows are as before.
 
 ``scripts/long_bench.sh`` builds the same bench from the files of the top's design description, the kit's SRAM
 models and the kit's clock gate, in ``build/long_bench/`` or in the folder that ``LONG_BENCH_OUT`` names, and runs
@@ -748,8 +802,16 @@ run with the script's plusargs, not through the script itself.
 Surviving mutants
 -----------------
 
-Sign-off's mutant check on this bench (``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 4`` at
-commit be2d648, one level after the other, load average about 15) caught 28 of 30 mutants over all modules and 15
+Sign-off's mutant check on the release (``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3``
+at commit 2c102e3, one level after the other, load average 6 to 13) caught 28 of 30 mutants over all modules and
+15 of 20 in control logic at the partition (381 seconds), and 28 of 30 and 18 of 20 at the top (595 seconds). The
+partition's draw and survivors are those of be2d648 below, and its mutant 104 is now caught by the bin reads of the
+wrapped window ("wrap: port 0 class 2 bin 59 holds 1023 flows once every flow is idle"). At the top the check proved
+mutant 24 equivalent and drew another in its place. It left mutant 91 unproved, where the run of be2d648 had
+proved it equivalent, so the top's survivors are 12, 16, 91 and 106. At commit 11b5d37 every run with 64 bins ends
+with the same count line as at 2c102e3, so these counts stand for it and the check was not run again.
+
+The same check at commit be2d648 (``-j 4``, load average about 15) caught 28 of 30 mutants over all modules and 15
 of 20 in control logic at the partition (341 seconds), and 28 of 30 and 18 of 20 at the top (505 seconds). The
 whole rebuild's run ("Whole rebuild", commit 6e78705) had caught 27 of 30 and 14 of 20 at the partition, and its
 release run, with the stop run's refill check, 28 of 30 and 14 of 20. The partition's mutants 2 and 104 are now
@@ -790,11 +852,12 @@ below keep the numbers of this bench's draw.
      - ``phase == 2'd3`` stuck at 1 as the load enable of ``slot_hits`` (``flow_pipeline``)
      - Equivalent. ``slot_hits`` is read only with ``slot_compute``, which is high only in phase 0 because the
        report slot starts in phase 1, and in phase 0 both designs hold the value loaded at the end of phase 3.
-   * - partition 95, partition 106
-     - ``dequeue_compute`` and ``dequeue_read`` never reset (``flow_pipeline``, ``bin_lists``)
+   * - partition 95, partition 106, top 91 (2c102e3)
+     - ``dequeue_compute``, ``dequeue_read`` and port 0's ``report_read`` never reset (``flow_pipeline``,
+       ``bin_lists``)
      - Equivalent. "Interface", section "Resets", keeps the clocks running for at least four cycles of a reset.
        Each register loads a function of registers of its own domain that are held at their reset values
-       (``dequeue_output``; phase 0 and a decision start, which needs ``mask_fresh``), so it
+       (``dequeue_output``; phase 0 and a decision start, which needs ``mask_fresh``; ``report_clamped``), so it
        takes its reset value at the first edge. Before that edge the memory enables are already dropped and every
        other register is held, so its old value reaches nothing.
    * - partition 107
@@ -842,6 +905,88 @@ seen at -1000000, expected one from 73758 to 74058"). With class 2 bin 9, the wa
 ("port 2 refill flow 168 (class 2): 0 quanta"), on all four flows of the class. Both runs gave ``BENCH FAIL``, and
 the unaltered RTL passed.
 
+Surviving mutants of the 128-bin derivative
+-------------------------------------------
+
+The derivative's mutated netlists differ from the release's, so its draws are compared with the release's by their
+change texts and not by their numbers. Each survivor below was read in the RTL and, where the mutated signal was
+not named, traced in sign-off's mutated netlist. The counts are those of ``signoff run signoff/NAME_128.toml --only
+lock,design,bench,mutants -j 3``, one level after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Partition, all modules
+     - Partition, control
+     - Top, all modules
+     - Top, control
+   * - be2d648
+     - 27 of 30 (594 s)
+     - 15 of 20
+     - 26 of 30, one more proved equivalent (961 s)
+     - 17 of 20
+   * - 11b5d37
+     - 28 of 30 (437 s)
+     - 16 of 20
+     - 27 of 30, one more proved equivalent (914 s)
+     - 17 of 20
+
+With no mutant every run passed in each check. At be2d648 the partition's check set its mutant 1 aside by rule and
+drew another, and at 11b5d37 it set none aside, so be2d648's mutants 16 to 30 are 15 to 29 there and its mutant 15
+is 1. The top's draw is the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Level, number
+     - Change
+     - Finding
+   * - partition 4, 14, 93, 95, 108, 109; top 12, 16, 93, 108
+     - the changes of release partition 5, 14, 92, 95, 106 and 107 and of release top 12, 16, 91 and 106, by their
+       texts; partition 109 enables ``entry_count`` of entry 6 (``free_entry[6]`` in the mutated netlist)
+     - As in the release's table (section "Surviving mutants"). Argued, not proved.
+   * - partition 27 (26 at 11b5d37)
+     - bit 1 of the index that class 0's find-first over the whole window takes from bins 96 to 111 stuck at 0
+       (``decision_loop``; the node of bins 96 to 127 in the mutated netlist)
+     - Real. Its wrapped decision goes to bin ``b - 2`` for a flow alone in bin ``b`` of 98, 99, 102, 103, 106, 107,
+       110 or 111. The bench of be2d648 placed class 0's wrapped flow in bin 120 and chose its bin while port 0 was
+       stopped. Caught by ``stop`` at 11b5d37 ("wrap: port 0 class 0 bin 104 holds 1023 flows once every flow is
+       idle").
+   * - partition 107
+     - the select of the node of bins 60 to 63 inverted in class 2's find-first over the whole window
+       (``decision_loop``; the change text of release partition 104, at another node)
+     - Real. A flow alone in bin 60 or 61 is looked for in bin 63, and one in bin 62 or 63 in bin 61. Caught
+       by ``stop`` at 11b5d37 ("wrap: port 0 class 2 flow 306 in bin 60: 0 quanta", bin 63 then holding 1023).
+   * - top 24
+     - bit 1 of the index that port 1's class 2 find-first over the whole window takes from bins 124 to 127
+       inverted (the node of bins 120 to 127)
+     - Real, not caught. Only a flow in bins 124 to 127 below a pointer in bins 125 to 127, with bins 0 to 123
+       empty, reaches it, so the pointer must stay on its bin for about 125 slots. Only port 0 of ``stop`` is held
+       that long; port 1 runs the framer cases then, and a run of its own would add about 130,000 cycles.
+   * - top 29
+     - the term ``high_equal && low_at_or_above`` inverted for bin 92 in the last-bin mask of port 0's class 1,
+       which changes bit 93 of ``to_last``
+     - Real. Bin 93 turns eligible early while the window ends in bins 80 to 92, and never while an unwrapped
+       window ends in bin 93 or later. The fast stepping flows of ``one_bin`` at 341 cycles a quantum stepped two
+       bins a grant with 128 bins and left bin 93 of class 1 on port 0 out. Caught by ``one_bin`` at 11b5d37
+       ("port 0 flow 402 (class 1, interval 170) not granted for 1344 cycles", and deferred flows 421 and 425 of
+       class 1 granted 5,144 and 21,524 cycles early).
+   * - top 91
+     - bit 6 of the index of port 0's class 2 find-first over the whole window stuck at 0
+     - Real, not caught. It changes a wrapped decision of class 2 on port 0 only when the bin is 64 or higher, and
+       ``stop`` places class 2's wrapped flow in bin 60, the path of partition mutant 107. A form of the bench with
+       that flow in bin 124 caught it ("wrap: port 0 class 2 bin 60 holds 1023 flows once every flow is idle")
+       and left partition mutant 107 surviving. Each class's tree is walked on one path per run.
+   * - top 100
+     - ``candidates[304]`` (class 1 bin 48 of port 2) stuck at 0 in the any-occupied term of the find-first over
+       the whole window
+     - Real. Class 1 on port 2 is then never ready while bin 48 is its only eligible occupied bin. Caught by
+       ``one_bin`` with the bench of be2d648 and at 11b5d37 ("port 2 flow 402 (class 1, interval 341) not granted
+       for 1852 cycles"). The bin is read from the mutated netlist. A form of the bench with the fast flows of all ports at 170 cycles a quantum missed it,
+       since port 2's bin 48 then fell inside a link hold.
+
 Not checked
 -----------
 
@@ -864,8 +1009,11 @@ Not checked
   totals, its state and backlog, and the model's backlog check, not by a walk of the bins.
 - An idle of 2\ :sup:`18` cycles, in sign-off. ``stop`` idles one flow with no count for 2\ :sup:`17` + 2,000
   cycles, and only ``scripts/long_bench.sh`` idles a flow with a count for more than 2\ :sup:`18` cycles.
-- The find-first over a wrapped window for flows in other bins than 56 and 57 (120 and 121 with 128 bins), and on
-  other ports than port 0.
+- The find-first over a wrapped window for flows in other bins than the four of ``stop`` (section "Wrapped window
+  and long idle"), and on other ports than port 0. Each class's tree is walked on one path, and top mutants 24
+  (port 1) and 91 (bit 6 of class 2's index) of the derivative's draw survive for that.
+- Every bin of every class on ports 0 to 2 as the only eligible occupied bin of its class. The walk does that on
+  port 3 only, and the stepping flows of ``one_bin`` skip the bins of the slots in which the links are held.
 - Reports inside the intake FIFO when a port stops. The V24 case of ``stop`` holds its report on the link, and
   nothing checks which reports the FIFO held at the stop.
 - Grants that the ONU uses before the end of their frame, and reports that reach cycle R3 before the port's frame
