@@ -120,10 +120,10 @@ Runs
        cycles), two backlogged flows of every class on every port with maximum grant 3, at 341 and 1,023 cycles
        a quantum, so that the faster one's deadlines step through every bin of their class (with 128 bins the
        faster flows of ports 0 and 1 take 170 cycles a quantum for that, and those of ports 2 and 3 step two bins
-       a grant), with every link held for 2,600 cycles in each 8,192 (once across the wrap of the bins); beside them, one flow of each class whose group is closed
-       at its first pass, so that it is deferred by 32,768 cycles and waits in a bin far ahead while its group
-       opens, and a second one, deferred after half the bins, that waits in a bin of the next turn behind the
-       service pointer
+       a grant), with every link held for 2,600 cycles in each 8,192 (once across the wrap of the bins); beside
+       them, one flow of each class whose group is closed at its first pass, so that it is deferred by 32,768
+       cycles and waits in a bin far ahead while its group opens, and a second one, deferred after half the
+       bins, that waits in a bin of the next turn behind the service pointer
      - held grants stay on the link unchanged, each flow granted exactly its backlog (so no flow twice), grant
        counters; every grant exactly the smallest of backlog, maximum grant and frame room, frames never overlap;
        outside the holds no stepping flow waits longer than its interval times 3, plus one bin width and 300
@@ -756,21 +756,22 @@ bench at 64 bins took 26.4 seconds at the partition on the same machine with a l
      - 3.7
      - 4.1
 
-The runs take 364,144 cycles together at 64 bins and 363,471 at 128, against 293,993 for the release bench. A
-cycle at 128 bins costs about 1.6 times one at 64, since the bitmap, its find-first trees and the eligibility
-masks are twice as wide. ``stop`` grew from 74,989 to 145,300 cycles for the wrapped window and the long idle, which
-cannot be shorter (section "Wrapped window and long idle"), and carries the framer cases in the time that they
-wait. A run of its own for the wrapped window would add about 130,000 cycles, and one for the framer cases about
-36,000. With 128 bins the eleven runs stay over 40 seconds, as the release bench's were already. Its ``stop`` ran 81,081 cycles there before it failed, which, scaled by the cycles
-of this run, puts its total at about 41 seconds at the partition and 48 at the top under the same load, an
-estimate and not a run. The clearing of the sweep's counts costs about 2,300 cycles in
-each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each flow's 30
-quanta at 100 cycles a quantum. In the sign-off runs at be2d648 the coverage check covered lines and branches to 99.9%
-and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%, and 99.7% and
-98.1%, with 128. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536 cycles, so only
-a run that long reaches every bin of the find-first and the bitmap. The stale frame of ``idle_refill`` needs one
-whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than in a run of their own.
-Ports that wait for their totals settle once, after the last of them, rather than one after another.
+The runs take 364,144 cycles together at 64 bins and 363,471 at 128, against 293,993 for the release bench. A cycle
+at 128 bins costs about 1.6 times one at 64, since the bitmap, its find-first trees and the eligibility masks are
+twice as wide. ``stop`` grew from 74,989 to 145,300 cycles for the wrapped window and the long idle, which cannot be
+shorter (section "Wrapped window and long idle"), and carries the framer cases in the time that they wait. A run of
+its own for the wrapped window would add about 130,000 cycles, and one for the framer cases about 36,000. With 128
+bins the eleven runs stay over 40 seconds, as the release bench's were already. Its ``stop`` ran 81,081 cycles there
+before it failed, which, scaled by the cycles of this run, puts its total at about 41 seconds at the partition and
+48 at the top under the same load, an estimate and not a run. The clearing of the sweep's counts costs about 2,300
+cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each
+flow's 30 quanta at 100 cycles a quantum. In the sign-off runs at be2d648 the coverage check covered lines and
+branches to 99.9% and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%,
+and 99.7% and 98.1%, with 128. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
+cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
+``idle_refill`` needs one whole frame, so the three flow-ownership cases run beside it on ports 1 to 3 rather than
+in a run of their own. Ports that wait for their totals settle once, after the last of them, rather than one after
+another.
 
 With 128 bins the faster stepping flows of ports 0 and 1 give ``one_bin`` 1,968 grants, where the bench of be2d648
 gave 1,664. A form of the bench with the faster flows of all four ports at 170 cycles a quantum (2,272 grants) was
@@ -984,8 +985,8 @@ is 1. The top's draw is the same in both runs.
        the whole window
      - Real. Class 1 on port 2 is then never ready while bin 48 is its only eligible occupied bin. Caught by
        ``one_bin`` with the bench of be2d648 and at 11b5d37 ("port 2 flow 402 (class 1, interval 341) not granted
-       for 1852 cycles"). The bin is read from the mutated netlist. A form of the bench with the fast flows of all ports at 170 cycles a quantum missed it,
-       since port 2's bin 48 then fell inside a link hold.
+       for 1852 cycles"). The bin is read from the mutated netlist. A form of the bench with the fast flows of all
+       ports at 170 cycles a quantum missed it, since port 2's bin 48 then fell inside a link hold.
 
 Not checked
 -----------
