@@ -49,23 +49,64 @@ foreach line [split $violators "\n"] {
   }
 }
 
-# a setting may add the pins over Liberty's capacitance limit
-if {[info exists eco_capacitance] && $eco_capacitance} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set violators [sta::redirect_string_end]
-  foreach line [split $violators "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-      set objects [get_pins -quiet $name]
-      if {[llength $objects] == 0} {
-        set objects [get_ports -quiet $name]
-      }
-      set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
-      if {$net ne "NULL" && [lsearch -exact $slew_nets $net] < 0} {
-        lappend slew_nets $net
-      }
+# a setting may add the cell outputs whose load is over a share of their own
+# Liberty limit (eco_capacitance, a fraction such as 0.9), since sign-off's
+# slow extraction reads more capacitance than this one. the limits are read
+# from the slow view itself: report_check_types takes the lower of Liberty's
+# limit and the flow's blanket 0.24 pF, which had listed 83 repeaters at 0.27
+# to 0.35 pF of 0.6 pF limits in the 128-bin top. pins without a limit of
+# their own, such as a partition's, are left out
+if {[info exists eco_capacitance] && $eco_capacitance > 0} {
+  set lib_file [open $slow_lib]
+  set cell_limits [dict create]
+  set lib_cell ""
+  set lib_pin ""
+  foreach line [split [read $lib_file] "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> lib_cell]} {
+      continue
+    }
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> lib_pin]} {
+      continue
+    }
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+      dict set cell_limits $lib_cell/$lib_pin $value
     }
   }
+  close $lib_file
+  if {[dict size $cell_limits] == 0} {
+    error "eco: no max_capacitance read from $slow_lib"
+  }
+  set lowest [tcl::mathfunc::min {*}[dict values $cell_limits]]
+  # every pin over the share of the lowest limit is listed, with its load
+  set_max_capacitance [expr {$eco_capacitance * $lowest}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -verbose -digits 4
+  set violators [sta::redirect_string_end]
+  # the level's own blanket limit again, or none under Liberty's
+  set sdc_file [open $::env(SDC)]
+  set restore 1000
+  regexp -line {^\s*set_max_capacitance\s+([0-9.]+)\s+\[current_design\]} [read $sdc_file] -> restore
+  close $sdc_file
+  set_max_capacitance $restore [current_design]
+  set listed 0
+  set over 0
+  foreach {match name load} [regexp -all -inline {Pin (\S+) [^\n]*\n[^\n]*\ncapacitance\s+([0-9.]+)} $violators] {
+    incr listed
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      continue
+    }
+    set key "[get_property [get_cells -of_objects $objects] ref_name]/[get_property $objects lib_pin_name]"
+    if {![dict exists $cell_limits $key] || $load <= $eco_capacitance * [dict get $cell_limits $key]} {
+      continue
+    }
+    incr over
+    set net [$block findNet [get_full_name [get_nets -of_objects $objects]]]
+    if {$net ne "NULL" && [lsearch -exact $slew_nets $net] < 0} {
+      lappend slew_nets $net
+    }
+  }
+  puts "eco: $listed pins over [expr {$eco_capacitance * $lowest}] pF, $over over [expr {$eco_capacitance}] of their own limit"
 }
 
 set touched {}
@@ -126,3 +167,32 @@ if {[llength $slew_nets] > 0} {
   }
 }
 puts "eco: [llength $slew_nets] nets over their slew or load limit, $count buffers added, [llength $touched] nets routed again"
+
+# hold after the new buffers
+# a setting may extract the database again and repair hold once more when
+# this ECO added buffers. in the 128-bin top's fourth pass, 83 buffers added
+# after the hold ECO left hold at -0.288 ns
+if {$count > 0 && [info exists eco_slew_hold] && $eco_slew_hold} {
+  save_checkpoint 6_4_slew
+  set ::env(EXTRACT_CHECKPOINT) 6_4_slew
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $build/logs/6_4_slew_extract.log 2>@1
+  read_spef $build/6_4_slew.spef
+  puts [format "eco: worst setup %.3f ns and hold %.3f ns after the slew and load buffers" [sta::worst_slack -max] \
+    [sta::worst_slack -min]]
+  if {[sta::worst_slack -min] < $eco_hold_trigger} {
+    set old_names [dict create]
+    foreach inst [$block getInsts] {
+      dict set old_names [$inst getName] 1
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $old_names [$inst getName]]} {
+        lappend added $inst
+      }
+    }
+    set routed [eco_route_changed $added]
+    puts "eco: [llength $added] cells added for hold after the slew and load buffers, $routed nets routed again"
+  }
+}

@@ -17,7 +17,18 @@ set die_size {7348.32 1224.72}
 # span 1.3 mm, at 192 ps of clock pin slew at the typical corner
 set register_net_span 600.0
 
+# clock wires are estimated on Metal5, where the trunks run, when the tree is
+# balanced. the fourth pass's estimate on the platform's clock wire put the
+# partition pins of clk_pon at 3.75 ns where routing gave 2.97 to 3.28 ns, so
+# its registers came 1.53 ns after the pins against the 0.78 ns intended, and
+# the framer input pon3_grant_ready missed setup by 0.123 ns
+set clock_wire_layer Metal5
+
 # finish
-# the slew ECO also takes pins over Liberty's capacitance limit. the first
-# pass left a repeater at 305.9 fF against its 300 fF
-set eco_capacitance 1
+# the slew ECO also takes cell outputs over nine tenths of their own Liberty
+# capacitance limit. the first pass left a repeater at 305.9 fF against its
+# 300 fF in sign-off. the database is then extracted again and hold repaired
+# once more, since the fourth pass's 83 buffers after the hold ECO left hold at
+# -0.288 ns
+set eco_capacitance 0.9
+set eco_slew_hold 1

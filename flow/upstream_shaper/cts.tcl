@@ -290,6 +290,15 @@ proc isolate_far_registers {reach} {
 # delay, are delayed at their root until the tree's mean arrival is within one
 # buffer of that
 proc balance_tree {} {
+  # a setting may estimate clock wires on the layer that their trunks are
+  # routed on. the platform's clock wire has 3.6 times Metal5's resistance, so
+  # the 128-bin top's fourth pass read its partition branches 0.79 ns slower at
+  # the tree than after routing, and balanced its clk_pon registers that much
+  # after the partitions' own
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    estimate_parasitics -placement
+  }
   isolate_far_registers 250.0
   foreach {port root} $::register_roots {
     set latest 0.0
