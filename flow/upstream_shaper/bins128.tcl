@@ -14,7 +14,8 @@ set die_size {7348.32 1224.72}
 # clock tree
 # a register near its driver on a long mid-level net gets a buffer of its
 # own. the first pass left shaper_rsp_valid[3]_reg on a branch net whose loads
-# span 1.3 mm, at 192 ps of clock pin slew at the typical corner
+# span 1.3 mm, at 192 ps of clock pin slew at the typical corner. such
+# registers are taken in clusters of at most 125 um, each with its buffer
 set register_net_span 600.0
 
 # clock wires are estimated on Metal5, where the trunks run, when the tree is
