@@ -262,32 +262,31 @@ proc isolate_far_registers {reach} {
     }
   }
 
-  # registers near their driver on a long net are taken in clusters of at
-  # most reach/2 um in x, each with a buffer of its own. one buffer at the
-  # middle of all of them had served two registers 1 mm apart on one net in
-  # the 128-bin top's fifth pass, at 229 ps of clock pin slew at the typical
-  # corner
-  set clustered [dict create]
-  dict for {key entries} $far {
-    if {![string match "* near" $key]} {
-      dict set clustered $key $entries
-      continue
-    }
-    set cluster 0
-    set first_x ""
-    foreach entry [lsort -real -index 0 $entries] {
-      set x [lindex $entry 0]
-      if {$first_x ne "" && $x - $first_x > $limit / 2} {
-        incr cluster
-        set first_x ""
+  # a setting may split each group into clusters of at most
+  # register_cluster_span um in x and in y, each with a buffer of its own. one
+  # buffer at the middle of a whole side had served two registers 1 mm apart
+  # on one net in the 128-bin top's fifth pass, at 229 ps of clock pin slew at
+  # the typical corner
+  if {[info exists ::register_cluster_span]} {
+    set span [$block micronsToDbu $::register_cluster_span]
+    set clustered [dict create]
+    dict for {key entries} $far {
+      set cluster 0
+      set first ""
+      foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry x y
+        if {$first ne "" && ($x - [lindex $first 0] > $span || abs($y - [lindex $first 1]) > $span)} {
+          incr cluster
+          set first ""
+        }
+        if {$first eq ""} {
+          set first [list $x $y]
+        }
+        dict lappend clustered "$key $cluster" $entry
       }
-      if {$first_x eq ""} {
-        set first_x $x
-      }
-      dict lappend clustered "$key $cluster" $entry
     }
+    set far $clustered
   }
-  set far $clustered
 
   # one buffer for each side of the driver, at the middle of its registers
   dict for {key entries} $far {
