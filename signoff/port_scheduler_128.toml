@@ -10,7 +10,8 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# derived outline, until the derivative's RTL freeze joins it to the locked limits:
+# derived outline. The derivative's RTL is frozen as it stands since e010476; the locked limits
+# hold no outline for it, so the goal stands in this part:
 # 1,287.84 x 1,073.52 um, about 1.2:1 at 47.3% of the free core area of the 128-bin synthesis
 [[goal]]
 figure = "die_area_um2"

@@ -13,7 +13,8 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# derived outline, until the derivative's RTL freeze joins it to the locked limits:
+# derived outline. The derivative's RTL is frozen as it stands since e010476; the locked limits
+# hold no outline for it, so the goal stands in this part:
 # 7,348.32 x 1,224.72 um, 6:1 around four 128-bin partitions in a row
 [[goal]]
 figure = "die_area_um2"
