@@ -53,9 +53,10 @@ foreach line [split $violators "\n"] {
 # Liberty limit (eco_capacitance, a fraction such as 0.9), since sign-off's
 # slow extraction reads more capacitance than this one. the limits are read
 # from the slow view itself: report_check_types takes the lower of Liberty's
-# limit and the flow's blanket 0.24 pF, which had listed 83 repeaters at 0.27
-# to 0.35 pF of 0.6 pF limits in the 128-bin top. pins without a limit of
-# their own, such as a partition's, are left out
+# limit and the top flow's blanket 0.24 pF, and so had listed 83 nets of the
+# 128-bin top's fourth pass, up to 0.35 pF and each under nine tenths of its
+# driver's own limit. pins without a limit of their own, such as a
+# partition's, are left out
 if {[info exists eco_capacitance] && $eco_capacitance > 0} {
   set lib_file [open $slow_lib]
   set cell_limits [dict create]

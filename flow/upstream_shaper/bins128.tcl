@@ -22,10 +22,13 @@ set register_net_span 600.0
 set register_cluster_span 125.0
 
 # clock wires are estimated on Metal5, where the trunks run, when the tree is
-# balanced. the fourth pass's estimate on the platform's clock wire put the
-# partition pins of clk_pon at 3.75 ns where routing gave 2.97 to 3.28 ns, so
-# its registers came 1.53 ns after the pins against the 0.78 ns intended, and
-# the framer input pon3_grant_ready missed setup by 0.123 ns
+# balanced. on the platform's clock wire the fourth pass put 20 delays on the
+# clk_pon register root, and after routing its registers came 0.98 ns after
+# the partition pins, against 0.78 ns aimed at: pon3_grant_ready missed setup
+# by 0.123 ns. on Metal5 the fifth pass put 16, and its registers came 0.52 ns
+# after the pins, with +0.29 ns of setup there. neither estimate is the
+# routed delay: Metal5 reads the branches 0.68 ns and the register root
+# 0.47 ns short
 set clock_wire_layer Metal5
 
 # finish

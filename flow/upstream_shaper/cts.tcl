@@ -317,10 +317,10 @@ proc isolate_far_registers {reach} {
 # buffer of that
 proc balance_tree {} {
   # a setting may estimate clock wires on the layer that their trunks are
-  # routed on. the platform's clock wire has 3.6 times Metal5's resistance, so
-  # the 128-bin top's fourth pass read its partition branches 0.79 ns slower at
-  # the tree than after routing, and balanced its clk_pon registers that much
-  # after the partitions' own
+  # routed on. the platform's clock wire has 3.6 times Metal5's resistance.
+  # on it the 128-bin top's fourth pass read its clk_pon partition pins at
+  # 3.75 ns at the tree and 3.53 ns after routing, and its registers came
+  # 0.98 ns after the pins, against the 0.78 ns that the balance aimed at
   if {[info exists ::clock_wire_layer]} {
     set_wire_rc -clock -layer $::clock_wire_layer
     estimate_parasitics -placement
