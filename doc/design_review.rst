@@ -425,30 +425,40 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        the partition passes the same input with 0.17 ns in its own sign-off, and flat timing reads -0.221 ns at
        ``u_port3/u_report_intake.u_fifo.wr_binary[0]_reg/D``. The top reads the input through the partition's view
        against its own registers, which its tree sets at the partitions' latest internal arrival, and the view gives
-       ``report_valid`` 2.24 ns of setup against 1.73 ns at 64 bins. The path carries three hold delay cells.
+       ``report_valid`` 2.24 ns of setup against 1.73 ns at 64 bins. The path carries three hold delay cells. In the
+       fourth pass the view gives ``report_valid`` 1.77 ns, but the top's flow reads -0.123 ns at
+       ``pon3_grant_ready``: the tree, balanced on the platform's clock wire estimate, put 20 delays on the
+       ``clk_pon`` register root, and after routing the top's registers came 0.98 ns after the partition pins
+       against the 0.78 ns that the balance aimed at.
      - moderate
      - The derivative's partition is repaired with its framer inputs 0.3 ns inside their 2.8 ns budget
-       (``constraints/port_scheduler_128.flow.sdc``). Sign-off still judges them against 2.8 ns. Open at the top.
-     - Not covered yet. Derivative at 128 bins, fourth pass: the partition's view gives ``report_valid`` 1.77 ns of
-       setup, but the top's flow still reads -0.123 ns at ``pon3_grant_ready``, whose setup in the view (2.06 ns)
-       is the release's.
+       (``constraints/port_scheduler_128.flow.sdc``); sign-off still judges them against 2.8 ns. The derivative's
+       top estimates clock wires on Metal5, where the trunks run, when it balances the tree (``clock_wire_layer``):
+       16 delays, and the registers 0.52 ns after the pins after routing.
+     - Derivative at 128 bins, sixth pass: ``pon3_grant_ready`` setup over +0.3 ns in the flow, the top's sign-off
+       (run record "Derivative at 128 bins") and flat timing.
    * - L20
      - At 128 bins the top's sign-off reads 192 ps of clock pin slew at the typical corner (at most 150 ps) at
        ``shaper_rsp_valid[3]_reg/CLK``, 106 um from its driver on a branch net whose other loads, five leaf buffers,
        span 1.3 mm. The far-register rule of the top's tree judges only the register's distance from its driver.
+       In the fifth pass the rule's one ``sg13g2_buf_4`` for the far registers on one side of a leaf driver served
+       two registers 1 mm apart, ``gen_link[3].u_port_link.slot_strobe_reg`` and ``cfg_req_valid_reg``, at
+       229 ps.
      - minor
      - In the derivative's top a register on a clock net whose loads span more than 600 um also gets a buffer of
-       its own (``register_net_span``).
-     - Not covered yet: the top's fourth pass was not signed off.
+       its own (``register_net_span``), and each group of far or near registers is split into clusters of at most
+       125 um, each with its buffer (``register_cluster_span``).
+     - Derivative at 128 bins, sixth pass: clock pin slew at the typical corner 119.5 ps in the top's sign-off.
    * - L21
      - At 128 bins a ``sg13g2_buf_1`` repeater on ``cfg_req_index[9]`` drives 305.9 fF after routing, over its
-       300 fF limit. The finish stage's ECO judged other pins on slew alone (L18).
+       300 fF limit. The finish stage's ECO judged other pins on slew alone (L18). The first fix took the
+       violators of ``report_check_types``, which reads the top flow's blanket 0.24 pF (L18) under Liberty's limit:
+       in the fourth pass it buffered 83 nets after the hold ECO, which left hold at -0.288 ns.
      - minor
-     - The derivative's finish ECO also takes pins over Liberty's capacitance limit, without the flow's margin
-       (``eco_capacitance``). Open: in the fourth pass the slew and load ECO buffered 83 nets (2 in the release)
-       after the hold ECO, which left hold at -0.288 ns. The rule read repeaters at 0.27 to 0.35 pF against the top
-       flow's blanket 0.24 pF, as in L18, and must compare each pin with Liberty's limit itself.
-     - Not covered yet.
+     - The derivative's finish ECO also takes cell outputs over nine tenths of their own Liberty limit, read from
+       the slow view (``eco_capacitance``), then extracts again and repairs hold once more (``eco_slew_hold``).
+     - Derivative at 128 bins, fifth and sixth passes: the rule takes 0 nets of 34 to 36 pins over 0.27 pF, the
+       sixth pass's slew ECO 1 net and its hold repair after it 1 cell; capacitance passes in the top's sign-off.
    * - L22
      - The derivative's top stitched its chains from the release partition's chain report, since the top's
        settings named the partition's build folder. Chains 0 to 3 of the top then counted 812 flops a partition

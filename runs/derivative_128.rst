@@ -172,34 +172,42 @@ sign-off and own checks were not run:
    eco: 83 nets over their slew or load limit, 83 buffers added, 166 nets routed again
 
 The hold misses follow the slew and load ECO, which ran after the hold ECO and buffered 83 nets, where the
-release's top took 2. Its new capacitance rule (L21) reads the violators of ``report_check_types``, and on the ECO's
-extracted database that report lists repeaters at 0.27 to 0.35 pF against the flow's blanket 0.24 pF
-(``constraints/upstream_shaper.flow.sdc``), far under their own limits, as in L18. A scratch run of the finish stage
-that set the design's limit to 1,000 pF ahead of the report still took 83 nets, so the rule must compare each pin with
-Liberty's limit itself. Hold must also be repaired after this ECO. The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the
-partition's view gives ``grant_ready`` 2.06 ns of setup, as the release's does (2.04 ns). The difference lies in the
-top's tree. It balances the top's five ``clk_pon`` registers, which give the framer ports their reference, against
-the partitions' pins plus the view's insertion delay, with placement estimates, behind a chain of delay buffers (20
-at 128 bins, 18 in the release). After routing that chain reads slower than the estimate, and the reference moves
-later than the partitions' registers:
+release's top took 2. Its new capacitance rule (L21) read the violators of ``report_check_types``, and on the ECO's
+extracted database that report lists 91 pins of 83 nets, up to 0.35 pF, against the flow's blanket 0.24 pF
+(``constraints/upstream_shaper.flow.sdc``). None is over nine tenths of its own Liberty limit (a probe of the ECO's
+checkpoint, read before the fifth pass). An earlier scratch run of the finish stage, with the design's limit set to
+1,000 pF ahead of the report, had still taken 83 nets; the probe on the same checkpoint with the limit raised finds no
+violator, so that scratch run's reading is not confirmed. Hold must also be repaired after this ECO.
+
+The framer input misses by 0.123 ns at ``pon3_grant_ready`` while the partition's view gives ``grant_ready``
+2.06 ns of setup, as the release's does (2.04 ns). The difference lies in the top's tree. It balances the top's five
+``clk_pon`` registers, which give the framer ports their reference, against the latest partition pin plus the
+view's insertion delay, with placement estimates, behind a chain of delay buffers on their root. The figures below
+are late arrivals on the flow's own extraction of the routed database, the registers' mean against the latest
+partition pin. The first version of this record gave 1.19 and 1.53 ns after routing, which compared the registers'
+late arrival with the pin's early one in the setup report, and 0.70 and 0.78 ns at the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Top
-     - ``clk_pon`` registers after the partition pins, at the tree
-     - the same after routing
+     - register delays
+     - aimed at, at the tree
+     - ``clk_pon`` registers after the latest partition pin, after routing
      - ``pon3_grant_ready`` after routing
-   * - release (whole rebuild)
-     - 0.70 ns
-     - 1.19 ns
+   * - release (rebuild at df97ac2)
+     - 18
+     - 0.72 ns
+     - 0.75 ns
      - +0.245 ns
    * - 128 bins, fourth pass
+     - 20
      - 0.78 ns
-     - 1.53 ns
+     - 0.98 ns
      - -0.123 ns
 
-The next pass should balance that chain on routed delays, or leave the derivative's registers the shift ahead.
+At 128 bins the registers come 0.20 ns later than aimed at, where the release's came 0.04 ns late, and the capture at
+the far partition loses more to OCV on its longer clock path (3.53 ns late arrival against 3.29 ns in the release).
 
 .. image:: derivative-128-top.png
    :width: 100%

@@ -44,3 +44,18 @@ upstream_shaper,setup_slack_ns,0
 upstream_shaper,synth_cells,6810
 upstream_shaper,timed_endpoints,13948
 upstream_shaper,wire_length_um,1.84412e+06
+upstream_shaper_128,bench_frame_cycles,4858
+upstream_shaper_128,bench_grant_latency_cycles,13
+upstream_shaper_128,cell_area_um2,184862
+upstream_shaper_128,core_area_um2,8.9324e+06
+upstream_shaper_128,die_area_um2,8.99963e+06
+upstream_shaper_128,excepted_endpoints,5210
+upstream_shaper_128,exceptions,17
+upstream_shaper_128,hold_slack_ns,0.030661
+upstream_shaper_128,max_delays_ns,6.43
+upstream_shaper_128,period_ns,8.51
+upstream_shaper_128,power_mw,163.81
+upstream_shaper_128,setup_slack_ns,0
+upstream_shaper_128,synth_cells,6810
+upstream_shaper_128,timed_endpoints,13942
+upstream_shaper_128,wire_length_um,1.96907e+06
