@@ -3,9 +3,10 @@ Derivative at 128 bins
 
 The derivative of release 1.1 was built with ``make BINS=128`` from synthesis: the same RTL as release 1.0 with the
 define ``SHP_BINS_PER_CLASS=128``, its own outlines, the release's constraints and settings otherwise, and the
-sign-off configurations ``port_scheduler_128`` and ``upstream_shaper_128``. It took four passes in the working build
-folder, each started from the stage that a fix changed. The release was rebuilt beside it from a clean checkout
-(section "Release 1.0 rebuilt").
+sign-off configurations ``port_scheduler_128`` and ``upstream_shaper_128``. It took six passes in the working build
+folder, each started from the stage that a fix changed, and one run of ``make signoff BINS=128`` from a clean checkout
+with an empty build folder (section "Release run"). The release was rebuilt beside it from a clean checkout (section
+"Release 1.0 rebuilt").
 
 Decision loop at placement
 --------------------------
@@ -74,6 +75,13 @@ Passes
    * - fourth, 3e9b7cb
      - the partition's finish stage again, both sign-off runs, the top from placement
      - see below
+   * - fifth, 679220c
+     - the top from the clock tree, its sign-off up to the layout decks
+     - The top's sign-off missed clock pin slew at the typical corner by 79 ps at
+       ``gen_link[3].u_port_link.cfg_req_valid_reg/CLK`` (L20, section "Fifth and sixth passes").
+   * - sixth, e63bbd3 (its flow inputs unchanged at 5509211)
+     - the top from the clock tree, both sign-off runs and every own check
+     - none in sign-off; see below
 
 The stopped runs gave way to the next pass once a sign-off miss was known, since the partition's views, and with
 them the top from placement on, change with every partition fix. The fourth pass's partition ran its finish stage
@@ -86,27 +94,35 @@ by every stage's stamp and would have run the unchanged stages again.
    * - Class
      - First pass
      - Fourth pass
+     - Sixth pass and release run
    * - bench, coverage, mutants, gate-level simulation (``stop`` at 128 bins)
      - fail at both levels
      - partition passes
+     - pass at both levels
    * - partition setup at sign-off
      - +0.115 ns (second pass -0.313 ns, third pass -0.009 ns)
+     - +0.269 ns
      - +0.269 ns
    * - top setup at the framer inputs
      - -0.069 ns
      -
+     - passes in sign-off; flow +0.323 ns at ``pon2_grant_ready``
    * - top clock pin slew at typical
      - 191.95 ps
      -
+     - passes in sign-off (scratch sign-off of the sixth pass: 119.46 ps)
    * - top capacitance
      - 305.9 fF
      -
+     - passes in sign-off
    * - top scan shift
      - chains 0 to 3 fail
      -
+     - passes, every chain
    * - flat timing
      - -0.221 ns
      -
+     - fails: hold -0.154 ns at ``u_frame_timer.sync_seen_reg/D``
 
 Fourth pass
 -----------
@@ -209,18 +225,95 @@ late arrival with the pin's early one in the setup report, and 0.70 and 0.78 ns 
 At 128 bins the registers come 0.20 ns later than aimed at, where the release's came 0.04 ns late, and the capture at
 the far partition loses more to OCV on its longer clock path (3.53 ns late arrival against 3.29 ns in the release).
 
+Fifth and sixth passes
+----------------------
+
+The fifth pass (679220c) built the top's tree with its clock wires estimated on Metal5 (``clock_wire_layer``): 16
+register delays in place of 20, and the ``clk_pon`` registers 0.514 ns after the latest partition pin after routing,
+against 0.776 ns aimed at. The load rule of the finish ECO compared each cell's output with nine tenths of its own
+slow Liberty limit and took no net (36 pins over 0.27 pF). Its scratch sign-off, up to the layout decks, missed clock
+pin slew at the typical corner with 229.32 ps at ``gen_link[3].u_port_link.cfg_req_valid_reg/CLK``: one far-register
+``sg13g2_buf_4`` served two registers 1 mm apart (L20).
+
+The sixth pass (e63bbd3) split each group of far or near registers into clusters of at most 125 um
+(``register_cluster_span``): 16 far buffers. Its flow, rebuilt with the same databases at 5509211 and again in the
+release run below, reads:
+
+.. code-block:: text
+
+   clock         wns_ns     tns_ns   failing
+   clk_core       0.000      0.000         0
+   clk_pon       -0.038     -0.038         1
+   clock         whs_ns     ths_ns   failing
+   clk_core       0.101      0.000         0
+   clk_pon        0.114      0.000         0
+   instances 11297
+   eco: worst hold -0.024 ns after detailed routing
+   eco: 32 cells added, 64 nets routed again
+   eco: 34 pins over 0.27 pF, 0 over 0.9 of their own limit
+   eco: 1 nets over their slew or load limit, 1 buffers added, 2 nets routed again
+   eco: worst setup -0.055 ns and hold 0.045 ns after the slew and load buffers
+   eco: 1 cells added for hold after the slew and load buffers, 2 nets routed again
+
+``clk_core`` reads 0.000 at the scan lockup latches, which borrow time, as in the release. The one ``clk_pon`` miss
+is the flow's own 2.6 ns bound from ``rst_pon_n`` to ``u_port3/rst_pon_n`` (2.28 ns from port to pin and 0.39 ns
+through the view's arc), which the flow sets 0.6 ns under the top's 3.2 ns share; the share and sign-off's 6.43 ns
+bound are met. The same path read -0.488 ns at placement and -0.576 ns at global route. The framer inputs read
++0.323 ns at ``pon2_grant_ready``, the worst of them.
+
+Release run
+-----------
+
+``make signoff BINS=128 THREADS=6 SIGNOFF_THREADS=8`` ran from a clean checkout at 5509211 with an empty build
+folder. It took 131.8 minutes and exited 2: both sign-off runs pass and every own check passes except flat timing.
+Every stage's database is the sixth pass's, and the figures written to ``runs/signoff.csv`` are those of an earlier
+sign-off of the same databases at 5509211.
+
+.. code-block:: text
+
+   SIGNOFF PASS port_scheduler_128: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.26915 hold_slack_ns=0.082411 power_mw=36.872 ...
+   SIGNOFF PASS upstream_shaper_128: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... setup_slack_ns=0 hold_slack_ns=0.030661 power_mw=163.81 die_area_um2=8.9996e+06 ...
+   rules: PASS, violations 0 0 0, trunk share 98.3%          (port_scheduler)
+   rules: PASS, violations 0 0 0, trunk share 99.6%          (upstream_shaper)
+   check_floorplan port_scheduler: 38 passed, 0 failed, 0 not checked
+   check_floorplan upstream_shaper: 63 passed, 0 failed, 0 not checked
+   scan_shift: PASS                                           (both levels; the top's took 1,186 s)
+   targets upstream_shaper: 4 passed, 0 failed           (port skew 265 ps clk_core, 177 ps clk_pon)
+   ANTENNA PASS 20 markers, 0 misses, 20 within the 220 allowance, worst ratio 202.3 (Ant.b_Metal3)
+   reset_sim: PASS
+   func     fast  hold           clk_pon       -0.154  u_frame_timer.sync_seen_reg/D
+   flat_timing: 3 checks with negative slack
+   flat_timing: FAIL
+
+Flat timing misses hold at the fast corner by 0.154 ns at ``u_frame_timer.sync_seen_reg/D`` in each of the three
+modes, where the release reads +0.131 ns. It reads the top's mode constraints with the port delays referred to the
+top's own registers, and chose the top's lockup latch ``scan_lockup_4_u_port1/GATE_N`` as the ``clk_pon`` reference
+where the release chose ``u_reset_pon.third_reg/CLK``. The path itself was not read: its cause is not yet traced, and
+the miss stands in ``tb/pending``. The top's sign-off passes hold at the same endpoints (+0.031 ns worst). The top's
+setup in flat timing is +2.284 ns (``clk_core``), its worst recovery +0.856 ns (``shift`` and ``capture``).
+
+The top's hand-off views were built with ``make handoff BINS=128`` on the sixth pass's databases in an earlier build
+folder: the read-back checks passed with 32 items for the partition and 37 for the top.
+
 .. image:: derivative-128-top.png
    :width: 100%
 
 Open
 ----
 
-- The top's fourth-pass misses above (L19 at ``grant_ready``, the 83 nets of the slew and load ECO), then the top's sign-off, its scan shift
-  (L22), the targets, the strict antenna check, the reset simulation and flat timing on one pass of both levels.
-- The partition's fourth pass ran its finish stage outside make. A run from a clean checkout rebuilds every stage.
-- The bench changed after the partition's sign-off (2c102e3), and at 128 bins its runs take 45 to 57 seconds
-  together, over the 40 that sign-off advises.
-- The release's own ``make signoff`` at the final commit of release 1.1.
+- Flat timing of the derivative misses hold by 0.154 ns at ``u_frame_timer.sync_seen_reg/D`` (section "Release
+  run"), so ``make signoff BINS=128`` exits 2 and the derivative is not released.
+- The top's flow misses its own 2.6 ns reset bound to ``u_port3/rst_pon_n`` by 0.038 ns; the top's 3.2 ns share and
+  sign-off's bound are met.
+- At 128 bins the bench's runs take 45 to 57 seconds together, over the 40 that sign-off advises.
+- Mutant survivors in the release run's sign-off logs, within the goals but without a better test yet: partition 4
+  and 14 of all logic, 93, 95, 108 and 109 of control logic; top 12, 16 and 24 of all logic, 91, 93 and 108 of
+  control logic.
+- The locked limits of the derivative hold no outline goal; the derived outline stays a goal in each configuration's
+  own part.
+- The derivative's RTL freeze is declared in its configurations for the RTL as it stands since e010476.
 
 Release 1.0 rebuilt
 -------------------
@@ -234,3 +327,11 @@ figures of the release's own record (partition setup +0.165 ns, hold +0.096 ns, 
 the reset simulation and flat timing). Its ``6_final.odb`` is the release rebuild's byte for byte at both levels,
 and its GDS differs only in the dates of the library and structure records. Later commits changed the global-route
 and finish stages and the bench, and this run predates them.
+
+Release 1.0 was built twice more the same way, each from a clean checkout with an empty build folder: at 679220c
+in 122 minutes, and at 5509211, beside the derivative's release run, in 101.6 minutes. Both exited 0 with
+``SIGNOFF PASS port_scheduler`` (29 checks) and ``SIGNOFF PASS upstream_shaper`` (30), the figures above (partition
+setup +0.16457 ns, hold +0.095911 ns, 28.843 mW), and every own check passing: rules 0, 0 and 0 at 98.3% and
+99.3%, the scan shift at both levels, targets 4 of 4 (port skew 75 and 83 ps), the reset simulation and flat timing
+(fast hold at ``u_frame_timer.sync_seen_reg/D`` +0.131 ns). At 679220c both routed databases equalled the df97ac2
+rebuild's byte for byte; at 5509211 they were not compared.

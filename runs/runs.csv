@@ -46,3 +46,6 @@ Derivative at 128 bins,3e9b7cb,port_scheduler,detailed route and ECO (flow),+0.3
 Derivative at 128 bins,3e9b7cb,port_scheduler,sign-off (fourth pass),+0.269,0,,+0.082,,0,"1,362,553","32,312"
 Derivative at 128 bins,e010476,upstream_shaper,sign-off (first pass),,,-0.069,,,0,"8,932,396",
 Derivative at 128 bins,3e9b7cb,upstream_shaper,detailed route and ECO (flow),0.000,0,-0.123,-0.288,,0,"8,932,396","11,502"
+Derivative at 128 bins,5509211,upstream_shaper,detailed route and ECO (flow; sixth pass),0.000,0,-0.038,+0.101,,0,"8,932,396","11,297"
+Derivative at 128 bins,5509211,port_scheduler,sign-off (release run),+0.269,0,,+0.082,,0,"1,362,553","32,312"
+Derivative at 128 bins,5509211,upstream_shaper,sign-off (release run),0.000,0,,+0.031,,0,"8,932,396","11,297"
