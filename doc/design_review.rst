@@ -435,8 +435,9 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        (``constraints/port_scheduler_128.flow.sdc``); sign-off still judges them against 2.8 ns. The derivative's
        top estimates clock wires on Metal5, where the trunks run, when it balances the tree (``clock_wire_layer``):
        16 delays, and the registers 0.52 ns after the pins after routing.
-     - Derivative at 128 bins, sixth pass: ``pon3_grant_ready`` setup over +0.3 ns in the flow, the top's sign-off
-       (run record "Derivative at 128 bins") and flat timing.
+     - Derivative at 128 bins, sixth pass: framer inputs +0.323 ns worst in the flow (``pon2_grant_ready``), and
+       setup passes in the top's sign-off of the release run (run record "Derivative at 128 bins", section "Release
+       run").
    * - L20
      - At 128 bins the top's sign-off reads 192 ps of clock pin slew at the typical corner (at most 150 ps) at
        ``shaper_rsp_valid[3]_reg/CLK``, 106 um from its driver on a branch net whose other loads, five leaf buffers,
