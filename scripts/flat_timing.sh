@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Flat timing of the top with every partition copy linked in, in each mode, setup at
-# the slow corner and hold at both. Inputs are sign-off's final netlist and parasitics
+# Flat timing of the top with every partition copy linked in, in one session for each
+# mode and corner, as sign-off's own timing runs, so that each port delay refers to the
+# register nearest the mean clock arrival at that corner: setup, hold, recovery and
+# removal at both corners. Inputs are sign-off's final netlist and parasitics
 # of each level (build/signoff/LEVEL/layout/final.v, and parasitics/CORNER.spef named
 # after the kit's corner), with BINS=128 those of build/128/signoff/LEVEL_128. Where one
 # is missing, the flow's latest database and SPEF stand in, the figures are still
@@ -88,24 +90,33 @@ memories=$(grep -ohE '^\s*RM_IHPSG13_\w+' "$top_netlist" "$partition_netlist" | 
 echo "flat_timing: $top_netlist with $partition_netlist in $instances"
 cat "$out/inputs.txt"
 
-# one session for each mode
+# one session for each mode and corner
+# a session with both corners would pick one reference register for both, the
+# one least far from the mean at either, and at the fast corner that register
+# can sit well off the fast mean, which moves every port delay by the offset
+sessions=()
 for mode in func shift capture; do
-  MODE=$mode OUT=$out/$mode.tsv TOP=$top PARTITION=$partition INSTANCES=$instances MEMORIES=$memories \
-    TOP_NETLIST=$top_netlist PARTITION_NETLIST=$partition_netlist \
-    timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$out/$mode.log" 2>&1 &
+  for corner in slow fast; do
+    sessions+=("${mode}_$corner")
+    MODE=$mode CORNER=$corner OUT=$out/${mode}_$corner.tsv TOP=$top PARTITION=$partition INSTANCES=$instances \
+      MEMORIES=$memories TOP_NETLIST=$top_netlist PARTITION_NETLIST=$partition_netlist \
+      timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1 &
+  done
 done
 wait
 status=0
-for mode in func shift capture; do
-  grep -E '^FLAT|^Error' "$out/$mode.log" | sed "s/^/$mode: /" | head -8
-  if [ ! -s "$out/$mode.tsv" ]; then
-    echo "flat_timing: mode $mode gave no figures ($out/$mode.log)"
+for session in "${sessions[@]}"; do
+  grep -E '^FLAT|^Error' "$out/$session.log" | sed "s/^/$session: /" | head -8
+  if [ ! -s "$out/$session.tsv" ]; then
+    echo "flat_timing: session $session gave no figures ($out/$session.log)"
     status=1
   fi
 done
 
 printf '%-8s %-5s %-14s %-10s %9s  %s\n' mode corner check clock slack_ns endpoint
-cat "$out"/func.tsv "$out"/shift.tsv "$out"/capture.tsv 2>/dev/null
+for session in "${sessions[@]}"; do
+  cat "$out/$session.tsv" 2>/dev/null
+done
 negative=$(cat "$out"/*.tsv 2>/dev/null | awk '$5 < 0' | wc -l)
 [ "$negative" -eq 0 ] || { echo "flat_timing: $negative checks with negative slack"; status=1; }
 for file in "${missing[@]}"; do

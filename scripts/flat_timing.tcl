@@ -1,4 +1,5 @@
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set out $::env(OUT)
 set top $::env(TOP)
 set partition $::env(PARTITION)
@@ -6,13 +7,17 @@ set instances $::env(INSTANCES)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# libraries of both corners
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# libraries of the session's corner
+array set cell_lib {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists cell_lib($corner)]} {
+  puts "FLAT unknown corner $corner"
+  exit 1
+}
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$cell_lib($corner).lib
 foreach master $::env(MEMORIES) {
-  read_liberty -corner slow $sram_lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${master}_fast_1p32V_m55C.lib
+  read_liberty -corner $corner $sram_lib/${master}_$sram_corner($corner).lib
 }
 
 # both levels linked into one design
@@ -25,25 +30,23 @@ puts "FLAT instances [llength [get_cells -hierarchical *]]"
 # only the corner's first file is read with -corner and the rest are added to
 # it by name, since each read with -corner starts the corner afresh and kept
 # only the last copy's parasitics
-foreach corner {slow fast} {
-  set top_spef [lindex [array get ::env TOP_SPEF_[string toupper $corner]] 1]
-  set partition_spef [lindex [array get ::env PARTITION_SPEF_[string toupper $corner]] 1]
-  set target [list -corner $corner]
-  if {$top_spef ne ""} {
-    read_spef {*}$target $top_spef
+set top_spef [lindex [array get ::env TOP_SPEF_[string toupper $corner]] 1]
+set partition_spef [lindex [array get ::env PARTITION_SPEF_[string toupper $corner]] 1]
+set target [list -corner $corner]
+if {$top_spef ne ""} {
+  read_spef {*}$target $top_spef
+  set target [list -name $corner]
+}
+if {$partition_spef ne ""} {
+  foreach instance $instances {
+    read_spef {*}$target -path $instance $partition_spef
     set target [list -name $corner]
   }
-  if {$partition_spef ne ""} {
-    foreach instance $instances {
-      read_spef {*}$target -path $instance $partition_spef
-      set target [list -name $corner]
-    }
-  }
-  sta::redirect_string_begin
-  report_parasitic_annotation -name $corner
-  set annotation [sta::redirect_string_end]
-  puts "FLAT parasitics $corner: [join [regexp -all -inline {\d+ (?:\S+ )?unannotated} $annotation] {, }] drivers"
 }
+sta::redirect_string_begin
+report_parasitic_annotation -name $corner
+set annotation [sta::redirect_string_end]
+puts "FLAT parasitics $corner: [join [regexp -all -inline {\d+ (?:\S+ )?unannotated} $annotation] {, }] drivers"
 
 # constraints
 # the top's SDC for the mode, then the partition's exceptions in each copy.
@@ -122,10 +125,9 @@ foreach instance $instances {
 }
 puts "FLAT partition exceptions applied $applied, failed $failed"
 
-# worst slack for each clock and check
-# setup and recovery at the slow corner, hold and removal at both
+# worst slack for each clock and check at the session's corner
 set worst {}
-foreach {check corner} {max slow min slow min fast} {
+foreach {check corner} [list max $corner min $corner] {
   foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1 -endpoint_path_count 1] {
     set clock [get_property $path endpoint_clock]
     set clock_name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
