@@ -143,10 +143,11 @@ Runs
    * - ``+test=stop``
      - ports 0 and 1 under load, port 1 stopped by its enable, with a bin write right behind the stop; ports 2
        and 3 meanwhile run the walk and the chain of the occupancy bitmap (see below), which take the run past a
-       whole turn of the bins; port 0 then holds two flows of each class for the find-first over a wrapped window
-       until the second turn, and one of its flows stays idle for 2\ :sup:`17` + 2,000 cycles (both in section
-       "Wrapped window and long idle"); ports 1 to 3 meanwhile run the framer cases, and a core reset with grants
-       at the framer ends the run (section "Framer model")
+       whole turn of the bins; ports 0 and 1 then hold two flows of each class for the find-first over a wrapped
+       window until the second turn, and port 0 holds two more from the second turn into the third while ports 1
+       to 3 run the framer cases; one flow of port 0 stays idle for more than 2\ :sup:`17` cycles (both in section
+       "Wrapped window and long idle"), and a core reset with grants at the framer ends the run (section "Framer
+       model")
      - bin and next writes refused while the port runs; the racing write either refused or accepted only once
        stopped; no report taken and no grant after the stop; the bins of the stopped port hold exactly the flows
        still owed quanta, each list walked through the next table; a list moved to another bin and read back, then
@@ -159,8 +160,8 @@ Runs
        every flow gets exactly what it is owed, and once the port is stopped at the end every bin of its two classes
        is empty; a report sent after the stop that the intake drops when ``report_ready`` rises is owed nothing;
        the wrapped window's flows each granted within 1,000 cycles of the enable and after the flow left on the
-       pointer's bin, then every bin of port 0 empty; the idle flow's report granted within 400 cycles; the framer
-       cases' checks
+       pointer's bin, then every bin of the held ports empty; the idle flow's report granted within 400 cycles;
+       the framer cases' checks
    * - ``+test=idle_refill +idle_cycles=1000``
      - port 0: a flow at 1,000 cycles a quantum with ``tau`` 2,000; frame syncs make the count of its grants
        stale for one whole frame, after which the timer brings the tag back into the window of the report rule;
@@ -462,31 +463,44 @@ it. A bin write only loads the occupancy bit. The window therefore wraps only on
 bins (65,536 cycles) than the pointer, and a flow below the pointer is reached only with ``now`` in the second
 turn's slot of its bin or later.
 
-Port 0 of ``stop`` therefore stops in the slot of bin ``BINS_PER_CLASS - 2`` (62, or 126 with 128 bins), with two
-flows of each class collected in that bin, and stays stopped while the chain, the walk and the framer cases run.
-Each class's pointer stays on that bin. Once ``now`` is in the second turn's slot of the highest bin in the table
-below, the pointer's bin is rewritten to hold the head of its list alone, the tail is written to the class's bin
-below the pointer, the group is opened and the port enabled with class weights of 15. The bins are chosen so that
-the four classes' trees are walked on different paths.
+``stop`` therefore holds pointers twice. In the first hold, ports 0 and 1 stop in the slot of bin
+``BINS_PER_CLASS - 2`` (62, or 126 with 128 bins), with two flows of each class collected in that bin, and stay
+stopped while the chain and the walk run. Each class's pointer stays on that bin. Once ``now`` is in the second
+turn's slot of the highest bin of the hold in the table below, the pointer's bin is rewritten to hold the head of
+its list alone, the tail is written to the class's bin below the pointer, the group is opened and the ports enabled
+with class weights of 15. In the second hold, port 0 alone stops in the second turn's slot of bin
+``BINS_PER_CLASS - 1`` with two other flows of each class and stays stopped while ports 1 to 3 run the framer
+cases. It is released in the same way once they have ended, with ``now`` in the third turn. The bins are chosen so
+that each class's tree is walked on a different path in each port and hold.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
-     - Bin, 64 bins
-     - Bin, 128 bins
-   * - 0
-     - 42
-     - 106
-   * - 1
-     - 57
-     - 121
-   * - 2
-     - 60
-     - 60
-   * - 3
-     - 56
-     - 120
+   * - Hold, port
+     - Class 0
+     - Class 1
+     - Class 2
+     - Class 3
+   * - first, port 0
+     - 42 (106)
+     - 57 (121)
+     - 60 (60)
+     - 56 (120)
+   * - first, port 1
+     - 34 (98)
+     - 49 (113)
+     - 60 (124)
+     - 59 (123)
+   * - second, port 0
+     - 15 (47)
+     - 23 (55)
+     - 32 (64)
+     - 30 (62)
+
+The bins are given for 64 bins, and for 128 bins in parentheses. With 128 bins three class-2 bins matter: bin 60
+of port 0 walks the node of bins 60 to 63, bin 124 of port 1 lies just below the pointer and is reached only after
+about 125 slots of the hold, and bin 64 of the second hold is the only wrapped decision of port 0 whose bin has
+the top index bit set.
 
 Each class first takes the flow on the pointer's bin and then, with that bin empty, the flow below the pointer,
 which only a correct find-first over the wrapped window reaches. Both must be granted within 1,000 cycles of the
@@ -494,21 +508,25 @@ enable, in that order. The weights make the two decisions of a class consecutive
 comes from the find-first over the wrapped window. If that bin were chosen while the port was stopped, it would
 only move the pointer, and a wrong bin below the right one would be corrected by the pointer's next move four
 cycles later without any decision being taken there. A decision on a wrong, empty bin leaves a count in it, so
-once every flow is granted the bench reads every bin of port 0 (256, or 512 with 128 bins) and requires each to
-count no flow. A wrong bin above the right one moves the pointer past the flow, which then waits for a whole turn.
+once every flow is granted the bench reads every bin of the held ports (256, or 512 with 128 bins, for each port)
+and requires each to count no flow. After the first hold the bins where port 0 is already parked again are left to
+the second park's own check, which requires exactly its two flows there. A wrong bin above the right one moves the
+pointer past the flow, which then waits for a whole turn.
 
-Each class's tree is walked on one path per run, so a fault of the tree elsewhere is not reached (section "Not
-checked"). The port is enabled with ``now`` in the second turn's slot 124 with 64 bins and 249 with 128. The bin
-reads end before the long idle below, so ``stop`` takes 145,300 cycles with 64 bins and 145,312 with 128 (section
-"Run time"). Without the wrapped window and the long idle it took 74,989 cycles, and a run of its own for them
-would add about 130,000.
+Each class's tree is walked on three paths per run, so a fault of the tree elsewhere is not reached (section "Not
+checked"). The first hold ends with ``now`` in the second turn's slot 124 with 64 bins and 252 with 128, and the
+second in slot 167 with 64 bins and 351 with 128, when the framer cases end. ``stop`` takes 184,576 cycles with
+64 bins and 197,392 with 128 (section "Run time"). Before port 1 was held, the framer cases ran during the first
+hold, and the run took 145,300 and 145,312 cycles. Without the wrapped window and the long idle it took 74,989
+cycles.
 
 Port 0's flow 450 (1,000 cycles a quantum) is last accessed by the report of zero in frame 3 of the power-up, and
 from then on only refreshed. A flow write changes only the configuration fields ("Interface", section "Port
-tables (target 0 to 3)"), so ``tat`` cannot be moved by configuration and the idle must be real. Once
-2\ :sup:`17` + 2,000 cycles have passed since the end of the power-up, the flow is reported with one quantum and
-must be granted within 400 cycles (17 cycles in the runs at either setting). Without the refresh its ``tat``
-would then read as about 129,000 cycles ahead of ``now``, and the report would wait for a bin.
+tables (target 0 to 3)"), so ``tat`` cannot be moved by configuration and the idle must be real. After the
+second hold, at least 2\ :sup:`17` + 2,000 cycles after the end of the power-up (172,381 cycles with 64 bins and
+185,176 with 128), the flow is reported with one quantum and must be granted within 400 cycles (16 and 17 cycles in
+the runs). Without the refresh its ``tat`` would then read as about 90,000 or 77,000 cycles ahead of ``now``, and
+the report would wait for a bin.
 
 Model checks
 ------------
@@ -651,9 +669,11 @@ derivative", and before that on benches built outside the repository from sign-o
 derivative's define, and run with ``+signoff_mutant=N``. The bin reads failed on partition mutant 27 ("wrap: port
 0 class 0 bin 104 holds 1023 flows once every flow is idle") and the wrapped flow's grant on partition mutant 107
 ("wrap: port 0 class 2 flow 306 in bin 60: 0 quanta, the last seen at -1000000, expected one within 1000 cycles of
-127709"). ``one_bin`` failed on top mutants 29 and 100 (messages in that section). In the release's check at
-2c102e3 the bin reads failed on partition mutant 104 ("wrap: port 0 class 2 bin 59 holds 1023 flows once every flow
-is idle"). Every run of the sign-off checks passed with no mutant.
+127709"). The bin reads failed on top mutant 24 ("wrap: port 1 class 2 bin 126 holds 853 flows once every flow is
+idle") and on top mutant 91 ("wrap: port 0 class 2 bin 0 holds 1023 flows once every flow is idle"), with the
+holds of the present bench. ``one_bin`` failed on top mutants 29 and 100 (messages in that section). In the
+release's check at 2c102e3 the bin reads failed on partition mutant 104 ("wrap: port 0 class 2 bin 59 holds 1023
+flows once every flow is idle"). Every run of the sign-off checks passed with no mutant.
 
 Run time
 --------
@@ -759,8 +779,11 @@ bench at 64 bins took 26.4 seconds at the partition on the same machine with a l
 The runs take 364,144 cycles together at 64 bins and 363,471 at 128, against 293,993 for the release bench. A cycle
 at 128 bins costs about 1.6 times one at 64, since the bitmap, its find-first trees and the eligibility masks are
 twice as wide. ``stop`` grew from 74,989 to 145,300 cycles for the wrapped window and the long idle, which cannot be
-shorter (section "Wrapped window and long idle"), and carries the framer cases in the time that they wait. A run of
-its own for the wrapped window would add about 130,000 cycles, and one for the framer cases about 36,000. With 128
+shorter (section "Wrapped window and long idle"). Holding port 1 in the first hold moved the framer cases after it,
+with the second hold of port 0 in the time that they take, and took ``stop`` to 184,576 cycles at 64 bins and
+197,392 at 128, so the runs now take 403,420 and 415,551 cycles together. In the bench checks at that bench
+(``-j 1``, load average 15 to 20), ``stop`` took 29.0 seconds of 65 at the partition and 25.2 of 60 at the top with
+64 bins, and 56.6 of 125 and 55.9 of 122 with 128. The table keeps the figures of 11b5d37. With 128
 bins the eleven runs stay over 40 seconds, as the release bench's were already. Its ``stop`` ran 81,081 cycles there
 before it failed, which, scaled by the cycles of this run, puts its total at about 41 seconds at the partition and
 48 at the top under the same load, an estimate and not a run. The clearing of the sweep's counts costs about 2,300
@@ -963,9 +986,10 @@ is 1. The top's draw is the same in both runs.
    * - top 24
      - bit 1 of the index that port 1's class 2 find-first over the whole window takes from bins 124 to 127
        inverted (the node of bins 120 to 127)
-     - Real, not caught. Only a flow in bins 124 to 127 below a pointer in bins 125 to 127, with bins 0 to 123
-       empty, reaches it, so the pointer must stay on its bin for about 125 slots. Only port 0 of ``stop`` is held
-       that long; port 1 runs the framer cases then, and a run of its own would add about 130,000 cycles.
+     - Real. Only a flow in bins 124 to 127 below a pointer in bins 125 to 127, with bins 0 to 123 empty, reaches
+       it, so the pointer must stay on its bin for about 125 slots. ``stop`` now holds port 1 beside port 0 in the
+       first hold, with class 2's flow in bin 124, and runs the framer cases after it. Caught by ``stop`` ("wrap:
+       port 1 class 2 bin 126 holds 853 flows once every flow is idle", and flow 302 granted twice).
    * - top 29
      - the term ``high_equal && low_at_or_above`` inverted for bin 92 in the last-bin mask of port 0's class 1,
        which changes bit 93 of ``to_last``
@@ -976,10 +1000,9 @@ is 1. The top's draw is the same in both runs.
        class 1 granted 5,144 and 21,524 cycles early).
    * - top 91
      - bit 6 of the index of port 0's class 2 find-first over the whole window stuck at 0
-     - Real, not caught. It changes a wrapped decision of class 2 on port 0 only when the bin is 64 or higher, and
-       ``stop`` places class 2's wrapped flow in bin 60, the path of partition mutant 107. A form of the bench with
-       that flow in bin 124 caught it ("wrap: port 0 class 2 bin 60 holds 1023 flows once every flow is idle")
-       and left partition mutant 107 surviving. Each class's tree is walked on one path per run.
+     - Real. It changes a wrapped decision of class 2 on port 0 only when the bin is 64 or higher. The first hold
+       keeps class 2's flow of port 0 in bin 60 for partition mutant 107, so the second hold places it in bin 64.
+       Caught by ``stop`` ("wrap: port 0 class 2 bin 0 holds 1023 flows once every flow is idle").
    * - top 100
      - ``candidates[304]`` (class 1 bin 48 of port 2) stuck at 0 in the any-occupied term of the find-first over
        the whole window
@@ -1008,11 +1031,10 @@ Not checked
   "Interface", which the bench cannot see inside the design.
 - Whether a duplicated bin entry is left behind in the flow-ownership cases. They are judged by the flow's
   totals, its state and backlog, and the model's backlog check, not by a walk of the bins.
-- An idle of 2\ :sup:`18` cycles, in sign-off. ``stop`` idles one flow with no count for 2\ :sup:`17` + 2,000
+- An idle of 2\ :sup:`18` cycles, in sign-off. ``stop`` idles one flow with no count for about 185,000
   cycles, and only ``scripts/long_bench.sh`` idles a flow with a count for more than 2\ :sup:`18` cycles.
-- The find-first over a wrapped window for flows in other bins than the four of ``stop`` (section "Wrapped window
-  and long idle"), and on other ports than port 0. Each class's tree is walked on one path, and top mutants 24
-  (port 1) and 91 (bit 6 of class 2's index) of the derivative's draw survive for that.
+- The find-first over a wrapped window for flows in other bins than the twelve of ``stop`` (section "Wrapped
+  window and long idle"), and on ports 2 and 3. Each class's tree is walked on three paths.
 - Every bin of every class on ports 0 to 2 as the only eligible occupied bin of its class. The walk does that on
   port 3 only, and the stepping flows of ``one_bin`` skip the bins of the slots in which the links are held.
 - Reports inside the intake FIFO when a port stops. The V24 case of ``stop`` holds its report on the link, and

@@ -2538,7 +2538,7 @@ module upstream_shaper_tb;
     longint refill_enabled;
     int members [$];
 
-    cycle_limit = 160000;
+    cycle_limit = 200000;
     power_up();
     tat_idle_from = core_cycle;
     bin_count = bins_per_class();
@@ -2748,154 +2748,224 @@ module upstream_shaper_tb;
                                         data[27:18], data[31:0]));
     end
 
-    wrap_park();
+    wrap_park(0);
     run_chain(chain_first, chain_last);
     start_refill(refill_enabled);
     finish_walk(walk_first, walk_enabled);
     finish_refill(refill_enabled);
+    wrap_release(0);
+    wrap_park(1);
+    wrap_check_bins(0, 1);
     framer_cases();
-    wrap_release();
+    wrap_release(1);
+    wrap_check_bins(1, 0);
     tat_check();
     framer_core_reset();
   endtask
 
-  // wrapped find-first. every class of port 0 keeps two flows in bin BINS_PER_CLASS - 2 of the first turn while
-  // the port is stopped, so that its service pointer stays there, until now is in the second turn's slot of
-  // the highest bin below. one flow of each class is then moved by a bin write to a bin below the pointer,
-  // which only the find-first over the whole wrapped window reaches. the bins differ by class, so that the
-  // four trees are walked on different paths
+  // wrapped find-first. in each hold every class of the held ports keeps two flows in the park bin while the
+  // ports are stopped, so that its service pointer stays there, until now is in the next turn's slot of the
+  // highest bin below. one flow of each class is then moved by a bin write to a bin below the pointer, which
+  // only the find-first over the whole wrapped window reaches. the bins differ by port, class and hold, so
+  // that the trees are walked on different paths. hold 0 holds ports 0 and 1 from the first turn into the
+  // second, hold 1 port 0 from the second into the third
   localparam int WRAP_FLOW = 300;
   localparam int WRAP_GROUP = 12;
   localparam int WRAP_WAIT = 1000;
 
-  int wrap_head [CLASSES];
-  int wrap_tail [CLASSES];
+  int wrap_head [2][CLASSES];
+  int wrap_tail [2][CLASSES];
 
-  function automatic int wrap_park_bin();
-    return bins_per_class() - 2;
+  function automatic int wrap_ports(int hold);
+    return (hold == 0) ? 2 : 1;
   endfunction
 
-  // class 2's bin lies in the lower half of the bins with either setting
-  function automatic int wrap_bin(int class_index);
-    case (class_index)
-      0:       return bins_per_class() - 22;
-      1:       return bins_per_class() - 7;
+  function automatic int wrap_flow(int hold, int c, int i);
+    return WRAP_FLOW + 8 * hold + CLASSES * i + c;
+  endfunction
+
+  function automatic int wrap_park_bin(int hold);
+    return bins_per_class() - 2 + hold;
+  endfunction
+
+  // class 2's bin of port 0 in hold 0 lies in the lower half with either setting. port 1's bin of class 2
+  // sits just below the pointer, and class 2's bin in hold 1 at the middle, which has the top index bit set
+  // with 128 bins
+  function automatic int wrap_bin(int hold, int p, int c);
+    int bin_count;
+    bin_count = bins_per_class();
+    if (hold == 1)
+      case (c)
+        0:       return bin_count / 2 - 17;
+        1:       return bin_count / 2 - 9;
+        2:       return bin_count / 2;
+        default: return bin_count / 2 - 2;
+      endcase
+    if (p == 1)
+      case (c)
+        0:       return bin_count - 30;
+        1:       return bin_count - 15;
+        2:       return bin_count - 4;
+        default: return bin_count - 5;
+      endcase
+    case (c)
+      0:       return bin_count - 22;
+      1:       return bin_count - 7;
       2:       return 60;
-      default: return bins_per_class() - 8;
+      default: return bin_count - 8;
     endcase
   endfunction
 
   // the flows are deferred with no delay by a closed group, so each returns to the bin of now
-  task automatic wrap_park();
+  task automatic wrap_park(int hold);
     logic [63:0] data;
     logic [63:0] link;
     int bin_count;
+    int park_bin;
     longint park_start;
 
     bin_count = bins_per_class();
+    park_bin = wrap_park_bin(hold);
     configure_group(WRAP_GROUP, 0, 1, COLLECT_CLOSED);
-    setup_port(0, 32'h1111, 0, 1, 0);
-    for (int c = 0; c < CLASSES; c++) begin
-      configure_flow(0, WRAP_FLOW + c, c, WRAP_GROUP, 0);
-      configure_flow(0, WRAP_FLOW + CLASSES + c, c, WRAP_GROUP, 0);
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      setup_port(p, 32'h1111, 0, 1, 0);
+      for (int c = 0; c < CLASSES; c++) begin
+        configure_flow(p, wrap_flow(hold, c, 0), c, WRAP_GROUP, 0);
+        configure_flow(p, wrap_flow(hold, c, 1), c, WRAP_GROUP, 0);
+      end
     end
     cfg_drain();
-    park_start = model.origin + (longint'(wrap_park_bin()) << model.bin_shift);
+
+    // port 1 was left stopped by its own case, port 0 runs
+    if (wrap_ports(hold) > 1)
+      enable_port(1, 1);
+    park_start = model.origin + (longint'(hold * bin_count + park_bin) << model.bin_shift);
     check(core_cycle < park_start, $sformatf("wrap: cycle %0d is past the start of the slot of bin %0d", core_cycle,
-                                             wrap_park_bin()));
+                                             park_bin));
     while (core_cycle < park_start + 64)
       @(posedge clk_core);
-    grant_forbid_from[0] = core_cycle;
-    grant_forbid_until[0] = NEVER;
-    for (int c = 0; c < CLASSES; c++) begin
-      send_report(0, WRAP_FLOW + c, 1);
-      send_report(0, WRAP_FLOW + CLASSES + c, 1);
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      grant_forbid_from[p] = core_cycle;
+      grant_forbid_until[p] = NEVER;
+      for (int c = 0; c < CLASSES; c++) begin
+        send_report(p, wrap_flow(hold, c, 0), 1);
+        send_report(p, wrap_flow(hold, c, 1), 1);
+      end
     end
     wait_reports_sent();
     core_wait(64);
-    cfg_write(0, TABLE_PORT, REG_CONTROL, 64'd0);
-    wait_stopped(0);
-    report_closed[0] = 1;
-    check(core_cycle < park_start + (1 << model.bin_shift),
-          $sformatf("wrap: port 0 stopped at cycle %0d, after the slot of bin %0d", core_cycle, wrap_park_bin()));
-    for (int c = 0; c < CLASSES; c++) begin
-      cfg_read(0, TABLE_BIN, c * bin_count + wrap_park_bin(), data);
-      cfg_read(0, TABLE_NEXT, data[8:0], link);
-      wrap_head[c] = data[8:0];
-      wrap_tail[c] = data[17:9];
-      check(data[27:18] == 2 && link[8:0] == data[17:9] && data[8:0] != data[17:9] &&
-            (data[8:0] == WRAP_FLOW + c || data[8:0] == WRAP_FLOW + CLASSES + c) &&
-            (data[17:9] == WRAP_FLOW + c || data[17:9] == WRAP_FLOW + CLASSES + c),
-            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows from flow %0d through %0d to %0d, expected flows %0d and %0d",
-                      c, wrap_park_bin(), data[27:18], data[8:0], link[8:0], data[17:9], WRAP_FLOW + c,
-                      WRAP_FLOW + CLASSES + c));
+    for (int p = 0; p < wrap_ports(hold); p++)
+      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd0, STATUS_DONE));
+    cfg_drain();
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      wait_stopped(p);
+      report_closed[p] = 1;
     end
+    check(core_cycle < park_start + (1 << model.bin_shift),
+          $sformatf("wrap: ports stopped at cycle %0d, after the slot of bin %0d", core_cycle, park_bin));
+    for (int p = 0; p < wrap_ports(hold); p++)
+      for (int c = 0; c < CLASSES; c++) begin
+        cfg_read(p, TABLE_BIN, c * bin_count + park_bin, data);
+        cfg_read(p, TABLE_NEXT, data[8:0], link);
+        wrap_head[p][c] = data[8:0];
+        wrap_tail[p][c] = data[17:9];
+        check(data[27:18] == 2 && link[8:0] == data[17:9] && data[8:0] != data[17:9] &&
+              (data[8:0] == wrap_flow(hold, c, 0) || data[8:0] == wrap_flow(hold, c, 1)) &&
+              (data[17:9] == wrap_flow(hold, c, 0) || data[17:9] == wrap_flow(hold, c, 1)),
+              $sformatf("wrap: port %0d class %0d bin %0d holds %0d flows from flow %0d through %0d to %0d, expected flows %0d and %0d",
+                        p, c, park_bin, data[27:18], data[8:0], link[8:0], data[17:9], wrap_flow(hold, c, 0),
+                        wrap_flow(hold, c, 1)));
+      end
   endtask
 
   // the pointer's bin keeps the head of its list and the tail moves below the pointer. weights of 15 let each
   // class take both in consecutive decisions, so that the find-first over the wrapped window picks the bin of
   // a decision. with the port stopped it would only move the pointer, and the pointer's next move, four cycles
   // later, would hide a wrong bin below the right one
-  task automatic wrap_release();
+  task automatic wrap_release(int hold);
     int bin_count;
     int last_bin;
     int flows [$];
     int expected [$];
-    int read_id [$];
     longint enabled;
 
     bin_count = bins_per_class();
     last_bin = 0;
-    for (int c = 0; c < CLASSES; c++)
-      if (wrap_bin(c) > last_bin)
-        last_bin = wrap_bin(c);
-    while (((core_cycle - model.origin) >> model.bin_shift) < bin_count + last_bin)
+    for (int p = 0; p < wrap_ports(hold); p++)
+      for (int c = 0; c < CLASSES; c++)
+        if (wrap_bin(hold, p, c) > last_bin)
+          last_bin = wrap_bin(hold, p, c);
+    while (((core_cycle - model.origin) >> model.bin_shift) < (hold + 1) * bin_count + last_bin)
       core_wait(64);
     core_wait(64);
-    for (int c = 0; c < CLASSES; c++) begin
-      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_bin(c), bin_word(wrap_tail[c], wrap_tail[c], 1),
-                           STATUS_DONE));
-      void'(cfg_post_write(0, TABLE_BIN, c * bin_count + wrap_park_bin(), bin_word(wrap_head[c], wrap_head[c], 1),
-                           STATUS_DONE));
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + wrap_bin(hold, p, c),
+                             bin_word(wrap_tail[p][c], wrap_tail[p][c], 1), STATUS_DONE));
+        void'(cfg_post_write(p, TABLE_BIN, c * bin_count + wrap_park_bin(hold),
+                             bin_word(wrap_head[p][c], wrap_head[p][c], 1), STATUS_DONE));
+      end
+      void'(cfg_post_write(p, TABLE_PORT, REG_WEIGHTS, 64'hffff, STATUS_DONE));
     end
-    void'(cfg_post_write(0, TABLE_PORT, REG_WEIGHTS, 64'hffff, STATUS_DONE));
     configure_group(WRAP_GROUP, 0, 0);
     cfg_drain();
     enabled = core_cycle;
-    report_closed[0] = 0;
-    grant_forbid_until[0] = core_cycle;
-    enable_port(0, 1);
-    $display("INFO wrap: port 0 flows in bins %0d %0d %0d %0d below the pointer's bin %0d, enabled at cycle %0d with now in slot %0d",
-             wrap_bin(0), wrap_bin(1), wrap_bin(2), wrap_bin(3), wrap_park_bin(), enabled,
-             (enabled - model.origin) >> model.bin_shift);
-    for (int c = 0; c < CLASSES; c++) begin
-      flows.push_back(wrap_head[c]);
-      expected.push_back(1);
-      flows.push_back(wrap_tail[c]);
-      expected.push_back(1);
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      report_closed[p] = 0;
+      grant_forbid_until[p] = core_cycle;
+      model.restarted(p, stop_time[p]);
+      ready_wait[p] = 1;
+      void'(cfg_post_write(p, TABLE_PORT, REG_CONTROL, 64'd1, STATUS_DONE));
     end
-    reach_quanta(0, flows, expected, WRAP_WAIT - (core_cycle - enabled));
-    settle_quanta(200);
-    for (int c = 0; c < CLASSES; c++) begin
-      check(flow_quanta(0, wrap_tail[c]) == 1 && model.flows[0][wrap_tail[c]].last_grant_time - enabled < WRAP_WAIT,
-            $sformatf("wrap: port 0 class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
-                      c, wrap_tail[c], wrap_bin(c), flow_quanta(0, wrap_tail[c]),
-                      model.flows[0][wrap_tail[c]].last_grant_time, WRAP_WAIT, enabled));
-      check(flow_quanta(0, wrap_tail[c]) == 0 ||
-            model.flows[0][wrap_head[c]].last_grant_time < model.flows[0][wrap_tail[c]].last_grant_time,
-            $sformatf("wrap: port 0 class %0d flow %0d in the pointer's bin granted at %0d, not before flow %0d below it at %0d",
-                      c, wrap_head[c], model.flows[0][wrap_head[c]].last_grant_time, wrap_tail[c],
-                      model.flows[0][wrap_tail[c]].last_grant_time));
-    end
-
-    // every flow of port 0 is idle again, so a decision on a wrong bin shows as a count left in it
-    for (int b = 0; b < CLASSES * bin_count; b++)
-      read_id.push_back(cfg_post_read(0, TABLE_BIN, b, STATUS_DONE));
     cfg_drain();
-    foreach (read_id[b])
-      check(rsp_data[read_id[b]][27:18] == 0,
-            $sformatf("wrap: port 0 class %0d bin %0d holds %0d flows once every flow is idle (word %08h)",
-                      b / bin_count, b % bin_count, rsp_data[read_id[b]][27:18], rsp_data[read_id[b]][31:0]));
+    for (int p = 0; p < wrap_ports(hold); p++) begin
+      $display("INFO wrap: port %0d flows in bins %0d %0d %0d %0d below the pointer's bin %0d, enabled at cycle %0d with now in slot %0d",
+               p, wrap_bin(hold, p, 0), wrap_bin(hold, p, 1), wrap_bin(hold, p, 2), wrap_bin(hold, p, 3),
+               wrap_park_bin(hold), enabled, (enabled - model.origin) >> model.bin_shift);
+      flows.delete();
+      expected.delete();
+      for (int c = 0; c < CLASSES; c++) begin
+        flows.push_back(wrap_head[p][c]);
+        expected.push_back(1);
+        flows.push_back(wrap_tail[p][c]);
+        expected.push_back(1);
+      end
+      reach_quanta(p, flows, expected, WRAP_WAIT - (core_cycle - enabled));
+    end
+    settle_quanta(200);
+    for (int p = 0; p < wrap_ports(hold); p++)
+      for (int c = 0; c < CLASSES; c++) begin
+        check(flow_quanta(p, wrap_tail[p][c]) == 1 &&
+              model.flows[p][wrap_tail[p][c]].last_grant_time - enabled < WRAP_WAIT,
+              $sformatf("wrap: port %0d class %0d flow %0d in bin %0d: %0d quanta, the last seen at %0d, expected one within %0d cycles of %0d",
+                        p, c, wrap_tail[p][c], wrap_bin(hold, p, c), flow_quanta(p, wrap_tail[p][c]),
+                        model.flows[p][wrap_tail[p][c]].last_grant_time, WRAP_WAIT, enabled));
+        check(flow_quanta(p, wrap_tail[p][c]) == 0 ||
+              model.flows[p][wrap_head[p][c]].last_grant_time < model.flows[p][wrap_tail[p][c]].last_grant_time,
+              $sformatf("wrap: port %0d class %0d flow %0d in the pointer's bin granted at %0d, not before flow %0d below it at %0d",
+                        p, c, wrap_head[p][c], model.flows[p][wrap_head[p][c]].last_grant_time, wrap_tail[p][c],
+                        model.flows[p][wrap_tail[p][c]].last_grant_time));
+      end
+  endtask
+
+  // every flow of the held ports is idle again, so a decision on a wrong bin shows as a count left in it.
+  // port 0 may already be parked for the next hold, and its park bins are checked by the park
+  task automatic wrap_check_bins(int hold, bit next_parked);
+    int bin_count;
+    int read_id [2][$];
+
+    bin_count = bins_per_class();
+    for (int p = 0; p < wrap_ports(hold); p++)
+      for (int b = 0; b < CLASSES * bin_count; b++)
+        read_id[p].push_back(cfg_post_read(p, TABLE_BIN, b, STATUS_DONE));
+    cfg_drain();
+    for (int p = 0; p < wrap_ports(hold); p++)
+      foreach (read_id[p][b])
+        if (!(next_parked && p == 0 && b % bin_count == wrap_park_bin(hold + 1)))
+          check(rsp_data[read_id[p][b]][27:18] == 0,
+                $sformatf("wrap: port %0d class %0d bin %0d holds %0d flows once every flow is idle (word %08h)",
+                          p, b / bin_count, b % bin_count, rsp_data[read_id[p][b]][27:18],
+                          rsp_data[read_id[p][b]][31:0]));
   endtask
 
   // a flow of port 0 whose tat was last raised by the report of zero in frame 3; without the refresh its tat
