@@ -467,8 +467,8 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - moderate
      - The derivative's top settings name the 128-bin partition's folder, and the top's stitch stage runs again
        whenever the partition's chain report changes.
-     - Not covered yet: the top's fourth pass has the 128-bin partition's chain lengths in its chain report, and
-       its scan shift was not run.
+     - Derivative at 128 bins, release 1.1 run: ``scan_shift: PASS`` at both levels, the top's chains 0 to 3 of
+       4,362 to 4,367 flops.
    * - L23
      - The 128-bin partition's second pass fails sign-off setup by 0.313 ns from ``u_decision_loop.occupancy[149]``
        to ``u_bin_lists.a_address[0]``, where the flow read +0.073 ns. Setup repair at global route had strung 24
@@ -486,6 +486,16 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - The derivative's finish stage sizes the cells on every path within 0.7 ns of zero on the flow's extraction,
        then extracts again and repairs hold once more (``eco_setup_margin``).
      - Derivative at 128 bins, fourth pass: ``SIGNOFF PASS port_scheduler_128``, setup +0.269 ns.
+   * - L25
+     - Flat timing read both corners in one session, so each clock's port reference was the register least far
+       from the mean at either corner. In the derivative that was the lockup latch ``scan_lockup_4_u_port1`` for
+       ``clk_pon``, which sign-off uses only at the slow corner, and the fast hold of ``pon_frame_sync`` into
+       ``u_frame_timer.sync_seen_reg/D`` read -0.154 ns where the top's sign-off passes.
+     - moderate
+     - Flat timing runs one session for each mode and corner, as sign-off's timing does, and picks the reference
+       at each corner alone.
+     - Derivative at 128 bins, release 1.1 run: ``flat_timing: PASS``, +0.095 ns (fast) and +0.003 ns (slow) at
+       that endpoint; release 1.0 at 434b680 unchanged at +0.131 ns.
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

@@ -564,4 +564,4 @@ Derivative at 128 bins
 its partition 1,287.84 x 1,073.52 um; pins, budgets, reserved tracks and supplies follow the rules of the sections
 above on these outlines (specification, derivative's sizes and budgets). On the sixth pass's databases the read-back
 checks passed with 32 items for the partition and 37 for the top (run record "Derivative at 128 bins"). The
-derivative is not released: its flat timing misses hold at one endpoint (``tb/pending``).
+derivative is released as 1.1 at commit 434b680 (run record "Derivative at 128 bins", section "Release 1.1 run").

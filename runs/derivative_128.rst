@@ -4,8 +4,10 @@ Derivative at 128 bins
 The derivative of release 1.1 was built with ``make BINS=128`` from synthesis: the same RTL as release 1.0 with the
 define ``SHP_BINS_PER_CLASS=128``, its own outlines, the release's constraints and settings otherwise, and the
 sign-off configurations ``port_scheduler_128`` and ``upstream_shaper_128``. It took six passes in the working build
-folder, each started from the stage that a fix changed, and one run of ``make signoff BINS=128`` from a clean checkout
-with an empty build folder (section "Release run"). The release was rebuilt beside it from a clean checkout (section
+folder, each started from the stage that a fix changed, and two runs of ``make signoff BINS=128`` from a clean
+checkout with an empty build folder. The first, at 5509211 (section "Release run"), failed flat timing on the
+script's choice of port reference (section "Flat timing by corner"); the second, at 434b680, passes every check and
+signs off release 1.1 (section "Release 1.1 run"). The release was rebuilt beside both from clean checkouts (section
 "Release 1.0 rebuilt").
 
 Decision loop at placement
@@ -122,7 +124,7 @@ by every stage's stamp and would have run the unchanged stages again.
    * - flat timing
      - -0.221 ns
      -
-     - fails: hold -0.154 ns at ``u_frame_timer.sync_seen_reg/D``
+     - passes in every mode at both corners (release 1.1 run); the run at 5509211 failed on a script fault
 
 Fourth pass
 -----------
@@ -300,17 +302,106 @@ folder: the read-back checks passed with 32 items for the partition and 37 for t
 .. image:: derivative-128-top.png
    :width: 100%
 
+Flat timing by corner
+---------------------
+
+Flat timing read both corners in one ``sta`` session. There ``at_mean_arrival`` picks, for each clock, the one
+register whose larger offset from the mean of either corner is least, while sign-off's timing runs one session for
+each mode and corner and picks at each corner alone. In the derivative the two-corner pick for ``clk_pon`` was the
+top's lockup latch ``scan_lockup_4_u_port1/GATE_N``, which sign-off uses only at the slow corner. At the fast corner
+sign-off refers the framer ports to ``u_frame_timer.sync_seen_reg/CLK``, so every fast ``clk_pon`` port delay of
+flat timing started 0.249 ns earlier than sign-off's (the difference of the two fast hold figures), and the hold of ``pon_frame_sync`` into ``sync_seen_reg/D`` read
+-0.154 ns. In the release both picks are ``u_reset_pon.third_reg/CLK``, which is why it passed there.
+
+Commit 434b680 runs flat timing in one session for each mode and corner, with setup, hold, recovery and removal
+read at both corners. Its references were read from the sessions' logs and from sign-off's ``effective.sdc`` of
+the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_pon`` reference
+     - slow corner
+     - fast corner
+   * - top sign-off
+     - ``scan_lockup_4_u_port1/GATE_N``
+     - ``u_frame_timer.sync_seen_reg/CLK``
+   * - flat timing, one session for both corners
+     - ``scan_lockup_4_u_port1/GATE_N``
+     - ``scan_lockup_4_u_port1/GATE_N``
+   * - flat timing, one session a corner
+     - ``scan_lockup_4_u_port1/GATE_N``
+     - ``u_frame_timer.sync_seen_reg/CLK``
+
+For ``clk_core`` the fast session picks ``u_group_shaper.s3_product_carry[6]_reg/CLK`` where sign-off picks
+``u_group_shaper.s2_low[8]_reg/CLK``. Flat timing links the partitions' trees in place of their Liberty pins, which
+may move the top's latencies by a few picoseconds; this was not traced. ``u_frame_timer.sync_seen_reg/D`` now reads +0.095 ns at the fast corner and +0.003 ns at the slow one. The 1,183 drivers that each
+session reports as unannotated have no net: 991 outputs of the trees' dummy loads (``clkload*``) and 192 unused
+memory data outputs.
+
+Release 1.1 run
+---------------
+
+``make signoff BINS=128 THREADS=6 SIGNOFF_THREADS=8`` ran from a clean checkout at 434b680 with an empty build folder,
+beside release 1.0's own run below. It took 271 minutes, slowed by the other run and by mutant checks beside it,
+and exited 0. The flow's reports are the sixth pass's again, and the sign-off figures equal those of the run at 5509211.
+
+.. code-block:: text
+
+   SIGNOFF PASS port_scheduler_128: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.26915 hold_slack_ns=0.082411 power_mw=36.872 ...
+   SIGNOFF PASS upstream_shaper_128: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: ... setup_slack_ns=0 hold_slack_ns=0.030661 power_mw=163.81 die_area_um2=8.9996e+06 ...
+   rules: PASS, violations 0 0 0, trunk share 98.3%          (port_scheduler)
+   rules: PASS, violations 0 0 0, trunk share 99.6%          (upstream_shaper)
+   check_floorplan port_scheduler: 38 passed, 0 failed, 0 not checked
+   check_floorplan upstream_shaper: 63 passed, 0 failed, 0 not checked
+   scan_shift: PASS                                           (both levels; the top's took 2,490 s)
+   targets upstream_shaper: 4 passed, 0 failed           (port skew 265 ps clk_core, 177 ps clk_pon)
+   ANTENNA PASS 20 markers, 0 misses, 20 within the 220 allowance, worst ratio 202.3 (Ant.b_Metal3)
+   reset_sim: PASS
+   flat_timing: PASS
+
+Flat timing passes in every mode at both corners (``make flat-timing BINS=128``):
+
+.. code-block:: text
+
+   mode     corner check          clock       slack_ns  endpoint
+   func     slow  setup          clk_core       2.284  u_port0/u_flow_pipeline.sram_address[8]_reg/D
+   capture  slow  hold           clk_pon        0.003  u_frame_timer.sync_seen_reg/D
+   capture  fast  hold           clk_core       0.090  u_group_shaper.s0_group[7]_reg/D
+   capture  fast  hold           clk_pon        0.095  u_frame_timer.sync_seen_reg/D
+   func     fast  removal        clk_core       0.292  u_group_shaper.b_enable_low_reg/RESET_B
+   capture  slow  recovery       clk_core       0.856  u_group_shaper.refresh_tat[17]_reg/RESET_B
+
+The lines are the worst of each kind over the three modes; the hold figures are the same in every mode, and the
+recovery figure in ``shift`` and ``capture``. Sign-off's mutant check in this run caught 28 of 30 and 16 of 20 in
+the partition and 27 of 30 and 17 of 20 at the top. Coverage read 99.5% of lines and 97.9% of branches in the
+partition, 99.4% and 97.8% at the top.
+
 Open
 ----
 
-- Flat timing of the derivative misses hold by 0.154 ns at ``u_frame_timer.sync_seen_reg/D`` (section "Release
-  run"), so ``make signoff BINS=128`` exits 2 and the derivative is not released.
 - The top's flow misses its own 2.6 ns reset bound to ``u_port3/rst_pon_n`` by 0.038 ns; the top's 3.2 ns share and
   sign-off's bound are met.
-- At 128 bins the bench's runs take 45 to 57 seconds together, over the 40 that sign-off advises.
-- Mutant survivors in the release run's sign-off logs, within the goals but without a better test yet: partition 4
-  and 14 of all logic, 93, 95, 108 and 109 of control logic; top 12, 16 and 24 of all logic, 91, 93 and 108 of
-  control logic.
+- Flat timing holds ``u_frame_timer.sync_seen_reg/D`` by only +0.003 ns at the slow corner, where the top's sign-off
+  reads at least +0.031 ns. The difference of the partitions' trees linked in place of their Liberty pins was not
+  traced further.
+- At 128 bins the bench's runs take 45 to 57 seconds together, over the 40 that sign-off advises, and the two holds
+  of f308d17 add 52,080 cycles to ``stop``.
+- Mutant survivors, within the goals. Of the release 1.1 run's draw, partition 4, 14, 93, 95, 108 and 109 and top 12,
+  16, 24, 91, 93 and 108 survived. Commit f308d17 catches top 24 and 91, real faults of the find-first over a wrapped
+  window that need a pointer held for 34,000 to 64,000 cycles. For the other ten the RTL was read and no short case
+  from the specification was found. The lost resets of partition 95 and 108 and top 93 copy registers that the
+  reset clears, and the reset is applied on clock edges, so each is cleared within the reset. Partition 14 and top 16
+  (read enable held during a write of the next table) change the memory's output only in phases where nothing
+  reads it. Partition 4 shifts the wheel number by one, which is only a relative index into four free entries.
+  Partition 93 and top 108 load a register in phases where no reader uses it; top 108 could differ only when a frame
+  starts on the edge between phases 0 and 1 during a same-flow dequeue, which the bench's model cannot judge. Partition
+  109 concerns forwarding entry 6, which never becomes valid, since at most five entries are valid at an allocation.
+  Top 12 (``long_frame`` not reset) changes which of the two frame lengths comes first after reset, which the
+  specification leaves open ("Interface", section "Frames").
+- The gate-level runs and a whole sign-off of f308d17 have not been run.
 - The locked limits of the derivative hold no outline goal; the derived outline stays a goal in each configuration's
   own part.
 - The derivative's RTL freeze is declared in its configurations for the RTL as it stands since e010476.
@@ -335,3 +426,8 @@ setup +0.16457 ns, hold +0.095911 ns, 28.843 mW), and every own check passing: r
 99.3%, the scan shift at both levels, targets 4 of 4 (port skew 75 and 83 ps), the reset simulation and flat timing
 (fast hold at ``u_frame_timer.sync_seen_reg/D`` +0.131 ns). At 679220c both routed databases equalled the df97ac2
 rebuild's byte for byte; at 5509211 they were not compared.
+
+At 434b680, with flat timing in one session a corner, release 1.0 was built once more from a clean checkout with an
+empty build folder, beside the release 1.1 run. It took 225 minutes under that load and exited 0, with the same
+verdicts and figures. Flat timing picks ``u_reset_pon.third_reg/CLK`` for ``clk_pon`` at both corners, as before,
+and reads hold +0.034 ns (``clk_core``) and +0.131 ns (``clk_pon``) at the fast corner and recovery +0.890 ns.

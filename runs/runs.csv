@@ -49,3 +49,5 @@ Derivative at 128 bins,3e9b7cb,upstream_shaper,detailed route and ECO (flow),0.0
 Derivative at 128 bins,5509211,upstream_shaper,detailed route and ECO (flow; sixth pass),0.000,0,-0.038,+0.101,,0,"8,932,396","11,297"
 Derivative at 128 bins,5509211,port_scheduler,sign-off (release run),+0.269,0,,+0.082,,0,"1,362,553","32,312"
 Derivative at 128 bins,5509211,upstream_shaper,sign-off (release run),0.000,0,,+0.031,,0,"8,932,396","11,297"
+Derivative at 128 bins,434b680,port_scheduler,sign-off (release 1.1 run),+0.269,0,,+0.082,,0,"1,362,553","32,312"
+Derivative at 128 bins,434b680,upstream_shaper,sign-off (release 1.1 run),0.000,0,,+0.031,,0,"8,932,396","11,297"

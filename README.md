@@ -16,9 +16,9 @@ DRC and LVS with the kit's extra decks included, and every own check passes on t
 product rules at both levels, the scan shift through every chain, the floorplan checks, the targets, the strict
 antenna check of the merged GDS, the four-state reset simulation and flat timing of both levels in every mode.
 `make handoff` builds the release's views, which `doc/integration.rst` describes. The release was built again from
-clean checkouts with an empty build folder at df97ac2, 679220c and 5509211 (run record "Derivative at 128 bins",
-section "Release 1.0 rebuilt"): each `make signoff` exited 0 with the same verdicts and figures, and the routed
-databases of the first two equal the release's byte for byte.
+clean checkouts with an empty build folder at df97ac2, 679220c, 5509211 and 434b680 (run record "Derivative at 128
+bins", section "Release 1.0 rebuilt"): each `make signoff` exited 0 with the same verdicts and figures, and the
+routed databases of the first two equal the release's byte for byte.
 
 RTL freeze is declared at commit c0fd2f2 for both levels, the RTL of the report rule that fixes design review C7.
 From that commit on, an RTL change needs a reason from a report, a review row or a failing test. The earlier
@@ -29,22 +29,30 @@ netlists of both levels are the same files before and after it.
 
 Release 1.1 is the derivative at 128 bins a class, the plan's setting, built with `make BINS=128` into `build/128/`
 from the same RTL and signed off through `signoff/port_scheduler_128.toml` and `signoff/upstream_shaper_128.toml`.
-It is not released yet. Its `make signoff BINS=128` from a clean checkout at 5509211 with an empty build folder (run
-record "Derivative at 128 bins", section "Release run") gives `SIGNOFF PASS port_scheduler_128` with 29 checks and
-`SIGNOFF PASS upstream_shaper_128` with 30, and the rules, floorplan checks, scan shift, targets, strict antenna
-check and reset simulation pass; flat timing fails, with hold -0.154 ns at the fast corner at
-`u_frame_timer.sync_seen_reg/D`, and stands in `tb/pending`. The derivative's configurations declare its RTL freeze
-for the RTL as it stands since e010476. Its outlines, 1,287.84 x 1,073.52 um and 7,348.32 x 1,224.72 um, are derived
-in the specification and stated as goals in its configurations, since the locked limits hold no outline for it.
+Release 1.1 is commit 434b680, and it is signed off. Its `make signoff BINS=128` from a clean checkout with an empty
+build folder (run record "Derivative at 128 bins", section "Release 1.1 run") gives `SIGNOFF PASS
+port_scheduler_128` with 29 checks and `SIGNOFF PASS upstream_shaper_128` with 30, and every own check passes on the
+same databases: the rules, the floorplan checks, the scan shift, the targets, the strict antenna check, the reset
+simulation and flat timing of both levels in every mode. The earlier run at 5509211 failed flat timing because the
+script picked one port reference for both corners, unlike sign-off (section "Flat timing by corner"). The
+derivative's configurations declare its RTL freeze for the RTL as it stands since e010476. Its outlines,
+1,287.84 x 1,073.52 um and 7,348.32 x 1,224.72 um, are derived in the specification and stated as goals in its
+configurations, since the locked limits hold no outline for it. Release 1.0 was built again at 434b680 beside it and
+signed off with its own figures.
+
+Commit f308d17, after release 1.1, gives the bench's `stop` run two more wrapped-window holds, which catch top
+mutants 24 and 91 of the 128-bin draw. Its bench, coverage and mutant checks were run through `signoff run --only` at
+both 128-bin levels and its bench at both 64-bin levels; the gate-level runs and a whole sign-off of that commit
+have not been run.
 
 The figures of release 1.0 come from the run record "Whole rebuild" (layouts built at 6e78705, signed off again at
-9518c49), and those of release 1.1 from the release run of "Derivative at 128 bins" at 5509211, unless the last
+9518c49), and those of release 1.1 from the release 1.1 run of "Derivative at 128 bins" at 434b680, unless the last
 column says otherwise. A dash marks a figure not yet measured.
 
-| Target (specification) | Release 1.0 (64 bins) | Release 1.1 (128 bins), in progress | Run |
+| Target (specification) | Release 1.0 (64 bins) | Release 1.1 (128 bins) | Run |
 |---|---|---|---|
 | `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.165 ns, hold +0.096 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.034 ns | partition setup +0.269 ns, hold +0.082 ns (fast corner); top setup 0 ns at a scan lockup latch (time borrowed), hold +0.031 ns | sign-off |
-| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | within the figures above at both levels; flat timing: fails, hold -0.154 ns at the fast corner at `u_frame_timer.sync_seen_reg/D` | sign-off, `make flat-timing` |
+| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.034 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, hold +0.095 ns (fast) and +0.003 ns (slow) at `u_frame_timer.sync_seen_reg/D` | sign-off, `make flat-timing` |
 | reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | partition: its 3.0 ns bound met in every mode, +0.598 ns worst (`shift`); flat timing: passes, worst recovery +0.890 ns in `shift` and `capture` | both levels' bounds met in sign-off; flat timing: worst recovery +0.856 ns (`shift`, `capture`) | sign-off, `make flat-timing` |
 | placed slack within 5% of the period | partition +0.071 ns (`clk_core`); top +0.531 ns (`clk_core`), and -0.453 ns at 2 endpoints on the flow's own 2.6 ns bound from `rst_pon_n` to `u_port3`, set 0.6 ns under the top's 3.2 ns share, met from global routing on (+0.088 ns) | partition -0.333 ns before repair (3.9% of the period; decision loop -0.164 ns), +0.050 ns after repair, first pass; top -0.488 ns at placement on the flow's own 2.6 ns bound to `u_port3/rst_pon_n`, -0.038 ns after routing, sixth pass | flow reports |
 | `frame_cycles` at most 4,860 | 4,858 | 4,858 | sign-off bench, test=workload |
@@ -58,8 +66,8 @@ column says otherwise. A dash marks a figure not yet measured.
 | rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.3% (290 nets), top 99.3% (319 nets) | no trunk net under 90%: partition 98.3%, top 99.6% (343 nets) | `make rules` |
 | rules 2 and 3 | no violation at either level | no violation at either level | `make rules` |
 | port-register skew across the partitions | 75 ps (`clk_core`) and 83 ps (`clk_pon`), at most 300 | 265 ps (`clk_core`) and 177 ps (`clk_pon`), at most 300 | `make targets` |
-| coverage 90% of lines and branches | partition 99.5% of lines and 98.2% of branches; top 99.4% and 97.9% | partition 99.9% of lines and 98.5% of branches; top passes in sign-off | sign-off |
-| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | partition and top pass in sign-off (survivors listed in the run record) | sign-off |
+| coverage 90% of lines and branches | partition 99.5% of lines and 98.2% of branches; top 99.4% and 97.9% | partition 99.5% of lines and 97.9% of branches; top 99.4% and 97.8% | sign-off |
+| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 14 of 20; top 28 of 30 and 18 of 20 | partition 28 of 30 and 16 of 20; top 27 of 30 and 17 of 20, and 28 of 30 and 18 of 20 with the bench of f308d17 (`signoff run --only mutants`) | sign-off |
 | DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | partition clean; top clean | sign-off |
 
 ## Tools
