@@ -297,7 +297,8 @@ the miss stands in ``tb/pending``. The top's sign-off passes hold at the same en
 setup in flat timing is +2.284 ns (``clk_core``), its worst recovery +0.856 ns (``shift`` and ``capture``).
 
 The top's hand-off views were built with ``make handoff BINS=128`` on the sixth pass's databases in an earlier build
-folder: the read-back checks passed with 32 items for the partition and 37 for the top.
+folder: the read-back checks passed with 32 items for the partition and 37 for the top. The same command on the
+release 1.1 run's databases at 434b680 took 21 minutes and passed the same 32 and 37 items.
 
 .. image:: derivative-128-top.png
    :width: 100%
@@ -401,7 +402,10 @@ Open
   109 concerns forwarding entry 6, which never becomes valid, since at most five entries are valid at an allocation.
   Top 12 (``long_frame`` not reset) changes which of the two frame lengths comes first after reset, which the
   specification leaves open ("Interface", section "Frames").
-- The gate-level runs and a whole sign-off of f308d17 have not been run.
+- A whole ``make signoff`` of f308d17 has not been run. Its bench passes at both levels of both settings, its
+  gate-level runs on the netlists of both release runs at 434b680 (22 of 22 items at each of the four levels), and
+  its coverage and mutant checks at both 128-bin levels (``signoff run --only``): partition 28 of 30 and 16 of 20,
+  top 28 of 30 and 18 of 20, coverage 99.7% and 98.2% in the partition and 99.5% and 97.9% at the top.
 - The locked limits of the derivative hold no outline goal; the derived outline stays a goal in each configuration's
   own part.
 - The derivative's RTL freeze is declared in its configurations for the RTL as it stands since e010476.

@@ -41,9 +41,9 @@ configurations, since the locked limits hold no outline for it. Release 1.0 was 
 signed off with its own figures.
 
 Commit f308d17, after release 1.1, gives the bench's `stop` run two more wrapped-window holds, which catch top
-mutants 24 and 91 of the 128-bin draw. Its bench, coverage and mutant checks were run through `signoff run --only` at
-both 128-bin levels and its bench at both 64-bin levels; the gate-level runs and a whole sign-off of that commit
-have not been run.
+mutants 24 and 91 of the 128-bin draw. Through `signoff run --only`, its bench and gate-level runs pass at both
+levels of both settings (the gate-level runs on the netlists of the release runs at 434b680), and its coverage and
+mutant checks pass at both 128-bin levels. A whole `make signoff` of that commit has not been run.
 
 The figures of release 1.0 come from the run record "Whole rebuild" (layouts built at 6e78705, signed off again at
 9518c49), and those of release 1.1 from the release 1.1 run of "Derivative at 128 bins" at 434b680, unless the last
@@ -92,7 +92,7 @@ the antennas of nets that cross a partition's edge.
 | `make model` | the flow-ownership models in Rumur |
 | `make signoff` | both levels rebuilt to GDS, `signoff` run on each with `--record` (the partition's beside the top's flow), and every own check |
 | `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty, netlists, SPEF, standalone SDC, pin order, rule report) with their read-back checks, into `build/handoff/`; see `doc/integration.rst` |
-| `make gds`, `make views`, `make signoff` and the own checks with `BINS=128` | the same for the 128-bin derivative of release 1.1, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl`; `make handoff BINS=128` built the derivative's views on the sixth pass's databases, read-back checks passing |
+| `make gds`, `make views`, `make signoff` and the own checks with `BINS=128` | the same for the 128-bin derivative of release 1.1, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl`; `make handoff BINS=128` built the derivative's views on the release 1.1 run's databases, read-back checks passing |
 
 The stages are synthesis, floorplan, scan, power grid, placement, scan stitching, clock tree, global route, route
 (detailed routing and the clock trunks of rule 1) and finish (the hold and slew ECO on the extracted database,
