@@ -438,12 +438,15 @@ A decision starts every four cycles when the port is enabled, at least one bin i
 free entry after every candidate in flight, and the frame being built has at least one uncommitted quantum. It
 chooses a class by weighted rotation among the classes that have an eligible bin (class ``c`` is served up to
 ``weight[c]`` decisions in a row while it has one), takes the first eligible occupied bin from the class's service
-pointer, and dequeues the flow at the head of that bin. Flows in one bin leave in the order they entered.
+pointer, and dequeues the flow at the head of that bin. Flows in one bin leave in the order they entered, apart
+from a flow put back at the head for want of room (below).
 
 When the dequeued flow's word is read, its grant size is the smallest of its backlog, the port's maximum grant
-and the uncommitted room in the frame being built, and that size is committed. If the size is zero, or the flow's
-deadline is still in a later slot than ``now``, no candidate is sent: the flow is inserted again at its
-deadline, or made idle when its backlog is zero.
+and the uncommitted room in the frame being built, and that size is committed. If the flow's deadline is still in
+a later slot than ``now``, no candidate is sent, and the flow is inserted again at its deadline, or made idle when
+its backlog is zero. A due flow whose size is zero because no room is uncommitted sends no candidate either and is
+inserted again at the head of its bin, ahead of the flows queued there. The room may be held by a candidate that
+the group shaper then defers, and the flow keeps its turn for the next decision.
 
 Shaper verdict
 ~~~~~~~~~~~~~~

@@ -122,7 +122,10 @@ dequeue.
 In D6 the candidate size is the smaller of the flow's backlog and the registered size limit, which is the
 smaller of the maximum grant and the frame's uncommitted room. A flow whose ``tat`` is after the end of the slot of
 ``now`` plus ``tau``, or whose size is zero, gets no candidate. Its entry then waits for its verdict cycle like any
-other and is requeued there, so every decision has exactly one write-back.
+other and is requeued there, so every decision has exactly one write-back. A due flow whose size is zero is
+requeued at the head of its bin and the others at the tail. The bin lists take a head insert in the requeue's
+compute cycle (phase 2), after the newest head has been resolved, and write the flow's next pointer to the old
+head.
 
 Report slot
 -----------

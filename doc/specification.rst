@@ -737,12 +737,25 @@ Backlog and outstanding count
 
 Bucket times
    Flow and group buckets are GCRA theoretical arrival times, kept modulo 2\ :sup:`18` cycles (flows) and
-   2\ :sup:`20` cycles in 1/16-cycle units (groups), and compared as signed differences. A flow refresh falls due
-   every 28 cycles and visits the 512 flows in turn, so a flow is refreshed within 512 x 28 + 4 = 14,340 cycles.
-   Every access raises ``tat`` to at least ``now - tau``, so an idle flow's ``tat`` lags ``now`` by at most
-   65,535 + 14,340 = 79,875 cycles, inside the window of 131,072. A flow is sent when its deadline lies in the slot
-   of ``now``, up to 1,023 cycles ahead, and the product ``I * s`` saturates at 64,512 (2\ :sup:`16` - 2\ :sup:`10`),
-   so ``tat`` leads ``now`` by at most 1,023 + 65,535 + 64,512 = 131,070 cycles. A group passes only while
+   2\ :sup:`20` cycles in 1/16-cycle units (groups). A flow refresh falls due every 28 cycles and visits the 512
+   flows in turn, so a flow is refreshed within 512 x 28 + 4 = 14,340 cycles. Every access raises ``tat`` to at
+   least ``now - tau``, so an idle flow's ``tat`` lags ``now`` by at most 65,535 + 14,340 = 79,875 cycles. A flow is
+   sent when its deadline lies in the slot of ``now``, up to 1,023 cycles ahead, and the product ``I * s`` saturates
+   at 64,512 (2\ :sup:`16` - 2\ :sup:`10`), so ``tat`` leads ``now`` by at most 1,023 + 65,535 + 64,512 = 131,070
+   cycles.
+
+   Every flow time that is compared lies within 131,070 cycles of ``now``: ``tat``, ``now - tau``, ``now + tau``,
+   the end of the slot of ``now`` plus ``tau`` (at most 66,558 ahead), ``now + defer_delay`` and the deadline
+   ``tat - tau`` of a raised ``tat`` (at most 2 x 65,535 = 131,070 behind). Two of them can lie up to
+   262,140 cycles apart, which no signed difference modulo 2\ :sup:`18` resolves. A compare of two flow times
+   therefore takes the side of ``now`` of each first, and their signed difference only when both lie on the same
+   side, where it is at most 131,070. A deadline is placed against its class's service pointer, which is never
+   ahead of ``now`` and lags it by at most one turn of the bins and a slot. A deadline at or after ``now`` is
+   therefore never before the pointer and at most 131,070 + 66,560 cycles past it, and one behind ``now`` lies
+   less than 131,072 cycles before the pointer or 66,560 after it. These bounds hold for every ``tau`` from 0 to
+   65,535.
+
+   A group passes only while
    ``tat - tau <= now``, and a pass adds at most 2\ :sup:`18` cycles, so a group's ``tat`` leads ``now`` by at most
    65,535 + 262,144 = 327,679 cycles, inside the window of 524,288. Port B refreshes every group within a frame, so
    its ``tat`` lags by at most ``tau`` and one frame.
@@ -750,8 +763,10 @@ Bucket times
 Grant size
    A decision starts when one quantum of the frame being built is uncommitted. When the dequeued flow's word is read,
    the size is clipped to the backlog, the port's maximum grant and the uncommitted room, and that size is committed
-   at once. A flow left with no room is queued again without a candidate. A defer returns the room and the FIFO
-   credit.
+   at once. A defer returns the room and the FIFO credit. A due flow left with no room sends no candidate and goes
+   back to the head of its bin. The room it lacked may be held by a candidate that is then deferred, and the flow
+   keeps its turn for the next decision, so a group whose bucket is spent does not stop the port from granting
+   the flows of other groups while the frame has room.
 
 Slot ownership
    A decision owns its shaper slot and its write-back slot whether or not it sends a candidate. An idle flow made

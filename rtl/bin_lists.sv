@@ -6,6 +6,7 @@ module bin_lists
   input  logic                         rst_early_n,
 
   input  logic [1:0]                   phase,
+  input  logic [TIME_BITS-1:0]         now,
   input  logic [CLASSES*SLOT_BITS-1:0] service_slots,
 
   input  logic                         report_insert_valid,
@@ -17,6 +18,7 @@ module bin_lists
   input  logic [8:0]                   requeue_insert_flow,
   input  logic [1:0]                   requeue_insert_class,
   input  logic [TIME_BITS-1:0]         requeue_insert_deadline,
+  input  logic                         requeue_insert_front,
 
   input  logic                         decision_start,
   input  logic [1:0]                   decision_class,
@@ -106,17 +108,23 @@ module bin_lists
     return 9'(key);
   endfunction
 
+  // a service pointer is never ahead of now, so a deadline at or after now
+  // is never before it. only a deadline behind now can read as before the
+  // pointer, and its distance fits the signed window
   function automatic logic [KEY_BITS-1:0] clamp_key(
     input logic [1:0]                   class_id,
     input logic [TIME_BITS-1:0]         deadline,
-    input logic [CLASSES*SLOT_BITS-1:0] slots
+    input logic [CLASSES*SLOT_BITS-1:0] slots,
+    input logic [TIME_BITS-1:0]         here
   );
     logic [SLOT_BITS-1:0] service;
     logic [SLOT_BITS-1:0] distance;
     logic [BIN_BITS-1:0]  offset;
+    logic [TIME_BITS-1:0] from_now;
     service = slots[class_id*SLOT_BITS +: SLOT_BITS];
     distance = deadline[TIME_BITS-1:SLOT_SHIFT] - service;
-    if (distance[SLOT_BITS-1]) begin
+    from_now = deadline - here;
+    if (distance[SLOT_BITS-1] && from_now[TIME_BITS-1]) begin
       offset = '0;
     end else if (distance >= SLOT_BITS'(BINS_PER_CLASS - 1)) begin
       offset = BIN_BITS'(BINS_PER_CLASS - 1);
@@ -178,6 +186,7 @@ module bin_lists
   logic                requeue_clamped;
   logic [KEY_BITS-1:0] requeue_key;
   logic [8:0]          requeue_flow;
+  logic                requeue_front;
   logic                requeue_read;
   logic                requeue_compute;
   logic                requeue_result_valid;
@@ -206,8 +215,8 @@ module bin_lists
   logic [KEY_BITS-1:0] report_clamp;
   logic [KEY_BITS-1:0] requeue_clamp;
 
-  assign report_clamp = clamp_key(report_insert_class, report_insert_deadline, service_slots);
-  assign requeue_clamp = clamp_key(requeue_insert_class, requeue_insert_deadline, service_slots);
+  assign report_clamp = clamp_key(report_insert_class, report_insert_deadline, service_slots, now);
+  assign requeue_clamp = clamp_key(requeue_insert_class, requeue_insert_deadline, service_slots, now);
 
   // lookup port, one access per phase
   // the key is registered in the phase before its use. each key was loaded
@@ -288,10 +297,12 @@ module bin_lists
   // update from the access of this phase
   logic [8:0] insert_flow;
   logic       insert_compute;
+  logic       insert_front;
   logic       insert_into_empty;
 
   assign insert_compute = ((phase == 2'd0) && report_compute) || ((phase == 2'd2) && requeue_compute);
   assign insert_flow = (phase == 2'd0) ? report_flow : requeue_flow;
+  assign insert_front = (phase == 2'd2) && requeue_front;
   assign insert_into_empty = (newest_count == 10'd0);
 
   always_comb begin
@@ -302,9 +313,11 @@ module bin_lists
     update_count = newest_count;
     if (insert_compute) begin
       update_valid = 1'b1;
-      update_tail = insert_flow;
       update_count = newest_count + 1'b1;
-      if (insert_into_empty) begin
+      if (!insert_front || insert_into_empty) begin
+        update_tail = insert_flow;
+      end
+      if (insert_front || insert_into_empty) begin
         update_head = insert_flow;
         update_pending = 1'b0;
       end
@@ -362,6 +375,7 @@ module bin_lists
       requeue_clamped <= 1'b0;
       requeue_key <= '0;
       requeue_flow <= '0;
+      requeue_front <= 1'b0;
       requeue_read <= 1'b0;
       requeue_compute <= 1'b0;
       requeue_result_valid <= 1'b0;
@@ -398,6 +412,7 @@ module bin_lists
       if ((phase == 2'd2) && requeue_insert_valid) begin
         requeue_key <= requeue_clamp;
         requeue_flow <= requeue_insert_flow;
+        requeue_front <= requeue_insert_front;
       end
       requeue_clamped <= requeue_keyed;
       requeue_read <= requeue_clamped;
@@ -579,8 +594,8 @@ module bin_lists
         default: begin
           next_enable <= requeue_compute && !insert_into_empty;
           next_write <= 1'b1;
-          next_address <= newest_tail;
-          next_write_data <= {7'd0, requeue_flow};
+          next_address <= requeue_front ? requeue_flow : newest_tail;
+          next_write_data <= {7'd0, requeue_front ? newest_head : requeue_flow};
         end
       endcase
     end

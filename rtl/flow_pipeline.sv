@@ -43,6 +43,7 @@ module flow_pipeline
   output logic [8:0]           requeue_insert_flow,
   output logic [1:0]           requeue_insert_class,
   output logic [TIME_BITS-1:0] requeue_insert_deadline,
+  output logic                 requeue_insert_front,
 
   // slot and credits
   input  logic                 decision_start,
@@ -109,7 +110,10 @@ module flow_pipeline
   end
 
   // time helpers
-  // raise applies the access rule tat >= now - tau
+  // bucket times are kept modulo 2^18, and only a time's distance from now
+  // is sure to fit the signed window. two times are therefore compared by
+  // their sides of now first, and by their difference only on the same side
+  logic [TIME_BITS-1:0] now_here;
   logic [TIME_BITS-1:0] now_minus_tau;
   logic [TIME_BITS-1:0] now_plus_tau;
   logic [TIME_BITS-1:0] slot_end_plus_tau;
@@ -117,11 +121,13 @@ module flow_pipeline
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      now_here <= '0;
       now_minus_tau <= '0;
       now_plus_tau <= '0;
       slot_end_plus_tau <= '0;
       now_plus_defer <= '0;
     end else begin
+      now_here <= now + 18'd1;
       now_minus_tau <= now + 18'd1 - {2'd0, tau};
       now_plus_tau <= now + 18'd1 + {2'd0, tau};
       slot_end_plus_tau <= {now[TIME_BITS-1:SLOT_SHIFT], {SLOT_SHIFT{1'b1}}} + {2'd0, tau};
@@ -129,10 +135,16 @@ module flow_pipeline
     end
   end
 
-  function automatic logic [TIME_BITS-1:0] raise(input logic [TIME_BITS-1:0] tat, input logic [TIME_BITS-1:0] floor);
+  function automatic logic earlier(input logic [TIME_BITS-1:0] value, input logic [TIME_BITS-1:0] limit);
     logic [TIME_BITS-1:0] difference;
-    difference = tat - floor;
-    return difference[TIME_BITS-1] ? floor : tat;
+    difference = value - limit;
+    return difference[TIME_BITS-1];
+  endfunction
+
+  // the access rule tat >= now - tau, where now - tau is never ahead of now
+  function automatic logic [TIME_BITS-1:0] raise(input logic [TIME_BITS-1:0] tat, input logic [TIME_BITS-1:0] floor,
+                                                 input logic [TIME_BITS-1:0] here);
+    return (earlier(tat, here) && earlier(tat, floor)) ? floor : tat;
   endfunction
 
   function automatic logic not_after(input logic [TIME_BITS-1:0] value, input logic [TIME_BITS-1:0] limit);
@@ -172,6 +184,7 @@ module flow_pipeline
   flow_word_t         entry_word [ENTRIES];
   logic [10:0]        entry_size [ENTRIES];
   logic [ENTRIES-1:0] entry_sent;
+  logic [ENTRIES-1:0] entry_front;
   logic [15:0]        entry_product [ENTRIES];
 
   // report slot stages
@@ -364,8 +377,8 @@ module flow_pipeline
   assign slot_within = slot_taken ? (slot_backlog < size_limit) : (slot_word.backlog < size_limit);
   assign bypass_size = slot_within ? slot_backlog_new : size_limit;
 
-  assign slot_tat = raise(slot_word.tat, now_minus_tau);
-  assign slot_due = not_after(slot_word.tat, now_plus_tau);
+  assign slot_tat = raise(slot_word.tat, now_minus_tau, now_here);
+  assign slot_due = earlier(slot_word.tat, now_here) || not_after(slot_word.tat, now_plus_tau);
   assign slot_queue = (slot_op == OP_REPORT) && (slot_word.state == STATE_IDLE) && slot_more;
 
   // the shaper slot of this wheel belongs to a decision started two wheels ago
@@ -430,6 +443,7 @@ module flow_pipeline
   flow_word_t  dequeue_word;
   logic [TIME_BITS-1:0] dequeue_tat;
   logic [10:0] dequeue_size;
+  logic        dequeue_due;
   logic        dequeue_candidate;
   logic        pending_valid;
   logic [8:0]  pending_flow;
@@ -457,9 +471,13 @@ module flow_pipeline
     end
   end
 
-  assign dequeue_tat = raise(dequeue_word.tat, now_minus_tau);
+  assign dequeue_tat = raise(dequeue_word.tat, now_minus_tau, now_here);
   assign dequeue_size = smallest(dequeue_word.backlog, size_limit);
-  assign dequeue_candidate = not_after(dequeue_word.tat, slot_end_plus_tau) && (dequeue_size != 11'd0);
+  // a due flow that finds no uncommitted room goes back to the head of its
+  // bin. the room may be held by a candidate that will be deferred, and the
+  // flow keeps its turn for the decision after the room returns
+  assign dequeue_due = earlier(dequeue_word.tat, now_here) || not_after(dequeue_word.tat, slot_end_plus_tau);
+  assign dequeue_candidate = dequeue_due && (dequeue_size != 11'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -563,6 +581,7 @@ module flow_pipeline
   logic [8:0]           verdict_flow;
   flow_word_t           verdict_word;
   logic                 verdict_sent;
+  logic                 verdict_front;
   logic [10:0]          verdict_size;
   logic [15:0]          verdict_product;
   logic                 verdict_entry;
@@ -583,6 +602,7 @@ module flow_pipeline
       verdict_flow <= '0;
       verdict_word <= '0;
       verdict_sent <= 1'b0;
+      verdict_front <= 1'b0;
       verdict_size <= '0;
       verdict_product <= '0;
     end else if (phase == 2'd1) begin
@@ -594,6 +614,7 @@ module flow_pipeline
       verdict_word.tag <= entry_word[verdict_index].tag;
       verdict_word.tat <= entry_word[verdict_index].tat;
       verdict_sent <= entry_sent[verdict_index];
+      verdict_front <= entry_front[verdict_index];
       verdict_size <= entry_size[verdict_index];
       verdict_product <= entry_product[verdict_index];
     end
@@ -602,7 +623,7 @@ module flow_pipeline
   assign verdict_entry = (phase == 2'd2) && verdict_held;
   assign verdict_granted = verdict_sent && verdict_valid && verdict_pass && grant_path_alive;
   assign verdict_deferred = verdict_sent && !verdict_granted;
-  assign verdict_base = raise(verdict_word.tat, now_minus_tau);
+  assign verdict_base = raise(verdict_word.tat, now_minus_tau, now_here);
   assign verdict_tat = verdict_granted ? verdict_base + {2'd0, verdict_product} : verdict_base;
   assign verdict_outstanding = stale(verdict_word.tag, current_tag) ? 11'd0 : verdict_word.outstanding;
 
@@ -630,6 +651,7 @@ module flow_pipeline
   logic [1:0]           requeue_held_class;
   logic [TIME_BITS-1:0] requeue_held_tat;
   logic                 requeue_held_deferred;
+  logic                 requeue_held_front;
   logic [TIME_BITS-1:0] requeue_deadline;
 
   assign requeue_deadline = requeue_held_tat - {2'd0, tau};
@@ -647,10 +669,12 @@ module flow_pipeline
       requeue_held_class <= '0;
       requeue_held_tat <= '0;
       requeue_held_deferred <= 1'b0;
+      requeue_held_front <= 1'b0;
       requeue_insert_valid <= 1'b0;
       requeue_insert_flow <= '0;
       requeue_insert_class <= '0;
       requeue_insert_deadline <= '0;
+      requeue_insert_front <= 1'b0;
       verdict_written <= 1'b0;
       verdict_written_flow <= '0;
       verdict_written_word <= '0;
@@ -667,12 +691,14 @@ module flow_pipeline
         requeue_held_class <= verdict_word.class_id;
         requeue_held_tat <= verdict_tat;
         requeue_held_deferred <= verdict_deferred;
+        requeue_held_front <= verdict_front;
       end
       if (phase == 2'd3) begin
         requeue_insert_valid <= requeue_held;
         requeue_insert_flow <= requeue_held_flow;
         requeue_insert_class <= requeue_held_class;
-        if (requeue_held_deferred && !not_after(now_plus_defer, requeue_deadline)) begin
+        requeue_insert_front <= requeue_held_front;
+        if (requeue_held_deferred && (earlier(requeue_deadline, now_here) || earlier(requeue_deadline, now_plus_defer))) begin
           requeue_insert_deadline <= now_plus_defer;
         end else begin
           requeue_insert_deadline <= requeue_deadline;
@@ -736,6 +762,7 @@ module flow_pipeline
     flow_word_t held_word;
     logic [10:0] held_size;
     logic       held_sent;
+    logic       held_front;
     logic [15:0] held_product;
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
@@ -745,6 +772,7 @@ module flow_pipeline
         held_word <= '0;
         held_size <= '0;
         held_sent <= 1'b0;
+        held_front <= 1'b0;
         held_product <= '0;
       end else begin
         if (allocate_dequeue) begin
@@ -756,6 +784,7 @@ module flow_pipeline
           held_word.state <= STATE_IN_FLIGHT;
           held_size <= dequeue_candidate ? dequeue_size : 11'd0;
           held_sent <= dequeue_candidate;
+          held_front <= dequeue_due && (dequeue_size == 11'd0);
           held_product <= '0;
         end else if (offer_bypass) begin
           held_valid <= bypass_start;
@@ -764,6 +793,7 @@ module flow_pipeline
           held_word.state <= STATE_IN_FLIGHT;
           held_size <= bypass_size;
           held_sent <= 1'b1;
+          held_front <= 1'b0;
           held_product <= '0;
         end else begin
           if (update_slot) begin
@@ -794,6 +824,7 @@ module flow_pipeline
     assign entry_word[e] = held_word;
     assign entry_size[e] = held_size;
     assign entry_sent[e] = held_sent;
+    assign entry_front[e] = held_front;
     assign entry_product[e] = held_product;
   end
 

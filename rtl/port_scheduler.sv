@@ -282,6 +282,7 @@ module port_scheduler
   logic [8:0]           requeue_insert_flow;
   logic [1:0]           requeue_insert_class;
   logic [TIME_BITS-1:0] requeue_insert_deadline;
+  logic                 requeue_insert_front;
   logic                 dequeue_valid;
   logic [8:0]           dequeue_flow;
   logic                 bins_busy;
@@ -292,6 +293,7 @@ module port_scheduler
     .rst_n                  (core_rst_n),
     .rst_early_n            (core_rst_early_n),
     .phase                  (phase),
+    .now                    (now),
     .service_slots          (service_slots),
     .report_insert_valid    (report_insert_valid),
     .report_insert_flow     (report_insert_flow),
@@ -301,6 +303,7 @@ module port_scheduler
     .requeue_insert_flow    (requeue_insert_flow),
     .requeue_insert_class   (requeue_insert_class),
     .requeue_insert_deadline(requeue_insert_deadline),
+    .requeue_insert_front   (requeue_insert_front),
     .decision_start         (decision_start),
     .decision_class         (decision_class),
     .decision_bin           (decision_bin),
@@ -363,6 +366,7 @@ module port_scheduler
     .requeue_insert_flow    (requeue_insert_flow),
     .requeue_insert_class   (requeue_insert_class),
     .requeue_insert_deadline(requeue_insert_deadline),
+    .requeue_insert_front   (requeue_insert_front),
     .decision_start         (decision_start),
     .slot_open              (slot_open),
     .bypass_credit          (bypass_credit),
