@@ -349,9 +349,10 @@ is a scan flop, and every clock gate is an ``sg13g2_slgcp_1`` with a test enable
 
 The five chains each stay in one clock domain. Each runs from its ``scan_in`` pin through the top's own flops and
 then through the matching chain of each partition, from ``u_port3`` in the east to ``u_port0`` in the west, to its
-``scan_out`` pin. A lockup latch (``sg13g2_dllrq_1``, open while its clock is low) stands at the scan input of
-``u_port1``, ``u_port2`` and ``u_port3`` in each chain, clocked by that partition's own clock branch, which makes
-15 latches (``scan_lockup_<chain>_u_port<n>``). No chain ends on the first stage of a synchronizer.
+``scan_out`` pin. A lockup latch (``sg13g2_dllrq_1``, open while its clock is low) stands at the scan output of
+``u_port3``, ``u_port2`` and ``u_port1`` in each chain, clocked by the clock branch of the partition that it leaves,
+which makes 15 latches (``scan_lockup_<chain>_u_port<n>``). Each latch holds its partition's bit for the half cycle
+after the launching edge, which covers the skew to the next partition's branch. No chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1

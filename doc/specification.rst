@@ -1135,8 +1135,10 @@ Every flop is a scan flop, and each chain stays in one clock domain. A partition
 ports stand in the partition's RTL with outputs tied low, and the flow stitches the chains by location after global
 placement. The top joins the matching chains of its flops and of the four partitions, from ``u_port3`` in the east
 to ``u_port0`` in the west, into five top-level chains, which so end a millimetre from the scan ports. A lockup
-latch (``sg13g2_dllrq_1``, reset tied high) stands at the scan input of each partition but the first, clocked by
-that partition's own clock branch. Each partition scan input takes its bit through an AND with ``scan_en``, so that
+latch (``sg13g2_dllrq_1``, reset tied high) stands at the scan output of each partition but the last, clocked by
+that partition's own clock branch. It closes on the edge that launches the partition's last bit and opens while the
+clock is low, so that it holds the bit over any skew to the next partition's branch, and the run to the next
+partition has half the 40 ns shift period. Each partition scan input takes its bit through an AND with ``scan_en``, so that
 in functional mode the pin holds the constant 0 that the top's RTL ties it to. No chain ends on the first stage of a
 synchronizer. Scan ports take 25% of the 40 ns shift period. At 64 bins the
 partition's chains hold 759, 760, 759 and 760 flops on ``clk_core`` and 239 on ``clk_pon``, as stitched after

@@ -14,6 +14,7 @@ import sys
 
 SITE = 0.48
 TRACK = 0.42
+LOCKUP_REACH = 20.0
 HEIGHT_STEP = 15.12
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
@@ -697,11 +698,23 @@ def check_top_chains(block, report):
             count[domain] = count.get(domain, 0) + 1
 
         # lockup latches and scan_en gates
+        # a latch takes the clock of the partition that it leaves and stands by that partition's scan output
         faults = []
+        dbu = block.getDbUnitsPerMicron()
         latches = [(position, inst) for position, (kind, inst, _) in enumerate(tail) if kind == "latch"]
         for position, latch in latches:
-            following = next((inst for kind, inst, _ in tail[position + 1:] if kind == "partition"), None)
-            clock = following.findITerm(domain) if following is not None else None
+            leaving = next((inst for kind, inst, _ in reversed(tail[:position]) if kind == "partition"), None)
+            clock = leaving.findITerm(domain) if leaving is not None else None
+            source = leaving.findITerm(f"scan_out[{index}]") if leaving is not None else None
+            data = latch.findITerm("D")
+            if source is None or data is None or data.getNet() is None or data.getNet() != source.getNet():
+                faults.append(f"{latch.getName()} does not take its bit from the scan output of the partition before it")
+            else:
+                pin = source.getBBox()
+                x, y = latch.getLocation()
+                distance = (abs(x - pin.xMin()) + abs(y - pin.yMax())) / dbu
+                if distance > LOCKUP_REACH:
+                    faults.append(f"{latch.getName()} stands {distance:.1f} um from {leaving.getName()}/scan_out[{index}]")
             gate = latch.findITerm("GATE_N")
             reset = latch.findITerm("RESET_B")
             drivers = [iterm.getInst().getMaster().getName() for iterm in reset.getNet().getITerms()
@@ -709,13 +722,14 @@ def check_top_chains(block, report):
             if latch.getMaster().getName() != TOP["lockup_latch"]:
                 faults.append(f"{latch.getName()} is {latch.getMaster().getName()}")
             if clock is None or gate is None or gate.getNet() is None or gate.getNet() != clock.getNet():
-                faults.append(f"{latch.getName()} is not on the {domain} pin net of the partition it feeds")
+                faults.append(f"{latch.getName()} is not on the {domain} pin net of the partition it leaves")
             if not any(driver.startswith("sg13g2_tiehi") for driver in drivers):
                 faults.append(f"{latch.getName()} reset is not tied high")
         gates = sum(kind == "gate" for kind, _, _ in tail)
         good = len(latches) == len(order) - 1 and gates == len(order) and not faults
         text = (f"{len(latches)} {TOP['lockup_latch']} lockup latches, each on the {domain} pin net of the "
-                f"partition it feeds, reset tied high; {gates} scan inputs through an AND with scan_en")
+                f"partition it leaves and within {LOCKUP_REACH:.0f} um of its scan output, reset tied high; "
+                f"{gates} scan inputs through an AND with scan_en")
         report.check(good, f"scan/{name}/lockup", text,
                      f"{text}; target {len(order) - 1} latches and {len(order)} gates"
                      + (f", {len(faults)} faults, first {faults[:2]}" if faults else ""))

@@ -57,7 +57,8 @@ expect_failure floorplan_missing_database "no file" \
   python3 scripts/check_floorplan.py port_scheduler "$out/missing.odb"
 
 # damaged copy of the stitched top: u_port1 moved, u_port2 unmirrored, a group
-# memory turned, clk_pon on the north edge and one lockup latch left out
+# memory turned, clk_pon on the north edge, one lockup latch left out and
+# another moved to the next partition
 SOURCE_DB=build/upstream_shaper/6_1_stitch.odb DAMAGED_DB=$out/damaged_top.odb \
   openroad -no_init -no_splash -exit tests/cases/damage_top.tcl > "$out/damage_top.log" 2>&1 \
   || { echo "FAIL damage_top: could not write the damaged database ($out/damage_top.log)"; failed=$((failed + 1)); }
@@ -70,6 +71,8 @@ expect_failure floorplan_top_memory "^FAIL +macro/bucket_high/orientation +R0, t
 expect_failure floorplan_top_pin_side "^FAIL +pins/west .*clk_pon" \
   python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
 expect_failure floorplan_top_lockup "^FAIL +scan/scan_in\[0\]/lockup +2 sg13g2_dllrq_1" \
+  python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
+expect_failure floorplan_top_lockup_place "^FAIL +scan/scan_in\[1\]/lockup .*scan_lockup_1_u_port3 stands" \
   python3 scripts/check_floorplan.py upstream_shaper "$out/damaged_top.odb"
 
 # manufacturability rules on a copy of the partition after its clock tree, with

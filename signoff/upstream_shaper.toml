@@ -113,7 +113,7 @@ reason = "the frame sync pulse is stretched to two clk_pon cycles, longer than a
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where each scan chain leaves a partition, open while the clock is low, so a bit shifted out of one partition holds over any skew to the next"
+reason = "lockup latches where each scan chain leaves a partition, on the clock branch of that partition and open while the clock is low, so a bit shifted out of one partition holds for half a cycle over any skew to the next"
 
 [[inserted]]
 hold = { scan_en = 0 }

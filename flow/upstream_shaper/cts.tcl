@@ -44,21 +44,11 @@ proc move_loads {iterms net} {
   }
 }
 
-# a lockup latch's output reaches a partition's scan input directly or
-# through the scan input's gate
-proc feeds_partition {latch partition} {
-  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $partition} {
+# a lockup latch takes its bit from a partition's scan output
+proc leaves_partition {latch partition} {
+  foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+    if {[$iterm getInst] eq $partition} {
       return 1
-    }
-    set output [$load findITerm X]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      foreach next [[$output getNet] getITerms] {
-        if {[$next getInst] eq $partition} {
-          return 1
-        }
-      }
     }
   }
   return 0
@@ -112,13 +102,14 @@ foreach {port offset} $trunk_offsets {
     set branch [buffer_chain ${port}_[$partition getName] $root $points]
     move_loads [list $iterm] $branch
 
-    # a lockup latch stands beside the scan input that it feeds, a few um
-    # from this branch's last buffer, so it takes that clock and not the
-    # register tree, whose nearest leaf is a millimetre away
+    # a lockup latch stands beside the scan output of the partition that it
+    # leaves and takes that partition's branch, so it closes on the edge that
+    # launches the partition's bit. the register tree's nearest leaf is a
+    # millimetre away
     set others {}
     foreach load $loads {
       set inst [$load getInst]
-      if {[[$inst getMaster] getName] eq $lockup_latch && [feeds_partition $inst $partition]} {
+      if {[[$inst getMaster] getName] eq $lockup_latch && [leaves_partition $inst $partition]} {
         move_loads [list $load] $branch
       } else {
         lappend others $load

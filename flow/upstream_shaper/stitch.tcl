@@ -75,8 +75,9 @@ if {[llength $partitions] != 4} {
 # lockup latches
 # a partition's last flop and the next partition's first one sit on
 # different branches of the tree, so each chain leaves a partition through a
-# latch that is open while the clock is low. it holds the partition's bit for
-# the first half of the cycle, which covers any skew between the branches
+# latch on the leaving partition's branch, open while that clock is low. it
+# holds the bit for the first half of the cycle, which covers any skew to the
+# next branch
 proc lockup_latch {partition index port data place} {
   set block [ord::get_db_block]
   set name "scan_lockup_${index}_[$partition getName]"
@@ -142,17 +143,17 @@ proc extend_chain {index port previous} {
       dict lappend chain_tails $index "[$partition getName]/$name"
     }
 
-    # the latch stands where its output goes, north of the next partition's
-    # scan input, so the run between partitions gets the whole cycle ahead of
-    # the latch and not the half that follows its opening edge. the last
-    # partition's chain runs straight to its scan output, since it meets no
-    # register on another branch of the tree
+    # the latch stands north of the scan output, beside the branch of the
+    # partition it leaves, and the run to the next partition gets the half
+    # cycle after the latch opens, 20 ns in shift. the last partition's chain
+    # runs straight to its scan output, since it meets no register on another
+    # branch of the tree
     set next [lindex $partitions [expr {[lsearch $partitions $partition] + 1}]]
     if {$next eq ""} {
       set previous [$output getNet]
       continue
     }
-    set pin [[$next findITerm "scan_in\[$index\]"] getBBox]
+    set pin [$output getBBox]
     set place [list [$pin xMin] [expr {[$pin yMax] + [[ord::get_db_block] micronsToDbu 5.0]}]]
     set previous [lockup_latch $partition $index $port [$output getNet] $place]
   }

@@ -46,4 +46,15 @@ foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
 [$latch findITerm D] disconnect
 puts "chain 0: [$latch getName] taken out between u_port3 and u_port2"
 
+# chain 1's latch out of u_port3 moved beside the scan input of u_port2
+set leaving [[[$block findInst u_port3] findITerm {scan_out[1]}] getNet]
+foreach iterm [$leaving getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D"} {
+    set latch [$iterm getInst]
+  }
+}
+set pin [[[$block findInst u_port2] findITerm {scan_in[1]}] getBBox]
+move $latch [$pin xMin] [expr {[$pin yMax] + 5000}] R0
+puts "chain 1: [$latch getName] moved beside u_port2/scan_in\[1\]"
+
 write_db $::env(DAMAGED_DB)
