@@ -247,12 +247,13 @@ compared as signed differences. ``pon_frame_sync`` realigns only the frame phase
 Frames
 ~~~~~~
 
-The frame timer counts frames of 14,687 and 14,688 cycles alternately. A ``pon_frame_sync`` pulse, after its
-synchronizer, starts a new frame at once, three to five cycles after the pulse. A pulse that arrives in the first 16
-cycles of a frame only moves that frame's start, so the drift of the local count against the framer never starts
-a frame twice or skips a frame number. Each port builds the frame after the one that is current: while frame
-``f`` is current (on the line), grants are formed for frame ``f + 1``. At each frame start the frame being built
-advances by one and its allocation pointer returns to zero.
+The frame timer counts frames of 14,687 and 14,688 cycles alternately, switching the length at every frame
+start, whether the count or a pulse makes it. A ``pon_frame_sync`` pulse, after its synchronizer, starts a new
+frame at once, three to five cycles after the pulse. A pulse that arrives in the first 16 cycles of a frame only
+moves that frame's start, so the drift of the local count against the framer never starts a frame twice or skips a
+frame number. A pulse while ``rst_pon_n`` is asserted is ignored, and the count runs on. Each port builds the frame
+after the one that is current: while frame ``f`` is current (on the line), grants are formed for frame ``f + 1``.
+At each frame start the frame being built advances by one and its allocation pointer returns to zero.
 
 Every frame number in this manual is the port's frame count. Upstream frame ``b``, in which the ONU sends and the
 framer receives, is the one that begins at the pulse that starts the port's frame ``b`` 3 to 5 cycles later. A
@@ -296,6 +297,8 @@ time and its tokens in one field). With the port's burst tolerance ``tau`` and t
 - the flow's deadline is ``d = tat - tau``, and the flow is eligible when ``d <= now``;
 - a grant of ``s`` quanta sets ``tat = max(tat, now - tau) + I * s``, where the product saturates at 64,512;
 - every access (report, dequeue, verdict, refresh) first raises ``tat`` to at least ``now - tau``.
+
+A configuration read or write is not an access. It leaves ``tat``, the count and the tag as they are.
 
 A refresh takes the report slot of each port once every 28 cycles and visits the flows in turn. When a report is
 waiting, the report takes that slot and the refresh takes the next wheel's slot, even when a report waits then too.
@@ -438,7 +441,9 @@ A decision starts every four cycles when the port is enabled, at least one bin i
 free entry after every candidate in flight, and the frame being built has at least one uncommitted quantum. It
 chooses a class by weighted rotation among the classes that have an eligible bin (class ``c`` is served up to
 ``weight[c]`` decisions in a row while it has one), takes the first eligible occupied bin from the class's service
-pointer, and dequeues the flow at the head of that bin. Flows in one bin leave in the order they entered.
+pointer, and dequeues the flow at the head of that bin. After a core reset the rotation starts at class 0. A class's
+decisions in a row are counted, modulo 16, from the last time another class was chosen, so a class whose bins
+empty and fill again continues its run. Flows in one bin leave in the order they entered.
 
 When the dequeued flow's word is read, its grant size is the smallest of its backlog, the port's maximum grant
 and the uncommitted room in the frame being built, and that size is committed. If the size is zero, or the flow's
@@ -452,7 +457,8 @@ Each candidate (flow, group, size) passes through the group shaper, which answer
 grant is given the next start in the frame being built, the backlog falls by the size (saturated at zero), the
 bucket is debited, and the flow is queued at its new deadline if backlog remains, else made idle. On defer,
 the committed room and FIFO credit are returned, and the flow is queued at ``max(d, now + defer_delay)``. A pass
-that arrives while the grant FIFO's core side is in reset is handled as a defer.
+that arrives while the grant FIFO's core side is in reset is handled as a defer and is counted in the port's
+defers register. The top counts it as a candidate and not as a defer.
 
 Idle-flow bypass
 ~~~~~~~~~~~~~~~~
@@ -468,13 +474,13 @@ Group shaper
 ~~~~~~~~~~~~
 
 Each of the 256 groups has a bucket of the same kind in 1/16-cycle units. A candidate passes when
-``tat - tau <= now`` (integer cycles), and a pass sets ``tat = max(tat, now) + I * s``, with the increase saturated
-at 2\ :sup:`18` cycles. A group with interval 0 always passes and is not debited. Candidates are served in a fixed
-rotation of one port per cycle, and a later candidate of the same group sees the earlier one's debit. Every cycle
-in which the group memories' second port has no write-back refreshes one group, in turn, through that port. A
-deferred candidate writes nothing back, and at most 4,860 passes fit in a frame, so at least 9,827 cycles of every
-frame refresh groups whatever the load. A refresh whose group has an operation in the shaper pipeline is skipped
-and taken again on the next turn.
+``tat - tau <= now``, with ``tat`` rounded down to whole cycles, and a pass sets ``tat = max(tat, now) + I * s``,
+with the increase saturated at 2\ :sup:`18` cycles. A group with interval 0 always passes and is not debited, and
+a pass leaves its ``tat`` as it is. Candidates are served in a fixed rotation of one port per cycle, and a later
+candidate of the same group sees the earlier one's debit. Every cycle in which the group memories' second port has
+no write-back refreshes one group, in turn, through that port. A deferred candidate writes nothing back, and at
+most 4,860 passes fit in a frame, so at least 9,827 cycles of every frame refresh groups whatever the load. A
+refresh whose group has an operation in the shaper pipeline is skipped and taken again on the next turn.
 
 Configuration
 -------------
@@ -534,7 +540,8 @@ A write is three words: the header, data bits 31:0 and data bits 63:32. A read i
 A read that is done returns three words (header, data 31:0, data 63:32). Every other response is the header
 alone. Status 1 is given for an unknown opcode, target or table, an index beyond the table, and a packet of the
 wrong length (the rest of such a packet, up to its last word, is dropped). Status 2 is given for a write to the
-bin or next table of a port that is not stopped, and for a write to a read-only register.
+bin or next table of a port that is not stopped, and for a write to a read-only register. Status 1 takes
+precedence over status 2.
 
 Port tables (target 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,7 +615,9 @@ Port tables (target 0 to 3)
      - 8:0
      - next flow in the same bin
 
-A bin write while stopped also sets the bin's occupancy bit to whether its count is non-zero.
+A bin write while stopped also sets the bin's occupancy bit to whether its count is non-zero. The bin stands for
+the slot, at or after its class's service pointer, whose low bits are its number, so its flows can wait up to 65,536
+cycles after the port is enabled.
 
 .. list-table:: Port registers (table 3)
    :header-rows: 1
@@ -649,7 +658,7 @@ A bin write while stopped also sets the bin's occupancy bit to whether its count
      - 512
      - read/write
    * - 6
-     - grants sent
+     - grants sent, counted when a grant is written into the grant FIFO
      - 31:0
      - 0
      - read-only
@@ -695,22 +704,27 @@ Top tables (target 4)
    * - Index
      - Name
      - Bits
+     - Reset
      - Access
    * - 0
      - status
      - 0 sweep done
+     - 0, set when the top's sweep ends
      - read-only
    * - 1
      - frame
      - 8:0 current frame number
+     - 0
      - read-only
    * - 2
      - candidates
      - 31:0 candidates seen by the shaper
+     - 0
      - read-only
    * - 3
      - defers
      - 31:0 candidates deferred by the shaper
+     - 0
      - read-only
 
 Where requests meet
@@ -732,14 +746,16 @@ Where requests meet
    * - configuration and live traffic on a flow
      - a write changes only the configuration fields, which the next access uses; a read returns the newest copy
    * - configuration and live traffic on a bin or next entry
-     - refused (status 2) until the port is stopped
+     - a write is refused (status 2) until the port is stopped; a read is done, and while the port runs it may miss
+       the newest update
    * - configuration and live traffic on a group
      - the access takes one shaper cycle and is ordered with the candidates around it; a later candidate sees the write
    * - candidates of one group in the shaper
      - served in arrival order, each seeing the debits of those before it
    * - stopped port
-     - ``report_ready`` low and no decision starts; the refresh and the frame count run on; status bit stopped is set
-       once nothing is in flight
+     - ``report_ready`` low and no decision starts; decisions in flight finish, a pass is granted, and a flow with
+       backlog left is queued again; the refresh and the frame count run on; status bit stopped is set once nothing
+       is in flight
    * - reports and the post-reset sweep
      - ``report_ready`` and ``cfg_in_ready`` stay low until every sweep has ended
 

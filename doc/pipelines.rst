@@ -267,10 +267,10 @@ Stopping
 --------
 
 Clearing the enable bit stops report pops, decisions and bypasses at once, and the intake's ``report_ready`` falls
-after a ``clk_core`` register and its synchronizer. Flows in flight finish and are requeued. The stopped status bit
-is set once no report operation, dequeue, insert, in-flight entry or forwarding entry is left and every credit is
-returned. Bin and next writes are refused until then. Reports that are still in the intake FIFO when the port is
-enabled again are dropped, and so is the first report taken after ``report_ready`` rises when ``report_valid`` was
-high in the ``clk_pon`` cycle before, because such a report can be older than one frame boundary. The refresh and
-the frame count keep running while the port is stopped, so a count that goes stale during a stop is cleared as it
-would be in a running port.
+after a ``clk_core`` register and its synchronizer. Decisions in flight finish. A pass is granted, and a flow with
+backlog left is queued again. The stopped status bit is set once no report operation, dequeue, insert, in-flight
+entry or forwarding entry is left and every credit is returned. Bin and next writes are refused until then. Reports
+that are still in the intake FIFO when the port is enabled again are dropped, and so is the first report taken
+after ``report_ready`` rises when ``report_valid`` was high in the ``clk_pon`` cycle before, because such a report
+can be older than one frame boundary. The refresh and the frame count keep running while the port is stopped, so a
+count that goes stale during a stop is cleared as it would be in a running port.

@@ -195,10 +195,11 @@ A reset of ``clk_core`` alone clears the occupancy bitmap, the in-flight buffer,
 (``now`` starts again at zero on release), the configuration decoder and both sides of each crossing FIFO. Each FIFO
 side sees the other domain's reset through a synchronizer of its clock, so reports and grants held in the FIFOs are
 lost. SRAM contents are kept. After release, each port sweeps its 512 flows and bins through the bit mask. Each flow
-becomes idle with no backlog and no outstanding count and with ``tat`` equal to ``now``, each bin becomes empty, and
-the configuration fields are kept. The top sweeps its 256 groups in the same way, setting ``tat`` to ``now`` and
-keeping ``tau`` and the interval. Port registers return to their reset values, so all ports come out disabled.
-``cfg_in_ready`` and all ``report_ready`` outputs stay low until all sweeps end, about 520 cycles after release.
+becomes idle with no backlog, an outstanding count of 1 tagged with the frame being built, and ``tat`` equal to
+``now``. Each bin becomes empty, and the configuration fields are kept. The top sweeps its 256 groups in the same
+way, setting ``tat`` to ``now`` and keeping ``tau`` and the interval. Port registers return to their reset values,
+so all ports come out disabled. ``cfg_in_ready`` and all ``report_ready`` outputs stay low until all sweeps end,
+about 520 cycles after release.
 
 A reset of ``clk_pon`` alone clears both sides of each crossing FIFO, so reports and grants held in them are lost.
 While either side of a port's grant FIFO is in reset, that port starts no decision, and a pass that arrives then is
