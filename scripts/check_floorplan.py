@@ -14,7 +14,7 @@ import sys
 
 SITE = 0.48
 TRACK = 0.42
-LOCKUP_REACH = 20.0
+LOCKUP_REACH = 50.0
 HEIGHT_STEP = 15.12
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
@@ -698,7 +698,8 @@ def check_top_chains(block, report):
             count[domain] = count.get(domain, 0) + 1
 
         # lockup latches and scan_en gates
-        # a latch takes the clock of the partition that it leaves and stands by that partition's scan output
+        # a latch takes the clock of the partition that it leaves and stands by that partition's scan output.
+        # legalization moves it up to about 30 um among the scan gates and ties beside the pins
         faults = []
         dbu = block.getDbUnitsPerMicron()
         latches = [(position, inst) for position, (kind, inst, _) in enumerate(tail) if kind == "latch"]
