@@ -33,9 +33,25 @@ foreach inst [$block getInsts] {
 # 0.24 pF held 180 top repeaters at 0.32 to 0.35 pF, far under their own
 # limits of 0.6 to 4.8 pF, and a buffer beside such a driver changes nothing
 # but crowded the incremental route
+
+# sign-off's slow extraction adds 12% of capacitance, which raised a weak
+# driver's 2.30 ns here to 2.56 ns there, over the kit's 2.507 ns. slews are
+# therefore listed from four fifths of the kit's limit, the margin that the
+# top's flow constraints keep, and the level's own limit is restored after
+set lib_file [open $slow_lib]
+if {![regexp -line {^\s*default_max_transition\s*:\s*([0-9.]+)} [read $lib_file] -> kit_slew]} {
+  error "eco: no default_max_transition in $slow_lib"
+}
+close $lib_file
+set_max_transition [expr {0.8 * $kit_slew}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
+set sdc_file [open $::env(SDC)]
+set restore_slew 1000
+regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $sdc_file] -> restore_slew
+close $sdc_file
+set_max_transition $restore_slew [current_design]
 foreach line [split $violators "\n"] {
   if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
     set objects [get_pins -quiet $name]

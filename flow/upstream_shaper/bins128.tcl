@@ -30,12 +30,3 @@ set register_cluster_span 125.0
 # routed delay: Metal5 reads the branches 0.68 ns and the register root
 # 0.47 ns short
 set clock_wire_layer Metal5
-
-# finish
-# the slew ECO also takes cell outputs over nine tenths of their own Liberty
-# capacitance limit. the first pass left a repeater at 305.9 fF against its
-# 300 fF in sign-off. the database is then extracted again and hold repaired
-# once more, since the fourth pass's 83 buffers after the hold ECO left hold at
-# -0.288 ns
-set eco_capacitance 0.9
-set eco_slew_hold 1

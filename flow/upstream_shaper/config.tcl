@@ -89,6 +89,16 @@ set hold_margin 0.1
 # and more, and some are routed longer than the placement estimate reads
 set route_repair_design 1
 
+# finish
+# the slew ECO also takes cell outputs over nine tenths of their own Liberty
+# capacitance limit, since sign-off's slow extraction reads 12% more. each
+# lockup latch drives the run to the next partition, and one read 341 fF
+# against its 300 fF, as did a derivative repeater at 305.9 fF. the database
+# is then extracted again and hold repaired once more, since the derivative's
+# 83 buffers after the hold ECO had left hold at -0.288 ns
+set eco_capacitance 0.9
+set eco_slew_hold 1
+
 # the top's cells fill a twentieth of its rows, and its framer links run
 # sideways only in the 30 um gap under the partitions, which the partition's
 # heavier adjustments would halve
