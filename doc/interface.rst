@@ -443,15 +443,18 @@ chooses a class by weighted rotation among the classes that have an eligible bin
 ``weight[c]`` decisions in a row while it has one), takes the first eligible occupied bin from the class's service
 pointer, and dequeues the flow at the head of that bin. After a core reset the rotation starts at class 0. A class's
 decisions in a row are counted, modulo 16, from the last time another class was chosen, so a class whose bins
-empty and fill again continues its run. Flows in one bin leave in the order they entered, apart from a flow put
-back at the head for want of room (below).
+empty and fill again continues its run. Flows in one bin leave in the order they entered.
 
 When the dequeued flow's word is read, its grant size is the smallest of its backlog, the port's maximum grant
-and the uncommitted room in the frame being built, and that size is committed. If the flow's deadline is still in
-a later slot than ``now``, no candidate is sent, and the flow is inserted again at its deadline, or made idle when
-its backlog is zero. A due flow whose size is zero because no room is uncommitted sends no candidate either and is
-inserted again at the head of its bin, ahead of the flows queued there. The room may be held by a candidate that
-the group shaper then defers, and the flow keeps its turn for the next decision.
+and the uncommitted room in the frame being built, and that size is committed. If the size is zero, or the flow's
+deadline is still in a later slot than ``now``, no candidate is sent: the flow is inserted again at its
+deadline, or made idle when its backlog is zero.
+
+A decision takes no flow when the candidate read just before its dequeue has committed the last uncommitted
+quantum. Its bin is left as it was, its FIFO credit is returned, and it is not counted in the weighted rotation,
+so the class that it chose is chosen again. A candidate that holds the room until the group shaper defers it
+therefore costs no other flow its place, and a group whose bucket is spent does not stop the port from granting
+other groups' flows while the frame has room.
 
 Shaper verdict
 ~~~~~~~~~~~~~~

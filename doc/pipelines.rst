@@ -122,10 +122,15 @@ dequeue.
 In D6 the candidate size is the smaller of the flow's backlog and the registered size limit, which is the
 smaller of the maximum grant and the frame's uncommitted room. A flow whose ``tat`` is after the end of the slot of
 ``now`` plus ``tau``, or whose size is zero, gets no candidate. Its entry then waits for its verdict cycle like any
-other and is requeued there, so every decision has exactly one write-back. A due flow whose size is zero is
-requeued at the head of its bin and the others at the tail. The bin lists take a head insert in the requeue's
-compute cycle (phase 2), after the newest head has been resolved, and write the flow's next pointer to the old
-head.
+other and is requeued there, so every decision has exactly one write-back.
+
+A candidate whose size equals the size limit while the limit equals the uncommitted room leaves no room, and the
+decision started four cycles after it has its dequeue (D3) in the next cycle. That dequeue, and any dequeue while
+``frame_room`` is clear, is skipped: the bin lists leave the bin, its occupancy bit and the next table as they
+were, no entry is allocated, the grant former returns the decision's FIFO credit, and the decision loop restores
+the class rotation to its state before that start. A decision skipped this way has no write-back. The test may
+name a candidate whose room a defer in the same cycle has just enlarged, which skips a decision that could have
+had room but takes no flow's place.
 
 Report slot
 -----------

@@ -764,10 +764,11 @@ Bucket times
 Grant size
    A decision starts when one quantum of the frame being built is uncommitted. When the dequeued flow's word is read,
    the size is clipped to the backlog, the port's maximum grant and the uncommitted room, and that size is committed
-   at once. A defer returns the room and the FIFO credit. A due flow left with no room sends no candidate and goes
-   back to the head of its bin. The room it lacked may be held by a candidate that is then deferred, and the flow
-   keeps its turn for the next decision, so a group whose bucket is spent does not stop the port from granting
-   the flows of other groups while the frame has room.
+   at once. A defer returns the room and the FIFO credit. A decision whose dequeue follows a candidate that has just
+   committed the last uncommitted quantum takes no flow. It leaves its bin as it was, returns its FIFO credit and is
+   not counted in the class rotation. A candidate that holds the room until it is deferred, about 16 cycles,
+   therefore costs no other flow its place, and a group whose bucket is spent does not stop the port from granting
+   other groups' flows while the frame has room.
 
 Slot ownership
    A decision owns its shaper slot and its write-back slot whether or not it sends a candidate. An idle flow made

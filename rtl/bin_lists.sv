@@ -18,11 +18,12 @@ module bin_lists
   input  logic [8:0]                   requeue_insert_flow,
   input  logic [1:0]                   requeue_insert_class,
   input  logic [TIME_BITS-1:0]         requeue_insert_deadline,
-  input  logic                         requeue_insert_front,
 
   input  logic                         decision_start,
   input  logic [1:0]                   decision_class,
   input  logic [BIN_BITS-1:0]          decision_bin,
+  input  logic                         dequeue_room,
+  output logic                         dequeue_skipped,
 
   output logic                         set_valid,
   output logic [1:0]                   set_class,
@@ -186,7 +187,6 @@ module bin_lists
   logic                requeue_clamped;
   logic [KEY_BITS-1:0] requeue_key;
   logic [8:0]          requeue_flow;
-  logic                requeue_front;
   logic                requeue_read;
   logic                requeue_compute;
   logic                requeue_result_valid;
@@ -297,12 +297,10 @@ module bin_lists
   // update from the access of this phase
   logic [8:0] insert_flow;
   logic       insert_compute;
-  logic       insert_front;
   logic       insert_into_empty;
 
   assign insert_compute = ((phase == 2'd0) && report_compute) || ((phase == 2'd2) && requeue_compute);
   assign insert_flow = (phase == 2'd0) ? report_flow : requeue_flow;
-  assign insert_front = (phase == 2'd2) && requeue_front;
   assign insert_into_empty = (newest_count == 10'd0);
 
   always_comb begin
@@ -313,11 +311,9 @@ module bin_lists
     update_count = newest_count;
     if (insert_compute) begin
       update_valid = 1'b1;
+      update_tail = insert_flow;
       update_count = newest_count + 1'b1;
-      if (!insert_front || insert_into_empty) begin
-        update_tail = insert_flow;
-      end
-      if (insert_front || insert_into_empty) begin
+      if (insert_into_empty) begin
         update_head = insert_flow;
         update_pending = 1'b0;
       end
@@ -375,7 +371,6 @@ module bin_lists
       requeue_clamped <= 1'b0;
       requeue_key <= '0;
       requeue_flow <= '0;
-      requeue_front <= 1'b0;
       requeue_read <= 1'b0;
       requeue_compute <= 1'b0;
       requeue_result_valid <= 1'b0;
@@ -386,6 +381,7 @@ module bin_lists
       dequeue_output <= 1'b0;
       dequeue_newest <= 1'b0;
       dequeue_next_read <= 1'b0;
+      dequeue_skipped <= 1'b0;
       dequeue_next_output <= 1'b0;
       dequeue_write <= 1'b0;
       dequeue_needs_next <= 1'b0;
@@ -412,7 +408,6 @@ module bin_lists
       if ((phase == 2'd2) && requeue_insert_valid) begin
         requeue_key <= requeue_clamp;
         requeue_flow <= requeue_insert_flow;
-        requeue_front <= requeue_insert_front;
       end
       requeue_clamped <= requeue_keyed;
       requeue_read <= requeue_clamped;
@@ -431,7 +426,8 @@ module bin_lists
       end
       dequeue_output <= dequeue_read;
       dequeue_newest <= dequeue_output;
-      dequeue_next_read <= dequeue_newest;
+      dequeue_next_read <= dequeue_valid;
+      dequeue_skipped <= (phase == 2'd3) && dequeue_newest && !dequeue_room;
       dequeue_next_output <= dequeue_next_read;
       dequeue_write <= dequeue_next_output;
       if (dequeue_valid) begin
@@ -450,9 +446,12 @@ module bin_lists
   end
 
   // dequeued flow and bit clear, phase 3
+  // a decision takes no flow when the candidate read just before it has
+  // committed the frame's last room, since its flow would find no room and
+  // lose its place in the bin to a candidate that may yet be deferred
   // the bit stays when a report insert to the same bin was clamped after this
   // dequeue's read, since that insert refills the bin
-  assign dequeue_valid = (phase == 2'd3) && dequeue_newest;
+  assign dequeue_valid = (phase == 2'd3) && dequeue_newest && dequeue_room;
   assign dequeue_flow = newest_head;
   assign clear_valid = dequeue_valid && (newest_count == 10'd1) && !(report_read && (report_key == dequeue_key));
   assign clear_class = dequeue_key[KEY_BITS-1 -: 2];
@@ -594,8 +593,8 @@ module bin_lists
         default: begin
           next_enable <= requeue_compute && !insert_into_empty;
           next_write <= 1'b1;
-          next_address <= requeue_front ? requeue_flow : newest_tail;
-          next_write_data <= {7'd0, requeue_front ? newest_head : requeue_flow};
+          next_address <= newest_tail;
+          next_write_data <= {7'd0, requeue_flow};
         end
       endcase
     end

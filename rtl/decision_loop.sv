@@ -6,6 +6,7 @@ module decision_loop
 
   input  logic [1:0]                phase,
   input  logic                      start_allowed,
+  input  logic                      decision_skipped,
   input  logic [15:0]               weights,
   output logic [TIME_BITS-1:0]      now,
 
@@ -34,6 +35,8 @@ module decision_loop
   logic [SLOT_BITS-1:0]      now_slot;
   logic [1:0]                current_class;
   logic [3:0]                run_length;
+  logic [1:0]                previous_class;
+  logic [3:0]                previous_run;
 
   logic [BINS_PER_CLASS-1:0] candidates [CLASSES];
   logic [CLASSES-1:0]        class_ready;
@@ -215,18 +218,28 @@ module decision_loop
   assign decision_class = chosen_class;
   assign decision_bin = first_bin[chosen_class];
 
+  // a decision that took no flow for want of room is not counted, so the
+  // class it chose is chosen again. otherwise the class whose turn follows a
+  // candidate that takes the whole room would lose every turn
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_class <= '0;
       run_length <= '0;
+      previous_class <= '0;
+      previous_run <= '0;
     end else begin
       if (start) begin
+        previous_class <= current_class;
+        previous_run <= run_length;
         current_class <= chosen_class;
         if (chosen_class == current_class) begin
           run_length <= run_length + 1'b1;
         end else begin
           run_length <= 4'd1;
         end
+      end else if (decision_skipped) begin
+        current_class <= previous_class;
+        run_length <= previous_run;
       end
     end
   end

@@ -43,7 +43,6 @@ module flow_pipeline
   output logic [8:0]           requeue_insert_flow,
   output logic [1:0]           requeue_insert_class,
   output logic [TIME_BITS-1:0] requeue_insert_deadline,
-  output logic                 requeue_insert_front,
 
   // slot and credits
   input  logic                 decision_start,
@@ -51,6 +50,8 @@ module flow_pipeline
   input  logic                 bypass_credit,
   input  logic                 frame_room,
   input  logic [10:0]          size_limit,
+  input  logic                 limit_is_room,
+  output logic                 room_spent,
   output logic                 bypass_start,
   output logic                 commit_valid,
   output logic [10:0]          commit_size,
@@ -184,7 +185,6 @@ module flow_pipeline
   flow_word_t         entry_word [ENTRIES];
   logic [10:0]        entry_size [ENTRIES];
   logic [ENTRIES-1:0] entry_sent;
-  logic [ENTRIES-1:0] entry_front;
   logic [15:0]        entry_product [ENTRIES];
 
   // report slot stages
@@ -473,11 +473,18 @@ module flow_pipeline
 
   assign dequeue_tat = raise(dequeue_word.tat, now_minus_tau, now_here);
   assign dequeue_size = smallest(dequeue_word.backlog, size_limit);
-  // a due flow that finds no uncommitted room goes back to the head of its
-  // bin. the room may be held by a candidate that will be deferred, and the
-  // flow keeps its turn for the decision after the room returns
   assign dequeue_due = earlier(dequeue_word.tat, now_here) || not_after(dequeue_word.tat, slot_end_plus_tau);
   assign dequeue_candidate = dequeue_due && (dequeue_size != 11'd0);
+
+  // a candidate sized to the whole uncommitted room leaves none for the
+  // decision that dequeues in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_spent <= 1'b0;
+    end else begin
+      room_spent <= dequeue_compute && dequeue_candidate && limit_is_room && !(dequeue_word.backlog < size_limit);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -581,7 +588,6 @@ module flow_pipeline
   logic [8:0]           verdict_flow;
   flow_word_t           verdict_word;
   logic                 verdict_sent;
-  logic                 verdict_front;
   logic [10:0]          verdict_size;
   logic [15:0]          verdict_product;
   logic                 verdict_entry;
@@ -602,7 +608,6 @@ module flow_pipeline
       verdict_flow <= '0;
       verdict_word <= '0;
       verdict_sent <= 1'b0;
-      verdict_front <= 1'b0;
       verdict_size <= '0;
       verdict_product <= '0;
     end else if (phase == 2'd1) begin
@@ -614,7 +619,6 @@ module flow_pipeline
       verdict_word.tag <= entry_word[verdict_index].tag;
       verdict_word.tat <= entry_word[verdict_index].tat;
       verdict_sent <= entry_sent[verdict_index];
-      verdict_front <= entry_front[verdict_index];
       verdict_size <= entry_size[verdict_index];
       verdict_product <= entry_product[verdict_index];
     end
@@ -651,7 +655,6 @@ module flow_pipeline
   logic [1:0]           requeue_held_class;
   logic [TIME_BITS-1:0] requeue_held_tat;
   logic                 requeue_held_deferred;
-  logic                 requeue_held_front;
   logic [TIME_BITS-1:0] requeue_deadline;
 
   assign requeue_deadline = requeue_held_tat - {2'd0, tau};
@@ -669,12 +672,10 @@ module flow_pipeline
       requeue_held_class <= '0;
       requeue_held_tat <= '0;
       requeue_held_deferred <= 1'b0;
-      requeue_held_front <= 1'b0;
       requeue_insert_valid <= 1'b0;
       requeue_insert_flow <= '0;
       requeue_insert_class <= '0;
       requeue_insert_deadline <= '0;
-      requeue_insert_front <= 1'b0;
       verdict_written <= 1'b0;
       verdict_written_flow <= '0;
       verdict_written_word <= '0;
@@ -691,13 +692,11 @@ module flow_pipeline
         requeue_held_class <= verdict_word.class_id;
         requeue_held_tat <= verdict_tat;
         requeue_held_deferred <= verdict_deferred;
-        requeue_held_front <= verdict_front;
       end
       if (phase == 2'd3) begin
         requeue_insert_valid <= requeue_held;
         requeue_insert_flow <= requeue_held_flow;
         requeue_insert_class <= requeue_held_class;
-        requeue_insert_front <= requeue_held_front;
         if (requeue_held_deferred && (earlier(requeue_deadline, now_here) || earlier(requeue_deadline, now_plus_defer))) begin
           requeue_insert_deadline <= now_plus_defer;
         end else begin
@@ -762,7 +761,6 @@ module flow_pipeline
     flow_word_t held_word;
     logic [10:0] held_size;
     logic       held_sent;
-    logic       held_front;
     logic [15:0] held_product;
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
@@ -772,7 +770,6 @@ module flow_pipeline
         held_word <= '0;
         held_size <= '0;
         held_sent <= 1'b0;
-        held_front <= 1'b0;
         held_product <= '0;
       end else begin
         if (allocate_dequeue) begin
@@ -784,7 +781,6 @@ module flow_pipeline
           held_word.state <= STATE_IN_FLIGHT;
           held_size <= dequeue_candidate ? dequeue_size : 11'd0;
           held_sent <= dequeue_candidate;
-          held_front <= dequeue_due && (dequeue_size == 11'd0);
           held_product <= '0;
         end else if (offer_bypass) begin
           held_valid <= bypass_start;
@@ -793,7 +789,6 @@ module flow_pipeline
           held_word.state <= STATE_IN_FLIGHT;
           held_size <= bypass_size;
           held_sent <= 1'b1;
-          held_front <= 1'b0;
           held_product <= '0;
         end else begin
           if (update_slot) begin
@@ -824,7 +819,6 @@ module flow_pipeline
     assign entry_word[e] = held_word;
     assign entry_size[e] = held_size;
     assign entry_sent[e] = held_sent;
-    assign entry_front[e] = held_front;
     assign entry_product[e] = held_product;
   end
 

@@ -16,6 +16,7 @@ module grant_former
 
   // credits
   input  logic        decision_start,
+  input  logic        decision_skipped,
   input  logic        bypass_start,
   input  logic        commit_valid,
   input  logic [10:0] commit_size,
@@ -29,6 +30,7 @@ module grant_former
   output logic        bypass_credit,
   output logic        frame_room,
   output logic [10:0] size_limit,
+  output logic        limit_is_room,
   output logic        grant_path_alive,
   output logic        idle,
 
@@ -75,13 +77,14 @@ module grant_former
 
   // frame room and fifo credits
   // a credit is taken when a decision or bypass starts and returned at its
-  // write-back, one cycle after a passed grant has entered the fifo. starts
+  // write-back, one cycle after a passed grant has entered the fifo, or when
+  // the decision takes no flow for want of room. starts
   // and commits are registered first, which keeps the decision and bypass
   // logic out of this arithmetic. the results are needed only a wheel later
   assign allocation_base = frame_start ? 11'd0 : allocated;
   assign allocated_next = allocation_base + ((release_valid && release_pass) ? release_size : 11'd0);
   assign committed_next = committed + (committed_valid ? committed_size : 11'd0) - (release_valid ? release_size : 11'd0);
-  assign reserved_next = reserved + 4'(started) + 4'(bypassed) - 4'(writeback_valid);
+  assign reserved_next = reserved + 4'(started) + 4'(bypassed) - 4'(writeback_valid) - 4'(decision_skipped);
   assign fifo_free = 5'(GRANT_FIFO_DEPTH) - {1'b0, fifo_level} - {1'b0, reserved_next};
   assign room = 11'(FRAME_QUANTA) - allocated_next - committed_next;
   assign grant_most = (max_grant == 11'd0) ? 11'd1 : max_grant;
@@ -97,6 +100,7 @@ module grant_former
       reserved <= '0;
       frame_room <= 1'b0;
       size_limit <= '0;
+      limit_is_room <= 1'b0;
       decision_credit <= 1'b0;
       bypass_credit <= 1'b0;
     end else begin
@@ -109,6 +113,7 @@ module grant_former
       reserved <= reserved_next;
       frame_room <= (room != 11'd0);
       size_limit <= (room < grant_most) ? room : grant_most;
+      limit_is_room <= (room <= grant_most);
       decision_credit <= grant_path_alive && !fifo_free[4] && (fifo_free != 5'd0);
       bypass_credit <= grant_path_alive && !fifo_free[4] && (fifo_free > 5'd1);
     end

@@ -196,6 +196,9 @@ module port_scheduler
   logic        bypass_credit;
   logic        frame_room;
   logic [10:0] size_limit;
+  logic        limit_is_room;
+  logic        room_spent;
+  logic        decision_skipped;
   logic        grant_path_alive;
   logic        grants_idle;
 
@@ -212,6 +215,7 @@ module port_scheduler
     .frame_number     (frame_number),
     .building_tag     (building_tag),
     .decision_start   (decision_start),
+    .decision_skipped (decision_skipped),
     .bypass_start     (bypass_start),
     .commit_valid     (commit_valid),
     .commit_size      (commit_size),
@@ -225,6 +229,7 @@ module port_scheduler
     .bypass_credit    (bypass_credit),
     .frame_room       (frame_room),
     .size_limit       (size_limit),
+    .limit_is_room    (limit_is_room),
     .grant_path_alive (grant_path_alive),
     .idle             (grants_idle),
     .grant_valid      (grant_valid),
@@ -253,6 +258,7 @@ module port_scheduler
     .rst_n         (core_rst_n),
     .phase         (phase),
     .start_allowed (run && decision_credit && frame_room),
+    .decision_skipped(decision_skipped),
     .weights       (weights),
     .now           (now),
     .set_valid     (set_valid),
@@ -282,7 +288,6 @@ module port_scheduler
   logic [8:0]           requeue_insert_flow;
   logic [1:0]           requeue_insert_class;
   logic [TIME_BITS-1:0] requeue_insert_deadline;
-  logic                 requeue_insert_front;
   logic                 dequeue_valid;
   logic [8:0]           dequeue_flow;
   logic                 bins_busy;
@@ -303,10 +308,11 @@ module port_scheduler
     .requeue_insert_flow    (requeue_insert_flow),
     .requeue_insert_class   (requeue_insert_class),
     .requeue_insert_deadline(requeue_insert_deadline),
-    .requeue_insert_front   (requeue_insert_front),
     .decision_start         (decision_start),
     .decision_class         (decision_class),
     .decision_bin           (decision_bin),
+    .dequeue_room           (frame_room && !room_spent),
+    .dequeue_skipped        (decision_skipped),
     .set_valid              (set_valid),
     .set_class              (set_class),
     .set_bin                (set_bin),
@@ -366,12 +372,13 @@ module port_scheduler
     .requeue_insert_flow    (requeue_insert_flow),
     .requeue_insert_class   (requeue_insert_class),
     .requeue_insert_deadline(requeue_insert_deadline),
-    .requeue_insert_front   (requeue_insert_front),
     .decision_start         (decision_start),
     .slot_open              (slot_open),
     .bypass_credit          (bypass_credit),
     .frame_room             (frame_room),
     .size_limit             (size_limit),
+    .limit_is_room          (limit_is_room),
+    .room_spent             (room_spent),
     .bypass_start           (bypass_start),
     .commit_valid           (commit_valid),
     .commit_size            (commit_size),
