@@ -463,7 +463,8 @@ Each candidate (flow, group, size) passes through the group shaper, which answer
 grant is given the next start in the frame being built, the backlog falls by the size (saturated at zero), the
 bucket is debited, and the flow is queued at its new deadline if backlog remains, else made idle. On defer,
 the committed room and FIFO credit are returned, and the flow is queued at ``max(d, now + defer_delay)``. A pass
-that arrives while the grant FIFO's core side is in reset is handled as a defer and is counted in the port's
+that arrives while the grant FIFO's core side sees its ``clk_pon`` side in reset, through a synchronizer, is handled
+as a defer and is counted in the port's
 defers register. The top counts it as a candidate and not as a defer.
 
 Idle-flow bypass
