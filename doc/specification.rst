@@ -747,19 +747,20 @@ Bucket times
 
    Every flow time that is compared lies within 131,070 cycles of ``now``: ``tat``, ``now - tau``, ``now + tau``,
    the end of the slot of ``now`` plus ``tau`` (at most 66,558 ahead), ``now + defer_delay`` and the deadline
-   ``tat - tau`` of a raised ``tat`` (at most 2 x 65,535 = 131,070 behind). Two of them can lie up to
-   262,140 cycles apart, which no signed difference modulo 2\ :sup:`18` resolves. A compare of two flow times
+   ``tat - tau`` of a raised ``tat`` (at most 2 x 65,535 = 131,070 behind). Two of them that are compared can lie
+   up to 131,070 + 65,535 = 196,605 cycles apart (a leading ``tat`` against ``now - tau``), which no signed
+   difference modulo 2\ :sup:`18` resolves. A compare of two flow times
    therefore takes the side of ``now`` of each first, and their signed difference only when both lie on the same
    side, where it is at most 131,070. A deadline is placed against its class's service pointer, which is never
-   ahead of ``now`` and lags it by at most one turn of the bins and a slot. A deadline at or after ``now`` is
-   therefore never before the pointer and at most 131,070 + 66,560 cycles past it, and one behind ``now`` lies
-   less than 131,072 cycles before the pointer or 66,560 after it. These bounds hold for every ``tau`` from 0 to
-   65,535.
+   ahead of ``now`` and lags it by at most one turn of the bins and a slot (66,560 cycles). A flow is sent at most
+   1,023 cycles before its deadline, so a deadline leads ``now`` by at most 1,023 + 64,512 = 65,535 cycles. A
+   deadline at or after ``now`` is therefore never before the pointer and at most 132,095 cycles past it, beyond
+   the signed window, and one behind ``now`` lies less than 131,072 cycles before the pointer or 66,560 after it.
+   These bounds hold for every ``tau`` from 0 to 65,535.
 
-   A group passes only while
-   ``tat - tau <= now``, and a pass adds at most 2\ :sup:`18` cycles, so a group's ``tat`` leads ``now`` by at most
-   65,535 + 262,144 = 327,679 cycles, inside the window of 524,288. Port B refreshes every group within a frame, so
-   its ``tat`` lags by at most ``tau`` and one frame.
+   A group passes only while ``tat - tau <= now``, and a pass adds at most 2\ :sup:`18` cycles, so a group's
+   ``tat`` leads ``now`` by at most 65,535 + 262,144 = 327,679 cycles, inside the window of 524,288. Port B
+   refreshes every group within a frame, so its ``tat`` lags by at most ``tau`` and one frame.
 
 Grant size
    A decision starts when one quantum of the frame being built is uncommitted. When the dequeued flow's word is read,
