@@ -69,7 +69,9 @@
       "+test=meetings",
       "+test=stop",
       "+test=idle_refill +idle_cycles=1000",
-      "+test=steady"
+      "+test=steady",
+      "+test=bucket_window",
+      "+test=room"
     ]
   },
   "spec": "doc/specification.rst",

@@ -179,6 +179,22 @@ Runs
      - from frame 4 on, no flow's grants fall further behind its demand than six frames of demand; no grant takes
        a flow's total beyond what its ONU had queued; prints each flow's grants for frames 0 to 15 and a
        ``BENCH steady`` line with its demand and the rate granted
+   * - ``+test=bucket_window``
+     - port 0: ``tau`` 65,535, maximum grant 20, flow 7 of 1,000 cycles a quantum in a group that always passes,
+       one report of 2,047 quanta in frame 3; port 3: ``tau`` 64,688, defer delay 20,428, flow 30 of interval 0 in a
+       group 450,000 cycles ahead, reported with 100 quanta 48,000 cycles into the time base; ports 1 and 2: ``tau``
+       65,535 and 65,515, four idle flows of interval 0 each reported once with 40 quanta from 68,000 cycles on
+     - flow 7's debit before each grant leads the time since its report by at most ``2 tau`` and a slot, each grant
+       comes within 300 cycles of being due and, after the burst, grants come 20,000 cycles apart within a slot and
+       300 cycles; flow 30 is deferred once every defer delay (two defers in the run) and granted nothing; each
+       idle report is granted its 40 quanta at once, within the 18 cycles of the latency target
+   * - ``+test=room``
+     - every port: group A with ``tat`` 450,000 cycles ahead, which defers every candidate, and 64 flows of random
+       class in it, each reported with 2,047 quanta in frame 3; from 2,000 cycles later one flow of an open group
+       every 200 cycles, 20 on each port, each of random class and backlog 1 to 20; port registers at their reset
+       values
+     - each open-group flow's first grant comes within 64 cycles for every flow queued ahead of it in its class,
+       plus 64 and 300 cycles, and every flow is granted its whole backlog; every port defers group A candidates
 
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
@@ -678,9 +694,11 @@ flows once every flow is idle"). Every run of the sign-off checks passed with no
 Run time
 --------
 
-Sign-off runs the eleven runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. The figures below are
-from ``signoff run signoff/NAME.toml --only lock,design,bench -j 3`` at each level and setting, run one after
-another at commit 11b5d37 on 15 cores with other work on the machine. Sign-off gave the runs' total as 35.0
+Sign-off runs the thirteen runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. ``bucket_window``
+(70,568 core cycles) and ``room`` (16,840 with 64 bins and 16,507 with 128) took 9.8 and 2.3 seconds at 64 bins,
+each alone from ``scripts/long_bench.sh``'s build of the RTL of commit 14397c9, with two layout runs on the machine, and are
+not in the table below. The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench -j 3``
+at each level and setting, run one after another at commit 11b5d37 on 15 cores with other work on the machine. Sign-off gave the runs' total as 35.0
 seconds at the partition and 25.8 at the top with 64 bins, and 47.9 and 60.2 seconds with 128 bins, where it noted
 them as over their budget of 40 seconds. The seconds vary with that load: the same runs at commit 2c102e3, which
 differ only in the traffic of ``one_bin`` with 128 bins, gave 30.0, 26.2, 53.6 and 49.2 seconds at a load average

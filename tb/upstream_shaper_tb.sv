@@ -441,6 +441,8 @@ module upstream_shaper_tb;
   longint latency_rise_pon [PORTS][FLOWS];
   longint latency_taken_pon [PORTS][FLOWS];
 
+  longint first_grant_time [PORTS][FLOWS];
+
   int quanta_at_reset [PORTS][FLOWS];
   int grants_at_reset [PORTS];
 
@@ -473,6 +475,7 @@ module upstream_shaper_tb;
       for (int f = 0; f < FLOWS; f++) begin
         report_accept_time[p][f] = -1;
         latency_grant_time[p][f] = -1;
+        first_grant_time[p][f] = -1;
         clip_remaining[p][f] = 0;
       end
     end
@@ -560,6 +563,9 @@ module upstream_shaper_tb;
     if (framer[p].active)
       framer[p].grant(word, core_cycle);
     steady_grant(p, flow, frame, size);
+    window_grant(p, flow, size);
+    if (first_grant_time[p][flow] < 0)
+      first_grant_time[p][flow] = core_cycle;
     grants_seen[p]++;
     quanta_seen[p] += size;
     last_grant_time[p] = core_cycle;
@@ -3530,6 +3536,367 @@ module upstream_shaper_tb;
                       model.flows[0][40].last_grant_time - accepted));
   endtask
 
+  // Bucket times whose compares span more than tau. Port 0 runs a rate-limited flow with tau 65,535 from
+  // frame 3, so that its tat leads now by up to 2 tau and a slot. Port 3 reports a flow whose group defers
+  // every candidate once now + defer_delay lies more than 2^17 cycles after its deadline. Ports 1 and 2
+  // report idle flows once now has run more than tau past their tat from the sweep.
+  localparam int WINDOW_FLOW = 7;
+  localparam int WINDOW_INTERVAL = 1000;
+  localparam int WINDOW_GRANT = 20;
+  localparam int WINDOW_TAU = 65535;
+  localparam int WINDOW_BURST = 2000;
+  localparam int WINDOW_SLACK = 300;
+  localparam int WINDOW_BYPASS_FLOW = 10;
+  localparam int WINDOW_BYPASS_COUNT = 4;
+  localparam int WINDOW_BYPASS_BACKLOG = 40;
+  localparam int WINDOW_BYPASS_TAU [2] = '{65535, 65515};
+  localparam longint WINDOW_BYPASS_FROM = 68000;
+  localparam int WINDOW_DEFER_FLOW = 30;
+  localparam int WINDOW_DEFER_TAU = 64688;
+  localparam int WINDOW_DEFER_DELAY = 20428;
+  localparam longint WINDOW_DEFER_FROM = 48000;
+  localparam longint WINDOW_END = 70500;
+  localparam int WINDOW_OPEN_GROUP = 0;
+  localparam int WINDOW_CLOSED_GROUP = 50;
+  localparam int CLOSED_AHEAD = 450000;
+  localparam int IDLE_LATENCY_LIMIT = 18;
+
+  bit window_active;
+  longint window_grant_time [$];
+  int window_grant_size [$];
+
+  initial window_active = 0;
+
+  function automatic void window_grant(int p, int flow, int size);
+    if (window_active && p == 0 && flow == WINDOW_FLOW) begin
+      window_grant_time.push_back(core_cycle);
+      window_grant_size.push_back(size);
+    end
+  endfunction
+
+  task automatic wait_time_base(longint when);
+    while (core_cycle - model.origin < when)
+      core_wait(16);
+  endtask
+
+  // The bucket lets the debit of the grants before each grant lead the time since the report by at most
+  // 2 tau and a slot, since the report raised tat to at least now - tau and a flow leaves no earlier than
+  // the slot of its deadline. A tat never above the report's now makes each deadline due by then, so each
+  // grant also comes within 300 cycles of the time at which the debit before it, less tau, has passed.
+  // After the burst every grant's deadline lies one debit after the last, so grants come one debit apart
+  // within a slot and 300 cycles.
+  task automatic window_rate_check(longint accepted, longint width);
+    longint debit;
+    longint lead_worst;
+    longint due;
+    bit debit_failed;
+    bit due_failed;
+    bit gap_failed;
+    string times;
+
+    debit = 0;
+    lead_worst = -NEVER;
+    debit_failed = 0;
+    due_failed = 0;
+    gap_failed = 0;
+    times = "";
+    foreach (window_grant_time[k]) begin
+      longint seen;
+      longint increase;
+      seen = window_grant_time[k];
+      if (k < 12)
+        times = {times, $sformatf(" %0d", seen - accepted)};
+      if (debit - (seen - accepted) > lead_worst)
+        lead_worst = debit - (seen - accepted);
+      if (!debit_failed && debit > seen - accepted + 2 * WINDOW_TAU + width) begin
+        debit_failed = 1;
+        fail($sformatf("port 0 flow %0d grant %0d at cycle %0d: %0d cycles debited before it, %0d cycles after the report, more than 2 tau and a slot ahead",
+                       WINDOW_FLOW, k + 1, seen, debit, seen - accepted));
+      end
+      due = accepted + ((debit > WINDOW_TAU) ? debit - WINDOW_TAU : 0) + WINDOW_SLACK;
+      if (!due_failed && seen > due) begin
+        due_failed = 1;
+        fail($sformatf("port 0 flow %0d grant %0d seen at cycle %0d, due by %0d", WINDOW_FLOW, k + 1, seen, due));
+      end
+      if (k > 0 && window_grant_time[k - 1] > accepted + WINDOW_BURST) begin
+        longint gap;
+        gap = seen - window_grant_time[k - 1];
+        if (!gap_failed && (gap < WINDOW_INTERVAL * WINDOW_GRANT - width - WINDOW_SLACK ||
+                            gap > WINDOW_INTERVAL * WINDOW_GRANT + width + WINDOW_SLACK)) begin
+          gap_failed = 1;
+          fail($sformatf("port 0 flow %0d grant %0d at cycle %0d: %0d cycles after the one before, expected %0d within a slot and %0d",
+                         WINDOW_FLOW, k + 1, seen, gap, WINDOW_INTERVAL * WINDOW_GRANT, WINDOW_SLACK));
+        end
+      end
+      check(window_grant_size[k] == WINDOW_GRANT,
+            $sformatf("port 0 flow %0d grant %0d of %0d quanta, expected %0d", WINDOW_FLOW, k + 1, window_grant_size[k],
+                      WINDOW_GRANT));
+      increase = longint'(WINDOW_INTERVAL) * window_grant_size[k];
+      debit += (increase > FLOW_INCREASE_MAX) ? FLOW_INCREASE_MAX : increase;
+    end
+    due = accepted + ((debit > WINDOW_TAU) ? debit - WINDOW_TAU : 0) + WINDOW_SLACK;
+    check(core_cycle <= due, $sformatf("port 0 flow %0d: grant %0d due by cycle %0d, none by %0d", WINDOW_FLOW,
+                                       window_grant_time.size() + 1, due, core_cycle));
+    $display("INFO port 0 flow %0d: %0d grants, seen at%s cycles after the report", WINDOW_FLOW,
+             window_grant_time.size(), times);
+    $display("INFO port 0 flow %0d: debit led the time since the report by at most %0d cycles, 2 tau and a slot are %0d",
+             WINDOW_FLOW, lead_worst, 2 * WINDOW_TAU + width);
+  endtask
+
+  // idle flows with no count, each reported once on an otherwise idle port, each granted its whole
+  // backlog in one grant within the specification's latency figure
+  task automatic window_bypass(int p);
+    int worst;
+    worst = -1;
+    for (int k = 0; k < WINDOW_BYPASS_COUNT; k++) begin
+      int f;
+      longint deadline;
+      int latency;
+      f = WINDOW_BYPASS_FLOW + k;
+      latency_grant_time[p][f] = -1;
+      pon_wait(40 + $urandom_range(60));
+      send_report(p, f, WINDOW_BYPASS_BACKLOG);
+      deadline = core_cycle + 400;
+      while (latency_grant_time[p][f] < 0 && core_cycle < deadline)
+        @(posedge clk_pon);
+      if (latency_grant_time[p][f] < 0) begin
+        fail($sformatf("port %0d idle flow %0d (tau %0d) not granted within 400 cycles of its report", p, f,
+                       model.tau[p]));
+        continue;
+      end
+      check(latency_taken_pon[p][f] == latency_rise_pon[p][f] + 1,
+            $sformatf("port %0d flow %0d: grant not taken at the first edge after grant_valid rose", p, f));
+      latency = internal_latency(p, f);
+      if (latency > worst)
+        worst = latency;
+      check(latency <= IDLE_LATENCY_LIMIT,
+            $sformatf("port %0d idle flow %0d (tau %0d): intake to grant FIFO at most %0d cycles, the limit is %0d", p,
+                      f, model.tau[p], latency, IDLE_LATENCY_LIMIT));
+      core_wait(100);
+      check(model.flows[p][f].grants == 1 && flow_quanta(p, f) == WINDOW_BYPASS_BACKLOG,
+            $sformatf("port %0d idle flow %0d (tau %0d): %0d grants of %0d quanta in all, expected one of %0d", p, f,
+                      model.tau[p], model.flows[p][f].grants, flow_quanta(p, f), WINDOW_BYPASS_BACKLOG));
+    end
+    $display("INFO port %0d tau %0d: idle reports granted at most %0d cycles from the intake to the grant FIFO", p,
+             model.tau[p], worst);
+  endtask
+
+  task automatic run_bucket_window();
+    longint width;
+    longint rate_accepted;
+    longint defer_accepted;
+    longint defers_before;
+    longint defers_after;
+    longint defer_window;
+    longint defers_low;
+    longint defers_high;
+    logic [63:0] data;
+    int id;
+
+    cycle_limit = WINDOW_END + 6000;
+    width = longint'(1) << model.bin_shift;
+    power_up();
+    configure_group(WINDOW_OPEN_GROUP, 0, 0);
+    configure_group(WINDOW_CLOSED_GROUP, 0, 1, CLOSED_AHEAD);
+    setup_port(0, 32'h1111, WINDOW_TAU, WINDOW_GRANT, 512);
+    for (int p = 1; p < 3; p++)
+      setup_port(p, 32'h1111, WINDOW_BYPASS_TAU[p - 1], FRAME_QUANTA, 512);
+    setup_port(3, 32'h1111, WINDOW_DEFER_TAU, FRAME_QUANTA, WINDOW_DEFER_DELAY);
+    configure_flow(0, WINDOW_FLOW, 0, WINDOW_OPEN_GROUP, WINDOW_INTERVAL);
+    for (int p = 1; p < 3; p++)
+      for (int k = 0; k < WINDOW_BYPASS_COUNT; k++)
+        configure_flow(p, WINDOW_BYPASS_FLOW + k, k % CLASSES, WINDOW_OPEN_GROUP, 0);
+    configure_flow(3, WINDOW_DEFER_FLOW, 0, WINDOW_CLOSED_GROUP, 0);
+    cfg_drain();
+    frame_sync();
+    core_wait(32);
+    calibrate_frames();
+    read_counter(3, REG_DEFERS, defers_before);
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 1);
+
+    // rate-limited flow from frame 3
+    window_active = 1;
+    send_report(0, WINDOW_FLOW, BACKLOG_MAX);
+    wait_reports_sent();
+    rate_accepted = report_accept_time[0][WINDOW_FLOW];
+
+    // The first verdict compares now + defer_delay with a deadline from the sweep's tat, 131,596 cycles
+    // or more apart, and the second with now - 2 tau after the raise, 149,804 apart.
+    wait_time_base(WINDOW_DEFER_FROM);
+    send_report(3, WINDOW_DEFER_FLOW, 100);
+    wait_reports_sent();
+    defer_accepted = report_accept_time[3][WINDOW_DEFER_FLOW];
+
+    // idle flows whose stored tat lags now by more than 2^17 - tau
+    wait_time_base(WINDOW_BYPASS_FROM);
+    latency_active = 1;
+    fork
+      window_bypass(1);
+      window_bypass(2);
+    join
+    latency_active = 0;
+
+    // each defer queues the flow at now + defer_delay, and its bin may turn eligible up to a slot early
+    wait_time_base(WINDOW_END);
+    id = cfg_post_read(3, TABLE_PORT, REG_DEFERS, STATUS_DONE);
+    cfg_wait(id);
+    defers_after = rsp_data[id][31:0];
+    defer_window = rsp_time[id] - defer_accepted;
+    defers_low = 1 + defer_window / (WINDOW_DEFER_DELAY + WINDOW_SLACK);
+    defers_high = 1 + defer_window / (WINDOW_DEFER_DELAY - width);
+    check(defers_after - defers_before >= defers_low && defers_after - defers_before <= defers_high,
+          $sformatf("port 3 flow %0d: %0d defers in %0d cycles with defer delay %0d, expected %0d to %0d",
+                    WINDOW_DEFER_FLOW, defers_after - defers_before, defer_window, WINDOW_DEFER_DELAY, defers_low,
+                    defers_high));
+    check(flow_quanta(3, WINDOW_DEFER_FLOW) == 0,
+          $sformatf("port 3 flow %0d granted %0d quanta by a group that defers every candidate", WINDOW_DEFER_FLOW,
+                    flow_quanta(3, WINDOW_DEFER_FLOW)));
+    $display("INFO port 3 flow %0d: %0d defers in %0d cycles with defer delay %0d", WINDOW_DEFER_FLOW,
+             defers_after - defers_before, defer_window, WINDOW_DEFER_DELAY);
+
+    window_active = 0;
+    window_rate_check(rate_accepted, width);
+  endtask
+
+  // Group A defers every candidate and keeps 64 backlogged flows of each port returning at the defer delay.
+  // Group B flows reported beside them enter the tail of the bin of now. A group A candidate commits the
+  // whole room at its flow-word read (D6) and returns it at its verdict (D14), so a decision that takes a
+  // flow starts at most every 16 cycles, and the class rotation with weights of 1 serves a class at least
+  // once in four such decisions. Each group A flow or earlier group B flow queued ahead in its class
+  // therefore costs a group B flow at most 64 cycles. A group A flow deferred after the group B flow's
+  // insert is queued at now + 512, at a bin no earlier than its own and at its tail, so it is never ahead
+  // twice.
+  localparam int ROOM_HELD_FLOWS = 64;
+  localparam int ROOM_FLOW = 100;
+  localparam int ROOM_FLOWS = 20;
+  localparam int ROOM_GAP = 200;
+  localparam int ROOM_START = 2000;
+  localparam int ROOM_STEP = 64;
+  localparam int ROOM_SLACK = 300;
+  localparam int ROOM_HELD_GROUP = 51;
+  localparam int ROOM_OPEN_GROUP = 52;
+
+  task automatic run_room();
+    int held_in_class [PORTS][CLASSES];
+    int room_class [PORTS][ROOM_FLOWS];
+    int room_backlog [PORTS][ROOM_FLOWS];
+    longint room_accepted [PORTS][ROOM_FLOWS];
+    longint room_bound [PORTS][ROOM_FLOWS];
+    longint defers_before [PORTS];
+    longint counter;
+    longint first_report;
+    longint deadline;
+    longint worst_all;
+    bit waiting;
+
+    cycle_limit = 40000;
+    power_up();
+    configure_group(ROOM_HELD_GROUP, 0, 1, CLOSED_AHEAD);
+    configure_group(ROOM_OPEN_GROUP, 0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++)
+        held_in_class[p][c] = 0;
+      for (int f = 0; f < ROOM_HELD_FLOWS; f++) begin
+        int c;
+        c = $urandom_range(CLASSES - 1);
+        held_in_class[p][c]++;
+        configure_flow(p, f, c, ROOM_HELD_GROUP, 0);
+      end
+      for (int k = 0; k < ROOM_FLOWS; k++) begin
+        room_class[p][k] = $urandom_range(CLASSES - 1);
+        room_backlog[p][k] = $urandom_range(20, 1);
+        configure_flow(p, ROOM_FLOW + k, room_class[p][k], ROOM_OPEN_GROUP, 0);
+      end
+    end
+    cfg_drain();
+    frame_sync();
+    core_wait(32);
+    calibrate_frames();
+    for (int p = 0; p < PORTS; p++)
+      read_counter(p, REG_DEFERS, defers_before[p]);
+    for (int p = 0; p < PORTS; p++)
+      enable_port(p, 1);
+
+    // group A backlogged on every port
+    for (int f = 0; f < ROOM_HELD_FLOWS; f++)
+      for (int p = 0; p < PORTS; p++)
+        send_report(p, f, BACKLOG_MAX);
+    wait_reports_sent();
+    core_wait(ROOM_START);
+
+    // one group B flow per port every 200 cycles; the bound counts the flows queued ahead in its class
+    first_report = core_cycle;
+    for (int k = 0; k < ROOM_FLOWS; k++) begin
+      while (core_cycle < first_report + k * ROOM_GAP)
+        @(posedge clk_core);
+      for (int p = 0; p < PORTS; p++) begin
+        first_grant_time[p][ROOM_FLOW + k] = -1;
+        send_report(p, ROOM_FLOW + k, room_backlog[p][k]);
+      end
+      wait_reports_sent();
+      for (int p = 0; p < PORTS; p++) begin
+        int ahead;
+        ahead = held_in_class[p][room_class[p][k]];
+        for (int j = 0; j < k; j++)
+          if (room_class[p][j] == room_class[p][k] && first_grant_time[p][ROOM_FLOW + j] < 0)
+            ahead++;
+        room_accepted[p][k] = report_accept_time[p][ROOM_FLOW + k];
+        room_bound[p][k] = ROOM_STEP * (ahead + 1) + ROOM_SLACK;
+      end
+    end
+
+    // wait up to a frame for the last of them, so that the figure is seen on a design that misses it
+    deadline = core_cycle + FRAME_CYCLES + 1000;
+    do begin
+      core_wait(16);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < ROOM_FLOWS; k++)
+          if (flow_quanta(p, ROOM_FLOW + k) < room_backlog[p][k])
+            waiting = 1;
+    end while (waiting && core_cycle < deadline);
+    core_wait(200);
+
+    worst_all = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint worst;
+      int worst_flow;
+      int missing;
+      worst = 0;
+      worst_flow = -1;
+      missing = 0;
+      for (int k = 0; k < ROOM_FLOWS; k++) begin
+        int f;
+        longint wait_cycles;
+        f = ROOM_FLOW + k;
+        wait_cycles = (first_grant_time[p][f] < 0) ? core_cycle - room_accepted[p][k]
+                                                    : first_grant_time[p][f] - room_accepted[p][k];
+        if (first_grant_time[p][f] < 0)
+          missing++;
+        if (wait_cycles > worst) begin
+          worst = wait_cycles;
+          worst_flow = f;
+        end
+        check(first_grant_time[p][f] >= 0 && wait_cycles <= room_bound[p][k],
+              $sformatf("port %0d group B flow %0d (class %0d): %s %0d cycles after its report, the bound is %0d", p,
+                        f, room_class[p][k], (first_grant_time[p][f] < 0) ? "no grant" : "first grant", wait_cycles,
+                        room_bound[p][k]));
+        check(flow_quanta(p, f) == room_backlog[p][k],
+              $sformatf("port %0d group B flow %0d: %0d quanta granted, expected %0d", p, f, flow_quanta(p, f),
+                        room_backlog[p][k]));
+      end
+      if (worst > worst_all)
+        worst_all = worst;
+      read_counter(p, REG_DEFERS, counter);
+      check(counter - defers_before[p] > 0, $sformatf("port %0d deferred no group A candidate", p));
+      $display("INFO port %0d: group A flows by class %0d %0d %0d %0d, %0d defers; group B worst wait %0d cycles (flow %0d), %0d flows not granted",
+               p, held_in_class[p][0], held_in_class[p][1], held_in_class[p][2], held_in_class[p][3],
+               counter - defers_before[p], worst, worst_flow, missing);
+    end
+    $display("INFO group B flows: worst wait %0d cycles from the report to the first grant", worst_all);
+  endtask
+
   // steady demand. each flow's ONU receives a fixed number of quanta at each frame start and reports its
   // whole queue once a frame, and its queue falls by a grant's size in the frame the grant is for
   localparam int STEADY_FLOWS = 6;
@@ -3774,6 +4141,8 @@ module upstream_shaper_tb;
       "stop": run_stop();
       "idle_refill": run_idle_refill();
       "steady": run_steady();
+      "bucket_window": run_bucket_window();
+      "room": run_room();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cfg_drain();
