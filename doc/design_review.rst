@@ -5,8 +5,9 @@ The plan was checked against the requirements before design work, in two reviews
 a fault shown by a failing case, with its severity, the fix or the reason for none, and the run that covers it. Rows
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
-rows L1 to L18 come from the layout passes and their sign-off runs, and L19 to L24 from those of the 128-bin
-derivative. The report rule of "Interface", sections
+rows L1 to L18 come from the layout passes and their sign-off runs, L19 to L25 from those of the 128-bin
+derivative and L26 and L27 from those of release 1.2. Rows P1 to P6 come from cases worked at the ports and in the
+flow scripts of release 1.1. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
 V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
@@ -496,6 +497,83 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        at each corner alone.
      - Derivative at 128 bins, release 1.1 run: ``flat_timing: PASS``, +0.095 ns (fast) and +0.003 ns (slow) at
        that endpoint; release 1.0 at 434b680 unchanged at +0.131 ns.
+   * - L26
+     - The first layout of the mended RTL (commit ab68817) failed the partition's sign-off electrical check at 64
+       bins: a ``sg13g2_nor4_1`` 330 um from its load gave 2.557 ns of slew at the slow corner against the kit's
+       2.507 ns, where the flow's extraction read 2.298 ns.
+     - moderate
+     - The slew ECO after routing lists slews from four fifths of the kit's limit, the margin that the top's flow
+       constraints keep, and buffers each listed net beside its driver.
+     - Release 1.2 runs, section "Release 1.2 runs" of the run record "Release 1.2".
+   * - L27
+     - The same layout failed the top's electrical check at 64 bins: with the lockup latches beside the leaving
+       partition's scan output (P5), ``scan_lockup_1_u_port3/Q`` drove the run to the next partition at 341.2 fF
+       and ``scan_lockup_4_u_port3/Q`` at 335.6 fF against the latch's 300 fF.
+     - moderate
+     - The release top's slew ECO also takes cell outputs over nine tenths of their own Liberty load limit, as the
+       derivative's already did, and repairs hold once more after it.
+     - Release 1.2 runs, as L26.
+   * - P1
+     - ``tau`` 65,535, maximum grant 20, a flow of interval 1,000 in a group that always passes, one report of 2,047
+       quanta. The raise to ``now - tau`` took the sign of ``tat - (now - tau)`` in 18 bits, which reaches
+       196,605 after a grant, so a leading ``tat`` read as behind and its debit was thrown away. The flow was
+       granted 20 quanta about every 20 cycles without end, the first eight debiting 160,000 cycles within 13,300.
+       The rate limit is lost once ``2 tau + I s`` passes 131,072, from ``tau`` of about 33,300.
+     - serious
+     - Every compare of two flow times takes each time's side of ``now`` first and their signed difference only on
+       the same side ("Specification", section "Bucket times"). The flow gets a burst of seven grants and then one
+       grant of 20 every 20,000 cycles.
+     - test=bucket_window, port 0.
+   * - P2
+     - ``tau`` 65,535 (or 65,500 to 65,530), maximum grant 1,215, an idle flow of interval 0, more than 70,000
+       cycles after the core reset, one report of 40 quanta on an idle port. The bypass and dequeue tests compared
+       the stored ``tat``, which lags ``now`` by up to ``tau`` and a refresh period, with ``now + tau`` and the end
+       of the slot plus ``tau``, and past -2\ :sup:`17` the difference read as ahead. No grant came in 70,000
+       cycles at 65,535, and the first came 600 to 1,400 cycles late at 65,500 to 65,530.
+     - serious
+     - As P1. A stored ``tat`` behind ``now`` is due without a difference taken. The report is granted 40 quanta
+       within the 18 cycles of the idle-flow target.
+     - test=bucket_window, ports 1 and 2.
+   * - P3
+     - ``tau`` 64,688, defer delay 20,428, a flow of interval 0 in a group whose ``tat`` stands 450,000 cycles ahead.
+       The defer requeue compared ``now + defer_delay`` with the deadline ``tat - tau``, which lie
+       ``2 tau + defer_delay`` apart, so the deadline in the past was taken and the flow came back at once: about
+       1,500 defers in 30,000 cycles.
+     - moderate
+     - As P1. The flow is queued at ``now + defer_delay`` and deferred once every 20,428 cycles or so.
+     - test=bucket_window, port 3.
+   * - P4
+     - The insert's clamp of a deadline against its class's service pointer took the sign of their distance in the
+       slot count, which covers 131,072 cycles either way. A deadline 65,535 cycles ahead of ``now`` with a pointer a
+       whole turn of the bins behind lies up to 132,095 cycles past the pointer, read as before it and was placed in
+       the pointer's bin, to be served at once.
+     - moderate
+     - A deadline at or after ``now`` is never taken as before the pointer, since no pointer is ahead of ``now``.
+     - No bench run reaches the case, which needs a class's pointer a whole turn behind while a flow of the same
+       class is given a deadline 64,512 cycles ahead; found in reading the clamp against the bounds of P1.
+   * - P5
+     - The stitch tied each scan lockup latch to the clock of the partition that its chain leaves, but the clock
+       tree moved the latch onto the branch of the partition that it feeds and it stood at that partition's scan
+       input. A latch that closes on the capturing partition's edge holds nothing over skew, so the boundary had
+       the hold margin of a plain flop-to-flop path, not the half cycle that the latch exception claims.
+     - moderate
+     - The latch stands beside the scan output of the partition that it leaves, on that partition's branch
+       ("Specification", section "Scan"). The floorplan check asks for the leaving partition's scan output as
+       its input and a place within 50 um of it.
+     - ``make floorplan-check`` (``scan/scan_in[k]/lockup``), seen to fail on the self-test's damaged top, and
+       the scan shift at the top in the release 1.2 runs.
+   * - P6
+     - Maximum grant 1,215, 64 flows of a group whose bucket is spent (every candidate deferred), then 20 flows of
+       an open group on each port, one every 200 cycles. A candidate commits its size at its flow-word read and
+       returns the room at its verdict, so the decision after it found no room, and its flow went to the tail of
+       its bin. The weighted rotation counted that decision, and the class whose turn followed a room-taking
+       candidate lost every turn: open-group flows waited more than a frame, and some were never granted.
+     - serious
+     - A decision whose dequeue follows a candidate that has just committed the last room takes no flow, returns
+       its FIFO credit and is not counted in the rotation ("Specification", section "Grant size"). A head insert
+       of the flow left with no room was tried first and left port 0 with two flows ungranted after 17,496
+       cycles, since the rotation still passed over their class.
+     - test=room.
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

@@ -696,15 +696,16 @@ Run time
 
 Sign-off runs the thirteen runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. ``bucket_window``
 (70,568 core cycles) and ``room`` (16,840 with 64 bins and 16,507 with 128) took 9.8 and 2.3 seconds at 64 bins,
-each alone from ``scripts/long_bench.sh``'s build of the RTL of commit 14397c9, with two layout runs on the machine, and are
-not in the table below. The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench -j 3``
-at each level and setting, run one after another at commit 11b5d37 on 15 cores with other work on the machine. Sign-off gave the runs' total as 35.0
-seconds at the partition and 25.8 at the top with 64 bins, and 47.9 and 60.2 seconds with 128 bins, where it noted
-them as over their budget of 40 seconds. The seconds vary with that load: the same runs at commit 2c102e3, which
-differ only in the traffic of ``one_bin`` with 128 bins, gave 30.0, 26.2, 53.6 and 49.2 seconds at a load average
-of about 6, and ``stop`` with 128 bins took 23.9 seconds there at the partition and 18.6 here. At
-commit be2d648, with a load average of 9 to 16, the totals were 29.8, 31.5, 49.5 and 57.1 seconds. The release
-bench at 64 bins took 26.4 seconds at the partition on the same machine with a load average under 2.
+each alone from ``scripts/long_bench.sh``'s build of the RTL of commit 14397c9, with two layout runs on the machine,
+and are not in the table below. The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench
+-j 3`` at each level and setting, run one after another at commit 11b5d37 on 15 cores with other work on the
+machine. Sign-off gave the runs' total as 35.0 seconds at the partition and 25.8 at the top with 64 bins, and 47.9
+and 60.2 seconds with 128 bins, where it noted them as over their budget of 40 seconds. The seconds vary with that
+load: the same runs at commit 2c102e3, which differ only in the traffic of ``one_bin`` with 128 bins, gave 30.0,
+26.2, 53.6 and 49.2 seconds at a load average of about 6, and ``stop`` with 128 bins took 23.9 seconds there at the
+partition and 18.6 here. At commit be2d648, with a load average of 9 to 16, the totals were 29.8, 31.5, 49.5 and
+57.1 seconds. The release bench at 64 bins took 26.4 seconds at the partition on the same machine with a load
+average under 2.
 
 .. list-table::
    :header-rows: 1
