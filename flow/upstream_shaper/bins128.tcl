@@ -12,15 +12,6 @@ set partition_build build/128/$partition_master
 set die_size {7348.32 1224.72}
 
 # clock tree
-# a register near its driver on a long mid-level net gets a buffer of its
-# own. the first pass left shaper_rsp_valid[3]_reg on a branch net whose loads
-# span 1.3 mm, at 192 ps of clock pin slew at the typical corner
-set register_net_span 600.0
-# far and near registers are buffered in clusters of at most 125 um. the
-# fifth pass buffered two registers 1 mm apart at their middle, at 229 ps of
-# clock pin slew at the typical corner
-set register_cluster_span 125.0
-
 # clock wires are estimated on Metal5, where the trunks run, when the tree is
 # balanced. on the platform's clock wire the fourth pass put 20 delays on the
 # clk_pon register root, and after routing its registers came 0.98 ns after

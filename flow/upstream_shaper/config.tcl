@@ -83,6 +83,14 @@ set trunk_master sg13g2_buf_8
 set trunk_step 400.0
 set trunk_offsets {clk_core 40.0 clk_pon 80.0}
 set hold_margin 0.1
+# a register near its driver on a long mid-level net gets a buffer of its
+# own, and far and near registers are buffered in clusters of at most
+# 125 um. one buffer at the middle of a whole side had served two registers
+# 814 um apart at 186 ps of clock pin slew at the typical corner (limit 150),
+# and 1 mm apart at 229 ps in the derivative, where a register on a branch
+# net whose loads spanned 1.3 mm had 192 ps
+set register_net_span 600.0
+set register_cluster_span 125.0
 
 # routing
 # the links between the centre and the partitions' notches run a millimetre
@@ -90,13 +98,14 @@ set hold_margin 0.1
 set route_repair_design 1
 
 # finish
-# the slew ECO also takes cell outputs over nine tenths of their own Liberty
+# the slew ECO also takes cell outputs over 0.85 of their own Liberty
 # capacitance limit, since sign-off's slow extraction reads 12% more. each
 # lockup latch drives the run to the next partition, and one read 341 fF
-# against its 300 fF, as did a derivative repeater at 305.9 fF. the database
+# against its 300 fF, a derivative repeater 305.9 fF, and a register that
+# the flow read under nine tenths of its limit 303.3 fF. the database
 # is then extracted again and hold repaired once more, since the derivative's
 # 83 buffers after the hold ECO had left hold at -0.288 ns
-set eco_capacitance 0.9
+set eco_capacitance 0.85
 set eco_slew_hold 1
 
 # the top's cells fill a twentieth of its rows, and its framer links run
