@@ -71,8 +71,7 @@
       "+test=stop",
       "+test=idle_refill +idle_cycles=1000",
       "+test=steady",
-      "+test=bucket_window",
-      "+test=room"
+      "+test=bucket_room"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,8 +70,7 @@
       "+test=stop",
       "+test=idle_refill +idle_cycles=1000",
       "+test=steady",
-      "+test=bucket_window",
-      "+test=room"
+      "+test=bucket_room"
     ],
     "defines": [
       "SHP_BINS_PER_CLASS=128"

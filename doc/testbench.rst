@@ -179,6 +179,10 @@ Runs
      - from frame 4 on, no flow's grants fall further behind its demand than six frames of demand; no grant takes
        a flow's total beyond what its ONU had queued; prints each flow's grants for frames 0 to 15 and a
        ``BENCH steady`` line with its demand and the rate granted
+   * - ``+test=bucket_room``
+     - ``bucket_window`` and then ``room``, each after a power-up of its own, in one run, since sign-off takes at
+       most twelve runs; each is also a run of its own
+     - as in the two rows below
    * - ``+test=bucket_window``
      - port 0: ``tau`` 65,535, maximum grant 20, flow 7 of 1,000 cycles a quantum in a group that always passes,
        one report of 2,047 quanta in frame 3; port 3: ``tau`` 64,688, defer delay 20,428, flow 30 of interval 0 in a
@@ -694,7 +698,8 @@ flows once every flow is idle"). Every run of the sign-off checks passed with no
 Run time
 --------
 
-Sign-off runs the thirteen runs of the table with ``+idle_cycles=1000`` for ``idle_refill``. ``bucket_window``
+Sign-off runs the twelve runs of the table other than ``bucket_window`` and ``room``, with ``+idle_cycles=1000`` for
+``idle_refill``. ``bucket_window``
 (70,568 core cycles) and ``room`` (16,840 with 64 bins and 16,507 with 128) took 9.8 and 2.3 seconds at 64 bins,
 each alone from ``scripts/long_bench.sh``'s build of the RTL of commit 14397c9, with two layout runs on the machine,
 and are not in the table below. The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench

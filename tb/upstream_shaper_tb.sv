@@ -3693,7 +3693,7 @@ module upstream_shaper_tb;
     logic [63:0] data;
     int id;
 
-    cycle_limit = WINDOW_END + 6000;
+    cycle_limit = core_cycle + WINDOW_END + 6000;
     width = longint'(1) << model.bin_shift;
     power_up();
     configure_group(WINDOW_OPEN_GROUP, 0, 0);
@@ -3790,7 +3790,7 @@ module upstream_shaper_tb;
     longint worst_all;
     bit waiting;
 
-    cycle_limit = 40000;
+    cycle_limit = core_cycle + 40000;
     power_up();
     configure_group(ROOM_HELD_GROUP, 0, 1, CLOSED_AHEAD);
     configure_group(ROOM_OPEN_GROUP, 0, 0);
@@ -4143,6 +4143,10 @@ module upstream_shaper_tb;
       "steady": run_steady();
       "bucket_window": run_bucket_window();
       "room": run_room();
+      "bucket_room": begin
+        run_bucket_window();
+        run_room();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cfg_drain();
