@@ -15,7 +15,9 @@ review of the current rule. "Interface" and "Specification" state every fix.
 
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in sign-off's
 bench check of both levels at 64 and at 128 bins a class, on the RTL of release 1.0 with the bench of "Testbench",
-where all eleven runs passed, with ``idle_refill`` at ``+idle_cycles=1000`` ("Testbench", section "Run time").
+where all eleven runs passed, with ``idle_refill`` at ``+idle_cycles=1000`` ("Testbench", section "Run time"). In
+the release 1.2 runs all twelve runs, ``bucket_room`` among them, passed in that check at both levels and settings,
+on the RTL of release 1.2.
 The full-length idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. The framer cases of
 ``test=stop`` judge the framer duties of "Interface" ("Testbench", section "Framer model"), and
 ``scripts/framer_duties.sh`` shows the case of each duty granting a quantum twice when the bench's framer leaves
@@ -523,7 +525,7 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - Every compare of two flow times takes each time's side of ``now`` first and their signed difference only on
        the same side ("Specification", section "Bucket times"). The flow gets a burst of seven grants and then one
        grant of 20 every 20,000 cycles.
-     - test=bucket_window, port 0.
+     - test=bucket_room (its ``bucket_window`` part), port 0.
    * - P2
      - ``tau`` 65,535 (or 65,500 to 65,530), maximum grant 1,215, an idle flow of interval 0, more than 70,000
        cycles after the core reset, one report of 40 quanta on an idle port. The bypass and dequeue tests compared
@@ -533,7 +535,7 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - serious
      - As P1. A stored ``tat`` behind ``now`` is due without a difference taken. The report is granted 40 quanta
        within the 18 cycles of the idle-flow target.
-     - test=bucket_window, ports 1 and 2.
+     - test=bucket_room (its ``bucket_window`` part), ports 1 and 2.
    * - P3
      - ``tau`` 64,688, defer delay 20,428, a flow of interval 0 in a group whose ``tat`` stands 450,000 cycles ahead.
        The defer requeue compared ``now + defer_delay`` with the deadline ``tat - tau``, which lie
@@ -541,7 +543,7 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        1,500 defers in 30,000 cycles.
      - moderate
      - As P1. The flow is queued at ``now + defer_delay`` and deferred once every 20,428 cycles or so.
-     - test=bucket_window, port 3.
+     - test=bucket_room (its ``bucket_window`` part), port 3.
    * - P4
      - The insert's clamp of a deadline against its class's service pointer took the sign of their distance in the
        slot count, which covers 131,072 cycles either way. A deadline 65,535 cycles ahead of ``now`` with a pointer a
@@ -573,7 +575,7 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        its FIFO credit and is not counted in the rotation ("Specification", section "Grant size"). A head insert
        of the flow left with no room was tried first and left port 0 with two flows ungranted after 17,496
        cycles, since the rotation still passed over their class.
-     - test=room.
+     - test=bucket_room (its ``room`` part).
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

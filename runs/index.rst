@@ -30,3 +30,4 @@ synthesized cells.
    closure_pass
    whole_rebuild
    derivative_128
+   release_1_2

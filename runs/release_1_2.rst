@@ -126,9 +126,68 @@ layout of that commit and was not traced. The partition's layout at 14397c9 and 
 Release 1.2 runs
 ----------------
 
-TBD
+The runs at e3988b7 were started in the checkouts of the runs at 14397c9 (``git pull``), so the partitions'
+stages were kept: synthesis ran again on the changed design files and gave the same netlist, and every later stage
+found its inputs' content unchanged. The tops were laid out again from synthesis with the new settings, reached
+GDS with no router violation and no antenna net, and the flow's routed timing read +0.654 ns (``clk_core``) and
++0.487 ns (``clk_pon``) at 64 bins, +0.999 and +0.342 ns at 128. Sign-off then failed every level on its design
+check: the bench list held 13 runs, where sign-off takes at most 12. Commit 65f39d1 joins ``bucket_window`` and
+``room`` into one run, ``bucket_room``, and the release runs are ``make signoff`` and ``make signoff BINS=128`` at
+65f39d1 in the same checkouts, with ``THREADS=6 SIGNOFF_THREADS=8``. Every layout stage was kept, so the
+partitions' layouts are those of 14397c9 and the tops' those of e3988b7.
+
+.. image:: release-1-2-top.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 64 bins
+     - 128 bins
+   * - partition sign-off
+     - ``SIGNOFF PASS port_scheduler``, 29 checks; setup +0.004 ns, hold +0.055 ns, 29.5 mW
+     - ``SIGNOFF PASS port_scheduler_128``, 29 checks; setup +0.224 ns, hold +0.056 ns, 37.0 mW
+   * - top sign-off
+     - ``SIGNOFF PASS upstream_shaper``, 30 checks; setup +0.497 ns, hold +0.107 ns, 134.1 mW; mutants 28 of 30 and 19 of 20
+     - ``SIGNOFF PASS upstream_shaper_128``, 30 checks; setup +0.426 ns, hold +0.090 ns, 164.2 mW; mutants 28 of 30 and 18 of 20
+   * - rules
+     - 0 0 0 at both levels, trunk share 98.1% and 99.4%
+     - 0 0 0 at both levels, 98.5% and 99.3%
+   * - floorplan check
+     - 38 and 62 items pass
+     - 38 and 63 items pass
+   * - scan shift
+     - passes at both levels (top 834 s)
+     - passes at both levels (top 1,066 s)
+   * - targets
+     - 4 of 4, channels 39.84 um, port skew 186 ps and 186 ps
+     - 4 of 4, channels 39.84 um, port skew 248 ps and 121 ps
+   * - strict antenna, reset simulation, flat timing
+     - strict antenna fails: 10 markers over the 220 allowance, worst 251.0 (``Ant.b_Metal4``) at an input of ``u_group_shaper.u_bucket_low``, where the layout at 14397c9 passed with 218.7; reset simulation and flat timing pass (worst hold +0.069 ns); ``make signoff`` exits 2 on the antenna check alone, after 65 minutes
+     - strict antenna passes, worst 202.1; reset simulation and flat timing pass (worst hold +0.089 ns, recovery +1.092 ns); ``make signoff BINS=128`` exits 0 after 71 minutes
+
+The partition's mutant draw left 2 of 30 and 5 of 20 (control) alive at 64 bins and 2 of 30 and 3 of 20 at 128
+bins, with mutant 1 (``phase == 2'd1`` stuck at 1 in the verdict's flow register) set aside by sign-off at both.
+The survivors at 64 bins are 5 (``slot_strobe`` stuck at 0 in the wheel), 14 (the next table's read enable held
+during a write), 92 (``slot_hits`` loaded in every phase), 95 (``dequeue_compute`` not reset), 107
+(``dequeue_read`` not reset), 108 (a forwarding entry loaded on every update) and 109 (the grant FIFO's peer
+synchronizer not reset); at 128 bins 4, 14, 93, 95 and 109 of the same kinds. They were not read against the RTL
+in this run.
 
 Open
 ----
 
-TBD
+- The placed slack before repair misses the specification's 5% of the period at both settings: -0.557 ns (64 bins)
+  and -0.942 ns (128 bins) from ``u_flow_pipeline.dequeue_merge_reg`` to ``entry_size``, the dequeue test of P2 and
+  the size behind it, against -0.333 ns in release 1.1. Repair meets it, and sign-off passes with +0.004 ns at 64
+  bins, the thinnest partition margin of any release.
+- ``make handoff`` has not been run on the release 1.2 databases.
+- The strict antenna check fails at the 64-bin top of release 1.2: 10 markers over the 220 allowance, worst 251.0
+  at an input of the group memory ``u_group_shaper.u_bucket_low``, not traced.
+- P4 has no bench run.
+- The strict antenna miss of the layout at ab68817 (worst 222.7 in the partition) was not traced; later layouts
+  pass.
+- The top's flow still misses its own 2.6 ns reset bound to ``u_port3/rst_pon_n`` at placement (-0.316 and
+  -0.432 ns); it is met after routing, and sign-off's bound is met.
+- The open items of "Derivative at 128 bins" on flat timing's slow-corner hold and the bench's run time stand; the
+  bench's runs at 128 bins took 94 seconds in all in CI, with ``bucket_room`` among them.

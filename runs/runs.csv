@@ -51,3 +51,9 @@ Derivative at 128 bins,5509211,port_scheduler,sign-off (release run),+0.269,0,,+
 Derivative at 128 bins,5509211,upstream_shaper,sign-off (release run),0.000,0,,+0.031,,0,"8,932,396","11,297"
 Derivative at 128 bins,434b680,port_scheduler,sign-off (release 1.1 run),+0.269,0,,+0.082,,0,"1,362,553","32,312"
 Derivative at 128 bins,434b680,upstream_shaper,sign-off (release 1.1 run),0.000,0,,+0.031,,0,"8,932,396","11,297"
+Release 1.2,ab68817,port_scheduler,sign-off (failed electrical),+0.233,0,,+0.059,,0,"1,176,072",
+Release 1.2,ab68817,upstream_shaper,sign-off (failed electrical),+0.464,0,,+0.105,,0,"7,859,778","10,958"
+Release 1.2,65f39d1,port_scheduler,sign-off (release 1.2 run; layout of 14397c9),+0.004,0,,+0.055,,0,"1,176,072","26,063"
+Release 1.2,65f39d1,port_scheduler_128,sign-off (release 1.2 run; layout of 14397c9),+0.224,0,,+0.056,,0,"1,362,553","32,708"
+Release 1.2,65f39d1,upstream_shaper,sign-off (release 1.2 run; layout of e3988b7),+0.497,0,,+0.107,,0,"7,859,778","11,004"
+Release 1.2,65f39d1,upstream_shaper_128,sign-off (release 1.2 run; layout of e3988b7),+0.426,0,,+0.090,,0,"8,932,396","11,253"

@@ -1,34 +1,34 @@
 name,figure,value
 port_scheduler,bench_frame_cycles,4858
 port_scheduler,bench_grant_latency_cycles,13
-port_scheduler,cell_area_um2,427910
+port_scheduler,cell_area_um2,437247
 port_scheduler,core_area_um2,1.17607e+06
 port_scheduler,die_area_um2,1.19463e+06
-port_scheduler,excepted_endpoints,12180
+port_scheduler,excepted_endpoints,12292
 port_scheduler,exceptions,35
-port_scheduler,hold_slack_ns,0.095911
+port_scheduler,hold_slack_ns,0.055477
 port_scheduler,max_delays_ns,9.43
 port_scheduler,period_ns,8.51
-port_scheduler,power_mw,28.8432
-port_scheduler,setup_slack_ns,0.164573
-port_scheduler,synth_cells,21881
-port_scheduler,timed_endpoints,30856
-port_scheduler,wire_length_um,1.49809e+06
+port_scheduler,power_mw,29.4958
+port_scheduler,setup_slack_ns,0.003556
+port_scheduler,synth_cells,22340
+port_scheduler,timed_endpoints,31108
+port_scheduler,wire_length_um,1.53423e+06
 port_scheduler_128,bench_frame_cycles,4858
 port_scheduler_128,bench_grant_latency_cycles,13
-port_scheduler_128,cell_area_um2,533537
+port_scheduler_128,cell_area_um2,538585
 port_scheduler_128,core_area_um2,1.36255e+06
 port_scheduler_128,die_area_um2,1.38252e+06
-port_scheduler_128,excepted_endpoints,15364
+port_scheduler_128,excepted_endpoints,15472
 port_scheduler_128,exceptions,35
-port_scheduler_128,hold_slack_ns,0.082411
+port_scheduler_128,hold_slack_ns,0.055645
 port_scheduler_128,max_delays_ns,9.43
 port_scheduler_128,period_ns,8.51
-port_scheduler_128,power_mw,36.8717
-port_scheduler_128,setup_slack_ns,0.26915
-port_scheduler_128,synth_cells,28210
-port_scheduler_128,timed_endpoints,38027
-port_scheduler_128,wire_length_um,2.02733e+06
+port_scheduler_128,power_mw,36.9807
+port_scheduler_128,setup_slack_ns,0.224062
+port_scheduler_128,synth_cells,28520
+port_scheduler_128,timed_endpoints,38263
+port_scheduler_128,wire_length_um,2.00264e+06
 upstream_shaper,bench_frame_cycles,4858
 upstream_shaper,bench_grant_latency_cycles,13
 upstream_shaper,cell_area_um2,181005
