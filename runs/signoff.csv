@@ -31,31 +31,31 @@ port_scheduler_128,timed_endpoints,38263
 port_scheduler_128,wire_length_um,2.00264e+06
 upstream_shaper,bench_frame_cycles,4858
 upstream_shaper,bench_grant_latency_cycles,13
-upstream_shaper,cell_area_um2,181005
+upstream_shaper,cell_area_um2,180509
 upstream_shaper,core_area_um2,7.85978e+06
 upstream_shaper,die_area_um2,7.92286e+06
-upstream_shaper,excepted_endpoints,5222
+upstream_shaper,excepted_endpoints,5210
 upstream_shaper,exceptions,17
-upstream_shaper,hold_slack_ns,0.03402
+upstream_shaper,hold_slack_ns,0.106996
 upstream_shaper,max_delays_ns,6.43
 upstream_shaper,period_ns,8.51
-upstream_shaper,power_mw,131.376
-upstream_shaper,setup_slack_ns,0
+upstream_shaper,power_mw,134.059
+upstream_shaper,setup_slack_ns,0.497323
 upstream_shaper,synth_cells,6810
-upstream_shaper,timed_endpoints,13948
-upstream_shaper,wire_length_um,1.84412e+06
+upstream_shaper,timed_endpoints,13942
+upstream_shaper,wire_length_um,1.84085e+06
 upstream_shaper_128,bench_frame_cycles,4858
 upstream_shaper_128,bench_grant_latency_cycles,13
-upstream_shaper_128,cell_area_um2,184862
+upstream_shaper_128,cell_area_um2,183289
 upstream_shaper_128,core_area_um2,8.9324e+06
 upstream_shaper_128,die_area_um2,8.99963e+06
-upstream_shaper_128,excepted_endpoints,5210
+upstream_shaper_128,excepted_endpoints,5220
 upstream_shaper_128,exceptions,17
-upstream_shaper_128,hold_slack_ns,0.030661
+upstream_shaper_128,hold_slack_ns,0.089819
 upstream_shaper_128,max_delays_ns,6.43
 upstream_shaper_128,period_ns,8.51
-upstream_shaper_128,power_mw,163.81
-upstream_shaper_128,setup_slack_ns,0
+upstream_shaper_128,power_mw,164.25
+upstream_shaper_128,setup_slack_ns,0.425993
 upstream_shaper_128,synth_cells,6810
-upstream_shaper_128,timed_endpoints,13942
-upstream_shaper_128,wire_length_um,1.96907e+06
+upstream_shaper_128,timed_endpoints,13947
+upstream_shaper_128,wire_length_um,1.9607e+06
