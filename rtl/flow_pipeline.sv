@@ -471,10 +471,40 @@ module flow_pipeline
     end
   end
 
-  assign dequeue_tat = raise(dequeue_word.tat, now_minus_tau, now_here);
-  assign dequeue_size = smallest(dequeue_word.backlog, size_limit);
-  assign dequeue_due = earlier(dequeue_word.tat, now_here) || not_after(dequeue_word.tat, slot_end_plus_tau);
-  assign dequeue_candidate = dequeue_due && (dequeue_size != 11'd0);
+  // the tests run on the read word and on the written word side by side,
+  // and the merge selects their results, which keeps the merge select off
+  // the time compares. only the dynamic fields hold the tat and backlog
+  flow_word_t captured_word;
+  flow_word_t written_word;
+  logic       written_dynamic;
+  logic [TIME_BITS-1:0] captured_tat;
+  logic [TIME_BITS-1:0] written_tat;
+  logic       captured_due;
+  logic       written_due;
+  logic       captured_within;
+  logic       written_within;
+  logic       dequeue_within;
+  logic       dequeue_more;
+
+  assign captured_word = flow_word_t'(captured);
+  assign written_word = flow_word_t'(slot_written_data);
+  assign written_dynamic = dequeue_merge && !slot_written_config;
+
+  assign captured_tat = raise(captured_word.tat, now_minus_tau, now_here);
+  assign written_tat = raise(written_word.tat, now_minus_tau, now_here);
+  assign dequeue_tat = written_dynamic ? written_tat : captured_tat;
+
+  assign captured_due = earlier(captured_word.tat, now_here) || not_after(captured_word.tat, slot_end_plus_tau);
+  assign written_due = earlier(written_word.tat, now_here) || not_after(written_word.tat, slot_end_plus_tau);
+  assign dequeue_due = written_dynamic ? written_due : captured_due;
+
+  assign captured_within = captured_word.backlog < size_limit;
+  assign written_within = written_word.backlog < size_limit;
+  assign dequeue_within = written_dynamic ? written_within : captured_within;
+  assign dequeue_size = dequeue_within ? dequeue_word.backlog : size_limit;
+
+  assign dequeue_more = written_dynamic ? (written_word.backlog != 11'd0) : (captured_word.backlog != 11'd0);
+  assign dequeue_candidate = dequeue_due && dequeue_more && (size_limit != 11'd0);
 
   // a candidate sized to the whole uncommitted room leaves none for the
   // decision that dequeues in the next cycle
@@ -482,7 +512,7 @@ module flow_pipeline
     if (!rst_n) begin
       room_spent <= 1'b0;
     end else begin
-      room_spent <= dequeue_compute && dequeue_candidate && limit_is_room && !(dequeue_word.backlog < size_limit);
+      room_spent <= dequeue_compute && dequeue_candidate && limit_is_room && !dequeue_within;
     end
   end
 
