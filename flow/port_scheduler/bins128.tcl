@@ -7,9 +7,3 @@ source flow/port_scheduler/config.tcl
 # 47.3% of the free core area at 1.2:1) and held, so that a new synthesis
 # cannot move it. empty would fit it again
 set die_size {1287.84 1073.52}
-
-# finish
-# cells on paths within 0.7 ns of zero on the flow's extraction are sized
-# after routing. the third pass read +0.58 ns from phase[0] to
-# u_flow_pipeline.sram_write_data[19], where sign-off read -0.009 ns
-set eco_setup_margin 0.7

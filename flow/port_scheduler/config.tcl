@@ -38,3 +38,11 @@ set hold_margin 0.1
 set route_repair_design 1
 set routing_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# finish
+# cells on paths within 0.7 ns of zero on the flow's extraction are sized
+# after routing, since sign-off's slow extraction reads paths of weak cells
+# under heavy loads up to 0.6 ns slower: +0.58 ns against -0.009 ns from
+# phase[0] at 128 bins, and +0.215 ns against -0.040 ns from
+# u_flow_pipeline.captured[47] to entry_size[20] at 64 bins
+set eco_setup_margin 0.7
