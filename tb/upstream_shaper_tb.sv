@@ -3550,12 +3550,12 @@ module upstream_shaper_tb;
   localparam int WINDOW_BYPASS_COUNT = 4;
   localparam int WINDOW_BYPASS_BACKLOG = 40;
   localparam int WINDOW_BYPASS_TAU [2] = '{65535, 65515};
-  localparam longint WINDOW_BYPASS_FROM = 68000;
+  localparam longint WINDOW_BYPASS_FROM = 70500;
   localparam int WINDOW_DEFER_FLOW = 30;
   localparam int WINDOW_DEFER_TAU = 64688;
   localparam int WINDOW_DEFER_DELAY = 20428;
   localparam longint WINDOW_DEFER_FROM = 48000;
-  localparam longint WINDOW_END = 70500;
+  localparam longint WINDOW_END = 73000;
   localparam int WINDOW_OPEN_GROUP = 0;
   localparam int WINDOW_CLOSED_GROUP = 50;
   localparam int CLOSED_AHEAD = 450000;
@@ -3681,6 +3681,122 @@ module upstream_shaper_tb;
              model.tau[p], worst);
   endtask
 
+  // A class whose flows wait in a bin of a stopped port keeps its service pointer on that bin, so a stop of
+  // more than a turn leaves the pointer a whole turn behind now and every bin of the class eligible. Port 2
+  // parks flows of one class in the bin of a slot, stays stopped until a defer at its enable queues a flow at
+  // now + 65,535, 2^17 cycles or more past the pointer's slot, and is then enabled with a closed group. The
+  // insert clamps that deadline to the last bin of the window, one turn past the pointer, which is eligible
+  // at once, so each flow is sent and deferred again from there and placed one more turn on, about a turn
+  // ahead of now. No flow may therefore be sent a third time, or granted once the group opens, before that
+  // slot begins. A clamp that read the deadline as before the pointer would keep the flows in the pointer's
+  // bin and send them every few wheels.
+  localparam int TURN_PORT = 2;
+  localparam int TURN_CLASS = 2;
+  localparam int TURN_FLOW = 20;
+  localparam int TURN_FLOWS = 8;
+  localparam int TURN_GROUP = 53;
+  localparam int TURN_DEFER_DELAY = 65535;
+  localparam longint TURN_PARK = 4096;
+  localparam int TURN_OPEN = 500;
+
+  bit turn_done;
+  longint turn_slot;
+  longint turn_enabled;
+  longint turn_opened;
+  longint turn_defers_before;
+
+  initial turn_done = 0;
+
+  task automatic window_turn();
+    logic [63:0] data;
+    longint park_start;
+    longint enable_at;
+    int bin_count;
+    int park_bin;
+
+    turn_done = 0;
+    bin_count = bins_per_class();
+    configure_group(TURN_GROUP, 0, 1, CLOSED_AHEAD);
+    for (int k = 0; k < TURN_FLOWS; k++) begin
+      configure_flow(TURN_PORT, TURN_FLOW + k, TURN_CLASS, TURN_GROUP, 0);
+      first_grant_time[TURN_PORT][TURN_FLOW + k] = -1;
+    end
+    void'(cfg_post_write(TURN_PORT, TABLE_PORT, REG_DEFER_DELAY, 64'd0, STATUS_DONE));
+    cfg_drain();
+
+    // park with no defer delay, so each flow returns to the bin of now until the stop
+    turn_slot = TURN_PARK >> model.bin_shift;
+    park_bin = int'(turn_slot % bin_count);
+    park_start = model.origin + TURN_PARK;
+    check(core_cycle < park_start, $sformatf("turn: cycle %0d is past the start of slot %0d", core_cycle, turn_slot));
+    while (core_cycle < park_start + 64)
+      @(posedge clk_core);
+    grant_forbid_from[TURN_PORT] = core_cycle;
+    grant_forbid_until[TURN_PORT] = NEVER;
+    for (int k = 0; k < TURN_FLOWS; k++)
+      send_report(TURN_PORT, TURN_FLOW + k, 1);
+    wait_reports_sent();
+    core_wait(64);
+    cfg_write(TURN_PORT, TABLE_PORT, REG_CONTROL, 64'd0);
+    wait_stopped(TURN_PORT);
+    report_closed[TURN_PORT] = 1;
+    check(core_cycle < park_start + (longint'(1) << model.bin_shift),
+          $sformatf("turn: port %0d stopped at cycle %0d, after slot %0d", TURN_PORT, core_cycle, turn_slot));
+    cfg_read(TURN_PORT, TABLE_BIN, TURN_CLASS * bin_count + park_bin, data);
+    check(data[27:18] == TURN_FLOWS,
+          $sformatf("turn: port %0d class %0d bin %0d holds %0d flows, expected %0d", TURN_PORT, TURN_CLASS, park_bin,
+                    data[27:18], TURN_FLOWS));
+
+    // a defer at the enable or later queues its flow 2^17 cycles or more past the pointer's slot
+    void'(cfg_post_write(TURN_PORT, TABLE_PORT, REG_DEFER_DELAY, 64'(TURN_DEFER_DELAY), STATUS_DONE));
+    read_counter(TURN_PORT, REG_DEFERS, turn_defers_before);
+    enable_at = model.origin + (turn_slot << model.bin_shift) + (longint'(1) << 17) - TURN_DEFER_DELAY + 64;
+    while (core_cycle < enable_at)
+      core_wait(16);
+    report_closed[TURN_PORT] = 0;
+    grant_forbid_until[TURN_PORT] = core_cycle;
+    enable_port(TURN_PORT, 1);
+    turn_enabled = core_cycle;
+    core_wait(TURN_OPEN);
+    configure_group(TURN_GROUP, 0, 0);
+    cfg_drain();
+    turn_opened = core_cycle;
+    check(core_cycle - model.origin < WINDOW_BYPASS_FROM,
+          $sformatf("turn: group opened at cycle %0d, after the idle reports began", core_cycle));
+    $display("INFO turn: port %0d class %0d parked in slot %0d, enabled at cycle %0d with now in slot %0d, group open from cycle %0d",
+             TURN_PORT, TURN_CLASS, turn_slot, turn_enabled, (turn_enabled - model.origin) >> model.bin_shift,
+             turn_opened);
+    turn_done = 1;
+  endtask
+
+  // each flow is sent from the pointer's bin and from the last bin of the window, and not again before the
+  // slot one more turn on
+  task automatic window_turn_check();
+    longint defers_after;
+    longint earliest;
+    int granted;
+
+    while (!turn_done)
+      core_wait(16);
+    read_counter(TURN_PORT, REG_DEFERS, defers_after);
+    earliest = model.origin + ((turn_slot + 2 * bins_per_class() - 2) << model.bin_shift);
+    granted = 0;
+    for (int k = 0; k < TURN_FLOWS; k++) begin
+      int f;
+      f = TURN_FLOW + k;
+      if (first_grant_time[TURN_PORT][f] >= 0)
+        granted++;
+      check(first_grant_time[TURN_PORT][f] < 0 || first_grant_time[TURN_PORT][f] >= earliest,
+            $sformatf("turn: port %0d flow %0d granted at cycle %0d, before its bin's slot begins at cycle %0d",
+                      TURN_PORT, f, first_grant_time[TURN_PORT][f], earliest));
+    end
+    check(defers_after - turn_defers_before >= TURN_FLOWS && defers_after - turn_defers_before <= 2 * TURN_FLOWS,
+          $sformatf("turn: port %0d deferred %0d candidates of %0d flows after the enable, expected %0d to %0d",
+                    TURN_PORT, defers_after - turn_defers_before, TURN_FLOWS, TURN_FLOWS, 2 * TURN_FLOWS));
+    $display("INFO turn: port %0d: %0d defers of %0d flows, %0d granted by cycle %0d, none allowed before cycle %0d",
+             TURN_PORT, defers_after - turn_defers_before, TURN_FLOWS, granted, core_cycle, earliest);
+  endtask
+
   task automatic run_bucket_window();
     longint width;
     longint rate_accepted;
@@ -3714,6 +3830,9 @@ module upstream_shaper_tb;
     read_counter(3, REG_DEFERS, defers_before);
     for (int p = 0; p < PORTS; p++)
       enable_port(p, 1);
+    fork
+      window_turn();
+    join_none
 
     // rate-limited flow from frame 3
     window_active = 1;
@@ -3755,6 +3874,7 @@ module upstream_shaper_tb;
     $display("INFO port 3 flow %0d: %0d defers in %0d cycles with defer delay %0d", WINDOW_DEFER_FLOW,
              defers_after - defers_before, defer_window, WINDOW_DEFER_DELAY);
 
+    window_turn_check();
     window_active = 0;
     window_rate_check(rate_accepted, width);
   endtask
