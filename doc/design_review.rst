@@ -551,8 +551,10 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        the pointer's bin, to be served at once.
      - moderate
      - A deadline at or after ``now`` is never taken as before the pointer, since no pointer is ahead of ``now``.
-     - No bench run reaches the case, which needs a class's pointer a whole turn behind while a flow of the same
-       class is given a deadline 64,512 cycles ahead; found in reading the clamp against the bounds of P1.
+     - test=bucket_room (its ``bucket_window`` part), port 2, where a stop of a turn leaves the pointer a whole
+       turn behind and a defer delay of 65,535 gives the deadline ("Testbench", section "Service pointer a turn
+       behind"). The clamp of this case fails it at both settings, with all eight flows granted as their group
+       opens, about a turn early. Found in reading the clamp against the bounds of P1.
    * - P5
      - The stitch tied each scan lockup latch to the clock of the partition that its chain leaves, but the clock
        tree moved the latch onto the branch of the partition that it feeds and it stood at that partition's scan

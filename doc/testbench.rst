@@ -187,11 +187,14 @@ Runs
      - port 0: ``tau`` 65,535, maximum grant 20, flow 7 of 1,000 cycles a quantum in a group that always passes,
        one report of 2,047 quanta in frame 3; port 3: ``tau`` 64,688, defer delay 20,428, flow 30 of interval 0 in a
        group 450,000 cycles ahead, reported with 100 quanta 48,000 cycles into the time base; ports 1 and 2: ``tau``
-       65,535 and 65,515, four idle flows of interval 0 each reported once with 40 quanta from 68,000 cycles on
+       65,535 and 65,515, four idle flows of interval 0 each reported once with 40 quanta from 70,500 cycles on;
+       before that, port 2 holds eight flows of class 2 in one bin for a turn of the bins (section "Service pointer
+       a turn behind")
      - flow 7's debit before each grant leads the time since its report by at most ``2 tau`` and a slot, each grant
        comes within 300 cycles of being due and, after the burst, grants come 20,000 cycles apart within a slot and
        300 cycles; flow 30 is deferred once every defer delay (two defers in the run) and granted nothing; each
-       idle report is granted its 40 quanta at once, within the 18 cycles of the latency target
+       idle report is granted its 40 quanta at once, within the 18 cycles of the latency target; port 2's held
+       flows are deferred 8 to 16 times in all after the enable and none is granted before the end of the run
    * - ``+test=room``
      - every port: group A with ``tat`` 450,000 cycles ahead, which defers every candidate, and 64 flows of random
        class in it, each reported with 2,047 quanta in frame 3; from 2,000 cycles later one flow of an open group
@@ -548,6 +551,36 @@ second hold, at least 2\ :sup:`17` + 2,000 cycles after the end of the power-up 
 the runs). Without the refresh its ``tat`` would then read as about 90,000 or 77,000 cycles ahead of ``now``, and
 the report would wait for a bin.
 
+Service pointer a turn behind
+-----------------------------
+
+A class's service pointer stays on its first eligible occupied bin while the port is stopped, so a stop of more
+than a turn with flows in a bin leaves the pointer a whole turn behind ``now``, and every bin of the class is
+eligible. A deadline up to 65,535 cycles ahead of ``now`` then lies up to 132,095 cycles past the pointer
+("Specification", section "Bucket times"), beyond the 131,072 cycles that a signed slot distance resolves, and the
+insert must still clamp it to the last bin of the window (design review P4). A flow dequeued while its deadline
+lies in a later slot than ``now`` gets no candidate ("Interface", section "Bins and decisions"), so a deadline from
+``tat`` that is placed too early costs a decision but no grant. Only a defer gives so far a deadline to a flow whose
+``tat`` is due, and that flow is sent as soon as its bin is reached.
+
+``bucket_window`` therefore reaches the case on port 2 before its idle reports. The port reports flows 20 to 27
+(class 2, interval 0) with one quantum each, 64 cycles after the start of the slot at cycle 4,096 of the time base
+(slot 4 with 64 bins, slot 8 with 128), in a group 450,000 cycles ahead and with a defer delay of 0, so that each
+flow returns to the bin of that slot until the port is stopped in it. That bin must then hold all eight. The defer
+delay is set to 65,535, and the port is enabled 64 cycles after ``now`` reaches 4,096 + 2\ :sup:`17` - 65,535 =
+69,633, so every defer from the enable on queues its flow at least 2\ :sup:`17` cycles past the pointer's slot.
+The group is opened 500 cycles after the enable.
+
+Each flow is sent from the pointer's bin, deferred and placed in the last bin of the window, a turn less a slot
+past the pointer, which is eligible at once. Sent from there and deferred again, or deferred for the first time
+after the pointer has moved to that bin, it is placed at least two turns less two slots past the pointer's slot
+(slot 130 with 64 bins, 262 with 128), about a turn ahead of ``now``. The run requires 8 to 16 defers on the port
+from the enable to its end, and no grant of the eight flows before that slot begins (cycle 133,120 or 134,144 of
+the time base), so none within the run. ``scripts/long_bench.sh +test=bucket_window`` at commit 67eb984 gave 12
+defers and no grant at both settings. For the case the idle reports of ports 1 and 2 and the end of the run moved
+2,500 cycles later, from 68,000 and 70,500 cycles of the time base, which took ``bucket_window`` from 70,568 to
+73,079 core cycles at both settings.
+
 Model checks
 ------------
 
@@ -695,6 +728,13 @@ holds of the present bench. ``one_bin`` failed on top mutants 29 and 100 (messag
 release's check at 2c102e3 the bin reads failed on partition mutant 104 ("wrap: port 0 class 2 bin 59 holds 1023
 flows once every flow is idle"). Every run of the sign-off checks passed with no mutant.
 
+The check of the service pointer a turn behind was seen to fail on a copy of the RTL outside the repository whose
+insert takes the clamp of commit 2035f8f, which reads a deadline as before the pointer whenever the sign bit of its
+slot distance is set. The flows were put back in the pointer's bin after each defer and sent every few wheels.
+``scripts/long_bench.sh +test=bucket_window`` gave ``BENCH FAIL`` at both settings with 126 defers and all eight
+flows granted within 30 cycles of their group's opening ("turn: port 2 flow 20 granted at cycle 70270, before its
+bin's slot begins at cycle 133150", 134174 with 128 bins), and the unaltered RTL passed.
+
 Run time
 --------
 
@@ -702,15 +742,18 @@ Sign-off runs the twelve runs of the table other than ``bucket_window`` and ``ro
 ``idle_refill``. ``bucket_window``
 (70,568 core cycles) and ``room`` (16,840 with 64 bins and 16,507 with 128) took 9.8 and 2.3 seconds at 64 bins,
 each alone from ``scripts/long_bench.sh``'s build of the RTL of commit 14397c9, with two layout runs on the machine,
-and are not in the table below. The figures below are from ``signoff run signoff/NAME.toml --only lock,design,bench
--j 3`` at each level and setting, run one after another at commit 11b5d37 on 15 cores with other work on the
-machine. Sign-off gave the runs' total as 35.0 seconds at the partition and 25.8 at the top with 64 bins, and 47.9
-and 60.2 seconds with 128 bins, where it noted them as over their budget of 40 seconds. The seconds vary with that
-load: the same runs at commit 2c102e3, which differ only in the traffic of ``one_bin`` with 128 bins, gave 30.0,
-26.2, 53.6 and 49.2 seconds at a load average of about 6, and ``stop`` with 128 bins took 23.9 seconds there at the
-partition and 18.6 here. At commit be2d648, with a load average of 9 to 16, the totals were 29.8, 31.5, 49.5 and
-57.1 seconds. The release bench at 64 bins took 26.4 seconds at the partition on the same machine with a load
-average under 2.
+and are not in the table below. With the case of section "Service pointer a turn behind", ``bucket_window`` takes
+73,079 core cycles at both settings and ``bucket_room`` 89,752 with 64 bins and 89,645 with 128. From the builds of
+``scripts/long_bench.sh`` at commit 67eb984, run one after another at a load average of 22 to 27, they took 9.0 and
+10.5 seconds with 64 bins and 17.0 and 23.4 with 128. The figures below are from ``signoff run signoff/NAME.toml
+--only lock,design,bench -j 3`` at each level and setting, run one after another at commit 11b5d37 on 15 cores with
+other work on the machine. Sign-off gave the runs' total as 35.0 seconds at the partition and 25.8 at the top with
+64 bins, and 47.9 and 60.2 seconds with 128 bins, where it noted them as over their budget of 40 seconds. The
+seconds vary with that load: the same runs at commit 2c102e3, which differ only in the traffic of ``one_bin`` with
+128 bins, gave 30.0, 26.2, 53.6 and 49.2 seconds at a load average of about 6, and ``stop`` with 128 bins took 23.9
+seconds there at the partition and 18.6 here. At commit be2d648, with a load average of 9 to 16, the totals were
+29.8, 31.5, 49.5 and 57.1 seconds. The release bench at 64 bins took 26.4 seconds at the partition on the same
+machine with a load average under 2.
 
 .. list-table::
    :header-rows: 1
