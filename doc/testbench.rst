@@ -661,9 +661,9 @@ start before the report of two across the boundary in ``idle_refill``, the repor
 each flow was granted 3 quanta where 1 was expected. Each of the four runs gave ``BENCH FAIL``.
 
 The wrapped window of ``stop`` was seen to fail on the partition's mutant 104 of sign-off's mutation check
-(section "Surviving mutants"). The check of the long idle was seen to fail on a copy of the RTL outside the
-repository whose refresh leaves ``tat`` as it was: the report after the idle was not granted ("port 0 flow 450: 0
-quanta granted, expected 1"), and the unaltered RTL passed.
+(section "Surviving mutants of the release draws"). The check of the long idle was seen to fail on a copy of the
+RTL outside the repository whose refresh leaves ``tat`` as it was: the report after the idle was not granted ("port
+0 flow 450: 0 quanta granted, expected 1"), and the unaltered RTL passed.
 
 The checks that the framer cases and ``reset_pon`` add were seen to fail on one copy of the bench outside the
 repository, built from the bench of commit be2d648. It expected one more dropped report, late grant, discarded
@@ -850,6 +850,142 @@ run with the script's plusargs, not through the script itself.
 Surviving mutants
 -----------------
 
+The counts and numbers of this section are those of sign-off's mutant check at commit 2f165da, run as ``signoff
+run signoff/NAME.toml --only lock,design,bench,mutants --out build/mut_NAME -j 3`` for the partition with 64 and
+with 128 bins and for the top with 64 bins, one level after the other, on 15 cores with other work on the machine.
+With no mutant every run passed in each check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Seconds
+   * - partition, 64 bins
+     - 28 of 30, one more proved equivalent
+     - 15 of 20
+     - 484
+   * - partition, 128 bins
+     - 28 of 30, one more proved equivalent and one set aside
+     - 17 of 20
+     - 572
+   * - top, 64 bins
+     - 28 of 30, one more proved equivalent
+     - 19 of 20, one set aside
+     - 606
+
+Each survivor was read against the RTL and the documents. None is caught by a check written from the
+specification, so the bench is unchanged. Three premises carry most of the findings.
+
+- The wheel's rhythm. The top's rotation count and each partition's phase count leave the core reset at the same
+  edge, since both reset synchronizers have the same depth and sample the same port. The strobe of port ``n``
+  reaches its partition in cycle ``n + 1`` after the release, in phase ``n + 1`` modulo 4, and from then on only in
+  phase 3, or not at all when the top withholds it ("Interface", section "Port link timing"). The first strobe of
+  ports 0, 1 and 3 therefore moves the phase, but it comes during the sweep, when no report slot, insert, dequeue
+  or configuration access runs. From the end of the sweep the phases follow each other in order. A strobe out of
+  this rhythm at the partition's own ports would show the mutants that rest on it, but the top never drives one,
+  and the bench reaches the partition only through the top.
+- Lost resets of pipeline stages. The internal core reset is asserted on a clock edge and lasts at least one cycle
+  (the clocks run for at least four cycles of a reset, "Interface", section "Resets"). A stage whose input is a
+  function of registers held by the same reset takes its reset value at the first edge inside the reset. In the
+  cycle before that edge its old value reaches only registers that the reset holds and clock gate enables that the
+  reset already holds open, and the early reset has dropped the SRAM enables a cycle before. At the release the
+  stage still holds its reset value. A reset of ``clk_pon`` alone does not reach these stages, and the order in
+  which the two resets end does not matter to them. The bench passes this cycle at power-up (both resets,
+  ``clk_pon`` released first), in ``reset_core`` (18 cycles in mid-traffic) and at the core reset that ends
+  ``stop``.
+- The next table's capture. ``next_captured`` is read only in phase 2, by the resolve of a dequeue that read the
+  next pointer in phase 0, and in phase 0, by the response to a configuration read made in phase 2. The read is
+  made whenever the capture is used, since the next table's enable takes the same terms as
+  ``dequeue_needs_next`` and ``config_next_read``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Level, number
+     - Change
+     - Finding
+   * - partition 5 (64 bins), 4 (128 bins)
+     - ``slot_strobe`` stuck at 0 in the wheel count's enable (``shaper_link``)
+     - Equivalent at the top's ports. The wheel then steps only in phase 3, so the first strobe of ports 0, 1 and 3
+       leaves it one lower for good. The wheel is read only as the wheel plus a constant, to pick entries of the
+       in-flight buffer (allocation, bypass, unsent, product, verdict and release selects and the forwarding
+       compare). The entries are all cleared and free during the sweep, so the mutant runs the same buffer with
+       every entry's number one lower. At most one entry holds a flow, since a flow in flight is in no bin and a
+       bypass needs an idle flow, so the order of the forwarding compare never matters.
+   * - partition 14 (64 and 128 bins), top 17 (port 3)
+     - ``!write`` stuck at 1 at the next table's ``A_REN`` (``sram_next``)
+     - Equivalent at the top's ports. The kit's model then drives each written word on ``A_DOUT``
+       (write-through). The report insert write of phase 1 reaches the capture in phase 3, the requeue insert
+       write of phase 3 in phase 1, and a configuration write of phase 2 in phase 0, which answers no read, since
+       a write's response carries data 0. None of them is the last access before a use of the capture.
+   * - partition 92 (64 bins), 93 (128 bins)
+     - ``phase == 2'd3`` stuck at 1 as the load enable of ``slot_hits`` (``flow_pipeline``)
+     - Equivalent at the top's ports. ``slot_hits`` is loaded in every cycle from the same input, and it is read
+       only with ``slot_compute``, which is high only in phase 0 (R3). There both designs hold the value loaded
+       at the end of phase 3.
+   * - partition 95 (64 and 128 bins)
+     - ``dequeue_compute`` never reset (``flow_pipeline``)
+     - Equivalent. It loads ``dequeue_output``, which the reset holds at 0. Its old value reaches
+       ``room_spent``, the pending candidate, the commit to the grant former and the multiplier, the entry
+       enables and ``busy`` (the stopped status), all held by the same reset, and the in-flight assertion, which
+       waits for the reset's end.
+   * - partition 108 (64 bins)
+     - ``dequeue_read`` never reset (``bin_lists``)
+     - Equivalent. It loads ``(phase == 2'd0) && decision_start``, and a decision needs the port enabled, which
+       the reset clears. Its old value reaches only ``dequeue_output`` and ``busy``, both held by the reset.
+   * - partition 106 (64 bins), 107 (128 bins)
+     - ``slot_op == OP_CONFIG`` stuck at 1 in ``slot_write`` (``flow_pipeline``)
+     - Equivalent at the top's ports. ``slot_write`` then takes ``slot_write_only`` for any operation, which
+       changes it only for a slot with no operation. ``slot_compute`` is high two edges after ``slot_read``, which
+       is set only at the phase-1 edge that loads ``slot_op`` with an operation, and ``slot_op`` is loaded again
+       only at the next phase-1 edge. A report or refresh writes in both designs, and a configuration access keeps
+       its term.
+   * - partition 109 (64 bins)
+     - the load condition of ``entry_count`` stuck at 1 for entry 6 of the bin forwarding store (``bin_lists``;
+       the free-entry term is ``free_entry[6]`` in the mutated netlist)
+     - Equivalent. The count is then loaded in every cycle, but it is read only through ``lookup_hits[6]`` and
+       ``write_hits[6]``, which need ``entry_valid[6]``. The store takes at most one update a cycle, in phases 0,
+       2 and 3 only, an entry lives six cycles after its last update, and the lowest free entry is taken. The six
+       cycles before an update hold at most five updates (phases 2, 3, 0, 2 and 3 before an update in phase 0),
+       so an entry is taken with at most five others valid, and entries 6 and 7 are never valid.
+   * - top 13
+     - ``long_frame`` never reset (``frame_timer``)
+     - Visible at the ports, and allowed by "Interface". The register is read before it is written after a reset,
+       so the first frame that the count ends after a core reset is 14,687 or 14,688 cycles long depending on the
+       frames before the reset (and on the flop's start value at power-up). Both designs then alternate the
+       lengths. "Interface", section "Frames", gives the alternation but not which length comes first, so no
+       check written from it can tell the two apart. A check would need that statement and a run with two frame
+       starts made by the count after a core reset, about 29,400 cycles without a pulse.
+   * - top 108 (port 2)
+     - ``slot_compute`` stuck at 1 as the load enable of ``slot_written_data`` (``flow_pipeline``)
+     - Not reachable by the bench. The word is loaded again at the end of phases 1 to 3, and only the dequeue of
+       the same flow in phase 2 reads it, which then gets the report slot's new word as formed in phase 1. The
+       slot registers and the capture are unchanged since R3, while ``now`` and ``current_tag`` are one cycle
+       later. A later ``now`` changes only the floor of a raised ``tat``, which the dequeue raises again to its own
+       ``now - tau``, so its due test and the entry's ``tat`` are the same. ``current_tag`` differs only when a
+       frame starts at the end of R3. A report whose count is fresh in frame ``f`` and stale in ``f + 1`` is then
+       ignored in the flow table's write and taken by the dequeue, whose entry and verdict carry the reported
+       backlog, which is what the unaltered design does when the frame starts one cycle earlier. A write of
+       ``tau`` that lands at the end of R3 likewise acts as if it had landed a cycle earlier. The bench knows a
+       frame start only as 3 to 5 cycles after its pulse, and R3 and a register write only through crossings and
+       the configuration path, so it cannot tell these cycles apart.
+   * - partition 1 (128 bins), set aside
+     - ``phase == 2'd1`` stuck at 1 as the load enable of ``verdict_flow`` (``flow_pipeline``)
+     - Set aside by sign-off. By reading also equivalent: ``verdict_flow`` is read only in phase 2 (the grant
+       word, the requeue and write-back registers, and the flow table's address, used only with the verdict's
+       enable), where both designs hold the value loaded at the end of phase 1.
+   * - top 91 (port 0), set aside
+     - ``report_read`` never reset (``bin_lists``)
+     - Set aside by sign-off. By reading also equivalent, as a lost reset of a pipeline stage. It loads
+       ``report_clamped``, and its old value reaches ``report_compute``, ``busy`` and the bit clear's exception,
+       which needs ``dequeue_valid``, all held by the reset.
+
+Surviving mutants of the release draws
+--------------------------------------
+
 Sign-off's mutant check on the release (``signoff run signoff/NAME.toml --only lock,design,bench,mutants -j 3``
 at commit 2c102e3, one level after the other, load average 6 to 13) caught 28 of 30 mutants over all modules and
 15 of 20 in control logic at the partition (381 seconds), and 28 of 30 and 18 of 20 at the top (595 seconds). The
@@ -912,8 +1048,8 @@ below keep the numbers of this bench's draw.
      - the load enable of ``entry_count`` stuck at 1 for entry 6 of the bin forwarding store (``bin_lists``;
        the enable's free-entry term is ``free_entry[6]`` in the mutated netlist)
      - Equivalent. The store takes at most one update a cycle and none in phase 1, and an entry expires six cycles
-       after its last update. An entry is allocated with at most four others valid, and the lowest free entry is
-       taken, so entries 5 to 7 are never valid and their counts, read only through a hit, are never read.
+       after its last update. An entry is allocated with at most five others valid, and the lowest free entry is
+       taken, so entries 6 and 7 are never valid and their counts, read only through a hit, are never read.
    * - partition 108
      - the first flop of the grant FIFO's write-side peer synchronizer never reset (``sync_cell``)
      - Equivalent. In a core reset alone the flop follows the framer side's early reset, which is high, so after
@@ -994,7 +1130,7 @@ is 1. The top's draw is the same in both runs.
    * - partition 4, 14, 93, 95, 108, 109; top 12, 16, 93, 108
      - the changes of release partition 5, 14, 92, 95, 106 and 107 and of release top 12, 16, 91 and 106, by their
        texts; partition 109 enables ``entry_count`` of entry 6 (``free_entry[6]`` in the mutated netlist)
-     - As in the release's table (section "Surviving mutants"). Argued, not proved.
+     - As in the release's table (section "Surviving mutants of the release draws"). Argued, not proved.
    * - partition 27 (26 at 11b5d37)
      - bit 1 of the index that class 0's find-first over the whole window takes from bins 96 to 111 stuck at 0
        (``decision_loop``; the node of bins 96 to 127 in the mutated netlist)
