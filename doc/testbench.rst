@@ -851,9 +851,9 @@ Surviving mutants
 -----------------
 
 The counts and numbers of this section are those of sign-off's mutant check at commit 2f165da, run as ``signoff
-run signoff/NAME.toml --only lock,design,bench,mutants --out build/mut_NAME -j 3`` for the partition with 64 and
-with 128 bins and for the top with 64 bins, one level after the other, on 15 cores with other work on the machine.
-With no mutant every run passed in each check.
+run signoff/NAME.toml --only lock,design,bench,mutants --out FOLDER -j 3`` for the partition with 64 and with 128
+bins and for the top with 64 bins, each in a folder of its own and one after the other, on 15 cores with other work
+on the machine. With no mutant every run passed in each check.
 
 .. list-table::
    :header-rows: 1
@@ -982,6 +982,15 @@ specification, so the bench is unchanged. Three premises carry most of the findi
      - Set aside by sign-off. By reading also equivalent, as a lost reset of a pipeline stage. It loads
        ``report_clamped``, and its old value reaches ``report_compute``, ``busy`` and the bit clear's exception,
        which needs ``dequeue_valid``, all held by the reset.
+
+The premises were also watched in the twelve sign-off runs at 64 bins, on a copy of the RTL outside the
+repository with monitors that count and print, built as ``scripts/long_bench.sh`` builds the bench. No monitor
+fired, and every run passed. Each of ports 0, 1 and 3 saw one strobe outside phase 3 for each of the 15 core resets
+of the runs, each during a sweep, and port 2 saw none. Forwarding entry 5 was valid in 108 cycles (in
+``reset_core`` and ``stop``), and entries 6 and 7 never. The next table's capture was used 16,984 times, never
+after a write. ``slot_compute`` was high only in phase 0 and with an operation, the dequeue's merge (42 times) only
+in phase 2, and no two in-flight entries held one flow. The monitors are not part of the bench and were not seen to
+fail on a bad input.
 
 Surviving mutants of the release draws
 --------------------------------------
