@@ -875,6 +875,13 @@ on the machine. With no mutant every run passed in each check.
      - 19 of 20, one set aside
      - 606
 
+A second run of the same checks, on the same RTL and bench (the commits since 2f165da change only this manual),
+gave the same counts at the partition at both settings (482 and 677 seconds) and the same survivors. At 64 bins
+the partition's check then listed its mutant 1, the load enable of ``verdict_flow`` of the 128-bin draw, as set
+aside, and its mutants 15, 26, 27 and 31 differed from the first run's. The top's check gave 28 of 30 and 18 of 20
+(683 seconds), since it did not finish the analysis that set mutant 91 aside in the first run and left it a
+survivor.
+
 Each survivor was read against the RTL and the documents. None is caught by a check written from the
 specification, so the bench is unchanged. Three premises carry most of the findings.
 
@@ -972,25 +979,27 @@ specification, so the bench is unchanged. Three premises carry most of the findi
        ``tau`` that lands at the end of R3 likewise acts as if it had landed a cycle earlier. The bench knows a
        frame start only as 3 to 5 cycles after its pulse, and R3 and a register write only through crossings and
        the configuration path, so it cannot tell these cycles apart.
-   * - partition 1 (128 bins), set aside
+   * - partition 1 (128 bins, and 64 bins in the second run), set aside
      - ``phase == 2'd1`` stuck at 1 as the load enable of ``verdict_flow`` (``flow_pipeline``)
      - Set aside by sign-off. By reading also equivalent: ``verdict_flow`` is read only in phase 2 (the grant
        word, the requeue and write-back registers, and the flow table's address, used only with the verdict's
        enable), where both designs hold the value loaded at the end of phase 1.
-   * - top 91 (port 0), set aside
+   * - top 91 (port 0), set aside in the first run
      - ``report_read`` never reset (``bin_lists``)
-     - Set aside by sign-off. By reading also equivalent, as a lost reset of a pipeline stage. It loads
+     - Set aside by sign-off in the first run and a survivor in the second. By reading equivalent, as a lost reset
+       of a pipeline stage. It loads
        ``report_clamped``, and its old value reaches ``report_compute``, ``busy`` and the bit clear's exception,
        which needs ``dequeue_valid``, all held by the reset.
 
-The premises were also watched in the twelve sign-off runs at 64 bins, on a copy of the RTL outside the
+The premises were also watched in the twelve sign-off runs with 64 bins, on a copy of the RTL outside the
 repository with monitors that count and print, built as ``scripts/long_bench.sh`` builds the bench. No monitor
 fired, and every run passed. Each of ports 0, 1 and 3 saw one strobe outside phase 3 for each of the 15 core resets
 of the runs, each during a sweep, and port 2 saw none. Forwarding entry 5 was valid in 108 cycles (in
 ``reset_core`` and ``stop``), and entries 6 and 7 never. The next table's capture was used 16,984 times, never
 after a write. ``slot_compute`` was high only in phase 0 and with an operation, the dequeue's merge (42 times) only
 in phase 2, and no two in-flight entries held one flow. The monitors are not part of the bench and were not seen to
-fail on a bad input.
+fail on a bad input. With 128 bins the same monitors gave the same strobe counts, entry 5 valid in 426 cycles,
+16,010 uses of the capture and 35 merges, and again none fired.
 
 Surviving mutants of the release draws
 --------------------------------------
