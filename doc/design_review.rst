@@ -6,7 +6,7 @@ a fault shown by a failing case, with its severity, the fix or the reason for no
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
 rows L1 to L18 come from the layout passes and their sign-off runs, L19 to L25 from those of the 128-bin
-derivative and L26 and L27 from those of release 1.2. Rows P1 to P6 come from cases worked at the ports and in the
+derivative, L26 and L27 from those of release 1.2 and L28 and L29 from those of release 1.3. Rows P1 to P6 come from cases worked at the ports and in the
 flow scripts of release 1.1. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
@@ -486,8 +486,8 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        weak cells under heavy loads (a ``sg13g2_nor2_1`` driving 96 fF at 1.23 ns of slew), whose delay grows
        with the capacitance that sign-off's slow extraction adds.
      - moderate
-     - The derivative's finish stage sizes the cells on every path within 0.7 ns of zero on the flow's extraction,
-       then extracts again and repairs hold once more (``eco_setup_margin``).
+     - The finish stage sizes the cells on every path within 0.7 ns of zero on the flow's extraction, then
+       extracts again and repairs hold once more (``eco_setup_margin``), at 128 bins and, since L29, at 64.
      - Derivative at 128 bins, fourth pass: ``SIGNOFF PASS port_scheduler_128``, setup +0.269 ns.
    * - L25
      - Flat timing read both corners in one session, so each clock's port reference was the register least far
@@ -515,6 +515,24 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - The release top's slew ECO also takes cell outputs over nine tenths of their own Liberty load limit, as the
        derivative's already did, and repairs hold once more after it.
      - Release 1.2 runs, as L26.
+   * - L28
+     - Release 1.2's partition missed the placed slack target before repair: -0.557 ns at 64 bins from
+       ``u_flow_pipeline.dequeue_merge_reg`` to ``entry_size``. The merge of the written word into the read word
+       selected all 64 bits, so its select reached the dequeue's time compares through 1.86 ns of buffered fan-out
+       before the compares began.
+     - moderate
+     - The due test, the raise and the size compare run on the read word and on the written word side by side,
+       and the merge selects their results. The RTL is equal to the previous one register for register (Yosys
+       ``equiv_simple`` and ``equiv_induct`` on the flow pipeline).
+     - Run record "Release 1.3": -0.140 ns before repair at 64 bins and +0.157 ns at 128 bins on the clock paths.
+   * - L29
+     - With L28, the release's partition failed sign-off setup by 0.040 ns from ``u_flow_pipeline.captured[47]``
+       to ``entry_size[20]``, where the flow's extraction read +0.215 ns. The capture flop (``sg13g2_sdfrbpq_1``)
+       drives 152 fF and a ``sg13g2_nor4_1`` 31.5 fF, as in L24.
+     - moderate
+     - The release's finish stage sizes cells on every path within 0.7 ns of zero, as the derivative's did since
+       L24.
+     - Run record "Release 1.3".
    * - P1
      - ``tau`` 65,535, maximum grant 20, a flow of interval 1,000 in a group that always passes, one report of 2,047
        quanta. The raise to ``now - tau`` took the sign of ``tat - (now - tau)`` in 18 bits, which reaches
