@@ -19,6 +19,59 @@ source flow/eco_setup.tcl
 # last slew and load misses
 source flow/eco_slew.tcl
 
+# memory input diodes
+# check_antennas takes a driver that only a higher metal joins as the diode of
+# a lower layer's island, so a long Metal3 run into a memory input that meets
+# its driver through Metal4 passes it and fails the strict check of the GDS
+# (269.2 at u_group_shaper.u_bucket_low B_ADDR[2] at 128 bins). the top puts
+# a diode beside every memory input that logic drives, after the last buffer
+# that the ECOs insert in front of it, just outside the memory's halo
+set memory_diodes [dict get {port_scheduler 0 upstream_shaper 1} $level]
+if {$memory_diodes} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set gap [$block micronsToDbu [expr {$macro_halo + 0.5}]]
+  global_route -start_incremental
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+          [string match *CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$diode getWidth] / 2}]
+      if {[$outline yMax] - [$pin yMax] < [$pin yMin] - [$outline yMin]} {
+        set y [expr {[$outline yMax] + $gap}]
+      } else {
+        set y [expr {[$outline yMin] - $gap - [$diode getHeight]}]
+      }
+      set cell [odb::dbInst_create $block $diode "memory_diode_[llength $added]"]
+      [$cell findITerm A] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend added $cell
+    }
+  }
+  global_connect
+  set routed [eco_route_changed $added]
+  puts "memory input diodes [llength $added], $routed nets routed again"
+}
+
 # antennas left after routing
 # global routing repairs them with margin, and up to five more rounds mend
 # the few nets that detailed routing or the hold repair makes longer than
