@@ -6,7 +6,7 @@ a fault shown by a failing case, with its severity, the fix or the reason for no
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
 rows L1 to L18 come from the layout passes and their sign-off runs, L19 to L25 from those of the 128-bin
-derivative, L26 and L27 from those of release 1.2 and L28 and L29 from those of release 1.3. Rows P1 to P6 come from cases worked at the ports and in the
+derivative, L26 and L27 from those of release 1.2 and L28 to L30 from those of release 1.3. Rows P1 to P6 come from cases worked at the ports and in the
 flow scripts of release 1.1. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
@@ -532,6 +532,16 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - moderate
      - The release's finish stage sizes cells on every path within 0.7 ns of zero, as the derivative's did since
        L24.
+     - Run record "Release 1.3".
+   * - L30
+     - The strict antenna check failed the 128-bin top of commit 2f165da with a ratio of 269.2 (``Ant.b_Metal3``)
+       at an input gate of ``u_group_shaper.u_bucket_low`` behind ``B_ADDR[2]``, and release 1.2's 64-bin top
+       with 251.0 at an input of the same memory. ``check_antennas`` read a cumulative ratio of 242.8 on Metal3 for
+       that pin and judged it against the limit with a diode (56,544), so neither the global-route repair nor the
+       finish rounds mended it. The strict check found no diffusion joined to that Metal3 island.
+     - moderate
+     - The top's finish stage puts an antenna diode beside every memory input that logic drives, just outside the
+       memory's halo, after the last ECO buffer, and routes those nets again.
      - Run record "Release 1.3".
    * - P1
      - ``tau`` 65,535, maximum grant 20, a flow of interval 1,000 in a group that always passes, one report of 2,047

@@ -1113,6 +1113,11 @@ see them either. The top's flow places a diode beside every partition input on t
 that a north-edge output drives. The framer links cross only the south gap to their port buffers and get no diode,
 so their wires are judged in the layout alone.
 
+The top's flow also places a diode beside every memory input that logic drives, just outside the memory's halo, once
+the last ECO buffer is in. The flow's antenna check judges a memory input against the limit with a diode whenever
+its driver is on the net, even where only a higher metal joins that driver to a lower layer's wire, so a long
+Metal3 run into a memory input can pass the flow and fail the strict check below.
+
 ``make antenna-strict LEVEL=upstream_shaper`` runs a stricter copy of the kit's antenna deck, made at run time, on
 the level's merged GDS (``build/LEVEL/6_final.gds``), in which each partition's layout has replaced its abstract.
 The kit's deck takes any diffusion on a net as its protection diode and then judges the net against the limit with a
