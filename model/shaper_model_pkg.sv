@@ -7,6 +7,7 @@ package shaper_model_pkg;
   localparam int FRAME_QUANTA = 1215;
   localparam int FRAME_NUMBERS = 512;
   localparam int FRAME_CYCLES = 14687;
+  localparam int LONG_FRAME_CYCLES = 14688;
   localparam int BACKLOG_MAX = 2047;
   localparam int FLOW_INCREASE_MAX = 64512;
   localparam longint GROUP_INCREASE_MAX = 64'd1 << 22;
@@ -49,6 +50,8 @@ package shaper_model_pkg;
   localparam int SYNC_DELAY = 4;
   localparam int GROUP_SLACK = 16;
   localparam int SYNC_WINDOW = 16;
+  localparam int RESET_EDGES = 3;
+  localparam int READ_SAMPLE_EDGES = 1;
 
   function automatic logic [31:0] report_word(int flow, int backlog);
     logic [31:0] word;

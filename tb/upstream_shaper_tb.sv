@@ -1428,6 +1428,59 @@ module upstream_shaper_tb;
                 "group 0 after a write to group 256");
     cfg_gap_pct = 0;
     cfg_out_ready_pct = 100;
+    first_frames();
+  endtask
+
+  // first frames after a core reset, with no pulse since the reset. a read of the frame register
+  // returns the count as it stands after the edge that follows the one taking its header, and the
+  // decoder takes a header every 7 cycles at most, so each frame end is bracketed by two reads 7 cycles
+  // apart. the brackets hold the first frame to at most the short length and the second to at least
+  // the long one, so that only the documented order passes
+  task automatic first_frames();
+    longint first_end;
+    longint second_end;
+    longint samples [$];
+    int expected [$];
+    int id [$];
+    longint sample;
+    longint low [2];
+    longint high [2];
+
+    check(sync_sampled_pon < 0, "frame length check: a pulse arrived since the core reset");
+    first_end = model.origin + RESET_EDGES + FRAME_CYCLES;
+    second_end = first_end + LONG_FRAME_CYCLES;
+    samples = '{first_end - 7, first_end, second_end - 1, second_end + 6};
+    expected = '{0, 1, 1, 2};
+    check(core_cycle < samples[0] - READ_SAMPLE_EDGES - 16, "frame length check: run too long to place the reads");
+    foreach (samples[i]) begin
+      // a header pushed after edge k is presented from edge k + 1 and taken at edge k + 2
+      while (core_cycle < samples[i] - READ_SAMPLE_EDGES - 2)
+        @(negedge clk_core);
+      id.push_back(cfg_post_read(TARGET_TOP, TABLE_TOP, TOP_FRAME, STATUS_DONE));
+      @(negedge clk_core);
+    end
+    cfg_drain();
+
+    low = '{0, 0};
+    high = '{NEVER, NEVER};
+    foreach (id[i]) begin
+      sample = cfg_header_accept_time[id[i]] + 1 + READ_SAMPLE_EDGES - model.origin;
+      check(sample == samples[i] - model.origin,
+            $sformatf("frame length check: read %0d sampled at edge %0d after the reset, placed for %0d", i, sample,
+                      samples[i] - model.origin));
+      check(rsp_data[id[i]][8:0] == 9'(expected[i]),
+            $sformatf("frame length check: frame %0d at edge %0d after the core reset, expected %0d",
+                      rsp_data[id[i]][8:0], sample, expected[i]));
+      for (int n = 0; n < 2; n++)
+        if (rsp_data[id[i]][8:0] > n && sample < high[n])
+          high[n] = sample;
+        else if (rsp_data[id[i]][8:0] <= n && sample >= low[n])
+          low[n] = sample + 1;
+    end
+    $display("INFO frame 1 from an edge in %0d to %0d, frame 2 from an edge in %0d to %0d after the core reset",
+             low[0], high[0], low[1], high[1]);
+    $display("INFO first frame %0d to %0d cycles, second frame %0d to %0d cycles", low[0] - RESET_EDGES,
+             high[0] - RESET_EDGES, low[1] - high[0], high[1] - low[0]);
   endtask
 
   task automatic run_reset_core();
