@@ -247,13 +247,16 @@ compared as signed differences. ``pon_frame_sync`` realigns only the frame phase
 Frames
 ~~~~~~
 
-The frame timer counts frames of 14,687 and 14,688 cycles alternately, switching the length at every frame
-start, whether the count or a pulse makes it. A ``pon_frame_sync`` pulse, after its synchronizer, starts a new
-frame at once, three to five cycles after the pulse. A pulse that arrives in the first 16 cycles of a frame only
-moves that frame's start, so the drift of the local count against the framer never starts a frame twice or skips a
-frame number. A pulse while ``rst_pon_n`` is asserted is ignored, and the count runs on. Each port builds the frame
-after the one that is current: while frame ``f`` is current (on the line), grants are formed for frame ``f + 1``.
-At each frame start the frame being built advances by one and its allocation pointer returns to zero.
+The frame timer counts frames of 14,687 and 14,688 cycles alternately, switching the length at every frame start,
+whether the count or a pulse makes it. With no pulse after a core reset, the count starts at the third ``clk_core``
+edge after ``rst_core_n`` is released, and the frame number steps to 1 at the 14,690th edge after the release (a
+short frame of 14,687 cycles) and to 2 another 14,688 cycles later. A ``pon_frame_sync`` pulse, after its
+synchronizer, starts a new frame at once, three to five cycles after the pulse. A pulse that arrives in the first 16
+cycles of a frame only moves that frame's start, so the drift of the local count against the framer never starts a
+frame twice or skips a frame number. A pulse while ``rst_pon_n`` is asserted is ignored, and the count runs on. Each
+port builds the frame after the one that is current: while frame ``f`` is current (on the line), grants are formed
+for frame ``f + 1``. At each frame start the frame being built advances by one and its allocation pointer returns to
+zero.
 
 Every frame number in this manual is the port's frame count. Upstream frame ``b``, in which the ONU sends and the
 framer receives, is the one that begins at the pulse that starts the port's frame ``b`` 3 to 5 cycles later. A
