@@ -77,13 +77,19 @@ Runs
        quantum granted inside its deadline's slot, neither before its start nor more than 300 cycles after it, which
        holds the raise, the product and the requeue of a bypass to well under a slot
    * - ``+test=config``
-     - configuration only, with random gaps on ``cfg_in`` and ``cfg_out_ready`` low 40% of the time
+     - configuration only, with random gaps on ``cfg_in`` and ``cfg_out_ready`` low 40% of the time; no pulse
+       from the reset on, and after the accesses the run waits for the first two frame ends that the count makes,
+       with two reads of the frame register around each, 7 cycles apart (the shortest spacing the decoder takes)
      - reset values of every register; write and read back of the port registers, flow, bin and next tables of
        every port, the group table and the top registers; reserved bits read as zero; a flow write leaves state,
        backlog, outstanding count and ``tat`` alone; bin and next writes refused while a port runs, and without
        effect; writes to read-only registers refused; status 1 for unknown opcode, target and table, an index
        beyond its table, and packets one word short or long, each followed by a request that must still work;
-       the run stays in frame 0, so every flow read shows the sweep's count of 1 tagged 1
+       the accesses stay in frame 0, so every flow read shows the sweep's count of 1 tagged 1; the frame number
+       is 0 at the 14,683rd edge after the release and 1 at the 14,690th, and 1 at the 29,377th and 2 at the
+       29,384th, so the first frame is at most 14,687 cycles and the second at least 14,688 ("Interface", section
+       "Frames"); a read returns the count after the edge that follows the one taking its header, and each read
+       is checked to have been taken at the edge it was placed for
    * - ``+test=reset_core``
      - four ports with 32 flows each at 100 cycles a quantum, ``rst_core_n`` alone for 18 cycles in mid-traffic,
        with a configuration read and a report on each port waiting through the reset
@@ -693,6 +699,13 @@ the report of 400, no round met a verdict ("no report of zero met a verdict in f
 start before the report of two across the boundary in ``idle_refill``, the report found the count stale and
 each flow was granted 3 quanta where 1 was expected. Each of the four runs gave ``BENCH FAIL``.
 
+The frame-length check of ``config`` was seen to fail on a copy of the RTL outside the repository in which
+``long_frame`` resets to 1, so that the long frame comes first. ``scripts/long_bench.sh +test=config``, from that
+copy with the bench of commit 341ebc4, gave ``BENCH FAIL`` with one failed check ("frame length check: frame 0 at
+edge 14690 after the core reset, expected 1"), and the unaltered RTL passed with the frame number seen to step
+within edges 14,684 to 14,690 and 29,378 to 29,384 after the release. A monitor of the frame timer's count in
+another such copy, not kept, saw it step to 1 at the 14,690th edge and to 2 at the 29,378th.
+
 The wrapped window of ``stop`` was seen to fail on the partition's mutant 104 of sign-off's mutation check
 (section "Surviving mutants of the release draws"). The check of the long idle was seen to fail on a copy of the
 RTL outside the repository whose refresh leaves ``tat`` as it was: the report after the idle was not granted ("port
@@ -855,7 +868,12 @@ bins the eleven runs stay over 40 seconds, as the release bench's were already. 
 before it failed, which, scaled by the cycles of this run, puts its total at about 41 seconds at the partition and
 48 at the top under the same load, an estimate and not a run. The clearing of the sweep's counts costs about 2,300
 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each
-flow's 30 quanta at 100 cycles a quantum. In the sign-off runs at be2d648 the coverage check covered lines and
+flow's 30 quanta at 100 cycles a quantum. The frame-length check keeps ``config`` without a pulse through the first two frames
+after the reset, so from commit 341ebc4 the run takes 29,439 core cycles at both settings, about 22,200 more than
+before. In ``signoff run signoff/NAME.toml --only lock,design,bench --out FOLDER -j 3`` at that commit, with two
+such checks on the machine (load average about 13), ``config`` took 2.4 seconds at the partition and 4.1 at the top
+with 64 bins and 4.9 at the partition with 128, where the runs took 42, 52 and 90 seconds in all. It is the one run
+without a pulse, and the check adds only the wait for the second frame end and four reads. In the sign-off runs at be2d648 the coverage check covered lines and
 branches to 99.9% and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%,
 and 99.7% and 98.1%, with 128. ``one_bin`` and ``stop`` are long because a bin's slot comes round once in 65,536
 cycles, so only a run that long reaches every bin of the find-first and the bitmap. The stale frame of
@@ -925,8 +943,9 @@ aside, and its mutants 15, 26, 27 and 31 differed from the first run's. The top'
 (683 seconds), since it did not finish the analysis that set mutant 91 aside in the first run and left it a
 survivor.
 
-Each survivor was read against the RTL and the documents. None is caught by a check written from the
-specification, so the bench is unchanged. Three premises carry most of the findings.
+Each survivor was read against the RTL and the documents. Top mutant 13 is now caught, since "Interface" gives
+the order of the frame lengths after a core reset and ``config`` checks it (see its row). None of the others is
+caught by a check written from the specification. Three premises carry most of the findings.
 
 - The wheel's rhythm. The top's rotation count and each partition's phase count leave the core reset at the same
   edge, since both reset synchronizers have the same depth and sample the same port. The strobe of port ``n``
@@ -1003,12 +1022,14 @@ specification, so the bench is unchanged. Three premises carry most of the findi
        so an entry is taken with at most five others valid, and entries 6 and 7 are never valid.
    * - top 13
      - ``long_frame`` never reset (``frame_timer``)
-     - Visible at the ports, and allowed by "Interface". The register is read before it is written after a reset,
-       so the first frame that the count ends after a core reset is 14,687 or 14,688 cycles long depending on the
-       frames before the reset (and on the flop's start value at power-up). Both designs then alternate the
-       lengths. "Interface", section "Frames", gives the alternation but not which length comes first, so no
-       check written from it can tell the two apart. A check would need that statement and a run with two frame
-       starts made by the count after a core reset, about 29,400 cycles without a pulse.
+     - Caught from commit 341ebc4 by the frame-length check of ``config``, now that "Interface", section "Frames",
+       says that the short frame comes first after a core reset. ``signoff run signoff/upstream_shaper.toml --only
+       lock,design,bench,mutants --out build/mut_us -j 3`` at that commit drew the same mutant as number 13, and
+       ``config`` failed on it ("frame length check: frame 0 at edge 14690 after the core reset, expected 1"). The
+       check gave 29 of 30 over all modules, with one more proved equivalent, and 19 of 20 in control logic, with
+       mutant 91 set aside (648 seconds). The survivors were 17 and 108. Note that the mutated flop starts at the
+       simulator's random value, which was 1 in that run. With 0 the first frames after power-up are those of the
+       RTL, and since ``config`` makes no second core reset the mutant would then survive.
    * - top 108 (port 2)
      - ``slot_compute`` stuck at 1 as the load enable of ``slot_written_data`` (``flow_pipeline``)
      - Not reachable by the bench. The word is loaded again at the end of phases 1 to 3, and only the dequeue of
