@@ -870,8 +870,8 @@ before it failed, which, scaled by the cycles of this run, puts its total at abo
 cycles in each run but ``config``, and ``reset_core`` waits through frames 0 to 2 and then grants the rest of each
 flow's 30 quanta at 100 cycles a quantum. The frame-length check keeps ``config`` without a pulse through the first two frames
 after the reset, so from commit 341ebc4 the run takes 29,439 core cycles at both settings, about 22,200 more than
-before. In ``signoff run signoff/NAME.toml --only lock,design,bench --out FOLDER -j 3`` at that commit, with two
-such checks on the machine (load average about 13), ``config`` took 2.4 seconds at the partition and 4.1 at the top
+before. In ``signoff run signoff/NAME.toml --only lock,design,bench --out FOLDER -j 3`` at that commit, beside
+sign-off's mutant check of the top (load average about 13), ``config`` took 2.4 seconds at the partition and 4.1 at the top
 with 64 bins and 4.9 at the partition with 128, where the runs took 42, 52 and 90 seconds in all. It is the one run
 without a pulse, and the check adds only the wait for the second frame end and four reads. In the sign-off runs at be2d648 the coverage check covered lines and
 branches to 99.9% and 98.7% at the partition and to 99.7% and 98.3% at the top with 64 bins, and to 99.9% and 98.5%,
