@@ -157,8 +157,8 @@ specification's third manufacturability rule demands. These tracks are for the c
 abstract leaves each of them open 0.31 um each side of its centre, which is a minimum-width wire (0.20 um) and the
 minimum spacing (0.21 um). Its Metal5 obstructions between the tracks carry ``DESIGNRULEWIDTH 0.2``, so that the
 chip's router keeps minimum spacing to them and not the spacing of a wide shape. No Metal5 shape of the layout comes
-within 0.31 um of a track's centre at either level (hand-off read-back). The partitions' tracks line up with the
-top's, since their origins lie on the 1.68 um grid.
+within 0.31 um of a track's centre at either level (hand-off read-back of the release 1.3 runs). The partitions'
+tracks line up with the top's, since their origins lie on the 1.68 um grid.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,9 @@ own tree. Each clock pin drives one load inside the block, the first trunk buffe
 
 The table gives the clock arrival at the registers behind the data ports, counted from the clock pin, midway between
 early and late arrival. It comes from both levels' hand-off netlists and parasitics linked flat in one session for
-each corner, with the functional constraints, in the hand-off read-back of the whole rebuild. The figures are at the
-extracted nominal parasitics, so they differ slightly from sign-off's, which scales the capacitance for each corner.
+each corner, with the functional constraints, in the hand-off read-back of the release 1.3 runs (``make -j2 handoff``
+at 64 bins). The figures are at the extracted nominal parasitics, so they differ slightly from sign-off's, which
+scales the capacitance for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -251,35 +252,38 @@ extracted nominal parasitics, so they differ slightly from sign-off's, which sca
      - Fast corner (ns)
    * - ``clk_core``
      - behind ``cfg_*``
-     - 3.59 to 4.54, mean 4.14
-     - 1.59 to 2.01, mean 1.82
+     - 3.34 to 4.40, mean 3.85
+     - 1.48 to 1.97, mean 1.70
    * - ``clk_pon``
      - behind ``pon0_*``
-     - 3.37 to 3.81, mean 3.78
-     - 1.52 to 1.71, mean 1.69
+     - 3.76 to 3.82, mean 3.78
+     - 1.51 to 1.72, mean 1.69
    * - ``clk_pon``
      - behind ``pon1_*``
-     - 3.43 to 3.87, mean 3.85
-     - 1.54 to 1.73, mean 1.72
+     - 3.85 to 3.91, mean 3.86
+     - 1.54 to 1.75, mean 1.72
    * - ``clk_pon``
      - behind ``pon2_*``
-     - 3.39 to 3.83, mean 3.81
-     - 1.51 to 1.70, mean 1.69
+     - 3.85 to 3.91, mean 3.86
+     - 1.54 to 1.74, mean 1.72
    * - ``clk_pon``
      - behind ``pon3_*``
-     - 3.30 to 3.74, mean 3.71
-     - 1.48 to 1.67, mean 1.66
+     - 3.69 to 3.74, mean 3.70
+     - 1.48 to 1.68, mean 1.66
    * - ``clk_pon``
      - ``pon_frame_sync`` register
-     - 3.85
+     - 3.86
      - 1.71
 
-Inside each framer port the data registers lie within 0.03 ns of each other at the slow corner. The earliest entry of
-each port is the clock gate that takes ``pon<n>_report_valid``, 0.41 ns ahead of the registers. Across the four
-ports the framer registers spread over 0.17 ns (slow), with ``u_port3`` earliest and ``u_port1`` latest. Behind
-``cfg_*`` most registers arrive between 4.13 and 4.15 ns. The clock gates that take ``cfg_in_valid`` and
-``cfg_out_ready`` are earliest (3.59 ns), and the registers of ``cfg_in_ready``, ``cfg_out_valid`` and
-``cfg_out_last`` are latest (4.54 ns).
+Inside each framer port the registers lie within 0.06 ns of each other at the slow corner. At the fast corner the
+earliest entry of each port is the clock gate that takes ``pon<n>_report_valid``, 0.18 ns ahead of the registers.
+At the slow corner the read-back gives the report FIFO's write pointer as that port's register instead, which
+arrives with the data registers. Across the four ports the framer registers spread over 0.22 ns (slow), with
+``u_port3`` earliest and ``u_port1`` and ``u_port2`` latest, within 1 ps of each other. Behind ``cfg_*`` 64 of the
+68 registers arrive between 3.83 and 3.84 ns (slow). The clock gate that takes ``cfg_out_ready`` is earliest
+(3.34 ns), and the registers of ``cfg_out_valid`` and ``cfg_out_last`` are latest (4.40 ns), with that of
+``cfg_in_ready`` at 4.35 ns. At the fast corner the clock gate that takes ``cfg_in_valid`` is as early as that of
+``cfg_out_ready`` (1.48 ns).
 
 The Liberty model gives the top's own clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each
 clock pin. The chip can balance its clock to the block against these figures or the table.
@@ -365,23 +369,23 @@ after the launching edge, which covers the skew to the next partition's branch. 
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk_core``
-     - 3,566
-     - 812
+     - 3,594
+     - 819
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk_core``
-     - 3,567
-     - 812
+     - 3,595
+     - 819
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk_core``
-     - 3,566
-     - 812
+     - 3,594
+     - 819
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk_core``
-     - 3,567
-     - 812
+     - 3,595
+     - 819
    * - 4
      - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk_pon``
@@ -399,8 +403,9 @@ routed databases from ``PARTITION_BUILD`` (default ``build/port_scheduler``) and
 ``build/upstream_shaper``), and writes into ``HANDOFF`` (default ``build/handoff``). A view is written again only
 when the content of its database, its constraints or its scripts changes. The top's timing model is made from the
 partition's, so the partition comes first. Run it with ``make -j2`` at most, since each of the top's sessions takes
-several GB. On the whole rebuild, ``make -j2 handoff`` took about 6 minutes from an empty folder. On the partition's
-third and the top's fifth pass it took 3 seconds when nothing had changed.
+several GB. In the release 1.3 runs, ``make -j2 handoff`` took about 7 minutes from an empty folder, while sign-off
+ran on the same machine. On the partition's third and the top's fifth pass it took 3 seconds when nothing had
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -521,33 +526,33 @@ routed databases of that rebuild.
        and +0.640 ns for recovery in ``shift`` and ``capture`` (slow)
      - Whole rebuild, partition sign-off
    * - worst slack, top, functional
-     - setup 0.000 ns on ``clk_core`` and +0.245 ns on ``clk_pon`` (slow), hold +0.044 ns on ``clk_core`` (fast)
-     - hand-off read-back, nominal parasitics
+     - setup +0.787 ns on ``clk_core`` and +0.205 ns on ``clk_pon`` (slow), hold +0.105 ns on ``clk_core`` (fast)
+     - Release 1.3 runs, hand-off read-back, nominal parasitics
    * - worst slack, partition, functional
-     - setup +0.222 ns on ``clk_core`` and +0.460 ns on ``clk_pon`` (slow), hold +0.098 ns on ``clk_core`` (fast)
-     - hand-off read-back, nominal parasitics
+     - setup +0.706 ns on ``clk_core`` and +0.410 ns on ``clk_pon`` (slow), hold +0.065 ns on ``clk_core`` (fast)
+     - Release 1.3 runs, hand-off read-back, nominal parasitics
    * - largest clock-to-output in the timing models
-     - partition 4.343, 2.776 and 1.841 ns, top 7.898, 5.065 and 3.404 ns (slow, typical, fast)
-     - hand-off read-back
+     - partition 4.343, 2.778 and 1.844 ns, top 8.084, 5.185 and 3.480 ns (slow, typical, fast)
+     - Release 1.3 runs, hand-off read-back
    * - clock arrival at the port registers
      - section "Clocks"
-     - hand-off read-back
+     - Release 1.3 runs, hand-off read-back
    * - top's clock tree in its model, ``clk_core``
-     - 2.94 to 5.18 ns (slow), 1.30 to 2.33 ns (fast)
-     - hand-off read-back
+     - 2.99 to 4.85 ns (slow), 1.32 to 2.20 ns (fast)
+     - Release 1.3 runs, hand-off read-back
    * - top's clock tree in its model, ``clk_pon``
-     - 3.00 to 3.97 ns (slow), 1.34 to 1.76 ns (fast)
-     - hand-off read-back
+     - 2.90 to 3.98 ns (slow), 1.30 to 1.77 ns (fast)
+     - Release 1.3 runs, hand-off read-back
    * - scan chain lengths
      - section "Test"
-     - Whole rebuild, scan reports of both levels
+     - Release 1.3 runs, scan reports of both levels
    * - rule 1, clock trunk nets under 90% on Metal4 and Metal5
-     - 0 of 290 (partition, share 98.3%) and 0 of 319 (top, share 99.3%)
-     - hand-off read-back
+     - 0 of 288 (partition, share 98.2%) and 0 of 313 (top, share 99.4%)
+     - Release 1.3 runs, hand-off read-back
    * - rules 2 and 3
-     - no violation at either level (rule 2 judged on 5,501 cells in the partition and 1,729 at the top, rule 3 on
+     - no violation at either level (rule 2 judged on 5,689 cells in the partition and 1,729 at the top, rule 3 on
        595 and 685 reserved tracks)
-     - hand-off read-back
+     - Release 1.3 runs, hand-off read-back
 
 Open items
 ----------
