@@ -392,8 +392,8 @@ after the launching edge, which covers the skew to the next partition's branch. 
      - 969
      - 241
 
-The chain lengths are those of the whole rebuild's scan reports at both levels. In the whole rebuild the project's
-shift simulation (``make scan-sim``) passed every bit of the five chains at both levels.
+The chain lengths are those of the release 1.3 runs' scan reports at both levels. In the release 1.3 runs the
+project's shift simulation (``make scan-sim``) passed every bit of the five chains at both levels.
 
 Views
 -----
