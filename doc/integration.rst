@@ -506,8 +506,8 @@ routed databases of that rebuild.
      - Value
      - Run
    * - static IR drop, partition
-     - 0.071% (0.848 mV on ``VSS``, 0.805 mV on ``VDD``) at 28.8 mW, against 1.5%
-     - Whole rebuild, partition sign-off
+     - 0.071% (0.851 mV on ``VSS``, 0.832 mV on ``VDD``) at 29.5 mW, against 1.5%
+     - Release 1.3 runs, partition sign-off
    * - static IR drop, top
      - 0.064% (0.755 mV on ``VSS``, 0.768 mV on ``VDD``) at 131.4 mW, each partition counted at the 28.8 mW of
        its own run, against 1.5%
@@ -519,12 +519,12 @@ routed databases of that rebuild.
      - passes in every mode at both corners, worst recovery +0.890 ns in ``shift`` and ``capture``
      - Whole rebuild, ``make flat-timing``
    * - worst slack, partition, every mode
-     - setup +0.165 ns (slow), hold +0.096 ns (fast)
-     - Whole rebuild, partition sign-off
+     - setup +0.305 ns (slow), hold +0.065 ns (fast)
+     - Release 1.3 runs, partition sign-off
    * - reset bound, partition, 3.0 ns from the reset pins
-     - met in every mode, worst slack +0.598 ns in ``shift`` (``rst_core_n`` to a clock gate in ``u_flow_pipeline``)
-       and +0.640 ns for recovery in ``shift`` and ``capture`` (slow)
-     - Whole rebuild, partition sign-off
+     - met in every mode, worst slack +0.693 ns in ``shift`` and ``capture`` (``rst_core_n`` to a clock gate in
+       ``u_config_target``) and +0.654 ns for recovery in ``shift`` and ``capture`` (slow)
+     - Release 1.3 runs, partition sign-off
    * - worst slack, top, functional
      - setup +0.787 ns on ``clk_core`` and +0.205 ns on ``clk_pon`` (slow), hold +0.105 ns on ``clk_core`` (fast)
      - Release 1.3 runs, hand-off read-back, nominal parasitics
