@@ -495,9 +495,10 @@ delays 0.3 ns late) and passes only when each of these fails.
 Figures of record
 -----------------
 
-These figures come from the whole rebuild of both levels (run record "Whole rebuild", commit 6e78705) wherever the
-run column names it, and change with the next layout pass. "Hand-off read-back" is ``make -j2 handoff`` on the two
-routed databases of that rebuild.
+These figures come from the release 1.3 runs of both levels at 64 bins (run record "Release 1.3", commit 5ee3eab)
+wherever the run column names them, and change with the next layout pass. Sign-off, flat timing and the scan reports
+are those of ``make signoff`` in these runs, and "hand-off read-back" is ``make -j2 handoff`` on their two routed
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +510,16 @@ routed databases of that rebuild.
      - 0.071% (0.851 mV on ``VSS``, 0.832 mV on ``VDD``) at 29.5 mW, against 1.5%
      - Release 1.3 runs, partition sign-off
    * - static IR drop, top
-     - 0.064% (0.755 mV on ``VSS``, 0.768 mV on ``VDD``) at 131.4 mW, each partition counted at the 28.8 mW of
+     - 0.062% (0.737 mV on ``VSS``, 0.744 mV on ``VDD``) at 134.0 mW, each partition counted at the 29.5 mW of
        its own run, against 1.5%
-     - Whole rebuild, top sign-off
+     - Release 1.3 runs, top sign-off
    * - worst slack, top, every mode
-     - setup 0 ns at a scan lockup latch, which borrows time, hold +0.034 ns (fast), recovery +0.894 ns (slow)
-     - Whole rebuild, top sign-off
+     - setup +0.220 ns (slow, from ``pon3_report_valid``), hold +0.096 ns (fast), recovery +0.536 ns (slow)
+     - Release 1.3 runs, top sign-off
    * - flat timing of both levels
-     - passes in every mode at both corners, worst recovery +0.890 ns in ``shift`` and ``capture``
-     - Whole rebuild, ``make flat-timing``
+     - passes in every mode at both corners, worst setup +0.061 ns on ``clk_pon`` (slow, at a clock gate of the
+       report FIFO in ``u_port3``), hold +0.075 ns (fast), recovery +0.535 ns in ``shift`` and ``capture``
+     - Release 1.3 runs, ``make flat-timing``
    * - worst slack, partition, every mode
      - setup +0.305 ns (slow), hold +0.065 ns (fast)
      - Release 1.3 runs, partition sign-off
