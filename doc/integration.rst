@@ -570,6 +570,7 @@ Derivative at 128 bins
 ``make handoff BINS=128`` writes the same views of the 128-bin derivative into ``build/128/handoff/LEVEL/`` from
 ``build/128/port_scheduler`` and ``build/128/upstream_shaper``. The derivative's block is 7,348.32 x 1,224.72 um and
 its partition 1,287.84 x 1,073.52 um; pins, budgets, reserved tracks and supplies follow the rules of the sections
-above on these outlines (specification, derivative's sizes and budgets). On the release 1.1 run's databases the
-read-back checks passed with 32 items for the partition and 37 for the top (run record "Derivative at 128 bins"). The
-derivative is released as 1.1 at commit 434b680 (run record "Derivative at 128 bins", section "Release 1.1 run").
+above on these outlines (specification, derivative's sizes and budgets). On the 128-bin databases of the release 1.3
+runs the read-back checks passed with 32 items for the partition and 37 for the top (Release 1.3 runs,
+``make handoff BINS=128``). The derivative is released as 1.1 at commit 434b680 (run record "Derivative at 128
+bins", section "Release 1.1 run").
