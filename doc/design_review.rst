@@ -16,8 +16,8 @@ review of the current rule. "Interface" and "Specification" state every fix.
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in sign-off's
 bench check of both levels at 64 and at 128 bins a class, on the RTL of release 1.0 with the bench of "Testbench",
 where all eleven runs passed, with ``idle_refill`` at ``+idle_cycles=1000`` ("Testbench", section "Run time"). In
-the release 1.2 runs all twelve runs, ``bucket_room`` among them, passed in that check at both levels and settings,
-on the RTL of release 1.2.
+the release 1.3 runs all twelve runs, ``bucket_room`` among them, passed in that check at both levels and settings,
+on the RTL of release 1.3.
 The full-length idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. The framer cases of
 ``test=stop`` judge the framer duties of "Interface" ("Testbench", section "Framer model"), and
 ``scripts/framer_duties.sh`` shows the case of each duty granting a quantum twice when the bench's framer leaves

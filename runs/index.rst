@@ -31,3 +31,4 @@ synthesized cells.
    whole_rebuild
    derivative_128
    release_1_2
+   release_1_3

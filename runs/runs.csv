@@ -57,3 +57,10 @@ Release 1.2,65f39d1,port_scheduler,sign-off (release 1.2 run; layout of 14397c9)
 Release 1.2,65f39d1,port_scheduler_128,sign-off (release 1.2 run; layout of 14397c9),+0.224,0,,+0.056,,0,"1,362,553","32,708"
 Release 1.2,65f39d1,upstream_shaper,sign-off (release 1.2 run; layout of e3988b7),+0.497,0,,+0.107,,0,"7,859,778","11,004"
 Release 1.2,65f39d1,upstream_shaper_128,sign-off (release 1.2 run; layout of e3988b7),+0.426,0,,+0.090,,0,"8,932,396","11,253"
+Release 1.3,2f165da,port_scheduler,sign-off (failed slack),-0.040,-0.116,,+0.065,,0,"1,176,072","26,186"
+Release 1.3,2f165da,port_scheduler_128,sign-off,+0.314,0,,+0.082,,0,"1,362,553","33,335"
+Release 1.3,2f165da,upstream_shaper_128,sign-off (strict antenna failed),+0.407,0,,+0.107,,0,"8,932,396","11,326"
+Release 1.3,5ee3eab,port_scheduler,sign-off (release 1.3 run; layout of 7996dbc),+0.305,0,,+0.065,,0,"1,176,072","26,188"
+Release 1.3,5ee3eab,port_scheduler_128,sign-off (release 1.3 run; layout of f67fd9f),+0.314,0,,+0.082,,0,"1,362,553","33,335"
+Release 1.3,5ee3eab,upstream_shaper,sign-off (release 1.3 run; layout of 4e65bb0),+0.220,0,,+0.097,,0,"7,859,778","11,096"
+Release 1.3,5ee3eab,upstream_shaper_128,sign-off (release 1.3 run; layout of 4e65bb0),+0.407,0,,+0.108,,0,"8,932,396","11,418"

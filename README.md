@@ -6,51 +6,55 @@ IHP SG13G2 at 117.5 MHz. The top level `upstream_shaper` holds four copies of th
 time base and the 256-group service shaper. Each partition schedules grants for 512 flows in four classes from
 token buckets, deadline bins and a four-cycle decision loop, with three SRAMs. The top adds two group memories.
 
-![Top level, release 1.2 at 64 bins](runs/release-1-2-top.png)
+![Top level, release 1.3 at 64 bins](runs/release-1-3-top.png)
 
 ## Status
 
-Release 1.2 is commit 65f39d1, built at both settings: 64 bins a class (the release) and 128 (the derivative). It
-mends the faults of design review rows P1 to P6, which releases 1.0 (commit 9518c49) and 1.1 (commit 434b680) carry:
-flow-bucket compares beyond the signed window of 2^17 cycles (P1 to P4), the frame's room held by a candidate that
-is then deferred, which kept other groups' flows from being granted (P6), and scan lockup latches clocked by the
-partition that they feed (P5). Its two runs of `make signoff` (run record "Release 1.2", section "Release 1.2
-runs") give `SIGNOFF PASS port_scheduler` and `SIGNOFF PASS port_scheduler_128` with 29 checks each, and `SIGNOFF PASS upstream_shaper` and `SIGNOFF PASS upstream_shaper_128` with 30 each, so release 1.2 is signed off at both levels of both settings. Of the own checks, the rules, the floorplan checks, the scan shift, the targets, the reset simulation and flat timing pass at both settings, and the strict antenna check passes at 128 bins (worst 202.1) and fails at the 64-bin top with 10 markers over the 220 allowance (worst 251.0, `Ant.b_Metal4`, at an input of the group memory `u_group_shaper.u_bucket_low`), so that run exits 2 while the 128-bin run exits 0. Both runs ran in the checkouts of the runs at e3988b7, first laid out from clean checkouts
-with an empty build folder at 14397c9, and kept every stage whose inputs' content was unchanged: the partitions'
-layouts are those of 14397c9 and the tops' those of e3988b7, and no RTL or flow file changed after 14397c9 but the
-top's settings. `make handoff` has not been run on the release 1.2 databases, so `doc/integration.rst` describes
-the views of releases 1.0 and 1.1.
+Release 1.3 is commit 5ee3eab, built at both settings: 64 bins a class (the release) and 128 (the derivative). It
+carries the mends of design review rows P1 to P6 that release 1.2 (commit 65f39d1) brought, and differs from it by
+the dequeue of the flow pipeline, which is equal to release 1.2's register for register and meets the placed slack
+target again (L28), by two flow mends (L29, the release partition's setup after routing, and L30, diodes at the
+top's memory inputs) and by two bench checks, of the clamp fault P4 and of the order of the frame lengths after a
+core reset. Its runs (run record "Release 1.3", section "Release 1.3 runs") give `SIGNOFF PASS port_scheduler` and
+`SIGNOFF PASS port_scheduler_128` with 29 checks each, and `SIGNOFF PASS upstream_shaper` and
+`SIGNOFF PASS upstream_shaper_128` with 30 each, so release 1.3 is signed off at both levels of both settings.
+Every own check passes at both settings: the rules, the floorplan checks, the scan shift, the targets, the strict
+antenna check (worst 200.5 at 64 bins and 219.3 at 128, against the allowance of 220), the reset simulation and
+flat timing. `make signoff` exits 0 at 64 bins. At 128 bins the same steps were run one by one, without the
+partition's build steps, since the partition's finish stage had been run with the script of commit f67fd9f, which
+differs only in the top's diode step (run record, section "Release 1.3 runs"). `make handoff` passes its read-back
+checks on the release 1.3 databases at both settings (32 items for the partition and 37 for the top), and
+`doc/integration.rst` gives the release 1.3 views. CI (`.ci/run` from a clean checkout with an empty home) passes
+12 of 12 steps at 5ee3eab in 1,118 s.
 
-The bench's `bucket_room` run (`bucket_window` and `room`) fails on the RTL of releases 1.0 and 1.1 at both
-settings and passes on that of release 1.2. The scan shift passes at the top with the latches in their new place.
-The RTL of release 1.2 differs from the RTL freeze at c0fd2f2 only by the mends of P1 to P4 and P6, in the flow
-pipeline, the bin lists, the grant former, the decision loop and the partition's top module. The outlines are
-those of releases 1.0 and 1.1: 1,197.12 x 997.92 um and 6,894.72 x 1,149.12 um at 64 bins (held in the flow
-settings), and 1,287.84 x 1,073.52 um and 7,348.32 x 1,224.72 um at 128 bins, derived in the specification and
-stated as goals in the derivative's configurations, since the locked limits hold no outline for it.
+The outlines are those of the earlier releases: 1,197.12 x 997.92 um and 6,894.72 x 1,149.12 um at 64 bins (held
+in the flow settings), and 1,287.84 x 1,073.52 um and 7,348.32 x 1,224.72 um at 128 bins, derived in the
+specification and stated as goals in the derivative's configurations, since the locked limits hold no outline for
+it. The open items stand in the run record's section "Open" and, for the bench and checks, in `tb/pending`, which is
+empty.
 
-The figures come from the release 1.2 runs unless the last column says otherwise. The figures of releases 1.0
-and 1.1 stand in the run records "Whole rebuild" and "Derivative at 128 bins".
+The figures come from the release 1.3 runs. The figures of earlier releases stand in the run records "Whole
+rebuild", "Derivative at 128 bins" and "Release 1.2".
 
-| Target (specification) | Release 1.2, 64 bins | Release 1.2, 128 bins | Run |
+| Target (specification) | Release 1.3, 64 bins | Release 1.3, 128 bins | Run |
 |---|---|---|---|
-| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.004 ns, hold +0.055 ns (fast corner); top setup +0.497 ns, hold +0.107 ns | partition setup +0.224 ns, hold +0.056 ns (fast corner); top setup +0.426 ns, hold +0.090 ns | sign-off |
-| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst hold +0.069 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst hold +0.089 ns | sign-off, `make flat-timing` |
-| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | both levels' bounds met in sign-off; flat timing: recovery passes in every mode | both levels' bounds met in sign-off; flat timing: recovery passes, worst +1.092 ns | sign-off, `make flat-timing` |
-| placed slack within 5% of the period | missed: partition -0.557 ns before repair (6.5% of the period, `u_flow_pipeline.dequeue_merge_reg` to `entry_size`), +0.054 ns after repair; top +0.104 ns (`clk_core`), and -0.316 ns at 2 endpoints on the flow's own 2.6 ns reset bound to `u_port3/rst_pon_n`, met after routing | missed: partition -0.942 ns before repair (11.1%, the same path), -0.000 ns after repair; top +0.589 ns (`clk_core`), and -0.432 ns at 1 endpoint on the flow's own 2.6 ns reset bound to `u_port3/rst_pon_n`, met after routing | flow reports |
+| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.305 ns, hold +0.065 ns (fast corner); top setup +0.220 ns, hold +0.097 ns | partition setup +0.314 ns, hold +0.082 ns (fast corner); top setup +0.407 ns, hold +0.108 ns | sign-off |
+| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.061 ns (`clk_pon`, a clock gate in `u_port3`), worst hold +0.075 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.276 ns (`clk_pon`, a clock gate in `u_port2`), worst hold +0.090 ns | sign-off, `make flat-timing` |
+| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | both levels' bounds met in sign-off; flat timing: recovery passes in every mode, worst +0.535 ns | both levels' bounds met in sign-off; flat timing: recovery passes, worst +0.825 ns | sign-off, `make flat-timing` |
+| placed slack within 5% of the period | met: partition -0.140 ns before repair (1.6% of the period, `now[0]` to `u_flow_pipeline.requeue_held_tat[16]`); top +0.605 ns (`clk_core`); the top's flow reset bound (`u_port3/rst_pon_n`) -0.746 ns before repair, met after it | met: partition +0.157 ns before repair on the clock paths, the flow's reset bound -1.909 ns before repair and met after it; top +0.308 ns (`clk_core`), its flow reset bound -0.453 ns before repair, met after it | flow reports |
 | `frame_cycles` at most 4,860 | 4,858 | 4,858 | sign-off bench, test=workload |
 | `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | 13 | sign-off bench, test=latency |
 | a backlogged flow is granted its demand | test=steady passes in sign-off's bench and gate-level runs at both levels | as at 64 bins | sign-off bench and gatesim |
-| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 22,340 cells from synthesis, 26,063 placed after scan, the clock tree and repairs | 28,520 cells from synthesis, 32,708 placed | sign-off |
-| about 80,000 placed instances in the block | 115,256 (11,004 at the top and 26,063 in each partition) | 142,085 (11,253 at the top and 32,708 in each partition) | sign-off |
-| 48% of the free core area | 47.6% at the floorplan | 47.7% at the floorplan | flow reports |
+| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 22,660 cells from synthesis, 26,188 placed after scan, the clock tree and repairs | 29,002 cells from synthesis, 33,335 placed | sign-off |
+| about 80,000 placed instances in the block | 115,848 (11,096 at the top and 26,188 in each partition) | 144,758 (11,418 at the top and 33,335 in each partition) | sign-off |
+| 48% of the free core area | 47.8% at the floorplan | 48.0% at the floorplan | flow reports |
 | plain channels at most 40 um | 39.84 um (83 tracks) | 39.84 um (83 tracks) | `make targets` |
-| static IR drop at most 1.5% per level | partition 0.074% at 29.5 mW; top 0.069% at 134.1 mW | partition 0.070% at 37.0 mW; top 0.064% at 164.2 mW | sign-off |
-| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.1%, top 99.4% | no trunk net under 90%: partition 98.5%, top 99.3% | `make rules` |
+| static IR drop at most 1.5% per level | partition 0.071% at 29.5 mW; top 0.062% at 134.0 mW | partition 0.073% at 37.1 mW; top 0.075% at 164.8 mW | sign-off |
+| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.2%, top 99.4% | no trunk net under 90%: partition 98.5%, top 99.6% | `make rules` |
 | rules 2 and 3 | no violation at either level | no violation at either level | `make rules` |
-| port-register skew across the partitions | 186 ps (`clk_core`) and 186 ps (`clk_pon`), at most 300 | 248 ps (`clk_core`) and 121 ps (`clk_pon`), at most 300 | `make targets` |
-| coverage 90% of lines and branches | partition 99.7% of lines and 98.5% of branches; top 99.5% and 98.1% | partition 99.7% and 98.2%; top 99.5% and 97.9% | sign-off |
-| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 15 of 20; top 28 of 30 and 19 of 20 | partition 28 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off |
+| port-register skew across the partitions | 106 ps (`clk_core`) and 111 ps (`clk_pon`), at most 300 | 154 ps (`clk_core`) and 149 ps (`clk_pon`), at most 300 | `make targets` |
+| coverage 90% of lines and branches | partition 99.9% of lines and 98.8% of branches; top 99.7% and 98.3% | partition 99.9% and 98.5%; top 99.7% and 98.1% | sign-off |
+| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 15 of 20; top 29 of 30 and 18 of 20 | partition 28 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | sign-off |
 | DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | partition clean; top clean | sign-off |
 
 ## Tools
@@ -75,7 +79,7 @@ the antennas of nets that cross a partition's edge.
 | `make model` | the flow-ownership models in Rumur |
 | `make signoff` | both levels rebuilt to GDS, `signoff` run on each with `--record` (the partition's beside the top's flow), and every own check |
 | `make handoff` | the hand-off views of both levels (database, DEF, GDS, LEF, Liberty, netlists, SPEF, standalone SDC, pin order, rule report) with their read-back checks, into `build/handoff/`; see `doc/integration.rst` |
-| `make gds`, `make views`, `make signoff` and the own checks with `BINS=128` | the same for the 128-bin setting, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl`; `make handoff BINS=128` built the views of release 1.1 on its databases, read-back checks passing, and has not been run on release 1.2 |
+| `make gds`, `make views`, `make signoff` and the own checks with `BINS=128` | the same for the 128-bin setting, into `build/128/`, with `signoff/LEVEL_128.toml` and `flow/LEVEL/bins128.tcl`; `make handoff BINS=128` builds the derivative's hand-off views |
 
 The stages are synthesis, floorplan, scan, power grid, placement, scan stitching, clock tree, global route, route
 (detailed routing and the clock trunks of rule 1) and finish (the hold and slew ECO on the extracted database,
