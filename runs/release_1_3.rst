@@ -70,10 +70,10 @@ of the same commit failed it, as release 1.2's 64-bin top had:
     ANTENNA FAIL 82 markers, 10 misses, 72 within the 220 allowance, worst ratio 269.2 (Ant.b_Metal3)
 
 The two gate shapes of the marker lie inside ``u_group_shaper.u_bucket_low`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``,
-MX) below its pin ``B_ADDR[2]``, whose net ``net6958`` comes from the hold buffer ``hold6958``. ``check_antennas
+MX) under the x span of its pin ``B_ADDR[2]``, taken by that position as the marker's net. The pin's net ``net6958`` comes from the hold buffer ``hold6958``. ``check_antennas
 -net net6958 -verbose`` on the routed database reads a cumulative ratio of 242.8 on Metal3 at that pin, from a
-Metal3 run of 230 times the pin's gate area, and judges it against 56,544, the limit with a diode, since the
-driver is on the net. The strict check found no diffusion joined to that Metal3 island, so the driver joins it only
+Metal3 run of 230 times the pin's gate area, and judges it against a required ratio of 56,544, which is that of a
+net with a diode. The strict check found no diffusion joined to that Metal3 island, so the driver joins it only
 through a higher metal. Neither the global-route repair nor the finish rounds could see such a net. Commit 4e65bb0
 puts an ``sg13g2_antennanp`` beside every memory input that logic drives, just outside the memory's halo, after the
 ECOs' last buffer, and routes those nets again. Inputs from tie cells and the clock pins get none. The routing of
