@@ -128,6 +128,8 @@ module decision_loop
   logic [BIN_BITS-1:0]  window_start [CLASSES];
   logic [BIN_BITS-1:0]  window_last [CLASSES];
   logic [CLASSES-1:0]   window_wraps;
+  logic [CLASSES-1:0]   window_far;
+  logic [CLASSES-1:0]   far;
   logic [SLOT_BITS-1:0] ahead_time_slot;
   logic [TIME_BITS-1:0] ahead_time;
 
@@ -165,12 +167,16 @@ module decision_loop
         window_start[c] <= '0;
         window_last[c] <= '0;
         window_wraps[c] <= 1'b0;
+        window_far[c] <= 1'b0;
+        far[c] <= 1'b0;
         eligible_mask[c] <= '0;
         upper_mask[c] <= '0;
       end else begin
         window_start[c] <= service_slot[c][BIN_BITS-1:0];
         window_last[c] <= last_bin;
         window_wraps[c] <= (service_slot[c][BIN_BITS-1:0] > last_bin);
+        window_far[c] <= (lag >= SLOT_BITS'(2*BINS_PER_CLASS - 1));
+        far[c] <= window_far[c];
         upper_mask[c] <= from_start;
         if (window_wraps[c]) begin
           eligible_mask[c] <= from_start | to_last;
@@ -249,22 +255,29 @@ module decision_loop
   // bin or, with none, to the slot of now. the bin lies at most one turn of
   // the bins past the pointer, so the slot takes the bin as its low bits and
   // steps its high bits when the find-first wrapped. inserts place their bits
-  // in phases 2 and 3, so no insert is between its clamp and its bit at that edge
+  // in phases 2 and 3, so no insert is between its clamp and its bit at that edge.
+  // a pointer whose lag at the window's stage (far) is at least two turns less
+  // a slot moves one turn further. every occupied bin lies at most a turn less
+  // a slot past the pointer, so it is still eligible after the move, and a
+  // pointer held on a bin that no decision takes keeps within two turns of now,
+  // the bound that the insert's clamp and the window's lag take
   localparam int TURN_BITS = SLOT_BITS - BIN_BITS;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_service
     logic [TURN_BITS-1:0] turn;
-    logic [TURN_BITS-1:0] next_turn;
+    logic [TURN_BITS-1:0] stay_turn;
+    logic [TURN_BITS-1:0] wrap_turn;
 
     assign turn = service_slot[c][SLOT_BITS-1:BIN_BITS];
-    assign next_turn = turn + 1'b1;
+    assign stay_turn = turn + TURN_BITS'(far[c]);
+    assign wrap_turn = stay_turn + 1'b1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         service_slot[c] <= '0;
       end else if ((phase == 2'd0) && mask_fresh) begin
         if (class_ready[c]) begin
-          service_slot[c] <= {first_wraps[c] ? next_turn : turn, first_bin[c]};
+          service_slot[c] <= {first_wraps[c] ? wrap_turn : stay_turn, first_bin[c]};
         end else begin
           service_slot[c] <= now_slot;
         end
