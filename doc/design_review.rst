@@ -7,7 +7,7 @@ R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
 rows L1 to L18 come from the layout passes and their sign-off runs, L19 to L25 from those of the 128-bin
 derivative, L26 and L27 from those of release 1.2 and L28 to L30 from those of release 1.3. Rows P1 to P6 come from cases worked at the ports and in the
-flow scripts of release 1.1. The report rule of "Interface", sections
+flow scripts of release 1.1, and P7 from a case worked at the ports of release 1.3. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
 V10 come from the review of the report stamp rule, which the current rule replaced, and rows V11 to V27 from the
@@ -606,6 +606,21 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
        of the flow left with no room was tried first and left port 0 with two flows ungranted after 17,496
        cycles, since the rotation still passed over their class.
      - test=bucket_room (its ``room`` part).
+   * - P7
+     - ``tau`` 0, maximum grant 60, 16 flows of one class with intervals of 50 to 1,000 cycles a quantum, each
+       reported with 120 quanta, granted 60 and left waiting with deadlines 3,000 to 60,000 cycles ahead; the port
+       is stopped (or ``rst_pon_n`` held) until ``now`` is 2\ :sup:`18` cycles and one to three slots past the
+       earliest deadline. A service pointer moved only to its first eligible occupied bin, so it stayed on that bin
+       and fell behind ``now`` without bound, and its lag, taken modulo 2\ :sup:`18`, read as a few slots. Once
+       its bin emptied, the other due bins read as up to a turn ahead, and the flows' second grants were spread
+       over 52,000 to 56,000 cycles after the enable at both settings.
+     - moderate
+     - A pointer whose lag has reached two turns less a slot moves a turn further, keeping its bin, so every
+       occupied bin stays eligible and the pointer lags ``now`` by less than two turns ("Specification", section
+       "Bucket times"), which the insert's clamp also takes as its bound.
+     - test=long_stop through ``scripts/long_bench.sh``, at both settings in CI ("Testbench", section "Stop
+       longer than 2\ :sup:`18` cycles"); it fails at both settings on the RTL before the change. The
+       ``rst_pon_n`` hold was not run.
    * - V1
      - Stamp rule: a flow receives 10 quanta every frame and reports every frame, in the four orders of report and
        use and of the frame in which the report is taken. The flow is granted 10 every frame (lag 1), 20 every

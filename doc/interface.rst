@@ -436,9 +436,12 @@ Bins and decisions
 
 Each class has ``BINS_PER_CLASS`` bins (128, or 64), each a linked FIFO of flows. A bin covers a slot of
 ``2^S`` cycles of deadline, with ``S`` = 9 for 128 bins and 10 for 64, so the bins of a class span 65,536 cycles.
-Each class keeps a service pointer, the oldest slot that may still hold flows. A flow is inserted at the tail of
+Each class keeps a service pointer, the slot from which its bins are searched. A flow is inserted at the tail of
 the bin of its deadline, clamped to the window of the class: never before the service pointer and never more than
-``BINS_PER_CLASS - 1`` slots after it. A bin is eligible when its slot is not after the slot of ``now``.
+``BINS_PER_CLASS - 1`` slots after it. A bin is eligible when its slot is not after the slot of ``now``. The pointer
+moves to the first eligible occupied bin, or to the slot of ``now`` when there is none. A pointer held on a bin that
+no decision takes from, however long, moves one turn further, keeping its bin, once it lags ``now`` by two turns
+less a slot, so every bin of its class stays eligible and the pointer lags ``now`` by less than two turns.
 
 A decision starts every four cycles when the port is enabled, at least one bin is eligible, the grant FIFO has a
 free entry after every candidate in flight, and the frame being built has at least one uncommitted quantum. It

@@ -256,7 +256,9 @@ Stopping a port
 ~~~~~~~~~~~~~~~
 
 Clearing a port's enable holds its report intake (``report_ready`` low) and its decision loop. The refresh keeps
-running, so bucket times stay inside their compare window however long a port is stopped. The stopped status is set
+running, so bucket times stay inside their compare window however long a port is stopped, and each class's
+service pointer keeps within two turns of the bins behind ``now`` (section "Bucket times"), so every flow whose
+deadline passed during the stop is eligible when the port is enabled again. The stopped status is set
 once the pipelines and the in-flight buffer are empty. Writes to the bin and next tables are refused until then.
 
 Bins per class
@@ -752,11 +754,17 @@ Bucket times
    difference modulo 2\ :sup:`18` resolves. A compare of two flow times
    therefore takes the side of ``now`` of each first, and their signed difference only when both lie on the same
    side, where it is at most 131,070. A deadline is placed against its class's service pointer, which is never
-   ahead of ``now`` and lags it by at most one turn of the bins and a slot (66,560 cycles). A flow is sent at most
-   1,023 cycles before its deadline, so a deadline leads ``now`` by at most 1,023 + 64,512 = 65,535 cycles. A
-   deadline at or after ``now`` is therefore never before the pointer and at most 132,095 cycles past it, beyond
-   the signed window, and one behind ``now`` lies less than 131,072 cycles before the pointer or 66,560 after it.
-   These bounds hold for every ``tau`` from 0 to 65,535.
+   ahead of ``now`` and lags it by less than two turns of the bins (131,072 cycles). A pointer stays on a bin
+   that no decision takes from, while the port is stopped, its ``clk_pon`` reset is held or its framer holds
+   ``grant_ready`` low, so a pointer whose lag has reached two turns less a slot moves one turn further, keeping its
+   bin, each time it moves. No occupied bin lies more than a turn less a slot past the pointer, so every one is
+   still eligible after that move, and the pointer's slot lags the slot of ``now`` by at most
+   2 x ``BINS_PER_CLASS`` - 1. A flow is sent at most 1,023 cycles before its deadline, so a deadline leads
+   ``now`` by at most 1,023 + 64,512 = 65,535 cycles. A deadline at or after ``now`` is therefore never before the
+   pointer and less than 65,535 + 131,072 cycles past it, inside the four turns of the slot count. The slot of a
+   deadline behind ``now`` (by at most 131,070 cycles) lies at most 2 x ``BINS_PER_CLASS`` slots before the
+   pointer's and less than that after it, inside the signed range of the slot count. These bounds hold for every
+   ``tau`` from 0 to 65,535 and for a stop of any length.
 
    A group passes only while ``tat - tau <= now``, and a pass adds at most 2\ :sup:`18` cycles, so a group's
    ``tat`` leads ``now`` by at most 65,535 + 262,144 = 327,679 cycles, inside the window of 524,288. Port B

@@ -212,7 +212,8 @@ Runs
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
 Each port is then stopped with every flow in a bin, and the bench reads the bins of the slots since its first
-report. Each class's service pointer stays on the first occupied one of them while the port is stopped. The
+report. Each class's service pointer stays on the first occupied one of them while the port is stopped, since no
+stop of this run reaches two turns of the bins less a slot, after which a pointer moves a turn further. The
 flows are then placed by bin writes, each bin getting a list of one flow of its own class, and the group is opened.
 The chain port is configured and collects first, and the walk port after it. With 128 bins the walk port's 512
 flow writes take about 11,000 cycles, longer than the first group of 16 slots, and the release bench, which
@@ -560,10 +561,10 @@ the report would wait for a bin.
 Service pointer a turn behind
 -----------------------------
 
-A class's service pointer stays on its first eligible occupied bin while the port is stopped, so a stop of more
-than a turn with flows in a bin leaves the pointer a whole turn behind ``now``, and every bin of the class is
-eligible. A deadline up to 65,535 cycles ahead of ``now`` then lies up to 132,095 cycles past the pointer
-("Specification", section "Bucket times"), beyond the 131,072 cycles that a signed slot distance resolves, and the
+A class's service pointer stays on its first eligible occupied bin while the port is stopped, until it lags ``now``
+by two turns less a slot, so a stop of more than a turn with flows in a bin leaves the pointer a whole turn behind
+``now``, and every bin of the class is eligible. A deadline up to 65,535 cycles ahead of ``now`` then lies up to
+132,095 cycles past the pointer, beyond the 131,072 cycles that a signed slot distance resolves, and the
 insert must still clamp it to the last bin of the window (design review P4). A flow dequeued while its deadline
 lies in a later slot than ``now`` gets no candidate ("Interface", section "Bins and decisions"), so a deadline from
 ``tat`` that is placed too early costs a decision but no grant. Only a defer gives so far a deadline to a flow whose
@@ -586,6 +587,31 @@ the time base), so none within the run. ``scripts/long_bench.sh +test=bucket_win
 defers and no grant at both settings. For the case the idle reports of ports 1 and 2 and the end of the run moved
 2,500 cycles later, from 68,000 and 70,500 cycles of the time base, which took ``bucket_window`` from 70,568 to
 73,079 core cycles at both settings.
+
+Stop longer than 2\ :sup:`18` cycles
+------------------------------------
+
+A pointer held on a bin that no decision takes from falls behind ``now`` until its lag reaches two turns of the
+bins less a slot, and then moves a turn further each time it moves ("Specification", section "Bucket times").
+``long_stop`` holds one so long that a lag taken modulo 2\ :sup:`18` cycles would read as two or three slots. It
+is not in the sign-off list, for its length; ``scripts/long_bench.sh +test=long_stop`` runs it, and CI runs it at
+both settings as steps ``long_stop`` and ``long_stop_128``. The run was written with the RTL at hand, after the
+pointer's move was changed.
+
+Port 1 has ``tau`` 0, a maximum grant of 60 and 16 flows of class 1 (flows 200 to 215) in a group that always
+passes, with intervals of 50 to 995 cycles a quantum in steps of 63. Each is reported with 120 quanta in frame 3 and
+granted 60 at once, and then waits in its bin with its deadline one debit of 3,000 to 59,700 cycles after that
+grant. The port is stopped within a few hundred cycles, and no grant is allowed until it is enabled again, when
+``now`` is 2\ :sup:`18` cycles and two and a half slots past the earliest deadline (reckoned from the first grant's
+arrival at the framer). Every deadline has then passed, so every flow's second grant must come within 150 cycles
+of the enable: sixteen decisions four cycles apart, the grant latency and the grant FIFO's crossing, which is less
+than a slot. The run ends with the usual check that no flow gets more than its 120 quanta.
+
+At commit d2884e4, ``scripts/long_bench.sh +test=long_stop`` passed at both settings, the second grants coming at
+most 87 cycles after the enable (271,893 core cycles, 31 seconds, with 64 bins; 270,617 cycles, 60 seconds, with
+128, on a machine running two layouts). The same bench with the RTL of the commit before it failed at both
+settings: 15 of the 16 flows came more than 150 cycles late, the last 53,279 cycles after the enable with 64 bins
+and 55,067 with 128.
 
 Model checks
 ------------

@@ -62,15 +62,23 @@ top() {
   step top bench_partition_128 signoff_step "$out/ps128.verdict" run signoff/port_scheduler_128.toml --only lock,design,bench --out "$out/ps128"
 }
 
+# a stop of more than 2^18 cycles with flows waiting in their bins, at both settings
+long_stop() {
+  step long_stop long_stop env LONG_BENCH_OUT=build/long_stop THREADS="$threads" scripts/long_bench.sh +test=long_stop
+  step long_stop long_stop_128 env BINS=128 VARIANT=_128 LONG_BENCH_OUT=build/long_stop_128 THREADS="$threads" \
+    scripts/long_bench.sh +test=long_stop
+}
+
 benches &
 mutants &
 partition &
 top &
+long_stop &
 wait
 
 passed=$(cat "$out"/*.results 2>/dev/null | grep -c '^PASS')
 failed=$(cat "$out"/*.results 2>/dev/null | grep -c '^FAIL')
-expected=12
+expected=14
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL ci: $((passed + failed)) of $expected steps reported"
   failed=$((failed + expected - passed - failed))

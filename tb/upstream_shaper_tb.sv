@@ -4280,6 +4280,110 @@ module upstream_shaper_tb;
     end
   endtask
 
+  // A class whose flows wait in their bins while the port is stopped keeps its service pointer on the first
+  // of those bins. Sixteen flows of one class on port 1, with tau 0 and a maximum grant of 60, are reported
+  // with backlogs of 120, granted 60 quanta at once, and wait for the rest with deadlines one debit of 3,000
+  // to 59,700 cycles after that grant. The port is stopped until now is 2^18 cycles and two to three slots
+  // past the earliest deadline, a lag that reads as two or three slots modulo 2^18, and is then enabled
+  // again. Every deadline has passed, so every bin of the class is eligible ("Interface", section "Bins and
+  // decisions") and each flow's second grant comes within LONG_STOP_LIMIT cycles of the enable: sixteen
+  // decisions four cycles apart, the grant latency and the grant FIFO's crossing, less than a slot. A pointer
+  // whose window shrank to the lag read modulo 2^18 leaves the other bins a turn ahead, and their flows are
+  // granted over most of a turn.
+  localparam int LONG_STOP_PORT = 1;
+  localparam int LONG_STOP_CLASS = 1;
+  localparam int LONG_STOP_FLOW = 200;
+  localparam int LONG_STOP_FLOWS = 16;
+  localparam int LONG_STOP_GROUP = 60;
+  localparam int LONG_STOP_GRANT = 60;
+  localparam int LONG_STOP_LIMIT = 150;
+
+  function automatic int long_stop_interval(int k);
+    return 50 + 63 * k;
+  endfunction
+
+  task automatic run_long_stop();
+    int flows [$];
+    int expected [$];
+    longint earliest;
+    longint enable_at;
+    longint enabled;
+    longint worst;
+    int worst_flow;
+    int late;
+
+    cycle_limit = core_cycle + (longint'(1) << 18) + 160000;
+    power_up();
+    configure_group(LONG_STOP_GROUP, 0, 0);
+    setup_port(LONG_STOP_PORT, 32'h1111, 0, LONG_STOP_GRANT, 512);
+    for (int k = 0; k < LONG_STOP_FLOWS; k++) begin
+      configure_flow(LONG_STOP_PORT, LONG_STOP_FLOW + k, LONG_STOP_CLASS, LONG_STOP_GROUP, long_stop_interval(k));
+      flows.push_back(LONG_STOP_FLOW + k);
+      expected.push_back(LONG_STOP_GRANT);
+    end
+    cfg_drain();
+    enable_port(LONG_STOP_PORT, 1);
+
+    // first grants in frame 3, each of the maximum grant
+    foreach (flows[k])
+      send_report(LONG_STOP_PORT, flows[k], 2 * LONG_STOP_GRANT);
+    wait_reports_sent();
+    reach_quanta(LONG_STOP_PORT, flows, expected, 4000);
+    settle_quanta(64);
+    earliest = NEVER;
+    foreach (flows[k]) begin
+      longint deadline;
+      deadline = model.flows[LONG_STOP_PORT][flows[k]].last_grant_time + longint'(long_stop_interval(k)) * LONG_STOP_GRANT;
+      if (deadline < earliest)
+        earliest = deadline;
+    end
+
+    // stop, then hold until now is 2^18 cycles and two and a half slots past the earliest deadline
+    grant_forbid_from[LONG_STOP_PORT] = core_cycle;
+    grant_forbid_until[LONG_STOP_PORT] = NEVER;
+    cfg_write(LONG_STOP_PORT, TABLE_PORT, REG_CONTROL, 64'd0);
+    wait_stopped(LONG_STOP_PORT);
+    report_closed[LONG_STOP_PORT] = 1;
+    check(core_cycle < earliest - 1000,
+          $sformatf("long stop: port %0d stopped at cycle %0d, less than 1,000 cycles before the earliest deadline at %0d",
+                    LONG_STOP_PORT, core_cycle, earliest));
+    enable_at = earliest + (longint'(1) << 18) + ((longint'(5) << model.bin_shift) >> 1);
+    while (core_cycle < enable_at)
+      core_wait(16);
+    report_closed[LONG_STOP_PORT] = 0;
+    grant_forbid_until[LONG_STOP_PORT] = core_cycle;
+    enabled = core_cycle;
+    enable_port(LONG_STOP_PORT, 1);
+    $display("INFO long stop: port %0d stopped from cycle %0d to %0d, %0d cycles past the earliest deadline at %0d",
+             LONG_STOP_PORT, grant_forbid_from[LONG_STOP_PORT], enabled, enabled - earliest, earliest);
+
+    // every second grant within the limit of the enable
+    foreach (expected[k])
+      expected[k] = 2 * LONG_STOP_GRANT;
+    reach_quanta(LONG_STOP_PORT, flows, expected, 70000);
+    worst = -1;
+    worst_flow = -1;
+    late = 0;
+    foreach (flows[k]) begin
+      longint taken;
+      taken = model.flows[LONG_STOP_PORT][flows[k]].last_grant_time - enabled;
+      if (flow_quanta(LONG_STOP_PORT, flows[k]) < 2 * LONG_STOP_GRANT)
+        taken = core_cycle - enabled;
+      if (taken > worst) begin
+        worst = taken;
+        worst_flow = flows[k];
+      end
+      if (taken > LONG_STOP_LIMIT)
+        late++;
+    end
+    check(late == 0,
+          $sformatf("long stop: port %0d: %0d of %0d flows due before the enable granted more than %0d cycles after it, the last (flow %0d) %0d cycles after",
+                    LONG_STOP_PORT, late, LONG_STOP_FLOWS, LONG_STOP_LIMIT, worst_flow, worst));
+    $display("INFO long stop: port %0d: the %0d flows' second grants came at most %0d cycles after the enable (flow %0d), the limit is %0d",
+             LONG_STOP_PORT, LONG_STOP_FLOWS, worst, worst_flow, LONG_STOP_LIMIT);
+    settle_quanta(400);
+  endtask
+
   // main
   initial begin
     string skipped;
@@ -4316,6 +4420,7 @@ module upstream_shaper_tb;
       "steady": run_steady();
       "bucket_window": run_bucket_window();
       "room": run_room();
+      "long_stop": run_long_stop();
       "bucket_room": begin
         run_bucket_window();
         run_room();

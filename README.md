@@ -70,7 +70,7 @@ the antennas of nets that cross a partition's edge.
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command: bench, coverage and mutant runs of both levels through `signoff`, the long idle bench, the partition through placement and scan stitching with its floorplan and constraint checks, `signoff --early` at both levels, and the bench of the 128-bin derivative's partition |
+| `scripts/ci.sh` | the test command: bench, coverage and mutant runs of both levels through `signoff`, the long idle bench, the long stop bench at both settings, the partition through placement and scan stitching with its floorplan and constraint checks, `signoff --early` at both levels, and the bench of the 128-bin derivative's partition |
 | `make gds LEVEL=port_scheduler` | every stage of the partition, from synthesis to GDS, into `build/port_scheduler/` |
 | `make views` | the partition's abstract and its Liberty views, one corner a session, for the top |
 | `make gds LEVEL=upstream_shaper` | every stage of the top, on the partition's views, with the partition's GDS merged |
