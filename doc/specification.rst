@@ -755,9 +755,9 @@ Bucket times
    therefore takes the side of ``now`` of each first, and their signed difference only when both lie on the same
    side, where it is at most 131,070. A deadline is placed against its class's service pointer, which is never
    ahead of ``now`` and lags it by less than two turns of the bins (131,072 cycles). A pointer stays on a bin
-   that no decision takes from, while the port is stopped, its ``clk_pon`` reset is held or its framer holds
-   ``grant_ready`` low, so a pointer whose lag has reached two turns less a slot moves one turn further, keeping its
-   bin, each time it moves. No occupied bin lies more than a turn less a slot past the pointer, so every one is
+   that no decision takes from, as it does while the port is stopped, its ``clk_pon`` reset is held or its framer
+   holds ``grant_ready`` low. So once its lag has reached two turns less a slot, its next move (every four cycles)
+   takes it one turn further, keeping its bin. No occupied bin lies more than a turn less a slot past the pointer, so every one is
    still eligible after that move, and the pointer's slot lags the slot of ``now`` by at most
    2 x ``BINS_PER_CLASS`` - 1. A flow is sent at most 1,023 cycles before its deadline, so a deadline leads
    ``now`` by at most 1,023 + 64,512 = 65,535 cycles. A deadline at or after ``now`` is therefore never before the
