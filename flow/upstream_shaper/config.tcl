@@ -104,8 +104,13 @@ set route_repair_design 1
 # against its 300 fF, a derivative repeater 305.9 fF, and a register that
 # the flow read under nine tenths of its limit 303.3 fF. the database
 # is then extracted again and hold repaired once more, since the derivative's
-# 83 buffers after the hold ECO had left hold at -0.288 ns
-set eco_capacitance 0.85
+# 83 buffers after the hold ECO had left hold at -0.288 ns. the share is
+# 0.75, since the routes that the slew buffers move can load a listed-clean
+# net further: the 128-bin top of d2884e4 read its lockup latch
+# scan_lockup_3_u_port3 at 250 fF when the list was taken (under 0.85 of
+# 300 fF), 281 fF after the slew buffers' routes, and sign-off read 317 fF.
+# 0.75 lists it at 225 fF, which those two rises keep under 300
+set eco_capacitance 0.75
 set eco_slew_hold 1
 
 # the top's cells fill a twentieth of its rows, and its framer links run
