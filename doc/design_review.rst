@@ -6,7 +6,7 @@ a fault shown by a failing case, with its severity, the fix or the reason for no
 R1 to R11 come from the first review and S1 to S6 from the second. Rows C1 to C7 come from recomputing the budgets
 while writing "Specification", rows M1 to M6 are the counterexamples of "Model checking of flow ownership", and
 rows L1 to L18 come from the layout passes and their sign-off runs, L19 to L25 from those of the 128-bin
-derivative, L26 and L27 from those of release 1.2 and L28 to L30 from those of release 1.3. Rows P1 to P6 come from cases worked at the ports and in the
+derivative, L26 and L27 from those of release 1.2 and L28 to L30 from those of release 1.3 and L31 from those of release 1.4. Rows P1 to P6 come from cases worked at the ports and in the
 flow scripts of release 1.1, and P7 from a case worked at the ports of release 1.3. The report rule of "Interface", sections
 "Reports and backlog", "Resets and the count", "Report and grant words" and "Resets", and the flow word, changed
 twice after C7, and each version was reviewed by working concrete cases through the changed sections. Rows V1 to
@@ -16,8 +16,8 @@ review of the current rule. "Interface" and "Specification" state every fix.
 A bench run is named by its plusarg (``test=NAME``). "Passed" means that the run gave ``BENCH PASS`` in sign-off's
 bench check of both levels at 64 and at 128 bins a class, on the RTL of release 1.0 with the bench of "Testbench",
 where all eleven runs passed, with ``idle_refill`` at ``+idle_cycles=1000`` ("Testbench", section "Run time"). In
-the release 1.3 runs all twelve runs, ``bucket_room`` among them, passed in that check at both levels and settings,
-on the RTL of release 1.3.
+the release 1.4 runs all twelve runs, ``bucket_room`` among them, passed in that check at both levels and settings,
+on the RTL of release 1.4. ``long_stop`` runs outside that list, through ``scripts/long_bench.sh``.
 The full-length idle of ``idle_refill`` runs in CI through ``scripts/long_bench.sh``. The framer cases of
 ``test=stop`` judge the framer duties of "Interface" ("Testbench", section "Framer model"), and
 ``scripts/framer_duties.sh`` shows the case of each duty granting a quantum twice when the bench's framer leaves
@@ -543,6 +543,15 @@ Rows that need a layout name the run record in ``runs/`` that covers them.
      - The top's finish stage puts an antenna diode beside every memory input that logic drives, just outside the
        memory's halo, after the last ECO buffer, and routes those nets again.
      - Run record "Release 1.3".
+   * - L31
+     - Sign-off failed the 128-bin top of commit d2884e4 on one pin's load: ``scan_lockup_3_u_port3/Q`` at 317 fF
+       against 300 fF. The finish stage's slew ECO listed cell outputs over 0.85 of their own Liberty limit, and the
+       flow read that lockup latch's run to the next partition at 0.250 pF when it listed them, then 0.281 pF after
+       the slew buffers' nets were routed again, to which sign-off's slow extraction adds 12%. The lockup latches'
+       runs are the heaviest loads at both settings.
+     - moderate
+     - The slew ECO takes cell outputs over 0.75 of their own limit, at both settings.
+     - Run record "Release 1.4".
    * - P1
      - ``tau`` 65,535, maximum grant 20, a flow of interval 1,000 in a group that always passes, one report of 2,047
        quanta. The raise to ``now - tau`` took the sign of ``tat - (now - tau)`` in 18 bits, which reaches

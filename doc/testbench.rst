@@ -212,8 +212,8 @@ Runs
 The walk and the chain in ``stop`` both start the same way. Ports 2 and 3 report flows of one quantum into a group
 whose bucket defers every candidate, with a defer delay of 0, so each flow keeps returning to the bin of ``now``.
 Each port is then stopped with every flow in a bin, and the bench reads the bins of the slots since its first
-report. Each class's service pointer stays on the first occupied one of them while the port is stopped, since no
-stop of this run reaches two turns of the bins less a slot, after which a pointer moves a turn further. The
+report. Each class's service pointer stays on the first occupied one of them while the port is stopped, as long
+as its lag is under two turns of the bins less a slot. The
 flows are then placed by bin writes, each bin getting a list of one flow of its own class, and the group is opened.
 The chain port is configured and collects first, and the walk port after it. With 128 bins the walk port's 512
 flow writes take about 11,000 cycles, longer than the first group of 16 slots, and the release bench, which
@@ -968,6 +968,15 @@ the partition's check then listed its mutant 1, the load enable of ``verdict_flo
 aside, and its mutants 15, 26, 27 and 31 differed from the first run's. The top's check gave 28 of 30 and 18 of 20
 (683 seconds), since it did not finish the analysis that set mutant 91 aside in the first run and left it a
 survivor.
+
+The release 1.4 runs (run record "Release 1.4") drew again on the RTL of d2884e4, whose decision loop has more
+lines, and every survivor is a change read below. Partition, 64 bins: 28 of 30 (one more proved equivalent) and 16
+of 20, survivors 5, 14, 92, 95, 107 and 109, the changes of rows 5, 14, 92, 95, 106 and 108. Partition, 128 bins:
+28 of 30 (one more proved equivalent and one set aside) and 17 of 20, survivors 4, 14, 93, 95 and 108, those of
+rows 4, 14, 93, 95 and 107. Top, 64 bins: 29 of 30 and 19 of 20 (one more proved equivalent in each), survivors 17
+and 108. Top, 128 bins: 29 of 30 and 19 of 20, survivors 17 and 93, the lost reset of port 0's ``report_read``
+read in row "top 91". The draw's mutant on the pointer's move (partition 99 at 64 bins, a bit of the moved slot
+stuck at 1) was caught by ``one_bin``.
 
 Each survivor was read against the RTL and the documents. Top mutant 13 is now caught, since "Interface" gives
 the order of the frame lengths after a core reset and ``config`` checks it (see its row). None of the others is
