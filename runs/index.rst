@@ -32,3 +32,4 @@ synthesized cells.
    derivative_128
    release_1_2
    release_1_3
+   release_1_4

@@ -64,3 +64,8 @@ Release 1.3,5ee3eab,port_scheduler,sign-off (release 1.3 run; layout of 7996dbc)
 Release 1.3,5ee3eab,port_scheduler_128,sign-off (release 1.3 run; layout of f67fd9f),+0.314,0,,+0.082,,0,"1,362,553","33,335"
 Release 1.3,5ee3eab,upstream_shaper,sign-off (release 1.3 run; layout of 4e65bb0),+0.220,0,,+0.097,,0,"7,859,778","11,096"
 Release 1.3,5ee3eab,upstream_shaper_128,sign-off (release 1.3 run; layout of 4e65bb0),+0.407,0,,+0.108,,0,"8,932,396","11,418"
+Release 1.4,d2884e4,upstream_shaper_128,sign-off (capacitance failed),+0.328,0,,+0.091,,0,"8,932,396","11,346"
+Release 1.4,3923cb7,port_scheduler,sign-off (release 1.4 run; layout of d2884e4),+0.294,0,,+0.076,,0,"1,176,072","26,366"
+Release 1.4,3923cb7,port_scheduler_128,sign-off (release 1.4 run; layout of d2884e4),+0.223,0,,+0.070,,0,"1,362,553","33,226"
+Release 1.4,3923cb7,upstream_shaper,sign-off (release 1.4 run),+0.173,0,,+0.078,,0,"7,859,778","11,102"
+Release 1.4,3923cb7,upstream_shaper_128,sign-off (release 1.4 run),+0.327,0,,+0.090,,0,"8,932,396","11,358"
