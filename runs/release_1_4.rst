@@ -96,7 +96,8 @@ release 1.3 builds; every partition stage ran again, since the RTL's content had
 3923cb7 from synthesis, since the top's settings file is an input of every stage. The release run is ``make signoff
 THREADS=6 SIGNOFF_THREADS=8`` at 3923cb7 and ``make signoff BINS=128 THREADS=6 SIGNOFF_THREADS=8`` at 3923cb7, in
 which the partitions' build steps found nothing to do and both sign-off runs, every own check and flat timing ran.
-Commits after 3923cb7 change only documents, run records and the README.
+Commits after 3923cb7 change only documents, run records and the README. CI (``.ci/run`` on a clean clone of 3923cb7 with an empty home) passed 14 of 14 steps
+in 1,308 s, ``long_stop`` and ``long_stop_128`` among them.
 
 .. image:: release-1-4-top.png
 

@@ -6,26 +6,29 @@ IHP SG13G2 at 117.5 MHz. The top level `upstream_shaper` holds four copies of th
 time base and the 256-group service shaper. Each partition schedules grants for 512 flows in four classes from
 token buckets, deadline bins and a four-cycle decision loop, with three SRAMs. The top adds two group memories.
 
-![Top level, release 1.3 at 64 bins](runs/release-1-3-top.png)
+![Top level, release 1.4 at 64 bins](runs/release-1-4-top.png)
 
 ## Status
 
-Release 1.3 is commit 5ee3eab, built at both settings: 64 bins a class (the release) and 128 (the derivative). It
-carries the mends of design review rows P1 to P6 that release 1.2 (commit 65f39d1) brought, and differs from it by
-the dequeue of the flow pipeline, which is equal to release 1.2's register for register and meets the placed slack
-target again (L28), by two flow mends (L29, the release partition's setup after routing, and L30, diodes at the
-top's memory inputs) and by two bench checks, of the clamp fault P4 and of the order of the frame lengths after a
-core reset. Its runs (run record "Release 1.3", section "Release 1.3 runs") give `SIGNOFF PASS port_scheduler` and
-`SIGNOFF PASS port_scheduler_128` with 29 checks each, and `SIGNOFF PASS upstream_shaper` and
-`SIGNOFF PASS upstream_shaper_128` with 30 each, so release 1.3 is signed off at both levels of both settings.
-Every own check passes at both settings: the rules, the floorplan checks, the scan shift, the targets, the strict
-antenna check (worst 200.5 at 64 bins and 219.3 at 128, against the allowance of 220), the reset simulation and
-flat timing. `make signoff` exits 0 at 64 bins. At 128 bins the same steps were run one by one, without the
-partition's build steps, since the partition's finish stage had been run with the script of commit f67fd9f, which
-differs only in the top's diode step (run record, section "Release 1.3 runs"). `make handoff` passes its read-back
-checks on the release 1.3 databases at both settings (32 items for the partition and 37 for the top), and
-`doc/integration.rst` gives the release 1.3 views. CI (`.ci/run` from a clean checkout with an empty home) passes
-12 of 12 steps at 5ee3eab in 1,118 s.
+Release 1.4 is commit 3923cb7, built at both settings: 64 bins a class (the release) and 128 (the derivative). It is
+release 1.3 (commit 5ee3eab) with a service pointer held on a bin that no decision takes from kept within two turns
+of the bins behind `now`, so that flows whose deadlines passed during a stop of any length are eligible when the
+port is enabled again (design review P7, RTL commit d2884e4), and with the top's slew ECO taking cell outputs over
+0.75 of their own capacitance limit (L31). The bench's `long_stop` fails on release 1.3's RTL and passes on release
+1.4's at both settings, and CI runs it at both. Its runs (run record "Release 1.4", section "Release 1.4 runs") give
+`SIGNOFF PASS port_scheduler` and `SIGNOFF PASS port_scheduler_128` with 29 checks each, and `SIGNOFF PASS
+upstream_shaper` and `SIGNOFF PASS upstream_shaper_128` with 30 each, so release 1.4 is signed off at both levels of
+both settings. `make signoff` and `make signoff BINS=128` exit 0 at 3923cb7, with every own check passing: the
+rules, the floorplan checks, the scan shift, the targets, the strict antenna check (no marker at either setting),
+the reset simulation and flat timing (at 64 bins with +0.002 ns of setup, section "Open"). `make handoff` fails
+three of its 32 read-back items for the partition at 64 bins, the fast-corner hold of the standalone constraints,
+2.7 ps from the mode constraints where the check allows 1 ps (run record, section "Open"), and passes the top's 37.
+At 128 bins `make handoff BINS=128` passes all 32 and 37 items. `doc/integration.rst` still gives the release 1.3
+views' figures, each naming its run. CI (`.ci/run` from a clean checkout with an empty home) passes 14 of 14 steps
+at 3923cb7 in 1,308 s.
+
+The layouts need no ECO or metal change outside the flow's own stages: every change is made by the flow's scripted
+finish stage, so no separate patch stands in the tree.
 
 The outlines are those of the earlier releases: 1,197.12 x 997.92 um and 6,894.72 x 1,149.12 um at 64 bins (held
 in the flow settings), and 1,287.84 x 1,073.52 um and 7,348.32 x 1,224.72 um at 128 bins, derived in the
@@ -33,28 +36,28 @@ specification and stated as goals in the derivative's configurations, since the 
 it. The open items stand in the run record's section "Open" and, for the bench and checks, in `tb/pending`, which is
 empty.
 
-The figures come from the release 1.3 runs. The figures of earlier releases stand in the run records "Whole
-rebuild", "Derivative at 128 bins" and "Release 1.2".
+The figures come from the release 1.4 runs. The figures of earlier releases stand in the run records "Whole
+rebuild", "Derivative at 128 bins", "Release 1.2" and "Release 1.3".
 
-| Target (specification) | Release 1.3, 64 bins | Release 1.3, 128 bins | Run |
+| Target (specification) | Release 1.4, 64 bins | Release 1.4, 128 bins | Run |
 |---|---|---|---|
-| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.305 ns, hold +0.065 ns (fast corner); top setup +0.220 ns, hold +0.097 ns | partition setup +0.314 ns, hold +0.082 ns (fast corner); top setup +0.407 ns, hold +0.108 ns | sign-off |
-| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.061 ns (`clk_pon`, a clock gate in `u_port3`), worst hold +0.075 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.276 ns (`clk_pon`, a clock gate in `u_port2`), worst hold +0.090 ns | sign-off, `make flat-timing` |
-| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | both levels' bounds met in sign-off; flat timing: recovery passes in every mode, worst +0.535 ns | both levels' bounds met in sign-off; flat timing: recovery passes, worst +0.825 ns | sign-off, `make flat-timing` |
-| placed slack within 5% of the period | met: partition -0.140 ns before repair (1.6% of the period, `now[0]` to `u_flow_pipeline.requeue_held_tat[16]`); top +0.605 ns (`clk_core`); the top's flow reset bound (`u_port3/rst_pon_n`) -0.746 ns before repair, met after it | met: partition +0.157 ns before repair on the clock paths, the flow's reset bound -1.909 ns before repair and met after it; top +0.308 ns (`clk_core`), its flow reset bound -0.453 ns before repair, met after it | flow reports |
+| `clk_core` 8.51 ns at the slow corner with 5% OCV | partition setup +0.294 ns, hold +0.076 ns (fast corner); top setup +0.173 ns, hold +0.078 ns | partition setup +0.223 ns, hold +0.070 ns (fast corner); top setup +0.327 ns, hold +0.090 ns | sign-off |
+| `clk_pon` 6.43 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.002 ns (`clk_pon`, a clock gate in `u_port3`), worst hold +0.078 ns | within the figures above at both levels; flat timing: passes in every mode at both corners, worst setup +0.155 ns (`clk_pon`, `u_port1`), worst hold +0.082 ns | sign-off, `make flat-timing` |
+| reset bound 6.43 ns across the levels (3.0 ns partition, 3.2 ns top) | both levels' bounds met in sign-off; flat timing: recovery passes in every mode, worst +0.780 ns | both levels' bounds met in sign-off; flat timing: recovery passes, worst +1.058 ns | sign-off, `make flat-timing` |
+| placed slack within 5% of the period | met: partition +0.408 ns before repair on the clock paths (`u_flow_pipeline.captured[47]` to `shaper_req_flow[7]`), its flow reset bound -0.382 ns before repair and met after it; top +0.857 ns (`clk_pon`) and +0.882 ns (`clk_core`), its flow reset bounds -0.752 and -0.114 ns before repair, met after it | met: partition +0.330 ns before repair on the clock paths, its flow reset bound -0.188 ns before repair and met after it; top +0.845 ns (`clk_pon`) and +1.337 ns (`clk_core`), its flow reset bounds -0.329 and -0.015 ns before repair, met after it | flow reports |
 | `frame_cycles` at most 4,860 | 4,858 | 4,858 | sign-off bench, test=workload |
 | `grant_latency_cycles` at most 18 | 13 (an upper bound, see the testbench manual) | 13 | sign-off bench, test=latency |
 | a backlogged flow is granted its demand | test=steady passes in sign-off's bench and gate-level runs at both levels | as at 64 bins | sign-off bench and gatesim |
-| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 22,660 cells from synthesis, 26,188 placed after scan, the clock tree and repairs | 29,002 cells from synthesis, 33,335 placed | sign-off |
-| about 80,000 placed instances in the block | 115,848 (11,096 at the top and 26,188 in each partition) | 144,758 (11,418 at the top and 33,335 in each partition) | sign-off |
-| 48% of the free core area | 47.8% at the floorplan | 48.0% at the floorplan | flow reports |
+| about 17,000 instances a partition, `BINS_PER_CLASS` 64 to 128 | 22,807 cells from synthesis, 26,366 placed after scan, the clock tree and repairs | 28,972 cells from synthesis, 33,226 placed | sign-off |
+| about 80,000 placed instances in the block | 116,566 (11,102 at the top and 26,366 in each partition) | 144,262 (11,358 at the top and 33,226 in each partition) | sign-off |
+| 48% of the free core area | 48.0% at the floorplan | 48.1% at the floorplan, in the derivative's fixed outline, whose fit for 48% would be 1,306.08 x 1,088.64 um (run record "Release 1.4", section "Open") | flow reports |
 | plain channels at most 40 um | 39.84 um (83 tracks) | 39.84 um (83 tracks) | `make targets` |
-| static IR drop at most 1.5% per level | partition 0.071% at 29.5 mW; top 0.062% at 134.0 mW | partition 0.073% at 37.1 mW; top 0.075% at 164.8 mW | sign-off |
-| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.2%, top 99.4% | no trunk net under 90%: partition 98.5%, top 99.6% | `make rules` |
+| static IR drop at most 1.5% per level | partition 0.070% at 29.5 mW; top 0.066% at 134.1 mW | partition 0.073% at 37.1 mW; top 0.067% at 164.4 mW | sign-off |
+| rule 1, clock trunk at least 90% on Metal4 and Metal5 | no trunk net under 90%: partition 98.1%, top 99.4% | no trunk net under 90%: partition 98.5%, top 99.4% | `make rules` |
 | rules 2 and 3 | no violation at either level | no violation at either level | `make rules` |
-| port-register skew across the partitions | 106 ps (`clk_core`) and 111 ps (`clk_pon`), at most 300 | 154 ps (`clk_core`) and 149 ps (`clk_pon`), at most 300 | `make targets` |
+| port-register skew across the partitions | 240 ps (`clk_core`) and 121 ps (`clk_pon`), at most 300 | 190 ps (`clk_core`) and 184 ps (`clk_pon`), at most 300 | `make targets` |
 | coverage 90% of lines and branches | partition 99.9% of lines and 98.8% of branches; top 99.7% and 98.3% | partition 99.9% and 98.5%; top 99.7% and 98.1% | sign-off |
-| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 15 of 20; top 29 of 30 and 18 of 20 | partition 28 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | sign-off |
+| mutants 85% of 30 and 70% of 20 in control logic | partition 28 of 30 and 16 of 20; top 29 of 30 and 19 of 20 | partition 28 of 30 and 17 of 20; top 29 of 30 and 19 of 20 | sign-off |
 | DRC and LVS | partition clean; top clean (the partition a black box checked in its own run) | partition clean; top clean | sign-off |
 
 ## Tools
