@@ -163,13 +163,14 @@ Open
   ``clk_core`` hold at the fast corner reads +0.0794 ns against +0.0767 ns with the mode constraints, 2.7 ps apart
   where the check allows 1 ps. The worst path is the input ``slot_strobe`` into ``slot_open_reg``. Its input
   delay counts from the clock's mean arrival at the registers, and the standalone file names the register that
-  the sign-off helper chose at the slow corner, where it is written ("Integration manual", section "Port
+  the sign-off helper chose at the slow corner, where it is written ("Integration", section "Port
   budgets"), while at the fast corner the helper chooses another register 2.6 ps earlier. The check's premise
   that one register serves both corners does not hold on this layout.
   At 128 bins the same comparisons agree within 1 ps and every item passes. The hand-off views are written and
   the top's 37 items pass at 64 bins too; ``make handoff`` exits 2 there.
-- Flat timing at 64 bins passes with +0.002 ns of setup on ``clk_pon``, from ``pon3_report_valid`` to a clock gate
-  enable of port 3's report FIFO (+0.061 ns in release 1.3). Each level's sign-off of that path passes with its own
+- Flat timing at 64 bins passes with +0.002 ns of setup on ``clk_pon``, at the clock gate enable of entry 5 of port
+  3's report FIFO (+0.061 ns in release 1.3), whose worst path in the partition's routed report starts at its
+  ``report_valid`` input. Each level's sign-off of that path passes with its own
   budget; the margin left across the levels is thin.
 - The 128-bin partition's cells fill 48.1% of the free core area of its outline at the floorplan (465,452 of
   967,202 um\ :sup:`2`), over the specification's 48%. The outline is held fixed in the derivative's settings, and
